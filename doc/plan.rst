@@ -1,0 +1,285 @@
+.. ==========================================================================
+.. plan.rst   Argon-TQ architecture, floorplan and clocking plan
+.. ==========================================================================
+
+==========================
+Argon-TQ architecture plan
+==========================
+
+Argon-TQ is the unified forward and inverse transform and quantization
+engine of a VVC codec core. The codec core carries two engines, so that an
+encode and a decode session can run at once, and this block is one engine at
+full size. It is a single flat level, ``argon_tq``, of about 48,000 placed
+cells and ten SRAM macros, closed at 900 MHz on ASAP7 with LVT and RVT cells
+only. Its ports, stream orders, arithmetic and registers are specified in the
+interface specification; this plan gives the implementation.
+
+1 Targets
+=========
+
+The block is signed off against the following figures. The locked limits
+file holds those that the sign-off command measures, and the project's own
+scripts measure the rest.
+
+=====================  ==========================================================
+Item                   Target
+=====================  ==========================================================
+Core clock ``clk``     1.111 ns at SS (0.63 V, 100 C), 5% OCV, hold also at FF; uncertainty 35 ps setup, 8 ps hold
+``clk_cfg``            2.222 ns, ``clk`` divided by two inside the block, forwarded on ``clk_cfg_out``
+Scan shift             ``clk`` at 10 ns in mode ``shift``
+Insertion delay        350 ps on ``clk``, 420 ps on ``clk_cfg`` through the divider, at SS
+Skew                   80 ps within each clock
+Vt                     LVT and RVT only, no SLVT instance in any netlist or layout
+Outline                1.6:1 landscape, 54% utilization at the first floorplan, fixed at RTL freeze
+Layers                 signals on M1 to M7, M8 and M9 for supplies only
+Static IR drop         2% per rail, with 4 mW per transpose bank and 5 mW per scaling-list macro
+Reconstruction loop    34 cycles for a 4x4 encode unit, last residual in to last reconstructed residual out
+Array occupancy        700 cycles for a 32x32 DCT-II unit at 16 multipliers
+Decode rate            about 1.5 samples per cycle on back-to-back 32x32 DCT-II units
+=====================  ==========================================================
+
+Utilization is the standard-cell area of the scan netlist plus the macro
+area, over the core area. Insertion delay is measured from the ``clk`` port
+to each register clock pin and macro clock pin.
+
+2 Data flow
+===========
+
+2.1 Passes
+----------
+
+A unit is processed in passes. A pass streams the lines of one unit through
+one transform array, from a source to a sink. Each array takes one line at a
+time, and the buffers between passes hold one pass's 16-bit results.
+
+=======  ======  ================================  ============  ==================================
+Pass     Mode    Source                            Array         Sink
+=======  ======  ================================  ============  ==================================
+E1       enc     ``u_resid_in``, rows              ``u_array_h``   ``u_tbuf_fwd``
+E2       enc     ``u_tbuf_fwd``, columns           ``u_array_v``   ``u_quant``, then ``u_tbuf_fwd`` in place and ``u_dequant`` into ``u_tbuf_inv``
+E3       enc     ``u_tbuf_fwd``, subblocks         none          ``u_coef_out``
+E4       enc     ``u_tbuf_inv``, columns           ``u_array_v``   ``u_tbuf_inv`` in place
+E5       enc     ``u_tbuf_inv``, rows              ``u_array_h``   ``u_recon_out``
+D1       dec     ``u_coef_in``                     none          ``u_dequant`` into ``u_tbuf_fwd``
+D2       dec     ``u_tbuf_fwd``, columns           ``u_array_v``   ``u_tbuf_inv``
+D3       dec     ``u_tbuf_inv``, rows              ``u_array_h``   ``u_recon_out``
+=======  ======  ================================  ============  ==================================
+
+Each array makes one pass per unit in decode and two in encode, so encode
+runs at half the decode rate. In decode, D1 of unit n + 1, D2 of unit n and
+D3 of unit n − 1 run at once, in the two halves of each buffer.
+
+2.2 Buffer layout
+-----------------
+
+Each transpose buffer has four banks of 128 words, and each word holds four
+16-bit samples. Every buffer keeps its unit in column words: the word of
+column x and row group g holds rows 4g to 4g + 3 of column x, in lanes 0 to
+3. Only columns below 32 are ever stored, because zero-out removes the rest.
+
+===========  ==================================================================
+Item         Rule
+===========  ==================================================================
+bank         x mod 4
+word         half × 64 + ((x >> 2) << (``log2h`` − 2)) + g
+half         ping-pong half, 0 or 1; a unit with (x range) × H over 1,024 samples uses both
+===========  ==================================================================
+
+A column is then read from one bank at four samples a cycle, a row from all
+four banks at one lane each, and the sixteen values of a 4x4 subblock from
+all four banks in one cycle. Different columns never share a word, so a
+column pass that reads column x + 1 while it writes column x never reads and
+writes one address in one cycle. The bank models return unknown data on such
+a collision, and an assertion flags it.
+
+2.3 4x4 units
+-------------
+
+A 4x4 unit bypasses the banks. The 4x4 register transposes take the
+horizontal results into columns and the vertical results into rows, and the
+quantizer, dequantizer and the inverse column transform follow one another
+column by column. This path sets the encode loop below.
+
+=========================================  =====  =====
+Step                                       Edges  Total
+=========================================  =====  =====
+ingress register                           1      1
+forward horizontal, last row               4      5
+register transpose                         1      6
+forward vertical, four columns             3 + 4  13
+quantizer                                  3      16
+dequantizer                                3      19
+inverse vertical, last column              4      23
+register transpose                         1      24
+inverse horizontal, four rows              3 + 4  31
+egress register                            1      32
+=========================================  =====  =====
+
+Edges are counted from the transfer of the last residual beat. The table
+holds at every multiplier count, because the 4-point stages do not use the
+general multipliers. Any stage added later counts against the two spare
+cycles.
+
+2.4 Array occupancy
+-------------------
+
+Each array computes a DCT-II by partial butterfly. The odd parts of the 8-,
+16-, 32- and 64-point stages are matrix products on the general multipliers,
+and the 4-point core (64, 83, 36) is a separate shift-and-add stage, as are
+the 4-point DST-VII and DCT-VIII (29, 55, 74, 84). A 32-point DCT-II line then
+takes 256 + 64 + 16 = 336 products, 21 cycles at 16 multipliers, and a 32x32
+unit occupies an array for 32 × 21 = 672 cycles plus fill.
+
+The odd-part products divide evenly over the multipliers only at powers of
+two, so 16 is the only legal value of ``ARRAY_MULTIPLIERS`` in the accepted
+range of 12 to 24.
+
+==================  ============================  ==========================
+ARRAY_MULTIPLIERS   cycles per 32-point DCT-II    32x32 unit, per array
+==================  ============================  ==========================
+16                  21                            672 plus fill
+==================  ============================  ==========================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Divider
+-----------
+
+``clk`` enters on the north edge. ``clk_cfg`` is the output of one
+integrated clock gate on ``clk`` in ``u_clkdiv``, enabled on every other
+cycle by the divider register, so its clock path passes one gate and no
+register. The gate's test enable is ``scan_mode``. The generated clock is
+defined on the gate's output and forwarded through a buffer to
+``clk_cfg_out``, a generated clock on that port, against which the
+AXI4-Lite ports are timed.
+
+3.2 Reset circuit
+-----------------
+
+``u_rst_core`` samples ``rst_n`` in two registers on ``clk`` and gives the
+block reset flag. The flag clears the divider register synchronously, so
+``clk_cfg`` stops during a block reset.
+
+``u_rst_cfg`` samples ``rst_n`` and ``rst_cfg_n`` together in two registers on
+``clk``, giving the configuration reset request. A hold register on ``clk``
+keeps the request until a ``clk_cfg`` edge has taken it. The configuration
+reset flag is a register on ``clk_cfg`` that takes the request or the hold,
+and that the block reset flag sets asynchronously, so that the AXI4-Lite
+outputs are 0 from the first ``clk`` edge of a block reset. The core reset
+flag is set by the block reset flag and cleared only once the request, the
+hold and the configuration flag are all 0, so the core never starts on an
+unreset configuration. Every core register resets synchronously from the
+core flag, and every configuration register from the configuration flag,
+because ASAP7 has no scan flop with an asynchronous reset.
+
+Configuration crosses from ``clk_cfg`` to ``clk`` and status crosses back.
+Both clocks share one source, so these are single-cycle paths timed at
+1.111 ns with no exception.
+
+3.3 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``scan_mode`` are held at 0. In ``shift``, ``scan_mode`` is 1 and ``scan_en``
+is a timed input.
+
+4 Units
+=======
+
+4.1 Instances
+-------------
+
+The block consists of the following units. One module is one file, and
+SRAMs, clock gates, the divider and synchronizers sit behind wrappers.
+
+====================================  ====================  ==============================================
+Instance                              Module                Content
+====================================  ====================  ==============================================
+``u_resid_in``, ``u_coef_in``         stream ports          skid registers, framing, descriptor check, coding-order positions
+``u_coef_out``, ``u_recon_out``       stream ports          egress registers, framing
+``u_array_h``, ``u_array_v``          ``transform_array``   multipliers, constant-coefficient table, pre-adders, post-adders, accumulators, 4-point stage
+``u_tbuf_fwd``, ``u_tbuf_inv``        ``transpose_buffer``  four ``sram_1r1w_128x64`` banks, bank mapping, read mux, 4x4 register transpose
+``u_quant``                           ``quantizer``         four lanes, QP scale, rounding offset, shift, clip
+``u_dequant``                         ``dequantizer``       four lanes, dependent-quantization state, QP scale, shift, clip
+``u_slist_q``, ``u_slist_dq``         ``sram_sp_256x64``    scaling lists of the quantizer and the dequantizer
+``u_seq``                             ``sequencer``         pass scheduling, array ownership, buffer halves, stalls
+``u_cfg``                             ``cfg_regs``          AXI4-Lite slave, register file, list access, status
+``u_clkdiv``                          ``clock_divider``     divider register and clock gate
+``u_rst_core``, ``u_rst_cfg``         reset synchronizers   as in section 3.2
+====================================  ====================  ==============================================
+
+4.2 Transform array
+-------------------
+
+``transform_array`` computes one 1-D transform per line, with a line
+command of type ``line_cmd_t`` (``argon_tq_pkg``) that holds the size
+``log2n``, the type, the direction, the number of inputs ``n_in`` supplied,
+the number of outputs ``n_out`` wanted, the rounding shift and a tag that is
+returned with the results. Inputs beyond ``n_in`` are zero. Forward lines
+give outputs 0 to ``n_out`` − 1 of section 5.2 of the interface
+specification, and inverse lines give all N.
+
+=================  =====  =====================================================
+Port               Dir    Meaning
+=================  =====  =====================================================
+``in_valid``       in     input beat: four samples of the line, in order
+``in_ready``       out
+``in_data``        in     64 bits, lane 0 first
+``in_last``        in     last input beat of the line
+``in_cmd``         in     line command, sampled with the first beat of the line
+``out_valid``      out    output beat: four results, in order
+``out_ready``      in
+``out_data``       out    64 bits, lane 0 first
+``out_last``       out    last output beat of the line
+``out_tag``        out    the line's tag
+=================  =====  =====================================================
+
+A 4-point line whose beat transfers at edge t has its result valid after
+edge t + 3, and the array takes one 4-point line per cycle. Lines of 8 points
+and more stream back to back, one 32-point DCT-II line every 21 cycles at 16
+multipliers. Multiplier operands and coefficients are registered, the
+coefficient table output and the direction select are registered one stage
+ahead of each multiplier, and multipliers use Booth recoding.
+
+4.3 Quantizer and dequantizer
+-----------------------------
+
+Both take a column group: four values of one column x, rows y0 to y0 + 3,
+and give results a fixed three cycles later, without back-pressure. The
+list word of column x is requested with ``col_req`` at least three cycles
+before the first group of that column, so the list read adds no latency.
+The dequantizer also takes the decode stream in coding order, with the
+subblock origin and beat index from ``u_coef_in``, runs the
+dependent-quantization state across the four lanes in stream order, and
+gives column groups once a subblock is complete. Both read their list
+memory through the sequencer, which gives the port to the AXI4-Lite side
+only while the engine is idle.
+
+4.4 Clock gates
+---------------
+
+Each unit clock gate is a ``clock_gate`` wrapper around the kit's integrated
+clock gate, with its test enable on ``scan_en``. Gates sit at unit level:
+each array, the quantizer lanes, the dequantizer lanes, each buffer's control
+and the register file.
+
+5 Memories
+==========
+
+The ten macros are the kit's abstract memories, with simulation models
+written by the project because the kit's models have the wrong ports or OR
+the written data.
+
+====================================================  ======================  ==============  ========================================
+Instances                                             Macro                   Size            Use
+====================================================  ======================  ==============  ========================================
+``u_tbuf_fwd.u_bank0..3.u_ram``, ``u_tbuf_inv...``    ``fakeregfile_128x64``  8.36 x 33.6 um  1R1W, 128 words of four samples, lane mask
+``u_slist_q.u_ram``, ``u_slist_dq.u_ram``             ``fakeram_256x64``      16.72 x 42.0 um single port, 256 words of 64 bits
+====================================================  ======================  ==============  ========================================
+
+Both macros have only a typical view, so their timing carries a 10% derate
+and every figure that rests on them is an estimate. Read data is valid 218 ps
+after the clock, and inputs need 50 ps of setup and hold at every corner.
+Every macro input and output is registered next to the macro, and the bank
+read mux is registered before the arrays.
