@@ -283,3 +283,69 @@ and every figure that rests on them is an estimate. Read data is valid 218 ps
 after the clock, and inputs need 50 ps of setup and hold at every corner.
 Every macro input and output is registered next to the macro, and the bank
 read mux is registered before the arrays.
+
+6 Timing budget
+===============
+
+A register-to-register path at SS has about 940 ps of logic once
+uncertainty, clock-to-output, setup and the 5% derate are taken off
+1,111 ps. The following paths carry the known risks.
+
+=============================================  ===================================================================
+Path                                           Plan
+=============================================  ===================================================================
+coefficient table and direction into products  table output and select registered per multiplier a stage ahead, duplicated per multiplier group
+transpose read, bank mux, array operand        macro output (218 ps plus derate) and mux into a register next to the banks, then a full cycle to the array
+quantizer rounding multiply                    product in the first stage, offset, shift and clip in the second, sign in the third, on LVT
+port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only
+=============================================  ===================================================================
+
+Long paths are fixed in the RTL until placed timing at SS is within 5% of
+the period.
+
+7 Floorplan
+===========
+
+The first outline follows from the synthesized area at 54% utilization and a
+1.6:1 landscape aspect ratio. The die follows the data flow from west to
+east in three regions of about equal width.
+
+======  ==================================================================================
+Region  Content
+======  ==================================================================================
+West    stream ingress and egress at the west edge, ``u_array_h``
+Middle  ``u_tbuf_fwd`` banks against the north edge, ``u_tbuf_inv`` banks against the south edge, register transposes and ``u_seq`` between them
+East    ``u_array_v``, ``u_quant``, ``u_dequant`` near the east ports, ``u_slist_q`` against the north edge and ``u_slist_dq`` against the south edge
+======  ==================================================================================
+
+Banks stand back to back in pairs, pinless edges abutting, mirrored so that
+every pin edge faces a channel at least 10 um wide. Taps are placed in the
+channel rows by script, because the stock tap insertion leaves rows under
+14 um beside a macro without taps. The bank-side registers, read mux and
+hold buffers sit in those channels and in the band between the two bank
+rows; if the first floorplan shows the middle region too narrow for that,
+it widens and the outline follows. The scaling-list macros face west, away
+from the east edge, which stays free for coefficient pins. ``u_cfg`` sits
+under the north edge near the AXI4-Lite pins. Pins are spread over the
+middle of each edge, on M4 and M6 on the west and east edges and on M5 and
+M7 on the north edge.
+
+The grid has M1 and M2 rails, M5 and M6 straps, macro grids across each
+macro's M4 supply pins, and an M8 and M9 mesh. The supply enters at the ends
+of the M9 straps on the block edges, as the codec core's mesh continues
+across the block, and sign-off is given those points as sources.
+
+8 Clock tree and test
+=====================
+
+One tree serves ``clk``, with LVT and RVT buffers only, M5 and M6 wiring for
+the trunk, and the macros' clock pins hung on the register tree. The
+``clk_cfg`` gate is placed near the north edge on an early branch of the
+``clk`` tree, so that the configuration registers stay within 420 ps through
+one gate and their own short tree. Port registers are balanced to within the
+sign-off port-skew window.
+
+Every register except the reset synchronizers is a scan flop. Eight chains
+of nearly equal length are stitched by placement after a first global
+placement, and the chains start and end at the north edge. The scan-shift
+simulation runs every chain.
