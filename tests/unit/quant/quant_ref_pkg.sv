@@ -1,0 +1,157 @@
+// ============================================================================
+// quant_ref_pkg.sv   Reference quantizer, dequantizer and scaling lists
+// ============================================================================
+
+package quant_ref_pkg;
+
+  import argon_tq_pkg::*;
+
+  // list memory contents, a fixed function of a seed and the word address
+  function automatic logic [63:0] list_word(input longint seed, input int address);
+    logic [63:0] z;
+    logic [63:0] word;
+    z = 64'(seed) * 64'd256 + 64'(address) + 64'h9e3779b97f4a7c15;
+    z = (z ^ (z >> 30)) * 64'hbf58476d1ce4e5b9;
+    z = (z ^ (z >> 27)) * 64'h94d049bb133111eb;
+    z = z ^ (z >> 31);
+    word = z;
+    // bias some bytes to the extremes
+    for (int i = 0; i < 8; i++) begin
+      if (z[8*i +: 3] == 3'd0 && seed[0])
+        word[8*i +: 8] = (z[8*i+3] ? 8'd255 : 8'd1);
+    end
+    return word;
+  endfunction
+
+  function automatic int size_class(input desc_t d);
+    return (d.log2w > d.log2h) ? int'(d.log2w) : int'(d.log2h);
+  endfunction
+
+  // scaling-list value at (x, y) of a unit
+  function automatic int list_value(input longint seed, input desc_t d, input int x, input int y);
+    int cls;
+    int matrix;
+    int i;
+    int j;
+    logic [63:0] word;
+    cls = size_class(d);
+    matrix = int'(d.comp) + 3 * int'(d.inter);
+    if (cls == 2) begin
+      i = x;
+      j = y;
+    end else begin
+      i = (x * 8) >> d.log2w;
+      j = (y * 8) >> d.log2h;
+    end
+    if (cls >= 4 && x == 0 && y == 0) begin
+      word = list_word(seed, 240 + cls - 4);
+      return int'(word[8*matrix +: 8]);
+    end
+    word = list_word(seed, ((cls - 2) * 6 + matrix) * 8 + i);
+    return int'(word[8*j +: 8]);
+  endfunction
+
+  function automatic int kept(input logic [2:0] log2n, input logic [1:0] ttype);
+    int n;
+    n = 1 << log2n;
+    if (ttype != 2'd0)
+      return (n > 16) ? 16 : n;
+    return (n > 32) ? 32 : n;
+  endfunction
+
+  // quantization of one coefficient
+  function automatic logic [15:0] quantize(input longint seed, input desc_t d, input int x, input int y, input int c);
+    int qs_square [6] = '{26214, 23302, 20560, 18396, 16384, 14564};
+    int qs_rect [6] = '{18396, 16384, 14564, 13107, 11651, 10280};
+    int rect;
+    int lsum;
+    longint qs;
+    longint w;
+    longint s;
+    longint qbits;
+    longint add;
+    longint magnitude;
+    rect = (int'(d.log2w) + int'(d.log2h)) % 2;
+    lsum = (int'(d.log2w) + int'(d.log2h)) / 2;
+    qs = rect ? qs_rect[d.qp % 6] : qs_square[d.qp % 6];
+    w = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
+    s = (qs * w) >> 4;
+    qbits = 19 + d.qp / 6 - lsum;
+    add = (d.inter ? 64'sd85 : 64'sd171) << (qbits - 9);
+    magnitude = ((c < 0 ? -c : c) * s + add) >> qbits;
+    if (magnitude > 32767)
+      magnitude = 32767;
+    return 16'((c < 0) ? -magnitude : magnitude);
+  endfunction
+
+  // dequantization of one level, with the dependent-quantization state before it
+  function automatic logic [15:0] dequantize(input longint seed, input desc_t d, input bit dq, input int x, input int y, input int level, input int state);
+    int scale_square [6] = '{40, 45, 51, 57, 64, 72};
+    int scale_rect [6] = '{57, 64, 72, 80, 90, 102};
+    int rect;
+    int lsum;
+    int qp;
+    longint m;
+    longint ls;
+    longint bd_shift;
+    longint dz;
+    longint value;
+    rect = (int'(d.log2w) + int'(d.log2h)) % 2;
+    lsum = (int'(d.log2w) + int'(d.log2h)) / 2;
+    qp = int'(d.qp) + int'(dq);
+    m = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
+    ls = (m * (rect ? scale_rect[qp % 6] : scale_square[qp % 6])) << (qp / 6);
+    bd_shift = 10 + rect + lsum - 5 + int'(dq);
+    if (!dq)
+      dz = level;
+    else if (state > 1)
+      dz = 2 * level - ((level > 0) ? 1 : (level < 0) ? -1 : 0);
+    else
+      dz = 2 * level;
+    value = (dz * ls + (64'sd1 <<< (bd_shift - 1))) >>> bd_shift;
+    if (value > 32767)
+      value = 32767;
+    if (value < -32768)
+      value = -32768;
+    return 16'(value);
+  endfunction
+
+  function automatic int next_state(input int state, input int level);
+    int table_next [4][2] = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+    return table_next[state][level & 1];
+  endfunction
+
+  // random descriptor of a legal unit
+  function automatic desc_t random_desc();
+    desc_t d;
+    d = '0;
+    d.log2w = 3'(2 + $urandom_range(4));
+    d.log2h = 3'(2 + $urandom_range(4));
+    d.trh = (d.log2w == 3'd6) ? 2'd0 : 2'($urandom_range(2));
+    d.trv = (d.log2h == 3'd6) ? 2'd0 : 2'($urandom_range(2));
+    d.comp = 2'($urandom_range(2));
+    d.inter = 1'($urandom_range(1));
+    case ($urandom_range(7))
+      0:       d.qp = 7'd0;
+      1:       d.qp = 7'd75;
+      default: d.qp = 7'($urandom_range(75));
+    endcase
+    d.slen = 1'($urandom_range(1));
+    d.dq = 1'($urandom_range(1));
+    d.sou = 1'b1;
+    return d;
+  endfunction
+
+  // random coefficient or level, with the extremes and small values favoured
+  function automatic int random_value(input int spread);
+    case ($urandom_range(15))
+      0:       return -32768;
+      1:       return 32767;
+      2:       return 0;
+      3, 4:    return int'($urandom_range(65535)) - 32768;
+      5, 6:    return int'($urandom_range(2 * spread)) - spread;
+      default: return int'($urandom_range(6)) - 3;
+    endcase
+  endfunction
+
+endpackage
