@@ -472,8 +472,10 @@ the value at (0, 0) is byte ``matrix`` of word 240 + class − 4. Words 243 to
 Both memories are reached through the AXI4-Lite windows of section 7 only
 while the engine is idle (STATUS.BUSY = 0). An access while the engine is
 busy is answered with SLVERR, does not touch the memory, and sets
-ERROR.SLIST. While an access is in progress the engine starts no new unit,
-and the stream ports hold off for at most 8 ``clk`` cycles.
+ERROR.SLIST. A refused read returns 0. A write to a low half only stores the
+staging register of section 7.3, so it is answered with OKAY whether the
+engine is busy or not. While an access is in progress the engine starts no
+new unit, and the stream ports hold off for at most 8 ``clk`` cycles.
 
 7 Registers
 ===========
@@ -530,14 +532,15 @@ low half (address 0x...0 or 0x...8) only stores the value in a staging
 register, and a write to the high half then writes the word, with the staged
 low half, to the memory. A read returns the addressed half of the word in
 the memory. A write to a list window with WSTRB other than 0xF is discarded
-with SLVERR.
+with SLVERR. Either reset clears the staging register to 0.
 
 7.4 Concurrent requests
 -----------------------
 
 The slave handles one transaction at a time. When a write (both AW and W)
 and a read are presented in the same cycle, the write is performed first and
-the read returns the value after it. A write to CONFIG takes effect on units
+the read returns the value after it. A read presented while only one of AW
+and W is valid is performed before that write. A write to CONFIG takes effect on units
 that start after its response. A unit that starts in the same ``clk`` cycle
 as a CONFIG write takes effect may see either value.
 

@@ -264,6 +264,49 @@ clock gate, with its test enable on ``scan_en``. Gates sit at unit level:
 each array, the quantizer lanes, the dequantizer lanes, each buffer's control
 and the register file.
 
+In Verilator a gated clock rises one evaluation step after ``clk``. A
+testbench that assigns an input in an initial block right after
+``@(posedge clk)`` can therefore reach a register behind a gate on the same
+edge. Testbenches change the block's inputs away from the rising edge, for
+example on the falling edge.
+
+4.5 Register file and core
+--------------------------
+
+``u_cfg`` exchanges the following signals with the core. Its outputs are
+``clk_cfg`` registers, and it takes its inputs from ``clk`` registers on
+single-cycle paths.
+
+=======================  =====  ==========================================================
+Signal                   Dir    Meaning
+=======================  =====  ==========================================================
+``cfg_mode``             out    CONFIG.MODE
+``err_clear[4:0]``       out    ERROR bits written with 1, for one ``clk_cfg`` cycle (two ``clk`` cycles)
+``status_busy``          in     STATUS.BUSY
+``err_flags[4:0]``       in     ERROR flags
+``units_in[31:0]``       in     UNITS_IN
+``units_out[31:0]``      in     UNITS_OUT
+``list_req``             out    scaling-list access request
+``list_sel``             out    0 QLIST, 1 DQLIST
+``list_we``              out    1 for a write
+``list_addr[7:0]``       out    word address
+``list_wdata[63:0]``     out    word to write
+``list_ack``             in     answer to ``list_req``
+``list_err``             in     1 with ``list_ack`` when the access was refused because the engine was busy
+``list_rdata[63:0]``     in     word read, held while ``list_ack`` is 1
+=======================  =====  ==========================================================
+
+A list access is a four-phase handshake. ``list_req`` rises only while
+``list_ack`` is 0, and ``list_sel``, ``list_we``, ``list_addr`` and
+``list_wdata`` hold from its rise up to the ``clk`` edge at which it falls.
+The core raises ``list_ack`` only while ``list_req`` is 1. ``u_cfg`` then
+lowers ``list_req``, and the core lowers ``list_ack``.
+
+A configuration reset can lower ``list_req`` before ``list_ack`` rises. The
+core then completes the memory operation that it has started, but must not
+raise ``list_ack`` for it, because ``u_cfg`` would take that answer for its
+next request.
+
 5 Memories
 ==========
 
