@@ -1,0 +1,18 @@
+// ============================================================================
+// files.f   Source list of the transform array testbench
+// ============================================================================
+
+rtl/argon_tq_pkg.sv
+rtl/clock_gate.sv
+models/ICGx1_ASAP7_75t_R.sv
+rtl/booth_recoder.sv
+rtl/booth_multiplier.sv
+rtl/array_round.sv
+rtl/array_coef_table.sv
+rtl/array_point4.sv
+rtl/array_input_buffer.sv
+rtl/array_issue.sv
+rtl/array_drain.sv
+rtl/array_result_ring.sv
+rtl/transform_array.sv
+tests/unit/array/array_tb.sv
