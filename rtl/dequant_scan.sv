@@ -71,6 +71,7 @@ module dequant_scan (
   logic [5:0]  beat_sy;
   logic [1:0]  beat_index;
   logic        beat_first;
+  logic        beat_dependent;
 
   assign accept = scan_valid && scan_ready;
 
@@ -88,6 +89,7 @@ module dequant_scan (
       beat_sy <= scan_sy;
       beat_index <= scan_beat;
       beat_first <= scan_first;
+      beat_dependent <= dependent;
     end
   end
 
@@ -127,7 +129,7 @@ module dequant_scan (
 
     // 2L - Sign(L) is {L - 1, 1} for a positive level and {L, 1} for a negative one
     always_comb begin
-      if (!dependent)
+      if (!beat_dependent)
         level_out[lane] = {level[15], level};
       else if (!odd_step)
         level_out[lane] = {level, 1'b0};

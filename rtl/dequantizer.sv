@@ -58,6 +58,19 @@ module dequantizer
     endcase
   endfunction
 
+  // (qp + extra) / 6 and (qp + extra) mod 6 as a table, which stays shallow where a divider would not
+  function automatic logic [6:0] qp_split(input logic [6:0] qp, input logic extra);
+    logic [6:0] split;
+    split = '0;
+    for (int value = 0; value <= 75; value++) begin
+      for (int step = 0; step < 2; step++) begin
+        if (qp == 7'(value) && extra == 1'(step))
+          split = {4'((value + step) / 6), 3'((value + step) % 6)};
+      end
+    end
+    return split;
+  endfunction
+
   // unit clock gate
   logic gclk;
   logic gate_enable;
@@ -81,20 +94,16 @@ module dequantizer
   logic [3:0] size_sum;
   logic [2:0] size_class;
   logic       dc_used;
-  logic [6:0] qp_dequant;
   logic [3:0] qp_div6;
   logic [2:0] qp_mod6;
   logic [4:0] shift_next;
   logic [6:0] level_scale_next;
-  logic [11:0] rounding_next;
 
   assign dependent = decode && desc.dq;
   assign size_sum = {1'b0, desc.log2w} + {1'b0, desc.log2h};
   assign size_class = (desc.log2w > desc.log2h) ? desc.log2w : desc.log2h;
   assign dc_used = desc.slen && (size_class >= 3'd4);
-  assign qp_dequant = desc.qp + 7'(dependent);
-  assign qp_div6 = 4'(qp_dequant / 7'd6);
-  assign qp_mod6 = 3'(qp_dequant % 7'd6);
+  assign {qp_div6, qp_mod6} = qp_split(desc.qp, dependent);
   assign level_scale_next = level_scale_of(qp_mod6, size_sum[0]);
 
   // With ls = m * levelScale << k, k = qP / 6 and b = bdShift, (dz * ls + 2^(b-1)) >> b
@@ -102,7 +111,6 @@ module dequantizer
   // 2^b and the rest is a multiple of it. For k < b both terms divide by 2^k, which leaves
   // (dz * m * levelScale + 2^(b-k-1)) >> (b - k). The shift below is b - k + 5.
   assign shift_next = 5'd10 + 5'(size_sum[0]) + 5'(size_sum[3:1]) + 5'(dependent) - 5'(qp_div6);
-  assign rounding_next = (shift_next >= 5'd6) ? 12'd1 << (shift_next - 5'd6) : 12'd0;
 
   // decode front end
   logic             emit_valid;
@@ -143,7 +151,6 @@ module dequantizer
   logic             group_last;
   logic [15:0]      group_tag;
   logic [6:0]       level_scale;
-  logic [11:0]      rounding;
   logic [4:0]       shift;
 
   assign group_next = decode ? emit_valid : in_valid;
@@ -158,7 +165,6 @@ module dequantizer
   always_ff @(posedge gclk) begin
     if (group_next) begin
       level_scale <= level_scale_next;
-      rounding <= rounding_next;
       shift <= shift_next;
     end
     if (decode && emit_valid) begin
@@ -190,10 +196,11 @@ module dequantizer
     .column_read   (column_read),
     .column_read_x (column_read_x),
     .dc_read       (dc_read),
+    .next_valid    (group_next),
+    .next_y0       (decode ? emit_y0 : in_y0),
     .group_valid   (group_valid),
     .group_last    (group_last),
     .group_x       (group_x),
-    .group_y0      (group_y0),
     .x             (column_x),
     .value         (factor),
     .busy          (reader_busy),
@@ -202,7 +209,8 @@ module dequantizer
     .list_rdata    (list_rdata)
   );
 
-  // control, tag and position pipeline
+  // control, tag and position pipeline, with the rounding term of a right shift
+  logic [11:0] rounding;
   logic [15:0] scale_tag;
   logic [5:0]  scale_x;
   logic [5:0]  scale_y0;
@@ -224,6 +232,7 @@ module dequantizer
 
   always_ff @(posedge gclk) begin
     if (group_valid) begin
+      rounding <= (shift >= 5'd6) ? 12'd1 << (shift - 5'd6) : 12'd0;
       scale_tag <= group_tag;
       scale_x <= column_x;
       scale_y0 <= group_y0;

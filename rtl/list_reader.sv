@@ -16,10 +16,11 @@ module list_reader
   input  logic [5:0]      column_read_x,
   input  logic            dc_read,
 
+  input  logic            next_valid,
+  input  logic [5:0]      next_y0,
   input  logic            group_valid,
   input  logic            group_last,
   input  logic [5:0]      group_x,
-  input  logic [5:0]      group_y0,
   output logic [5:0]      x,
   output logic [3:0][7:0] value,
   output logic            busy,
@@ -134,7 +135,7 @@ module list_reader
   logic       x_pop;
 
   assign x_push = col_req && !scan_mode;
-  assign x_pop = group_valid && group_last && !scan_mode;
+  assign x_pop = group_valid && group_last && !group_scan;
 
   always_ff @(posedge clk) begin
     if (x_push)
@@ -159,36 +160,52 @@ module list_reader
   end
 
   // DC value
+  logic [2:0] dc_matrix;
   logic [7:0] dc_byte;
   logic [7:0] dc_value;
 
   always_ff @(posedge clk) begin
+    if (col_req || dc_read)
+      dc_matrix <= matrix;
+  end
+
+  always_ff @(posedge clk) begin
     if (dc_arrival)
-      dc_byte <= list_rdata[{matrix, 3'b000} +: 8];
+      dc_byte <= list_rdata[{dc_matrix, 3'b000} +: 8];
   end
 
   // The DC word of column mode can arrive in the cycle that first needs it.
-  assign dc_value = dc_arrival ? list_rdata[{matrix, 3'b000} +: 8] : dc_byte;
+  assign dc_value = dc_arrival ? list_rdata[{dc_matrix, 3'b000} +: 8] : dc_byte;
+
+  // Byte indexes and selects are taken with the group, so the value select starts from registers.
+  logic [3:0][2:0] byte_index;
+  logic            list_used;
+  logic            dc_row;
+  logic            group_scan;
+
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      for (int lane = 0; lane < 4; lane++)
+        byte_index[lane] <= list_index(next_y0 + 6'(lane), desc.log2h, smallest);
+      list_used <= desc.slen;
+      dc_row <= dc_used && (next_y0 == 6'd0);
+      group_scan <= scan_mode;
+    end
+  end
 
   // per-lane values of the current group
   logic [63:0] head_word;
   logic        dc_position;
 
   assign head_word = word_store[word_read];
-  assign x = scan_mode ? group_x : x_store[x_read];
-  assign dc_position = dc_used && (x == 6'd0) && (group_y0 == 6'd0);
+  assign x = group_scan ? group_x : x_store[x_read];
+  assign dc_position = dc_row && (x == 6'd0);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [5:0] row;
-    logic [2:0] byte_index;
-
-    assign row = group_y0 + 6'(lane);
-    assign byte_index = list_index(row, desc.log2h, smallest);
-
     if (lane == 0) begin : g_dc
-      assign value[lane] = !desc.slen ? 8'd16 : dc_position ? dc_value : head_word[{byte_index, 3'b000} +: 8];
+      assign value[lane] = !list_used ? 8'd16 : dc_position ? dc_value : head_word[{byte_index[lane], 3'b000} +: 8];
     end else begin : g_plain
-      assign value[lane] = !desc.slen ? 8'd16 : head_word[{byte_index, 3'b000} +: 8];
+      assign value[lane] = !list_used ? 8'd16 : head_word[{byte_index[lane], 3'b000} +: 8];
     end
   end
 

@@ -47,6 +47,17 @@ module quantizer
     endcase
   endfunction
 
+  // qp / 6 and qp mod 6 as a table, which stays shallow where a divider would not
+  function automatic logic [6:0] qp_split(input logic [6:0] qp);
+    logic [6:0] split;
+    split = '0;
+    for (int value = 0; value <= 75; value++) begin
+      if (qp == 7'(value))
+        split = {4'(value / 6), 3'(value % 6)};
+    end
+    return split;
+  endfunction
+
   // unit clock gate
   logic gclk;
   logic gate_enable;
@@ -70,22 +81,18 @@ module quantizer
   logic [2:0]  qp_mod6;
   logic [4:0]  qbits_less13;
   logic [14:0] step_next;
-  logic [27:0] offset_next;
 
   assign size_sum = {1'b0, desc.log2w} + {1'b0, desc.log2h};
-  assign qp_div6 = 4'(desc.qp / 7'd6);
-  assign qp_mod6 = 3'(desc.qp % 7'd6);
+  assign {qp_div6, qp_mod6} = qp_split(desc.qp);
   assign qbits_less13 = 5'd6 + 5'(qp_div6) - 5'(size_sum[3:1]);
   assign step_next = step_size(qp_mod6, size_sum[0]);
-  assign offset_next = (desc.inter ? 28'd85 : 28'd171) << (qbits_less13 + 5'd4);
 
   // input stage
   logic [63:0] group_data;
-  logic [5:0]  group_y0;
   logic        group_last;
   logic [15:0] group_tag;
   logic [14:0] step;
-  logic [27:0] offset;
+  logic        inter;
   logic [4:0]  shift;
 
   always_ff @(posedge gclk) begin
@@ -98,11 +105,10 @@ module quantizer
   always_ff @(posedge gclk) begin
     if (in_valid) begin
       group_data <= in_data;
-      group_y0 <= in_y0;
       group_last <= in_col_last;
       group_tag <= in_tag;
       step <= step_next;
-      offset <= offset_next;
+      inter <= desc.inter;
       shift <= qbits_less13;
     end
   end
@@ -121,10 +127,11 @@ module quantizer
     .column_read   (1'b0),
     .column_read_x (6'd0),
     .dc_read       (1'b0),
+    .next_valid    (in_valid),
+    .next_y0       (in_y0),
     .group_valid   (group_valid),
     .group_last    (group_last),
     .group_x       (6'd0),
-    .group_y0      (group_y0),
     .x             (group_x),
     .value         (weight),
     .busy          (reader_busy),
@@ -133,8 +140,9 @@ module quantizer
     .list_rdata    (list_rdata)
   );
 
-  // control and tag pipeline
+  // control and tag pipeline, with the rounding offset (85 or 171) << (qbits - 9)
   logic [15:0] scale_tag;
+  logic [27:0] offset;
   logic [15:0] product_tag;
 
   always_ff @(posedge gclk) begin
@@ -150,8 +158,10 @@ module quantizer
   end
 
   always_ff @(posedge gclk) begin
-    if (group_valid)
+    if (group_valid) begin
       scale_tag <= group_tag;
+      offset <= (inter ? 28'd85 : 28'd171) << (shift + 5'd4);
+    end
     if (scale_valid)
       product_tag <= scale_tag;
     if (product_valid)
