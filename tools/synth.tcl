@@ -1,0 +1,63 @@
+# ============================================================================
+# synth.tcl   Synthesis of the block with gatesyn
+# ============================================================================
+
+# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_FOLDER
+if {[llength $argv] != 4} {
+    error "usage: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_FOLDER"
+}
+lassign $argv top file_list sdc out
+file mkdir $out
+
+source build/kit/kit.tcl
+set_thread_count 4
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Slow corner, LVT and RVT, SLVT barred. The cells come first because the
+# first library sets the time unit, and the macros' library is in ns.
+read_liberty -dont_use $::kit(dont_use,synth) {*}$::kit(lib,ss)
+read_liberty {*}$::kit(lib,macros)
+
+lassign $::kit(tie) tie_high high_pin tie_low low_pin
+set_tie_cells -high [list $tie_high $high_pin] -low [list $tie_low $low_pin]
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set channel [open $file_list]
+set sources [lsearch -all -inline -not [split [read $channel] \n] {}]
+close $channel
+
+# Registers keep their names and polarity, so that the equivalence check and
+# the scan swap find every one of them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$sources
+link_design $top
+
+# The wrappers' clock gates stay as instantiated, even where always enabled.
+set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synthesize -effort medium -stages $out/stages
+
+report_results                     > $out/results.txt
+report_cell_usage                  > $out/cell_usage.txt
+report_checks -path_count 20       > $out/checks.txt
+report_estimate                    > $out/estimate.txt
+write_register_record -stored        $out/registers.tsv
+write_netlist                        $out/synth.v

@@ -1,0 +1,39 @@
+# ============================================================================
+# tools.mk   Tools of the flow and their command lines
+# ============================================================================
+
+THREADS := 4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_FOLDER
+SYNTH_RUN := gatesyn tools/synth.tcl
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# laypnr runs each stage script with OpenROAD's commands. --no-guess stops
+# at a constraint that matches nothing or a value that it would default.
+# STA-9764 is passed because the flow's own check reads check_setup's list,
+# in which the forwarded clock port clk_cfg_out is no real endpoint.
+# $(call PNR_RUN,LOG_STEM,SCRIPT)
+PNR_RUN = FLOW_STAGE_HOOK=tools/hooks/stage_end.tcl \
+    laypnr -threads $(THREADS) --no-guess --allow STA-9764 \
+    --run-record $(1).run.json -exit $(2) > $(1).log 2>&1
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# $(call SIM_RUN,FILE_LIST,TOP,SEED)
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# $(call EQUIV_RUN,TOP,FILE_LIST,NETLIST,STAGES,OUT_FOLDER)
+EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
