@@ -107,18 +107,21 @@ ingress register                           1      1
 forward horizontal, last row               4      5
 register transpose                         1      6
 forward vertical, four columns             3 + 4  13
-quantizer                                  3      16
-dequantizer                                3      19
-inverse vertical, last column              4      23
-register transpose                         1      24
-inverse horizontal, four rows              3 + 4  31
-egress register                            1      32
+quantizer                                  1 + 3  17
+dequantizer                                1 + 3  21
+inverse vertical, last column              4      25
+register transpose                         1      26
+inverse horizontal, four rows              3 + 4  33
+egress register                            1      34
 =========================================  =====  =====
 
-Edges are counted from the transfer of the last residual beat. The table
-holds at every multiplier count, because the 4-point stages do not use the
-general multipliers. Any stage added later counts against the two spare
-cycles.
+Edges are counted from the transfer of the last residual beat, and every
+step counts the edge at which it takes its input. The quantizer and the
+dequantizer each take a group one edge after it is valid and give the
+result three edges later. The table holds at every multiplier count,
+because the 4-point stages do not use the general multipliers. The loop
+meets the 34-cycle bound with no spare cycle, so no stage can be added to
+it.
 
 2.4 Array occupancy
 -------------------
