@@ -342,9 +342,13 @@ Path                                           Plan
 =============================================  ===================================================================
 coefficient table and direction into products  table output and select registered per multiplier a stage ahead, duplicated per multiplier group
 transpose read, bank mux, array operand        macro output (218 ps plus derate) and mux into a register next to the banks, then a full cycle to the array
-quantizer rounding multiply                    product in the first stage, offset, shift and clip in the second, sign in the third, on LVT
+quantizer rounding multiply                    scale QS × w and magnitude in the first stage, product and offset in the second, shift, clip and sign in the third, on LVT
 port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only
 =============================================  ===================================================================
+
+The list weight w of a group can reach the quantizer at the edge that takes
+the group, so the scale is formed in the first stage and the 16 x 19-bit
+product in the second.
 
 Long paths are fixed in the RTL until placed timing at SS is within 5% of
 the period.
