@@ -1,0 +1,218 @@
+# ============================================================================
+# cts.tcl   Clock tree, macro clock pins and post-tree repair
+# ============================================================================
+
+source flow/stage.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+read_corner_views
+read_db $layout_dir/3_3_detail_place.odb
+read_constraints
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Tree cells
+# ============================================================================
+
+# The kit set-up holds LVT and RVT libraries alone. The tree takes its LVT
+# buffers of drive 4 and up, for the shortest insertion delay.
+set tree_buffers {}
+foreach cell [get_lib_cells */BUFx*_ASAP7_75t_L] {
+    set name [get_name $cell]
+    if {[regexp {^BUFx([0-9]+)f?_} $name -> drive] && $drive >= 4} { lappend tree_buffers $name }
+}
+set tree_buffers [lsort -unique -dictionary $tree_buffers]
+foreach name $tree_buffers {
+    foreach pattern $kit(dont_use,layout) {
+        if {[string match $pattern $name]} { error "cts: tree buffer $name is barred by $pattern" }
+    }
+}
+if {![llength $tree_buffers]} { error "cts: no LVT buffer in the kit's libraries" }
+puts "cts: tree buffers $tree_buffers"
+
+# The trunk is routed on M5 and M6, so it is estimated there.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Divider gate
+# ============================================================================
+
+# clk_cfg leaves u_clkdiv through one gate. The gate stands under the clk
+# port, so that it hangs on an early branch and the configuration
+# registers keep their own short tree within the divided clock's cap.
+set divider_gate [get_cells -filter "ref_name =~ ICG*" u_clkdiv.*]
+if {[llength $divider_gate] != 1} { error "cts: expected one clock gate in u_clkdiv" }
+set gate_inst [$block findInst [get_full_name $divider_gate]]
+
+set clk_box [[$block findBTerm clk] getBBox]
+set core    [$block getCoreArea]
+set gate_x  [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
+set row_h   [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y  [expr {[$core yMax] - 4 * $row_h}]
+$gate_inst setLocation $gate_x $gate_y
+detailed_placement
+puts [format "cts: divider gate at %.2f %.2f um" \
+    [expr {double([lindex [$gate_inst getLocation] 0]) / $dbu}] \
+    [expr {double([lindex [$gate_inst getLocation] 1]) / $dbu}]]
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The tree builder would put the ten macros on a tree of their own, clocked
+# well ahead of their registers. Their clock pins leave the net before the
+# tree and hang on the register tree after it.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name   [$inst getName]
+    set prefix [string range $name 0 [string last . $name]]
+    lassign [centre $inst] macro_x macro_y
+
+    set clock_pins {}
+    set sibling ""
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {![get_property $pin is_clock]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lappend clock_pins [$iterm getMTerm]
+
+        # The nearest register of the same wrapper on the same clock net
+        set best ""
+        foreach other [[$iterm getNet] getITerms] {
+            set other_inst [$other getInst]
+            if {![string match $prefix* [$other_inst getName]]} continue
+            if {![string match SDFH* [[$other_inst getMaster] getName]]} continue
+            lassign [centre $other_inst] x y
+            set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best    $distance
+                set sibling [$other_inst getName]
+            }
+        }
+        $iterm disconnect
+    }
+    if {$sibling eq ""} { error "cts: no register of [string trimright $prefix .] shares the clock of $name" }
+    lappend macro_clocks [list $name $clock_pins $sibling]
+}
+puts "cts: [llength $macro_clocks] macros taken off the tree"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list   $tree_buffers \
+    -root_buf   [lindex $tree_buffers end] \
+    -max_skew   50 \
+    -max_sink_slew 60
+
+# ============================================================================
+# Macros on the register tree
+# ============================================================================
+
+# Each macro's two clock pins load 50 fF, as much as a full leaf of
+# registers, so a buffer of its own beside the pins takes that load. It is
+# fed two tree levels above the leaf of the macro's input registers, never
+# across a clock gate. The macro is then clocked one buffer ahead of those
+# registers, which pays for most of its 50 ps of input hold, and no leaf is
+# thrown off balance.
+set macro_buffer [lindex $tree_buffers end-2]
+set master [[ord::get_db] findMaster $macro_buffer]
+
+proc upstream_net {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+set macro_buffers {}
+foreach entry $macro_clocks {
+    lassign $entry name clock_pins sibling
+    set inst     [$block findInst $name]
+    set leaf_net [[[$block findInst $sibling] findITerm CLK] getNet]
+    set branch   [upstream_net $leaf_net 2]
+
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _} $name]]
+    set output [odb::dbNet_create $block clknet_macro_[string map {. _} $name]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $output
+    foreach mterm $clock_pins { [$inst findITerm [$mterm getName]] connect $output }
+
+    # The buffer stands just outside the macro, level with its first clock pin.
+    set pin_box [[$inst findITerm [[lindex $clock_pins 0] getName]] getBBox]
+    set macro_box [$inst getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set pin_x [expr {[$macro_box xMin] - 2 * [$master getWidth]}]
+    } else {
+        set pin_x [expr {[$macro_box xMax] + [$master getWidth]}]
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [$buffer getName]
+    puts "cts: $name on [$buffer getName] from [$branch getName]"
+}
+detailed_placement
+set_dont_touch [get_cells $macro_buffers]
+
+# ============================================================================
+# Constraints with the tree
+# ============================================================================
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold into the macros needs 50 ps at every corner. The margin covers the
+# difference between placed estimates and extracted wires.
+repair_timing -setup
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set report $layout_dir/4_1_cts
+report_cts -out_file $report.cts.txt
+report_clock_skew                                        > $report.skew.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+check_supplies    4_1_cts
+check_constrained 4_1_cts
+
+save_stage 4_1_cts
