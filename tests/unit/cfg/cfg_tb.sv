@@ -339,7 +339,8 @@ module cfg_tb;
   // edge would reach the registers behind the clock gates one delta late,
   // after they had taken the new value.
 
-  int response_delay = 0;
+  int response_delay    = 0;
+  int read_address_edge = 0;
 
   task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
@@ -410,6 +411,8 @@ module cfg_tb;
       if (fire_ar)
         arvalid = 1'b0;
       if (cfg_tick) begin
+        if (arvalid && arready)
+          read_address_edge = edge_count + 1;
         if (rvalid && !rready) begin
           if (delay < response_delay && held !== rdata)
             fail("read data changed while rvalid = 1");
@@ -512,20 +515,26 @@ module cfg_tb;
       expect_equal($sformatf("cfg_rst after edge %0d", k), 64'(cfg_rst), 64'(k < 6));
       expect_equal($sformatf("core_rst after edge %0d", k), 64'(core_rst), 64'(k < 7));
     end
+
+    // no unknown control output after the reset
+    checks++;
+    if ($isunknown({awready, wready, bvalid, bresp, arready, rvalid, rresp, cfg_mode, err_clear, list_req, cfg_tick, cfg_busy}))
+      fail("a control output is unknown after the block reset");
   endtask
 
-  // The access starts in the first clk_cfg cycle after the configuration
-  // domain leaves reset, while the release is still being checked.
+  // A read is presented from the release on, so it is pending in the first
+  // clk_cfg cycle after the configuration domain leaves reset. Its address
+  // handshake must not come before edge 8.
   task automatic release_and_access(input logic [31:0] config_value);
+    int release_edge;
+    release_edge = edge_count;
     fork
       check_block_release();
-      begin
-        @(negedge clk);
-        while (cfg_rst)
-          @(negedge clk);
-        read_check(ADDR_CONFIG, config_value, OKAY);
-      end
+      read_check(ADDR_CONFIG, config_value, OKAY);
     join
+    checks++;
+    if (read_address_edge - release_edge < 8)
+      fail($sformatf("read address taken on edge %0d of the reset sequence", read_address_edge - release_edge));
   endtask
 
   task automatic block_reset(input int cycles);
