@@ -248,16 +248,115 @@ ahead of each multiplier, and multipliers use Booth recoding.
 4.3 Quantizer and dequantizer
 -----------------------------
 
-Both take a column group: four values of one column x, rows y0 to y0 + 3,
-and give results a fixed three cycles later, without back-pressure. The
-list word of column x is requested with ``col_req`` at least three cycles
-before the first group of that column, so the list read adds no latency.
-The dequantizer also takes the decode stream in coding order, with the
-subblock origin and beat index from ``u_coef_in``, runs the
-dependent-quantization state across the four lanes in stream order, and
-gives column groups once a subblock is complete. Both read their list
-memory through the sequencer, which gives the port to the AXI4-Lite side
-only while the engine is idle.
+Both units take a column group, four values of one column x in rows y0 to
+y0 + 3, and give the result exactly three cycles later, without
+back-pressure. Each has four lanes, its own list reader and one unit clock
+gate ``u_cg``, which is enabled in reset and whenever a request, group, beat,
+result or list read is in flight. The dequantizer also takes the decode
+stream from ``u_coef_in`` in coding order. Both read their list memory
+through the sequencer, which gives the port to the AXI4-Lite side only while
+the engine is idle.
+
+The ports of both units are as follows.
+
+==================  =====  =====  ==========================================================
+Port                Dir    Width  Meaning
+==================  =====  =====  ==========================================================
+``clk``             in     1      core clock
+``rst``             in     1      core reset flag, synchronous
+``scan_en``         in     1      test enable of ``u_cg``
+``desc``            in     23     legalized descriptor (``desc_t``)
+``col_req``         in     1      announces the next column of the unit
+``col_x``           in     6      column announced by ``col_req``
+``in_valid``        in     1      column group
+``in_data``         in     64     rows ``in_y0`` to ``in_y0`` + 3 of the column, lane 0 first
+``in_y0``           in     6      first row of the group
+``in_col_last``     in     1      last group of the column
+``in_tag``          in     16     returned with the result
+``out_valid``       out    1      result group
+``out_data``        out    64     four levels (quantizer) or coefficients (dequantizer)
+``out_tag``         out    16     ``in_tag`` of the group
+``list_ren``        out    1      list memory read request
+``list_addr``       out    8      list word address
+``list_rdata``      in     64     list word
+==================  =====  =====  ==========================================================
+
+The dequantizer has the following ports in addition.
+
+==================  =====  =====  ==========================================================
+Port                Dir    Width  Meaning
+==================  =====  =====  ==========================================================
+``decode``          in     1      the unit takes the decode stream, and ``desc.dq`` applies
+``scan_valid``      in     1      decode beat
+``scan_ready``      out    1
+``scan_data``       in     64     four levels in coding order, lane 0 first
+``scan_sx``         in     6      column of the beat's subblock origin
+``scan_sy``         in     6      row of the beat's subblock origin
+``scan_beat``       in     2      beat of the subblock, 0 for positions 15 to 12, 3 for 3 to 0
+``scan_first``      in     1      first beat of the unit
+``out_x``           out    6      column of the result group
+``out_y0``          out    6      first row of the result group
+==================  =====  =====  ==========================================================
+
+A group taken at edge t gives ``out_valid`` = 1 right after edge t + 3, and
+``out_valid`` is 0 after every other edge. ``desc`` and ``decode`` must hold
+from the cycle that presents a unit's first ``col_req``, group or beat until
+the edge that registers its last result. In decode the dequantizer
+dequantizes with ``dq`` = ``desc.dq``, and otherwise with ``dq`` = 0.
+
+The list reads of column mode follow these rules.
+
+* A column is announced by ``col_req`` before its groups, and columns are
+  announced in the order of their groups. With ``slen`` = 1, ``col_req``
+  is taken at least three edges before the column's first group. With
+  ``slen`` = 0 it may be taken at the edge of that group.
+* The unit drives ``list_ren`` and ``list_addr`` from ``col_req`` and
+  ``col_x`` in the same cycle. The sequencer passes them to the wrapper
+  unregistered, so a request driven before edge e has its word on
+  ``list_rdata`` right after edge e + 2. The word is queued until the last
+  group of its column has been taken.
+* At most four columns are open at once. A column opens at the edge that
+  takes its ``col_req`` and closes at the edge after the one that takes its
+  ``in_col_last`` group. A ``col_req`` may be taken at an edge at which
+  another column closes.
+* For a unit of class 4 or above with ``slen`` = 1, the unit reads the DC
+  word in the cycle after the ``col_req`` of column 0, so no ``col_req`` is
+  given in that cycle. The DC word may arrive in the cycle that first needs
+  it and is then taken from ``list_rdata`` directly.
+
+In decode the dequantizer runs QState across lanes 0 to 3 and across the
+beats, from 0 at each ``scan_first`` beat, and writes each level into a 4x4
+store of its subblock. The four beats of a subblock come in beat order, and
+the subblocks of a unit in stream order. The store gives the columns
+x = sx + 3, sx + 2, sx + 1 and sx, rows sy to sy + 3, each as soon as its
+last level is stored. The next subblock then only overwrites columns that
+have left, and one beat a cycle is sustained with a single store. With the
+beats of a subblock taken at edges a0 to a3, its results appear right after
+edges a1 + 6, a2 + 6, a3 + 6 and a3 + 7, in that column order. The list
+word of column sx + 3 − b is read in the cycle after beat b is taken.
+``scan_ready`` is 0 in reset and until the first edge after it, and for one
+cycle after a ``scan_first`` beat of a unit of class 4 or above with
+``slen`` = 1, which leaves the list port free for the DC word. ``out_tag``
+has no meaning in decode.
+
+The stages of the two units are as follows.
+
+=====  ==========================================  ============================================
+Stage  Quantizer                                   Dequantizer
+=====  ==========================================  ============================================
+0      group, tag, QS, qbits and list selects      level or dz, position, levelScale and shift
+1      S = (QS × w) >> 4, magnitude of C           m × levelScale, rounding term
+2      magnitude × S + add, bits 33 to 13          dz × m × levelScale + rounding term
+3      shift, clip to 32767, sign                  shift by bdShift − qP / 6, Clip16
+=====  ==========================================  ============================================
+
+Stage 0 registers what arrives with the group. The dequantizer shifts
+dz × m × levelScale left by qP / 6 − bdShift, or right by bdShift − qP / 6
+after adding half the unit of the shift. This equals the shift by bdShift of
+dz × ls with its rounding term, because ls carries the factor 2^(qP / 6).
+The DC byte can pass from ``list_rdata`` into the first multiplier within
+one cycle, so ``list_rdata`` must come from the wrapper's read register
+without logic on the way.
 
 4.4 Clock gates
 ---------------
