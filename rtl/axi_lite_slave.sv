@@ -5,7 +5,8 @@
 module axi_lite_slave (
   input  logic        clk_cfg,
   input  logic        cfg_rst,
-  input  logic        scan_en,
+  output logic        capture,
+  input  logic        capture_clk,
 
   input  logic        awvalid,
   output logic        awready,
@@ -42,7 +43,6 @@ module axi_lite_slave (
   logic rvalid_q;
   logic response_error;
   logic idle;
-  logic capture_clk;
 
   // transaction state
   assign idle = ~(write_accept | read_accept | executing | bvalid_q | rvalid_q);
@@ -79,13 +79,8 @@ module axi_lite_slave (
     end
   end
 
-  // request capture
-  clock_gate u_cg (
-    .clk         (clk_cfg),
-    .enable      (write_accept | read_accept),
-    .test_enable (scan_en),
-    .gclk        (capture_clk)
-  );
+  // request capture, on a clock gated by capture
+  assign capture = write_accept | read_accept;
 
   always_ff @(posedge capture_clk) begin
     req_write <= write_accept;

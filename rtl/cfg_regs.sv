@@ -55,36 +55,46 @@ module cfg_regs #(
   logic        resp_valid;
   logic        resp_error;
   logic [31:0] resp_rdata;
+  logic        capture;
+  logic        capture_clk;
+
+  clock_gate u_cg (
+    .clk         (clk_cfg),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
 
   axi_lite_slave u_slave (
-    .clk_cfg    (clk_cfg),
-    .cfg_rst    (cfg_rst),
-    .scan_en    (scan_en),
-    .awvalid    (cfg_awvalid),
-    .awready    (cfg_awready),
-    .awaddr     (cfg_awaddr),
-    .wvalid     (cfg_wvalid),
-    .wready     (cfg_wready),
-    .wdata      (cfg_wdata),
-    .wstrb      (cfg_wstrb),
-    .bvalid     (cfg_bvalid),
-    .bready     (cfg_bready),
-    .bresp      (cfg_bresp),
-    .arvalid    (cfg_arvalid),
-    .arready    (cfg_arready),
-    .araddr     (cfg_araddr),
-    .rvalid     (cfg_rvalid),
-    .rready     (cfg_rready),
-    .rdata      (cfg_rdata),
-    .rresp      (cfg_rresp),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .req_wstrb  (req_wstrb),
-    .resp_valid (resp_valid),
-    .resp_error (resp_error),
-    .resp_rdata (resp_rdata)
+    .clk_cfg     (clk_cfg),
+    .cfg_rst     (cfg_rst),
+    .capture     (capture),
+    .capture_clk (capture_clk),
+    .awvalid     (cfg_awvalid),
+    .awready     (cfg_awready),
+    .awaddr      (cfg_awaddr),
+    .wvalid      (cfg_wvalid),
+    .wready      (cfg_wready),
+    .wdata       (cfg_wdata),
+    .wstrb       (cfg_wstrb),
+    .bvalid      (cfg_bvalid),
+    .bready      (cfg_bready),
+    .bresp       (cfg_bresp),
+    .arvalid     (cfg_arvalid),
+    .arready     (cfg_arready),
+    .araddr      (cfg_araddr),
+    .rvalid      (cfg_rvalid),
+    .rready      (cfg_rready),
+    .rdata       (cfg_rdata),
+    .rresp       (cfg_rresp),
+    .req_valid   (req_valid),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_wstrb   (req_wstrb),
+    .resp_valid  (resp_valid),
+    .resp_error  (resp_error),
+    .resp_rdata  (resp_rdata)
   );
 
   // address decode
