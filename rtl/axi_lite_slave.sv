@@ -47,9 +47,9 @@ module axi_lite_slave (
   // transaction state
   assign idle = ~(write_accept | read_accept | executing | bvalid_q | rvalid_q);
 
-  // READY is a register, so the slave waits until AW and W are both valid
-  // before it accepts a write. A write and a read that arrive together are
-  // therefore taken write first.
+  // READY comes from a register, so a write is accepted only after AW and W
+  // have both been seen valid. It takes priority over a read presented in
+  // the same cycle.
   always_ff @(posedge clk_cfg) begin
     if (cfg_rst) begin
       write_accept <= 1'b0;
