@@ -1,0 +1,153 @@
+# ============================================================================
+# Makefile   Kit, synthesis, layout and checks of argon_tq
+# ============================================================================
+
+include tools/tools.mk
+
+TOP     := argon_tq
+KIT     := build/kit
+IMPL    := build/impl
+SYNTH   := $(IMPL)/synth
+LAYOUT  := $(IMPL)/layout
+STAMPS  := $(IMPL)/stamps
+SIGNOFF := signoff/argon_tq.toml
+DESIGN  := design.json
+
+# RTL sources in the order of the design description
+RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
+
+.PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults \
+        check-vt early equiv signoff-bench image ci FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage reruns after an edit and not after a touch.
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+
+$(eval $(call content_stamp,kit,flow/kit/make_kit.tcl flow/kit/check_vt.tcl))
+
+$(KIT)/kit.tcl: $(STAMPS)/kit.sum
+	tclsh flow/kit/make_kit.tcl $(KIT)
+	tclsh flow/kit/check_vt.tcl $(KIT)
+
+kit: $(KIT)/kit.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN) tools/synth.tcl constraints/func.sdc $(KIT)/kit.tcl))
+
+$(SYNTH)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.tcl
+	@test -n "$(RTL_FILES)" || (echo "synth: $(DESIGN) lists no RTL files" >&2; exit 1)
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
+	$(SYNTH_RUN) $(TOP) $(SYNTH)/files.f constraints/func.sdc $(SYNTH) > $(SYNTH).log 2>&1 \
+	    || (tail -30 $(SYNTH).log; exit 1)
+	grep -h "FLOW-040" $(SYNTH).log
+	tclsh flow/kit/check_vt.tcl $(SYNTH)/synth.v
+
+synth: $(SYNTH)/synth.v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+FLOW_COMMON := flow/stage.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc \
+               tools/hooks/stage_end.tcl $(KIT)/kit.tcl
+
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS)
+define layout_stage
+$(eval $(call content_stamp,$(1),flow/$(2).tcl $(FLOW_COMMON)))
+$(LAYOUT)/$(1).odb: $(3) $(STAMPS)/$(1).sum
+	@mkdir -p $(LAYOUT)
+	@echo "layout: $(1)"
+	@LAYOUT_DIR=$(LAYOUT) NETLIST=$(SYNTH)/synth.v $$(call PNR_RUN,$(LAYOUT)/$(1),flow/$(2).tcl) \
+	    || (tail -30 $(LAYOUT)/$(1).log; exit 1)
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH)/synth.v))
+$(eval $(call layout_stage,2_2_pins,pins,$(LAYOUT)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_taps,taps,$(LAYOUT)/2_2_pins.odb))
+$(eval $(call layout_stage,2_4_pdn,pdn,$(LAYOUT)/2_3_taps.odb))
+$(eval $(call layout_stage,2_5_scan_swap,scan_swap,$(LAYOUT)/2_4_pdn.odb))
+$(eval $(call layout_stage,3_1_global_place,global_place,$(LAYOUT)/2_5_scan_swap.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(LAYOUT)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_3_detail_place,detail_place,$(LAYOUT)/3_2_scan_stitch.odb))
+
+floorplan: $(LAYOUT)/2_5_scan_swap.odb
+ci-flow:   $(LAYOUT)/3_2_scan_stitch.odb
+place:     $(LAYOUT)/3_3_detail_place.odb
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+check-floorplan: place
+	DEF=$(LAYOUT)/floorplan.def STAGE=floorplan openroad -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT)/check_floorplan.log 2>&1 || (grep check_floorplan $(LAYOUT)/check_floorplan.log; exit 1)
+	DEF=$(LAYOUT)/placed.def STAGE=placed openroad -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT)/check_placed.log 2>&1 || (grep check_floorplan $(LAYOUT)/check_placed.log; exit 1)
+	grep -h "check_floorplan: PASS" $(LAYOUT)/check_floorplan.log $(LAYOUT)/check_placed.log
+
+# The faulty case must fail, and for the faults planted in it.
+check-floorplan-faults: kit
+	@mkdir -p $(IMPL)
+	! DEF=tests/cases/floorplan_faults.def STAGE=placed openroad -exit scripts/check_floorplan.tcl \
+	    > $(IMPL)/check_faults.log 2>&1
+	grep -q "FAIL outline: die 120.00 x 120.00" $(IMPL)/check_faults.log
+	grep -q "FAIL orientation: u_slist_q.u_ram faces east" $(IMPL)/check_faults.log
+	grep -q "FAIL pins: resid_in_tvalid on the east edge" $(IMPL)/check_faults.log
+	grep -q "FAIL pins: coef_in_tvalid on M8" $(IMPL)/check_faults.log
+	@echo "check-floorplan-faults: the check failed on each planted fault"
+
+check-vt: place
+	tclsh flow/kit/check_vt.tcl $(KIT) $(SYNTH)/synth.v $(LAYOUT)/placed.def
+
+equiv: $(SYNTH)/synth.v
+	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(SYNTH)/synth.v,$(SYNTH)/stages,$(IMPL)/equiv)
+
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+
+early: place
+	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out $(IMPL)/signoff/early
+
+signoff-bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(IMPL)/signoff/bench
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+image: doc/layout_placed.png
+
+doc/layout_placed.png: $(LAYOUT)/3_3_detail_place.odb flow/image.tcl
+	DEF=$(LAYOUT)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
+	    > $(LAYOUT)/image.log 2>&1 || (tail -20 $(LAYOUT)/image.log; exit 1)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: signoff-bench ci-flow place early check-floorplan check-floorplan-faults check-vt equiv
+	@echo "ci: all checks passed"
+
+FORCE:
