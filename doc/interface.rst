@@ -415,7 +415,7 @@ Quantity           Value
 QS                 {26214, 23302, 20560, 18396, 16384, 14564}[``qp`` mod 6] if rect = 0, else {18396, 16384, 14564, 13107, 11651, 10280}[``qp`` mod 6]
 w                  16 if ``slen`` = 0, else the quantizer weight WQ at (x, y) (section 6)
 S                  (QS × w) >> 4
-qbits              19 + ``qp`` / 6 − lsum, with integer division
+qbits              19 + ``qp`` / 6 − lsum − rect, with integer division
 add                (``inter`` ? 85 : 171) << (qbits − 9)
 level magnitude    Min(32767, (\|C\| × S + add) >> qbits)
 level              the magnitude with the sign of C (0 stays 0)
