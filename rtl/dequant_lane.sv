@@ -29,14 +29,14 @@ module dequant_lane (
     end
   end
 
-  // The product stays below 2^31 in magnitude: 2^16 * 255 * 102 plus the rounding term.
+  // The product fits 32 bits, because 2^16 * 255 * 102 plus the rounding term is below 2^31.
   logic signed [15:0] scale_signed;
-  logic signed [12:0] rounding_signed;
+  logic signed [31:0] rounding_signed;
   logic signed [31:0] product_next;
   logic signed [31:0] product;
 
   assign scale_signed = {1'b0, scale};
-  assign rounding_signed = {1'b0, rounding};
+  assign rounding_signed = {20'd0, rounding};
   assign product_next = scaled_level * scale_signed + rounding_signed;
 
   always_ff @(posedge clk) begin

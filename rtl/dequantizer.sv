@@ -109,7 +109,7 @@ module dequantizer
   // With ls = m * levelScale << k, k = qP / 6 and b = bdShift, (dz * ls + 2^(b-1)) >> b
   // equals dz * m * levelScale << (k - b) for k >= b, because the rounding term is below
   // 2^b and the rest is a multiple of it. For k < b both terms divide by 2^k, which leaves
-  // (dz * m * levelScale + 2^(b-k-1)) >> (b - k). The shift below is b - k + 5.
+  // (dz * m * levelScale + 2^(b-k-1)) >> (b - k).
   assign shift_next = 5'd10 + 5'(size_sum[0]) + 5'(size_sum[3:1]) + 5'(dependent) - 5'(qp_div6);
 
   // decode front end

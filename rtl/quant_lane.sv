@@ -36,7 +36,7 @@ module quant_lane (
   logic [20:0] product_high;
   logic        product_negative;
 
-  assign product = magnitude * scale + offset;
+  assign product = magnitude * scale + {6'd0, offset};
 
   always_ff @(posedge clk) begin
     if (product_load) begin

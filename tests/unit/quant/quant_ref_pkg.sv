@@ -61,59 +61,61 @@ package quant_ref_pkg;
 
   // quantization of one coefficient
   function automatic logic [15:0] quantize(input longint seed, input desc_t d, input int x, input int y, input int c);
-    int qs_square [6] = '{26214, 23302, 20560, 18396, 16384, 14564};
-    int qs_rect [6] = '{18396, 16384, 14564, 13107, 11651, 10280};
-    int rect;
-    int lsum;
+    longint qs_square [6] = '{26214, 23302, 20560, 18396, 16384, 14564};
+    longint qs_rect [6] = '{18396, 16384, 14564, 13107, 11651, 10280};
+    longint size_sum;
+    longint qp;
+    longint value;
     longint qs;
     longint w;
     longint s;
     longint qbits;
     longint add;
     longint magnitude;
-    rect = (int'(d.log2w) + int'(d.log2h)) % 2;
-    lsum = (int'(d.log2w) + int'(d.log2h)) / 2;
-    qs = rect ? qs_rect[d.qp % 6] : qs_square[d.qp % 6];
+    size_sum = longint'(d.log2w) + longint'(d.log2h);
+    qp = longint'(d.qp);
+    value = longint'(c);
+    qs = (size_sum % 2 == 1) ? qs_rect[3'(qp % 6)] : qs_square[3'(qp % 6)];
     w = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
     s = (qs * w) >> 4;
-    qbits = 19 + d.qp / 6 - lsum;
+    qbits = 19 + qp / 6 - size_sum / 2;
     add = (d.inter ? 64'sd85 : 64'sd171) << (qbits - 9);
-    magnitude = ((c < 0 ? -c : c) * s + add) >> qbits;
+    magnitude = ((value < 0 ? -value : value) * s + add) >> qbits;
     if (magnitude > 32767)
       magnitude = 32767;
-    return 16'((c < 0) ? -magnitude : magnitude);
+    return 16'((value < 0) ? -magnitude : magnitude);
   endfunction
 
   // dequantization of one level, with the dependent-quantization state before it
   function automatic logic [15:0] dequantize(input longint seed, input desc_t d, input bit dq, input int x, input int y, input int level, input int state);
-    int scale_square [6] = '{40, 45, 51, 57, 64, 72};
-    int scale_rect [6] = '{57, 64, 72, 80, 90, 102};
-    int rect;
-    int lsum;
-    int qp;
+    longint scale_square [6] = '{40, 45, 51, 57, 64, 72};
+    longint scale_rect [6] = '{57, 64, 72, 80, 90, 102};
+    longint size_sum;
+    longint qp;
+    longint value;
     longint m;
     longint ls;
     longint bd_shift;
     longint dz;
-    longint value;
-    rect = (int'(d.log2w) + int'(d.log2h)) % 2;
-    lsum = (int'(d.log2w) + int'(d.log2h)) / 2;
-    qp = int'(d.qp) + int'(dq);
+    longint result;
+    size_sum = longint'(d.log2w) + longint'(d.log2h);
+    qp = longint'(d.qp) + longint'(dq);
+    value = longint'(level);
     m = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
-    ls = (m * (rect ? scale_rect[qp % 6] : scale_square[qp % 6])) << (qp / 6);
-    bd_shift = 10 + rect + lsum - 5 + int'(dq);
+    ls = (m * ((size_sum % 2 == 1) ? scale_rect[3'(qp % 6)] : scale_square[3'(qp % 6)])) << (qp / 6);
+    bd_shift = 10 + size_sum % 2 + size_sum / 2 - 5 + longint'(dq);
     if (!dq)
-      dz = level;
+      dz = value;
     else if (state > 1)
-      dz = 2 * level - ((level > 0) ? 1 : (level < 0) ? -1 : 0);
+      dz = 2 * value - ((value > 0) ? 64'sd1 : (value < 0) ? -64'sd1 : 64'sd0);
     else
-      dz = 2 * level;
-    value = (dz * ls + (64'sd1 <<< (bd_shift - 1))) >>> bd_shift;
-    if (value > 32767)
-      value = 32767;
-    if (value < -32768)
-      value = -32768;
-    return 16'(value);
+      dz = 2 * value;
+    result = (dz * ls + (64'sd1 <<< (bd_shift - 1))) >>> bd_shift;
+    if (result > 32767)
+      result = 32767;
+    if (result < -32768)
+      result = -32768;
+    return 16'(result);
   endfunction
 
   function automatic int next_state(input int state, input int level);
