@@ -127,6 +127,7 @@ module list_reader
   end
 
   // column queue of column mode
+  logic       group_scan;
   logic [5:0] x_store [DEPTH];
   logic [1:0] x_write;
   logic [1:0] x_read;
@@ -181,7 +182,6 @@ module list_reader
   logic [3:0][2:0] byte_index;
   logic            list_used;
   logic            dc_row;
-  logic            group_scan;
 
   always_ff @(posedge clk) begin
     if (next_valid) begin

@@ -59,10 +59,31 @@ package quant_ref_pkg;
     return (n > 32) ? 32 : n;
   endfunction
 
+  // QS and levelScale of qp mod 6
+  function automatic longint step_size(input longint phase, input bit rect);
+    case (phase)
+      0:       return rect ? 18396 : 26214;
+      1:       return rect ? 16384 : 23302;
+      2:       return rect ? 14564 : 20560;
+      3:       return rect ? 13107 : 18396;
+      4:       return rect ? 11651 : 16384;
+      default: return rect ? 10280 : 14564;
+    endcase
+  endfunction
+
+  function automatic longint level_scale(input longint phase, input bit rect);
+    case (phase)
+      0:       return rect ? 57 : 40;
+      1:       return rect ? 64 : 45;
+      2:       return rect ? 72 : 51;
+      3:       return rect ? 80 : 57;
+      4:       return rect ? 90 : 64;
+      default: return rect ? 102 : 72;
+    endcase
+  endfunction
+
   // quantization of one coefficient
   function automatic logic [15:0] quantize(input longint seed, input desc_t d, input int x, input int y, input int c);
-    longint qs_square [6] = '{26214, 23302, 20560, 18396, 16384, 14564};
-    longint qs_rect [6] = '{18396, 16384, 14564, 13107, 11651, 10280};
     longint size_sum;
     longint qp;
     longint value;
@@ -75,7 +96,7 @@ package quant_ref_pkg;
     size_sum = longint'(d.log2w) + longint'(d.log2h);
     qp = longint'(d.qp);
     value = longint'(c);
-    qs = (size_sum % 2 == 1) ? qs_rect[3'(qp % 6)] : qs_square[3'(qp % 6)];
+    qs = step_size(qp % 6, size_sum % 2 == 1);
     w = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
     s = (qs * w) >> 4;
     qbits = 19 + qp / 6 - size_sum / 2;
@@ -88,8 +109,6 @@ package quant_ref_pkg;
 
   // dequantization of one level, with the dependent-quantization state before it
   function automatic logic [15:0] dequantize(input longint seed, input desc_t d, input bit dq, input int x, input int y, input int level, input int state);
-    longint scale_square [6] = '{40, 45, 51, 57, 64, 72};
-    longint scale_rect [6] = '{57, 64, 72, 80, 90, 102};
     longint size_sum;
     longint qp;
     longint value;
@@ -102,7 +121,7 @@ package quant_ref_pkg;
     qp = longint'(d.qp) + longint'(dq);
     value = longint'(level);
     m = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
-    ls = (m * ((size_sum % 2 == 1) ? scale_rect[3'(qp % 6)] : scale_square[3'(qp % 6)])) << (qp / 6);
+    ls = (m * level_scale(qp % 6, size_sum % 2 == 1)) << (qp / 6);
     bd_shift = 10 + size_sum % 2 + size_sum / 2 - 5 + longint'(dq);
     if (!dq)
       dz = value;
@@ -119,8 +138,12 @@ package quant_ref_pkg;
   endfunction
 
   function automatic int next_state(input int state, input int level);
-    int table_next [4][2] = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
-    return table_next[state][level & 1];
+    case (state)
+      0:       return ((level & 1) != 0) ? 2 : 0;
+      1:       return ((level & 1) != 0) ? 0 : 2;
+      2:       return ((level & 1) != 0) ? 3 : 1;
+      default: return ((level & 1) != 0) ? 1 : 3;
+    endcase
   endfunction
 
   // random descriptor of a legal unit
