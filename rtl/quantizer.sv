@@ -84,7 +84,7 @@ module quantizer
 
   assign size_sum = {1'b0, desc.log2w} + {1'b0, desc.log2h};
   assign {qp_div6, qp_mod6} = qp_split(desc.qp);
-  assign qbits_less13 = 5'd6 + 5'(qp_div6) - 5'(size_sum[3:1]);
+  assign qbits_less13 = 5'd6 + 5'(qp_div6) - 5'(size_sum[3:1]) - 5'(size_sum[0]);
   assign step_next = step_size(qp_mod6, size_sum[0]);
 
   // input stage

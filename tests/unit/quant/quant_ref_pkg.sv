@@ -99,7 +99,7 @@ package quant_ref_pkg;
     qs = step_size(qp % 6, size_sum % 2 == 1);
     w = d.slen ? longint'(list_value(seed, d, x, y)) : 64'sd16;
     s = (qs * w) >> 4;
-    qbits = 19 + qp / 6 - size_sum / 2;
+    qbits = 19 + qp / 6 - size_sum / 2 - size_sum % 2;
     add = (d.inter ? 64'sd85 : 64'sd171) << (qbits - 9);
     magnitude = ((value < 0 ? -value : value) * s + add) >> qbits;
     if (magnitude > 32767)
