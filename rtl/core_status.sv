@@ -60,6 +60,7 @@ module core_status (
   logic        list_access;
   logic        list_refuse;
   logic        list_sel_q;
+  logic        list_kept;
   logic [4:0]  pending;
   logic [4:0]  pending_added;
   logic [4:0]  clear_last;
@@ -137,15 +138,18 @@ module core_status (
 
   assign list_hold   = (list_state == LIST_IDLE && list_req && !list_ack)
                      || (list_state != LIST_IDLE && list_state != LIST_RELEASE);
-  assign list_refuse = (list_state == LIST_CHECK) && status_busy;
-  assign list_access = (list_state == LIST_CHECK) && !status_busy;
+  assign list_refuse = (list_state == LIST_CHECK) && list_req && status_busy;
+  assign list_access = (list_state == LIST_CHECK) && list_req && !status_busy;
 
+  // A configuration reset can withdraw the request before the answer. The
+  // access then completes without list_ack, which would answer the next request.
   always_ff @(posedge clk) begin
     if (rst) begin
       list_state <= LIST_IDLE;
       list_ack   <= 1'b0;
       list_err   <= 1'b0;
       list_sel_q <= 1'b0;
+      list_kept  <= 1'b0;
       list_rdata <= 64'd0;
     end else begin
       case (list_state)
@@ -155,25 +159,31 @@ module core_status (
         end
         LIST_CHECK: begin
           list_sel_q <= list_sel;
-          if (status_busy) begin
+          if (list_refuse) begin
             list_ack   <= 1'b1;
             list_err   <= 1'b1;
             list_state <= LIST_RELEASE;
-          end else begin
+          end else if (list_access) begin
+            list_kept  <= 1'b1;
             list_state <= LIST_WAIT1;
+          end else begin
+            list_state <= LIST_IDLE;
           end
         end
         LIST_WAIT1: begin
+          list_kept  <= list_kept & list_req;
           list_state <= LIST_WAIT2;
         end
         LIST_WAIT2: begin
+          list_kept  <= list_kept & list_req;
           list_state <= LIST_CAPTURE;
         end
         LIST_CAPTURE: begin
           list_rdata <= list_sel_q ? slist_dq_rdata : slist_q_rdata;
-          list_ack   <= 1'b1;
+          list_ack   <= list_kept & list_req;
           list_err   <= 1'b0;
-          list_state <= LIST_RELEASE;
+          list_kept  <= 1'b0;
+          list_state <= (list_kept & list_req) ? LIST_RELEASE : LIST_IDLE;
         end
         default: begin
           if (!list_req) begin
