@@ -496,5 +496,8 @@ sign-off port-skew window.
 
 Every register except the reset synchronizers is a scan flop. Eight chains
 of nearly equal length are stitched by placement after a first global
-placement, and the chains start and end at the north edge. The scan-shift
-simulation runs every chain.
+placement, and the chains start and end at the north edge. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the chains cover the die in columns
+from west to east in the order of n. ASAP7's scan flop has only an inverted
+output, which feeds the next scan input, so every stage inverts the bit that
+it shifts. The scan-shift simulation runs every chain.
