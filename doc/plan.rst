@@ -52,18 +52,18 @@ A unit is processed in passes. A pass streams the lines of one unit through
 one transform array, from a source to a sink. Each array takes one line at a
 time, and the buffers between passes hold one pass's 16-bit results.
 
-=======  ======  ================================  ============  ==================================
-Pass     Mode    Source                            Array         Sink
-=======  ======  ================================  ============  ==================================
-E1       enc     ``u_resid_in``, rows              ``u_array_h``   ``u_tbuf_fwd``
-E2       enc     ``u_tbuf_fwd``, columns           ``u_array_v``   ``u_quant``, then ``u_tbuf_fwd`` in place and ``u_dequant`` into ``u_tbuf_inv``
-E3       enc     ``u_tbuf_fwd``, subblocks         none          ``u_coef_out``
-E4       enc     ``u_tbuf_inv``, columns           ``u_array_v``   ``u_tbuf_inv`` in place
-E5       enc     ``u_tbuf_inv``, rows              ``u_array_h``   ``u_recon_out``
-D1       dec     ``u_coef_in``                     none          ``u_dequant`` into ``u_tbuf_fwd``
-D2       dec     ``u_tbuf_fwd``, columns           ``u_array_v``   ``u_tbuf_inv``
-D3       dec     ``u_tbuf_inv``, rows              ``u_array_h``   ``u_recon_out``
-=======  ======  ================================  ============  ==================================
+=======  ======  ================================  ===============  ==================================
+Pass     Mode    Source                            Array            Sink
+=======  ======  ================================  ===============  ==================================
+E1       enc     ``u_resid_in``, rows              ``u_array_h``    ``u_tbuf_fwd``
+E2       enc     ``u_tbuf_fwd``, columns           ``u_array_v``    ``u_quant``, then ``u_tbuf_fwd`` in place and ``u_dequant`` into ``u_tbuf_inv``
+E3       enc     ``u_tbuf_fwd``, subblocks         none             ``u_coef_out``
+E4       enc     ``u_tbuf_inv``, columns           ``u_array_v``    ``u_tbuf_inv`` in place
+E5       enc     ``u_tbuf_inv``, rows              ``u_array_h``    ``u_recon_out``
+D1       dec     ``u_coef_in``                     none             ``u_dequant`` into ``u_tbuf_fwd``
+D2       dec     ``u_tbuf_fwd``, columns           ``u_array_v``    ``u_tbuf_inv``
+D3       dec     ``u_tbuf_inv``, rows              ``u_array_h``    ``u_recon_out``
+=======  ======  ================================  ===============  ==================================
 
 Each array makes one pass per unit in decode and two in encode, so encode
 runs at half the decode rate. In decode, D1 of unit n + 1, D2 of unit n and
@@ -416,12 +416,12 @@ The ten macros are the kit's abstract memories, with simulation models
 written by the project because the kit's models have the wrong ports or OR
 the written data.
 
-====================================================  ======================  ==============  ========================================
-Instances                                             Macro                   Size            Use
-====================================================  ======================  ==============  ========================================
-``u_tbuf_fwd.u_bank0..3.u_ram``, ``u_tbuf_inv...``    ``fakeregfile_128x64``  8.36 x 33.6 um  1R1W, 128 words of four samples, lane mask
-``u_slist_q.u_ram``, ``u_slist_dq.u_ram``             ``fakeram_256x64``      16.72 x 42.0 um single port, 256 words of 64 bits
-====================================================  ======================  ==============  ========================================
+====================================================  ======================  ===============  ========================================
+Instances                                             Macro                   Size             Use
+====================================================  ======================  ===============  ========================================
+``u_tbuf_fwd.u_bank0..3.u_ram``, ``u_tbuf_inv...``    ``fakeregfile_128x64``  8.36 x 33.6 um   1R1W, 128 words of four samples, lane mask
+``u_slist_q.u_ram``, ``u_slist_dq.u_ram``             ``fakeram_256x64``      16.72 x 42.0 um  single port, 256 words of 64 bits
+====================================================  ======================  ===============  ========================================
 
 Both macros have only a typical view, so their timing carries a 10% derate
 and every figure that rests on them is an estimate. Read data is valid 218 ps
