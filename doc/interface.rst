@@ -297,6 +297,8 @@ between units. The port counts beats from there.
   remaining values are zero. ERROR.SHORT is set.
 * If TLAST is 0 on the unit's last beat, the unit ends there anyway. The
   port then discards beats until one with ``sou`` = 1, and ERROR.LONG is set.
+  The port is then between units, so each discarded beat without ``sou``
+  also sets ERROR.STRAY.
 
 Every output unit carries its full beat count, TLAST on its last beat only,
 ``sou`` on its first beat only, and the replaced descriptor on every beat.
@@ -310,9 +312,11 @@ CONFIG.MODE selects encode (1) or decode (0). It is sampled when a unit
 starts. In encode only ``resid_in`` accepts beats, and every unit gives one
 ``coef_out`` unit and one ``recon_out`` unit. In decode only ``coef_in``
 accepts beats, and every unit gives one ``recon_out`` unit. The port of the
-other mode holds TREADY at 0. A unit of a mode other than that of the units
-in flight does not start until all of them have completed. Units leave each
-output stream in the order in which they entered.
+other mode holds TREADY at 0 between units. A port that has begun a unit
+takes the rest of that unit whatever CONFIG.MODE then says. A unit of a mode
+other than that of the units in flight does not start until all of them
+have completed. Units leave each output stream in the order in which they
+entered.
 
 5 Arithmetic
 ============
