@@ -81,6 +81,7 @@ module stream_in
   logic        unit_end;
   logic        short_end;
   logic        long_end;
+  logic        in_unit_next;
 
   always_comb begin
     raw_desc = '0;
@@ -97,18 +98,27 @@ module stream_in
   assign short_end = keep & s_tlast & ~unit_end;
   assign long_end  = take & unit_end & ~s_tlast;
 
+  always_comb begin
+    in_unit_next = in_unit;
+    if (take) begin
+      if (start)
+        in_unit_next = ~s_tlast;
+      else if (in_unit)
+        in_unit_next = ~(unit_end | s_tlast);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_unit   <= 1'b0;
       in_count  <= 10'd0;
       in_target <= 10'd0;
     end else if (take) begin
+      in_unit <= in_unit_next;
       if (start) begin
-        in_unit   <= ~s_tlast;
         in_count  <= 10'd1;
         in_target <= last_beat(legal_desc);
       end else if (in_unit) begin
-        in_unit  <= ~(unit_end | s_tlast);
         in_count <= in_count + 10'd1;
       end
     end
@@ -132,6 +142,8 @@ module stream_in
   // Ingress and skid registers
   // --------------------------------------------------------------------------
 
+  // enable gates only the start of a unit; a unit already begun is taken in full
+
   entry_t      slot [2];
   entry_t      incoming;
   logic [1:0]  count;
@@ -151,7 +163,7 @@ module stream_in
       ready_q <= 1'b0;
     end else begin
       count   <= count_next;
-      ready_q <= enable & (count_next < 2'd2);
+      ready_q <= (enable | in_unit_next) & (count_next < 2'd2);
     end
   end
 
