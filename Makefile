@@ -27,9 +27,10 @@ all: place
 # ============================================================================
 
 # A stamp is rewritten only when the content of its inputs changes, so a
-# stage reruns after an edit and not after a touch.
+# stage reruns after an edit and not after a touch. Inputs that are built
+# are made first.
 define content_stamp
-$(STAMPS)/$(1).sum: FORCE
+$(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
