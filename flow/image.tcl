@@ -9,4 +9,5 @@ read_lef $::kit(lef,tech)
 foreach lef [concat $::kit(lef,cells) $::kit(lef,macros)] { read_lef $lef }
 read_def $::env(DEF)
 
-save_image -width 1600 $::env(IMAGE)
+# Supply wires cover the cells at this scale, so they are left out.
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
