@@ -33,10 +33,12 @@ set sources [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 
 # Registers keep their names and polarity, so that the equivalence check and
-# the scan swap find every one of them.
+# the scan swap find every one of them. Choices whose arms agree are built
+# as gates where the cells would otherwise give x from power-up (FLOW-064),
+# so that four-state simulations of the netlist match the RTL.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 
 read_rtl -top $top {*}$sources
 link_design $top
