@@ -5,9 +5,14 @@
 module array_coef_table #(
   parameter int GROUP = 0
 ) (
-  input  logic        clk,
-  input  logic [7:0]  row,
-  output logic [31:0] coef
+  input  logic       clk,
+  input  logic       enable,
+  input  logic [8:0] row,
+  input  logic       negate_odd,
+  input  logic       negate_all,
+  output logic [3:0] digit_neg [4],
+  output logic [3:0] digit_one [4],
+  output logic [3:0] digit_two [4]
 );
 
   // ==========================================================================
@@ -137,14 +142,19 @@ module array_coef_table #(
     if (row < 253) begin
       return dst7_entry(8, 4 * (m / 8) + row - 249, m % 8);
     end
+    if (row < 261) begin
+      return dct2_odd(32, m % 8, 8 * (m / 8) + row - 253);
+    end
+    if (row < 263) begin
+      return dct2_odd(16, m % 4, 4 * (row - 261) + m / 4);
+    end
     return 0;
   endfunction
 
-  function automatic logic [256*32-1:0] build_table();
-    logic [256*32-1:0] table_bits;
+  function automatic logic [512*32-1:0] build_table();
+    logic [512*32-1:0] table_bits;
     int value;
-    table_bits = '0;
-    for (int row = 0; row < 256; row++) begin
+    for (int row = 0; row < 512; row++) begin
       for (int lane = 0; lane < 4; lane++) begin
         value = row_entry(row, 4 * GROUP + lane);
         table_bits[row*32+lane*8 +: 8] = value[7:0];
@@ -153,10 +163,35 @@ module array_coef_table #(
     return table_bits;
   endfunction
 
-  localparam logic [256*32-1:0] TABLE = build_table();
+  localparam logic [512*32-1:0] TABLE = build_table();
 
-  always_ff @(posedge clk) begin
-    coef <= TABLE[row*32 +: 32];
+  // ==========================================================================
+  // Lookup and Booth digits, registered for the group's four multipliers
+  // ==========================================================================
+
+  logic [31:0] word;
+
+  assign word = TABLE[row*32 +: 32];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [3:0] neg;
+    logic [3:0] one;
+    logic [3:0] two;
+
+    booth_recoder u_recoder (
+      .coef      (word[8*lane +: 8]),
+      .negate    (negate_all || (negate_odd && (lane % 2 == 1))),
+      .digit_neg (neg),
+      .digit_one (one),
+      .digit_two (two)
+    );
+
+    // without an operation the digits are zero, so the accumulators add nothing
+    always_ff @(posedge clk) begin
+      digit_neg[lane] <= enable ? neg : 4'b0000;
+      digit_one[lane] <= enable ? one : 4'b0000;
+      digit_two[lane] <= enable ? two : 4'b0000;
+    end
   end
 
 endmodule

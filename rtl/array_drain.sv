@@ -109,14 +109,21 @@ module array_drain
   logic [6:0] stride;
   logic       reversed;
 
+  logic kept_half;
+
   assign paired = (d_ttype == TR_DCT2) && d_inverse;
+  assign kept_half = (d_ttype == TR_DCT2) && !d_inverse && (d_log2n == 3'd6) && (d_n_out <= 7'd32);
   assign size = 7'd1 << d_log2n;
 
   always_comb begin
     if (d_kind == PASS_MERGED && paired) begin
       last_step = (d_log2n >= 3'd4) ? 2'd2 : 2'd0;
+    end else if (d_kind == PASS_MERGED && kept_half) begin
+      last_step = 2'd2;
     end else if (d_kind == PASS_MERGED) begin
       last_step = (d_log2n >= 3'd4) ? 2'd3 : 2'd1;
+    end else if (d_kind == PASS_L32 && kept_half) begin
+      last_step = 2'd1;
     end else if (d_kind != PASS_L32 && d_kind != PASS_L64 && d_log2n == 3'd3) begin
       last_step = 2'd1;
     end else begin
@@ -251,17 +258,37 @@ module array_drain
   // Rounding and ring ports
   // ==========================================================================
 
-  logic                      d1_valid;
-  logic                      d1_commit;
-  logic signed [VALUE_W-1:0] d1_a [4];
-  logic signed [VALUE_W-1:0] d1_b [4];
-  logic [5:0]                d1_pos_a [4];
-  logic [5:0]                d1_pos_b [4];
-  logic [3:0]                d1_write_a;
-  logic [3:0]                d1_write_b;
-  logic [3:0]                d1_shift;
-  logic [3:0]                d1_base;
-  logic [4:0]                d1_beats;
+  logic [15:0] round_a [4];
+  logic [15:0] round_b [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    array_round #(
+      .VALUE_W (VALUE_W)
+    ) u_round_a (
+      .value  (sum_a[l]),
+      .shift  (d_shift),
+      .result (round_a[l])
+    );
+
+    array_round #(
+      .VALUE_W (VALUE_W)
+    ) u_round_b (
+      .value  (sum_b[l]),
+      .shift  (d_shift),
+      .result (round_b[l])
+    );
+  end
+
+  logic        d1_valid;
+  logic        d1_commit;
+  logic [15:0] d1_a [4];
+  logic [15:0] d1_b [4];
+  logic [5:0]  d1_pos_a [4];
+  logic [5:0]  d1_pos_b [4];
+  logic [3:0]  d1_write_a;
+  logic [3:0]  d1_write_b;
+  logic [3:0]  d1_base;
+  logic [4:0]  d1_beats;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,42 +300,25 @@ module array_drain
 
   always_ff @(posedge clk) begin
     d1_commit <= active && d_line_end && (step == last_step);
-    d1_a <= sum_a;
-    d1_b <= sum_b;
+    d1_a <= round_a;
+    d1_b <= round_b;
     d1_pos_a <= pos_a;
     d1_pos_b <= pos_b;
     d1_write_a <= write_a;
     d1_write_b <= write_b;
-    d1_shift <= d_shift;
     d1_base <= d_base;
     d1_beats <= 5'(d_n_out >> 2);
   end
 
-  logic [15:0] round_a [4];
-  logic [15:0] round_b [4];
-  logic [1:0]  bank_a [4];
-  logic [1:0]  bank_b [4];
+  // beat b of a line keeps its lane i in bank (i + b + b/4) mod 4
+  logic [1:0] bank_a [4];
+  logic [1:0] bank_b [4];
 
-  for (genvar l = 0; l < 4; l++) begin : g_lane
-    array_round #(
-      .VALUE_W (VALUE_W)
-    ) u_round_a (
-      .value  (d1_a[l]),
-      .shift  (d1_shift),
-      .result (round_a[l])
-    );
-
-    array_round #(
-      .VALUE_W (VALUE_W)
-    ) u_round_b (
-      .value  (d1_b[l]),
-      .shift  (d1_shift),
-      .result (round_b[l])
-    );
-
-    // beat b of a line keeps its lane i in bank (i + b + b/4) mod 4
-    assign bank_a[l] = d1_pos_a[l][1:0] + d1_pos_a[l][3:2] + d1_pos_a[l][5:4];
-    assign bank_b[l] = d1_pos_b[l][1:0] + d1_pos_b[l][3:2] + d1_pos_b[l][5:4];
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      bank_a[l] = d1_pos_a[l][1:0] + d1_pos_a[l][3:2] + d1_pos_a[l][5:4];
+      bank_b[l] = d1_pos_b[l][1:0] + d1_pos_b[l][3:2] + d1_pos_b[l][5:4];
+    end
   end
 
   always_comb begin
@@ -323,12 +333,12 @@ module array_drain
         if (d1_valid && d1_write_a[l] && bank_a[l] == 2'(k)) begin
           a_en[k] = 1'b1;
           a_entry[k] = d1_base + d1_pos_a[l][5:2];
-          a_data[k] = round_a[l];
+          a_data[k] = d1_a[l];
         end
         if (d1_valid && d1_write_b[l] && bank_b[l] == 2'(k)) begin
           b_en[k] = 1'b1;
           b_entry[k] = d1_base + d1_pos_b[l][5:2];
-          b_data[k] = round_b[l];
+          b_data[k] = d1_b[l];
         end
       end
     end

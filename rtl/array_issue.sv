@@ -8,11 +8,17 @@ module array_issue
   input  logic             clk,
   input  logic             rst,
 
-  // input buffer
+  // line store
   input  logic             x_full,
   input  line_cmd_t        x_cmd,
+  input  logic             x_half,
+  input  logic             x_wide,
+  input  logic [6:0]       x_count,
   output logic             take_long,
   output logic             take_line4,
+  output logic             compute_active,
+  output logic             compute_half,
+  output logic             compute_wide,
 
   // result ring
   input  logic [4:0]       ring_free,
@@ -22,20 +28,25 @@ module array_issue
   output logic [4:0]       reserve_beats,
   output logic [LINE_TAG_W-1:0] reserve_tag,
 
-  // operation of this cycle, read from the table and the working store
+  // operation of this cycle, read from the tables and the line store
   output logic             issue,
-  output logic [7:0]       issue_row,
-  output logic [5:0]       issue_addr [4],
-  output logic [5:0]       issue_core_addr [4],
+  output logic [8:0]       issue_row,
+  output logic             issue_negate_odd,
+  output logic             issue_negate_all,
+  output logic             issue_core,
+  output logic [1:0]       issue_mode,
+  output logic             issue_inverse,
+  output logic             read_half,
+  output logic [5:0]       read_entry [4],
+  output logic [3:0]       read_mask,
+  output logic [5:0]       core_entry [4],
+  output logic [3:0]       core_mask,
 
   // operation registered for the multipliers
   output logic             op_valid,
   output logic             op_first,
   output logic             op_last,
-  output logic             op_core,
   output logic [1:0]       op_mode,
-  output logic [3:0]       op_negate_odd,
-  output logic [3:0]       op_negate_all,
   output logic [1:0]       op_kind,
   output logic             op_half,
   output logic             op_line_end,
@@ -59,12 +70,17 @@ module array_issue
   localparam logic [1:0] MODE_16 = 2'd0;
   localparam logic [1:0] MODE_8  = 2'd1;
   localparam logic [1:0] MODE_4  = 2'd2;
+  localparam logic [1:0] MODE_4L = 2'd3;
 
   // a 4-point line waits this long after the last long operation
-  localparam logic [3:0] QUIET_CYCLES = 4'd9;
+  localparam logic [3:0] QUIET_CYCLES = 4'd7;
 
   logic        active;
   line_cmd_t   line;
+  logic        line_half;
+  logic        line_wide;
+  logic        line_far;
+  logic [6:0]  line_count;
   logic [3:0]  line_base;
   logic [1:0]  kind;
   logic        half;
@@ -105,10 +121,20 @@ module array_issue
   assign size = 7'd1 << line.log2n;
   assign line_beats = 5'(line.n_out >> 2);
 
+  // a forward 64-point line runs its top level first, so that it can start
+  // while the buffer still butterflies the lower levels and free the far
+  // half early; with 32 or fewer outputs its lower levels compute only the
+  // outputs that are kept
+  logic wide_forward;
+  logic kept_half;
+
+  assign wide_forward = dct2 && !inverse && (line.log2n == 3'd6);
+  assign kept_half = wide_forward && (line.n_out <= 7'd32);
+
   always_comb begin
     case (kind)
-      PASS_MERGED: cycles = sub ? 6'd1 : 6'd4;
-      PASS_L32: cycles = !inverse ? 6'd16 : (line.log2n == 3'd5 ? 6'(line.n_in >> 1) : 6'(line.n_in >> 2));
+      PASS_MERGED: cycles = sub ? 6'd1 : (kept_half ? 6'd2 : 6'd4);
+      PASS_L32: cycles = kept_half ? 6'd8 : !inverse ? 6'd16 : (line.log2n == 3'd5 ? 6'(line.n_in >> 1) : 6'(line.n_in >> 2));
       PASS_L64: cycles = !inverse ? 6'd32 : 6'(line.n_in >> 1);
       default: cycles = (line.log2n == 3'd3) ? 6'd4 : (!inverse ? 6'(size) : 6'(line.n_in));
     endcase
@@ -124,15 +150,16 @@ module array_issue
     case (kind)
       PASS_MERGED: begin
         next_kind = PASS_L32;
-        next_done = (line.log2n < 3'd5);
+        next_done = wide_forward || (line.log2n < 3'd5);
       end
       PASS_L32: begin
-        next_kind = PASS_L64;
-        next_done = (line.log2n != 3'd6);
+        next_kind = wide_forward ? PASS_MERGED : PASS_L64;
+        next_done = !wide_forward && (line.log2n != 3'd6);
       end
       PASS_L64: begin
-        next_half = 1'b1;
-        next_done = half || !(inverse || line.n_out > 7'd32);
+        next_half = !half && (inverse || line.n_out > 7'd32);
+        next_kind = next_half ? PASS_L64 : PASS_L32;
+        next_done = !next_half && !wide_forward;
       end
       default: begin
         next_half = 1'b1;
@@ -148,7 +175,7 @@ module array_issue
     if (!dct2) begin
       reserve_pass = !half;
     end else if (!inverse) begin
-      reserve_pass = (kind == PASS_MERGED);
+      reserve_pass = wide_forward ? (kind == PASS_L64 && !half) : (kind == PASS_MERGED);
     end else if (line.log2n <= 3'd4) begin
       reserve_pass = (kind == PASS_MERGED);
     end else if (line.log2n == 3'd5) begin
@@ -164,7 +191,8 @@ module array_issue
 
   always_comb begin
     case (kind)
-      PASS_MERGED: mode = sub ? MODE_4 : MODE_8;
+      PASS_MERGED: mode = sub ? MODE_4 : (kept_half ? MODE_4L : MODE_8);
+      PASS_L32: mode = kept_half ? MODE_8 : MODE_16;
       PASS_FULL: mode = (line.log2n == 3'd3) ? MODE_8 : MODE_16;
       default: mode = MODE_16;
     endcase
@@ -172,7 +200,8 @@ module array_issue
 
   always_comb begin
     case (kind)
-      PASS_MERGED: drain_steps = inverse ? (line.log2n >= 3'd4 ? 3'd3 : 3'd1) : (line.log2n >= 3'd4 ? 3'd4 : 3'd2);
+      PASS_MERGED: drain_steps = inverse ? (line.log2n >= 3'd4 ? 3'd3 : 3'd1) : (kept_half ? 3'd3 : (line.log2n >= 3'd4 ? 3'd4 : 3'd2));
+      PASS_L32: drain_steps = kept_half ? 3'd2 : 3'd4;
       PASS_FULL: drain_steps = (line.log2n == 3'd3) ? 3'd2 : 3'd4;
       default: drain_steps = 3'd4;
     endcase
@@ -190,16 +219,16 @@ module array_issue
 
   always_comb begin
     case (kind)
-      PASS_MERGED: issue_row = sub ? 8'd84 : 8'd80 + 8'(cycle);
-      PASS_L32: issue_row = 8'd64 + 8'(cycle);
-      PASS_L64: issue_row = {2'b00, half, 5'(cycle)};
+      PASS_MERGED: issue_row = sub ? 9'd84 : (kept_half ? 9'd261 : 9'd80) + 9'(cycle);
+      PASS_L32: issue_row = (kept_half ? 9'd253 : 9'd64) + 9'(cycle);
+      PASS_L64: issue_row = {3'b000, half, 5'(cycle)};
       default: begin
         if (line.log2n == 3'd5) begin
-          issue_row = (inverse ? 8'd169 : 8'd85) + {2'b00, half, 5'(cycle)};
+          issue_row = (inverse ? 9'd169 : 9'd85) + {3'b000, half, 5'(cycle)};
         end else if (line.log2n == 3'd4) begin
-          issue_row = (inverse ? 8'd233 : 8'd149) + 8'(cycle);
+          issue_row = (inverse ? 9'd233 : 9'd149) + 9'(cycle);
         end else begin
-          issue_row = (inverse ? 8'd249 : 8'd165) + 8'(cycle);
+          issue_row = (inverse ? 9'd249 : 9'd165) + 9'(cycle);
         end
       end
     endcase
@@ -208,44 +237,51 @@ module array_issue
   // forward operands sit by level in the butterflied buffer, inverse ones in input order
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      issue_addr[g] = '0;
+      read_entry[g] = '0;
     end
     case (kind)
       PASS_MERGED: begin
-        if (!sub && !inverse) begin
-          issue_addr[0] = 6'd12 + cycle;
-          issue_addr[1] = 6'd8 + cycle;
+        if (!sub && kept_half) begin
+          for (int g = 0; g < 4; g++) begin
+            read_entry[g] = (cycle[0] ? 6'd8 : 6'd12) + 6'(g);
+          end
+        end else if (!sub && !inverse) begin
+          read_entry[0] = 6'd12 + cycle;
+          read_entry[1] = 6'd8 + cycle;
         end else if (!sub) begin
-          issue_addr[0] = 6'(((7'd2 * 7'(cycle)) + 7'd1) << (line.log2n - 3'd4));
-          issue_addr[1] = 6'(((7'd2 * 7'(cycle)) + 7'd9) << (line.log2n - 3'd4));
+          read_entry[0] = 6'(((7'd2 * 7'(cycle)) + 7'd1) << (line.log2n - 3'd4));
+          read_entry[1] = 6'(((7'd2 * 7'(cycle)) + 7'd9) << (line.log2n - 3'd4));
         end else begin
           for (int g = 0; g < 4; g++) begin
-            issue_addr[g] = !inverse ? 6'(4 + g) : 6'(((7'd2 * 7'(g)) + 7'd1) << (line.log2n - 3'd3));
+            read_entry[g] = !inverse ? 6'(4 + g) : 6'(((7'd2 * 7'(g)) + 7'd1) << (line.log2n - 3'd3));
           end
         end
       end
       PASS_L32: begin
-        if (!inverse) begin
-          issue_addr[0] = 6'd28 - quad_base + {4'b0000, cycle[1:0]};
+        if (kept_half) begin
+          read_entry[0] = 6'd28 - quad_base + {4'b0000, cycle[1:0]};
+          read_entry[1] = 6'd20 - quad_base + {4'b0000, cycle[1:0]};
+        end else if (!inverse) begin
+          read_entry[0] = 6'd28 - quad_base + {4'b0000, cycle[1:0]};
         end else if (line.log2n == 3'd5) begin
-          issue_addr[0] = {cycle[4:0], 1'b1};
+          read_entry[0] = {cycle[4:0], 1'b1};
         end else begin
-          issue_addr[0] = {cycle[3:0], 2'b10};
+          read_entry[0] = {cycle[3:0], 2'b10};
         end
       end
       PASS_L64: begin
         if (!inverse) begin
-          issue_addr[0] = 6'd60 - quad_base + {4'b0000, cycle[1:0]};
+          read_entry[0] = 6'd60 - quad_base + {4'b0000, cycle[1:0]};
         end else begin
-          issue_addr[0] = {cycle[4:0], 1'b1};
+          read_entry[0] = {cycle[4:0], 1'b1};
         end
       end
       default: begin
         if (line.log2n == 3'd3) begin
-          issue_addr[0] = (dct8 && !inverse) ? 6'd7 - cycle : cycle;
-          issue_addr[1] = (dct8 && !inverse) ? 6'd3 - cycle : 6'd4 + cycle;
+          read_entry[0] = (dct8 && !inverse) ? 6'd7 - cycle : cycle;
+          read_entry[1] = (dct8 && !inverse) ? 6'd3 - cycle : 6'd4 + cycle;
         end else begin
-          issue_addr[0] = (dct8 && !inverse) ? mirror - cycle : cycle;
+          read_entry[0] = (dct8 && !inverse) ? mirror - cycle : cycle;
         end
       end
     endcase
@@ -253,7 +289,20 @@ module array_issue
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      issue_core_addr[g] = inverse ? 6'(g << (line.log2n - 3'd2)) : 6'(g);
+      core_entry[g] = inverse ? 6'(g << (line.log2n - 3'd2)) : 6'(g);
+    end
+  end
+
+  // input order keeps zeros beyond the last beat out of the store
+  logic natural;
+
+  assign natural = !(dct2 && !inverse);
+  assign read_half = line_half;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      read_mask[g] = natural && (7'(read_entry[g]) >= line_count);
+      core_mask[g] = natural && (7'(core_entry[g]) >= line_count);
     end
   end
 
@@ -284,7 +333,17 @@ module array_issue
   always_ff @(posedge clk) begin
     if (take_long) begin
       line <= x_cmd;
-      kind <= (x_cmd.ttype == TR_DCT2) ? PASS_MERGED : PASS_FULL;
+      line_half <= x_half;
+      line_wide <= x_wide;
+      line_far <= x_wide;
+      line_count <= x_count;
+      if (x_cmd.ttype != TR_DCT2) begin
+        kind <= PASS_FULL;
+      end else if (!x_cmd.inverse && x_cmd.log2n == 3'd6) begin
+        kind <= PASS_L64;
+      end else begin
+        kind <= PASS_MERGED;
+      end
       half <= 1'b0;
       sub <= (x_cmd.log2n < 3'd4);
       cycle <= '0;
@@ -294,12 +353,16 @@ module array_issue
     end else if (issue && sub_end) begin
       kind <= next_kind;
       half <= next_half;
+      sub <= (line.log2n < 3'd4);
       cycle <= '0;
     end else if (issue) begin
       cycle <= cycle + 6'd1;
     end
     if (issue && op_reserve) begin
       line_base <= ring_next;
+    end
+    if (issue && pass_end && kind == PASS_L64 && next_kind == PASS_L32) begin
+      line_far <= 1'b0;
     end
   end
 
@@ -334,14 +397,10 @@ module array_issue
     end
   end
 
-  // the sign controls are duplicated per multiplier group
   always_ff @(posedge clk) begin
     op_first <= first;
     op_last <= pass_end;
-    op_core <= core;
     op_mode <= mode;
-    op_negate_odd <= {4{dct8 && !inverse}};
-    op_negate_all <= {4{dct8 && inverse && cycle[0]}};
     op_kind <= kind;
     op_half <= half;
     op_line_end <= line_end;
@@ -353,6 +412,14 @@ module array_issue
     op_base <= op_reserve ? ring_next : line_base;
   end
 
+  assign issue_negate_odd = dct8 && !inverse;
+  assign issue_negate_all = dct8 && inverse && cycle[0];
+  assign issue_core = core;
+  assign issue_mode = mode;
+  assign issue_inverse = inverse;
+  assign compute_active = active;
+  assign compute_half = line_half;
+  assign compute_wide = line_wide && line_far;
   assign busy = active || op_valid || (drain_count != 3'd0) || (quiet_count != 4'd0);
 
 endmodule

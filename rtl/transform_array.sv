@@ -29,11 +29,12 @@ module transform_array
 
   localparam int OPERAND_W = 20;
   localparam int PRODUCT_W = 28;
-  localparam int SUM_W     = 30;
-  localparam int ACC_W     = 32;
+    localparam int ACC_W     = 32;
 
   localparam logic [1:0] MODE_16 = 2'd0;
   localparam logic [1:0] MODE_8  = 2'd1;
+  localparam logic [1:0] MODE_4  = 2'd2;
+  localparam logic [1:0] MODE_4L = 2'd3;
 
   localparam logic [1:0] PASS_MERGED = 2'd0;
 
@@ -73,28 +74,55 @@ module transform_array
   );
 
   // ==========================================================================
-  // Input line buffer
+  // Line store
   // ==========================================================================
 
-  logic                     x_full;
-  line_cmd_t                x_cmd;
-  logic signed [OPERAND_W-1:0] x_data [64];
-  logic                     take_long;
-  logic                     take_line4;
+  logic                        x_full;
+  line_cmd_t                   x_cmd;
+  logic                        x_half;
+  logic                        x_wide;
+  logic [6:0]                  x_count;
+  logic                        take_long;
+  logic                        take_line4;
+  logic                        compute_active;
+  logic                        compute_half;
+  logic                        compute_wide;
+  logic                        read_half;
+  logic [5:0]                  read_entry [4];
+  logic [3:0]                  read_mask;
+  logic [5:0]                  core_entry [4];
+  logic [3:0]                  core_mask;
+  logic signed [OPERAND_W-1:0] store_operand [4];
+  logic signed [OPERAND_W-1:0] store_core [4];
+  logic signed [OPERAND_W-1:0] store_line4 [4];
 
-  array_input_buffer u_input (
-    .clk      (gclk),
-    .rst      (rst),
-    .in_valid (in_valid),
-    .in_ready (in_ready),
-    .in_data  (in_data),
-    .in_last  (in_last),
-    .in_cmd   (in_cmd),
-    .take     (take_long || take_line4),
-    .full     (x_full),
-    .cmd      (x_cmd),
-    .data     (x_data),
-    .busy     (input_busy)
+  array_line_store u_store (
+    .clk            (gclk),
+    .rst            (rst),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_last        (in_last),
+    .in_cmd         (in_cmd),
+    .take           (take_long || take_line4),
+    .take_line4     (take_line4),
+    .loaded         (x_full),
+    .cmd            (x_cmd),
+    .half           (x_half),
+    .wide           (x_wide),
+    .count          (x_count),
+    .compute_active (compute_active),
+    .compute_half   (compute_half),
+    .compute_wide   (compute_wide),
+    .read_half      (read_half),
+    .read_entry     (read_entry),
+    .read_mask      (read_mask),
+    .core_entry     (core_entry),
+    .core_mask      (core_mask),
+    .operand        (store_operand),
+    .core           (store_core),
+    .line4          (store_line4),
+    .busy           (input_busy)
   );
 
   // ==========================================================================
@@ -107,152 +135,103 @@ module transform_array
   logic                  reserve;
   logic [4:0]            reserve_beats;
   logic [LINE_TAG_W-1:0] reserve_tag;
-  logic [7:0]            issue_row;
-  logic [5:0]            issue_addr [4];
-  logic [5:0]            issue_core_addr [4];
+  logic                  issue;
+  logic [8:0]            issue_row;
+  logic                  issue_negate_odd;
+  logic                  issue_negate_all;
+  logic                  issue_core;
+  logic [1:0]            issue_mode;
+  logic                  issue_inverse;
   logic                  op_valid;
   logic                  op_first;
   logic                  op_last;
-  logic                  op_core;
   logic [1:0]            op_mode;
-  logic [3:0]            op_negate_odd;
-  logic [3:0]            op_negate_all;
   pass_desc_t            op_desc;
 
   array_issue u_issue (
-    .clk             (gclk),
-    .rst             (rst),
-    .x_full          (x_full),
-    .x_cmd           (x_cmd),
-    .take_long       (take_long),
-    .take_line4      (take_line4),
-    .ring_free       (ring_free),
-    .ring_next       (ring_next),
-    .lines_full      (lines_full),
-    .reserve         (reserve),
-    .reserve_beats   (reserve_beats),
-    .reserve_tag     (reserve_tag),
-    .issue           (),
-    .issue_row       (issue_row),
-    .issue_addr      (issue_addr),
-    .issue_core_addr (issue_core_addr),
-    .op_valid        (op_valid),
-    .op_first        (op_first),
-    .op_last         (op_last),
-    .op_core         (op_core),
-    .op_mode         (op_mode),
-    .op_negate_odd   (op_negate_odd),
-    .op_negate_all   (op_negate_all),
-    .op_kind         (op_desc.kind),
-    .op_half         (op_desc.half),
-    .op_line_end     (op_desc.line_end),
-    .op_log2n        (op_desc.log2n),
-    .op_inverse      (op_desc.inverse),
-    .op_ttype        (op_desc.ttype),
-    .op_n_out        (op_desc.n_out),
-    .op_shift        (op_desc.shift),
-    .op_base         (op_desc.base),
-    .busy            (issue_busy)
+    .clk              (gclk),
+    .rst              (rst),
+    .x_full           (x_full),
+    .x_cmd            (x_cmd),
+    .x_half           (x_half),
+    .x_wide           (x_wide),
+    .x_count          (x_count),
+    .take_long        (take_long),
+    .take_line4       (take_line4),
+    .compute_active   (compute_active),
+    .compute_half     (compute_half),
+    .compute_wide     (compute_wide),
+    .ring_free        (ring_free),
+    .ring_next        (ring_next),
+    .lines_full       (lines_full),
+    .reserve          (reserve),
+    .reserve_beats    (reserve_beats),
+    .reserve_tag      (reserve_tag),
+    .issue            (issue),
+    .issue_row        (issue_row),
+    .issue_negate_odd (issue_negate_odd),
+    .issue_negate_all (issue_negate_all),
+    .issue_core       (issue_core),
+    .issue_mode       (issue_mode),
+    .issue_inverse    (issue_inverse),
+    .read_half        (read_half),
+    .read_entry       (read_entry),
+    .read_mask        (read_mask),
+    .core_entry       (core_entry),
+    .core_mask        (core_mask),
+    .op_valid         (op_valid),
+    .op_first         (op_first),
+    .op_last          (op_last),
+    .op_mode          (op_mode),
+    .op_kind          (op_desc.kind),
+    .op_half          (op_desc.half),
+    .op_line_end      (op_desc.line_end),
+    .op_log2n         (op_desc.log2n),
+    .op_inverse       (op_desc.inverse),
+    .op_ttype         (op_desc.ttype),
+    .op_n_out         (op_desc.n_out),
+    .op_shift         (op_desc.shift),
+    .op_base          (op_desc.base),
+    .busy             (issue_busy)
   );
 
   // ==========================================================================
-  // Working store and operand slots
+  // Stage 1: Booth digits and one operand per multiplier group
   // ==========================================================================
 
-  logic signed [OPERAND_W-1:0] work [64];
-  logic signed [OPERAND_W-1:0] op_slot [4];
-  logic signed [OPERAND_W-1:0] op_core_x [4];
+  logic [3:0]                  digit_neg [MULTIPLIERS];
+  logic [3:0]                  digit_one [MULTIPLIERS];
+  logic [3:0]                  digit_two [MULTIPLIERS];
+  logic signed [OPERAND_W-1:0] group_operand [4];
 
-  always_ff @(posedge gclk) begin
-    if (take_long) begin
-      work <= x_data;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int g = 0; g < 4; g++) begin
-      op_slot[g] <= work[issue_addr[g]];
-      op_core_x[g] <= work[issue_core_addr[g]];
-    end
-  end
-
-  // ==========================================================================
-  // Coefficient tables, one per group of four multipliers
-  // ==========================================================================
-
-  logic [31:0] op_coef [4];
-
-  for (genvar g = 0; g < 4; g++) begin : g_table
+  for (genvar g = 0; g < 4; g++) begin : g_group
     array_coef_table #(
       .GROUP (g)
     ) u_table (
-      .clk  (gclk),
-      .row  (issue_row),
-      .coef (op_coef[g])
-    );
-  end
-
-  // ==========================================================================
-  // Stage 2: Booth digits and operands
-  // ==========================================================================
-
-  logic                        mul_valid;
-  logic                        mul_first;
-  logic                        mul_last;
-  logic [1:0]                  mul_mode;
-  pass_desc_t                  mul_desc;
-  logic signed [OPERAND_W-1:0] mul_operand [MULTIPLIERS];
-  logic [3:0]                  mul_neg [MULTIPLIERS];
-  logic [3:0]                  mul_one [MULTIPLIERS];
-  logic [3:0]                  mul_two [MULTIPLIERS];
-
-  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_digits
-    logic [3:0] neg;
-    logic [3:0] one;
-    logic [3:0] two;
-    logic       negate;
-
-    assign negate = op_negate_all[m/4] || (op_negate_odd[m/4] && (m % 2 == 1));
-
-    booth_recoder u_recoder (
-      .coef      (op_coef[m/4][8*(m%4) +: 8]),
-      .negate    (negate),
-      .digit_neg (neg),
-      .digit_one (one),
-      .digit_two (two)
+      .clk        (gclk),
+      .enable     (issue),
+      .row        (issue_row),
+      .negate_odd (issue_negate_odd),
+      .negate_all (issue_negate_all),
+      .digit_neg  (digit_neg[4*g +: 4]),
+      .digit_one  (digit_one[4*g +: 4]),
+      .digit_two  (digit_two[4*g +: 4])
     );
 
+    // all four multipliers of a group take the same operand in every mode
     always_ff @(posedge gclk) begin
-      mul_neg[m] <= neg;
-      mul_one[m] <= one;
-      mul_two[m] <= two;
-      if (op_mode == MODE_16) begin
-        mul_operand[m] <= op_slot[0];
-      end else if (op_mode == MODE_8) begin
-        mul_operand[m] <= op_slot[m/8];
+      if (issue_mode == MODE_16) begin
+        group_operand[g] <= store_operand[0];
+      end else if (issue_mode == MODE_8) begin
+        group_operand[g] <= store_operand[g/2];
       end else begin
-        mul_operand[m] <= op_slot[m/4];
+        group_operand[g] <= store_operand[g];
       end
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      mul_valid <= 1'b0;
-    end else begin
-      mul_valid <= op_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    mul_first <= op_first;
-    mul_last <= op_last;
-    mul_mode <= op_mode;
-    mul_desc <= op_desc;
-  end
-
   // ==========================================================================
-  // Stage 3: products and the 4-point stage
+  // Stage 2: products and the 4-point stage
   // ==========================================================================
 
   logic                        prod_valid;
@@ -269,10 +248,10 @@ module transform_array
       .OPERAND_W (OPERAND_W),
       .PRODUCT_W (PRODUCT_W)
     ) u_multiplier (
-      .operand   (mul_operand[m]),
-      .digit_neg (mul_neg[m]),
-      .digit_one (mul_one[m]),
-      .digit_two (mul_two[m]),
+      .operand   (group_operand[m/4]),
+      .digit_neg (digit_neg[m]),
+      .digit_one (digit_one[m]),
+      .digit_two (digit_two[m]),
       .product   (result)
     );
 
@@ -285,15 +264,15 @@ module transform_array
     if (rst) begin
       prod_valid <= 1'b0;
     end else begin
-      prod_valid <= mul_valid;
+      prod_valid <= op_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    prod_first <= mul_first;
-    prod_last <= mul_last;
-    prod_mode <= mul_mode;
-    prod_desc <= mul_desc;
+    prod_first <= op_first;
+    prod_last <= op_last;
+    prod_mode <= op_mode;
+    prod_desc <= op_desc;
   end
 
   logic               core_valid;
@@ -301,26 +280,19 @@ module transform_array
   logic               line4_write;
   logic [3:0]         line4_entry;
   logic [15:0]        line4_data [4];
-  logic signed [19:0] line4_x [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      line4_x[i] = x_data[i];
-    end
-  end
 
   array_point4 u_point4 (
     .clk          (gclk),
     .rst          (rst),
     .line_issue   (take_line4),
-    .line_x       (line4_x),
+    .line_x       (store_line4),
     .line_ttype   (x_cmd.ttype),
     .line_inverse (x_cmd.inverse),
     .line_shift   (x_cmd.shift),
     .line_entry   (ring_next),
-    .core_issue   (op_valid && op_core),
-    .core_x       (op_core_x),
-    .core_inverse (op_desc.inverse),
+    .core_issue   (issue && issue_core),
+    .core_x       (store_core),
+    .core_inverse (issue_inverse),
     .core_valid   (core_valid),
     .core_y       (core_y),
     .write_en     (line4_write),
@@ -330,59 +302,7 @@ module transform_array
   );
 
   // ==========================================================================
-  // Stage 4: group sums
-  // ==========================================================================
-
-  logic                    sum_valid;
-  logic                    sum_first;
-  logic                    sum_last;
-  pass_desc_t              sum_desc;
-  logic signed [SUM_W-1:0] group_sum [16];
-  logic signed [SUM_W-1:0] pair_sum [8];
-  logic signed [SUM_W-1:0] quad_sum [4];
-  logic signed [SUM_W-1:0] next_sum [16];
-
-  // 8 outputs take two products each, 4 outputs four products each
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      pair_sum[j] = SUM_W'(product[j]) + SUM_W'(product[j+8]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      quad_sum[j] = pair_sum[j] + pair_sum[j+4];
-    end
-    for (int j = 0; j < 16; j++) begin
-      if (prod_mode == MODE_16) begin
-        next_sum[j] = SUM_W'(product[j]);
-      end else if (prod_mode == MODE_8) begin
-        next_sum[j] = (j < 8) ? pair_sum[j % 8] : '0;
-      end else begin
-        next_sum[j] = (j >= 8 && j < 12) ? quad_sum[j % 4] : '0;
-      end
-    end
-    if (core_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        next_sum[12+l] = SUM_W'(core_y[l]);
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= prod_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    group_sum <= next_sum;
-    sum_first <= prod_first;
-    sum_last <= prod_last;
-    sum_desc <= prod_desc;
-  end
-
-  // ==========================================================================
-  // Stage 5: accumulators
+  // Stage 3: accumulators
   // ==========================================================================
 
   logic                    acc_valid;
@@ -393,20 +313,43 @@ module transform_array
   logic                    even_from_core;
 
   // the inverse DCT-II gets its rounding offset once, through the core
-  assign offset = ACC_W'(1) <<< (sum_desc.shift - 4'd1);
-  assign even_from_core = (sum_desc.ttype == TR_DCT2) && sum_desc.inverse;
+  assign offset = ACC_W'(1) <<< (prod_desc.shift - 4'd1);
+  assign even_from_core = (prod_desc.ttype == TR_DCT2) && prod_desc.inverse;
 
+  // 16 outputs take one product each, 8 outputs two, 4 outputs four (in
+  // accumulators 8 to 11, or 0 to 3 beside a second 4-output level)
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 16; j++) begin
       logic signed [ACC_W-1:0] start;
-      if (even_from_core && !(sum_desc.kind == PASS_MERGED && j >= 12)) begin
+      logic signed [ACC_W-1:0] term [4];
+      if (even_from_core && !(prod_desc.kind == PASS_MERGED && j >= 12)) begin
         start = '0;
       end else begin
         start = offset;
       end
-      if (sum_valid) begin
-        acc[j] <= (sum_first ? start : acc[j]) + ACC_W'(group_sum[j]);
+      for (int t = 0; t < 4; t++) begin
+        term[t] = '0;
       end
+      if (prod_mode == MODE_16) begin
+        term[0] = ACC_W'(product[j]);
+      end else if (prod_mode == MODE_8 && j < 8) begin
+        term[0] = ACC_W'(product[j]);
+        term[1] = ACC_W'(product[j+8]);
+      end else if (prod_mode == MODE_4 && j >= 8 && j < 12) begin
+        term[0] = ACC_W'(product[j-8]);
+        term[1] = ACC_W'(product[j-4]);
+        term[2] = ACC_W'(product[j]);
+        term[3] = ACC_W'(product[j+4]);
+      end else if (prod_mode == MODE_4L && j < 4) begin
+        term[0] = ACC_W'(product[j]);
+        term[1] = ACC_W'(product[j+4]);
+        term[2] = ACC_W'(product[j+8]);
+        term[3] = ACC_W'(product[j+12]);
+      end
+      if (core_valid && j >= 12) begin
+        term[0] = ACC_W'(core_y[j-12]);
+      end
+      acc[j] <= (prod_first ? start : acc[j]) + term[0] + term[1] + term[2] + term[3];
     end
   end
 
@@ -414,16 +357,16 @@ module transform_array
     if (rst) begin
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= sum_valid;
+      acc_valid <= prod_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    acc_last <= sum_last;
-    acc_desc <= sum_desc;
+    acc_last <= prod_last;
+    acc_desc <= prod_desc;
   end
 
-  assign pipe_busy = op_valid || mul_valid || prod_valid || sum_valid || acc_valid;
+  assign pipe_busy = op_valid || prod_valid || acc_valid;
 
   // ==========================================================================
   // Drain and result ring

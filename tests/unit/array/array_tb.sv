@@ -453,7 +453,7 @@ module array_tb;
     run_line4_rate();
     run_rate(5, 1'b0, 21, "32-point forward DCT-II");
     run_rate(5, 1'b1, 21, "32-point inverse DCT-II");
-    run_rate(6, 1'b0, 0, "64-point forward DCT-II, 32 kept");
+    run_rate(6, 1'b0, 55, "64-point forward DCT-II, 32 kept");
     run_rate(6, 1'b1, 0, "64-point inverse DCT-II, 32 in");
     run_every_shape();
     run_random(1500, 100, 100);
