@@ -122,22 +122,17 @@ clock_tree_synthesis \
 
 # Each macro's two clock pins load 50 fF, as much as a full leaf of
 # registers, so a buffer of its own beside the pins takes that load. It is
-# fed two tree levels above the leaf of the macro's input registers, never
-# across a clock gate. The macro is then clocked one buffer ahead of those
-# registers, which pays for most of its 50 ps of input hold, and no leaf is
-# thrown off balance.
+# fed by the branch that feeds the leaf of the macro's input registers, so
+# the macro is clocked with them. Feeding it a level higher saved hold
+# buffers but clocked the macros up to 80 ps ahead of the latest registers
+# at the slow corner, which used up the skew limit.
 set macro_buffer [lindex $tree_buffers end-2]
 set master [[ord::get_db] findMaster $macro_buffer]
 
-proc upstream_net {net levels} {
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-    }
-    return $net
+proc feeding_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    [[$driver getInst] findITerm A] getNet
 }
 
 set macro_buffers {}
@@ -145,7 +140,7 @@ foreach entry $macro_clocks {
     lassign $entry name clock_pins sibling
     set inst     [$block findInst $name]
     set leaf_net [[[$block findInst $sibling] findITerm CLK] getNet]
-    set branch   [upstream_net $leaf_net 2]
+    set branch   [feeding_net $leaf_net]
 
     set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _} $name]]
     set output [odb::dbNet_create $block clknet_macro_[string map {. _} $name]]
