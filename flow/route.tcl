@@ -1,0 +1,64 @@
+# ============================================================================
+# route.tcl   Global and detailed routing, fill and supplies
+# ============================================================================
+
+source flow/stage.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+open_clocked_stage 4_1_cts
+set report $layout_dir/5_route
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Signals stay on M2 to M7, since M8 and M9 carry the supply mesh.
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+global_route -congestion_report_file $report.congestion.rpt -verbose
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc $report.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's LEF has no antenna rules and the library no diode, so there is
+# nothing to repair (ANT-9700). The check stays to show that.
+check_antennas -report_file $report.antenna.rpt
+
+# ============================================================================
+# Fill and supplies
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+connect_supplies
+check_placement -verbose
+
+check_supplies 5_route
+
+# The database and DEF are written before any extraction, which drops the
+# router's patches.
+save_stage 5_route
+write_def $layout_dir/routed.def
