@@ -1,0 +1,15 @@
+// ============================================================================
+// vt_slvt.v   Netlist with an SLVT cell, for the Vt count check
+// ============================================================================
+
+module vt_slvt (a, b, y, z);
+  input a;
+  input b;
+  output y;
+  output z;
+  wire n1;
+
+  NAND2x1_ASAP7_75t_R u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u_inv (.A(n1), .Y(y));
+  BUFx2_ASAP7_75t_L u_buf (.A(n1), .Y(z));
+endmodule
