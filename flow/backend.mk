@@ -1,0 +1,134 @@
+# ============================================================================
+# backend.mk   Clock tree, routing, finish and the back-end checks
+# ============================================================================
+
+# Included by the Makefile after the layout stages, whose variables,
+# content stamps and placed database it builds on.
+include tools/backend.mk
+-include $(KIT)/kit.mk
+
+# The kit's file lists come with its set-up.
+$(KIT)/kit.mk: $(KIT)/kit.tcl
+
+CHECKS       := $(IMPL)/checks
+CHECK_CASES  := tests/cases
+CORNERS      := ss tt ff
+MODES        := func shift
+MACRO_CELLS  := fakeregfile_128x64 fakeram_256x64
+LAYOUT_LYT   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# Limits of the plan's targets, in ps and percent
+INSERTION_PS    := clk 350 clk_cfg 420
+SKEW_PS         := 80
+UTILIZATION_PCT := 54
+UTILIZATION_TOL := 0.5
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
+
+.PHONY: cts route finish gds backend check-clocks check-vt-count check-utilization \
+        power-sources check-backend check-backend-faults
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# $(call backend_stage,STAGE,SCRIPT,PREVIOUS)
+define backend_stage
+$(eval $(call content_stamp,$(1),flow/$(2).tcl $(BACKEND_COMMON)))
+$(LAYOUT)/$(1).odb: $(3) $(STAMPS)/$(1).sum
+	@echo "layout: $(1)"
+	@LAYOUT_DIR=$(LAYOUT) $$(call BACKEND_PNR_RUN,$(LAYOUT)/$(1),flow/$(2).tcl) \
+	    || (tail -30 $(LAYOUT)/$(1).log; exit 1)
+endef
+
+$(eval $(call backend_stage,4_1_cts,cts,$(LAYOUT)/3_3_detail_place.odb))
+$(eval $(call backend_stage,5_route,route,$(LAYOUT)/4_1_cts.odb))
+
+$(eval $(call content_stamp,6_finish,flow/finish.tcl $(BACKEND_COMMON)))
+$(LAYOUT)/final.v: $(LAYOUT)/5_route.odb $(STAMPS)/6_finish.sum
+	@echo "layout: 6_finish"
+	@LAYOUT_DIR=$(LAYOUT) FLOW_STAGE_HOOK=tools/hooks/backend_end.tcl \
+	    $(call BACKEND_REPORT_RUN,$(LAYOUT)/6_finish,flow/finish.tcl) \
+	    || (tail -30 $(LAYOUT)/6_finish.log; exit 1)
+
+# The cells' streams of both Vt flavours, and the macros, which have none.
+$(LAYOUT)/final.gds: $(LAYOUT)/5_route.odb flow/merge_gds.py $(KIT)/kit.tcl
+	@echo "layout: final.gds"
+	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT)/routed.def --lyt $(LAYOUT_LYT) \
+	    --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty 'fake.*' --out $@ \
+	    > $(LAYOUT)/final_gds.log 2>&1 || (tail -20 $(LAYOUT)/final_gds.log; exit 1)
+	tail -1 $(LAYOUT)/final_gds.log
+
+doc/layout.png: $(LAYOUT)/5_route.odb flow/picture.tcl
+	DEF=$(LAYOUT)/routed.def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl \
+	    > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; exit 1)
+
+cts:     $(LAYOUT)/4_1_cts.odb
+route:   $(LAYOUT)/5_route.odb
+finish:  $(LAYOUT)/final.v
+gds:     $(LAYOUT)/final.gds
+backend: finish gds doc/layout.png
+
+# ============================================================================
+# Checks of the routed block
+# ============================================================================
+
+# One report for each corner and mode, with parasitics extracted afresh
+define clock_report
+$(CHECKS)/clock_$(1)_$(2).rpt: $(LAYOUT)/5_route.odb scripts/clock_report.tcl constraints/$(2).sdc
+	@mkdir -p $(CHECKS)
+	DB=$(LAYOUT)/5_route.odb CORNER=$(1) MODE=$(2) SDC=constraints/$(2).sdc OUT=$$@ \
+	    $$(call BACKEND_REPORT_RUN,$(CHECKS)/clock_$(1)_$(2),scripts/clock_report.tcl) \
+	    || (tail -20 $(CHECKS)/clock_$(1)_$(2).log; exit 1)
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_report,$(corner),$(mode)))))
+
+check-clocks: $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CHECKS)/clock_$(corner)_$(mode).rpt))
+	tclsh scripts/check_clocks.tcl $(CHECKS) "$(CORNERS)" "$(MODES)" "$(INSERTION_PS)" $(SKEW_PS)
+
+check-vt-count: $(LAYOUT)/final.v
+	tclsh scripts/check_vt_count.tcl $(LAYOUT)/final.v $(MACRO_CELLS)
+
+$(CHECKS)/utilization.rpt: $(LAYOUT)/2_5_scan_swap.odb scripts/utilization_report.tcl
+	@mkdir -p $(CHECKS)
+	DB=$(LAYOUT)/2_5_scan_swap.odb OUT=$@ \
+	    $(call BACKEND_REPORT_RUN,$(CHECKS)/utilization,scripts/utilization_report.tcl) \
+	    || (tail -20 $(CHECKS)/utilization.log; exit 1)
+
+check-utilization: $(CHECKS)/utilization.rpt
+	tclsh scripts/check_utilization.tcl $< $(UTILIZATION_PCT) $(UTILIZATION_TOL)
+
+# Feed points for the [power] table of the sign-off configuration
+$(CHECKS)/power_sources.toml: $(LAYOUT)/5_route.odb scripts/power_sources.tcl
+	@mkdir -p $(CHECKS)
+	DB=$(LAYOUT)/5_route.odb OUT=$@ \
+	    $(call BACKEND_REPORT_RUN,$(CHECKS)/power_sources,scripts/power_sources.tcl) \
+	    || (tail -20 $(CHECKS)/power_sources.log; exit 1)
+
+power-sources: $(CHECKS)/power_sources.toml
+
+check-backend: check-clocks check-vt-count check-utilization
+
+# ============================================================================
+# Checks on faulty inputs
+# ============================================================================
+
+# Each check must fail on its faulty case, and for the fault planted in it.
+check-backend-faults:
+	@mkdir -p $(CHECKS)
+	! tclsh scripts/check_clocks.tcl $(CHECK_CASES)/clock_faults "ss" "func shift" "$(INSERTION_PS)" $(SKEW_PS) \
+	    > $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss func: clk insertion delay 361.50 ps" $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss func: clk skew" $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss func: slew 75.00 ps" $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss shift: no report" $(CHECKS)/clock_faults.log
+	! tclsh scripts/check_vt_count.tcl $(CHECK_CASES)/vt_slvt.v $(MACRO_CELLS) > $(CHECKS)/vt_faults.log
+	grep -q "FAIL 1 SLVT" $(CHECKS)/vt_faults.log
+	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_over.rpt $(UTILIZATION_PCT) $(UTILIZATION_TOL) \
+	    > $(CHECKS)/utilization_faults.log
+	grep -q "FAIL utilization 61.00%" $(CHECKS)/utilization_faults.log
+	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_cut.rpt $(UTILIZATION_PCT) $(UTILIZATION_TOL) \
+	    > $(CHECKS)/utilization_cut.log
+	grep -q "has no end line" $(CHECKS)/utilization_cut.log
+	@echo "check-backend-faults: each check failed on its planted fault"
