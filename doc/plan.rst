@@ -40,7 +40,9 @@ Decode rate            about 1.5 samples per cycle on back-to-back 32x32 DCT-II 
 
 Utilization is the standard-cell area of the scan netlist plus the macro
 area, over the core area. Insertion delay is measured from the ``clk`` port
-to each register clock pin and macro clock pin.
+to each register clock pin and macro clock pin, as the late arrival of the
+rising edge at each corner and mode. Skew is the spread of these delays
+among the pins of one clock.
 
 2 Data flow
 ===========
@@ -488,7 +490,10 @@ across the block, and sign-off is given those points as sources.
 =====================
 
 One tree serves ``clk``, with LVT and RVT buffers only, M5 and M6 wiring for
-the trunk, and the macros' clock pins hung on the register tree. The
+the trunk, and the macros' clock pins hung on the register tree. Each macro
+has a clock buffer of its own beside its pins, fed by the branch that feeds
+the leaf of the macro's input registers, so that its clock pins (25 fF each)
+load no leaf. The
 ``clk_cfg`` gate is placed near the north edge on an early branch of the
 ``clk`` tree, so that the configuration registers stay within 420 ps through
 one gate and their own short tree. Port registers are balanced to within the
