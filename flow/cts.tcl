@@ -109,6 +109,8 @@ puts "cts: [llength $macro_clocks] macros taken off the tree"
 # Tree
 # ============================================================================
 
+# The sinks aim at 60 ps at the slow corner, so that the sign-off's limit of
+# 60 ps on clock pins at the typical corner holds with room to spare.
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list   $tree_buffers \
@@ -120,7 +122,7 @@ clock_tree_synthesis \
 # Macros on the register tree
 # ============================================================================
 
-# Each macro's two clock pins load 50 fF, as much as a full leaf of
+# A macro's clock pins load 25 fF each, as much as a full leaf of
 # registers, so a buffer of its own beside the pins takes that load. It is
 # fed by the branch that feeds the leaf of the macro's input registers, so
 # the macro is clocked with them. Feeding it a level higher saved hold
