@@ -176,6 +176,8 @@ module argon_tq
   desc_t       r_desc;
   logic        r_first;
   logic        r_last;
+  logic        r_small;
+  logic        r_large;
   logic [2:0]  r_sx;
   logic [2:0]  r_sy;
   logic [1:0]  r_beat;
@@ -199,6 +201,8 @@ module argon_tq
     .out_desc  (r_desc),
     .out_first (r_first),
     .out_last  (r_last),
+    .out_small (r_small),
+    .out_large (r_large),
     .out_sx    (r_sx),
     .out_sy    (r_sy),
     .out_beat  (r_beat),
@@ -217,6 +221,8 @@ module argon_tq
   desc_t       c_desc;
   logic        c_first;
   logic        c_last;
+  logic        c_small;
+  logic        c_large;
   logic [2:0]  c_sx;
   logic [2:0]  c_sy;
   logic [1:0]  c_beat;
@@ -240,6 +246,8 @@ module argon_tq
     .out_desc  (c_desc),
     .out_first (c_first),
     .out_last  (c_last),
+    .out_small (c_small),
+    .out_large (c_large),
     .out_sx    (c_sx),
     .out_sy    (c_sy),
     .out_beat  (c_beat),
@@ -706,6 +714,8 @@ module argon_tq
     .r_data            (r_data),
     .r_desc            (r_desc),
     .r_first           (r_first),
+    .r_small           (r_small),
+    .r_large           (r_large),
     .c_enable          (c_enable),
     .c_start           (c_start),
     .c_errors          (c_errors),
@@ -714,6 +724,7 @@ module argon_tq
     .c_data            (c_data),
     .c_desc            (c_desc),
     .c_first           (c_first),
+    .c_large           (c_large),
     .c_last            (c_last),
     .c_sx              (c_sx),
     .c_sy              (c_sy),

@@ -62,6 +62,11 @@ module core_status (
   logic        list_sel_q;
   logic        list_kept;
   logic [4:0]  pending;
+  logic        resid_started;
+  logic        coef_started;
+  logic        coef_finished;
+  logic        recon_finished;
+  logic        busy_now;
   logic [4:0]  pending_added;
   logic [4:0]  clear_last;
   logic [4:0]  clear_pulse;
@@ -71,15 +76,30 @@ module core_status (
   // Output units outstanding and mode of the units in flight
   // --------------------------------------------------------------------------
 
-  // an encode unit owes one coef_out and one recon_out unit
-  assign pending_added = resid_start ? 5'd2 : (coef_start ? 5'd1 : 5'd0);
+  // Starts and ends are counted one cycle late, off the port paths. An
+  // encode unit owes one coef_out and one recon_out unit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resid_started  <= 1'b0;
+      coef_started   <= 1'b0;
+      coef_finished  <= 1'b0;
+      recon_finished <= 1'b0;
+    end else begin
+      resid_started  <= resid_start;
+      coef_started   <= coef_start;
+      coef_finished  <= coef_done;
+      recon_finished <= recon_done;
+    end
+  end
+
+  assign pending_added = resid_started ? 5'd2 : (coef_started ? 5'd1 : 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending  <= 5'd0;
       encoding <= 1'b0;
     end else begin
-      pending <= pending + pending_added - {4'd0, coef_done} - {4'd0, recon_done};
+      pending <= pending + pending_added - {4'd0, coef_finished} - {4'd0, recon_finished};
       if (resid_start)
         encoding <= 1'b1;
       else if (coef_start)
@@ -87,11 +107,12 @@ module core_status (
     end
   end
 
-  assign status_busy = (pending != 5'd0);
+  assign busy_now    = (pending != 5'd0) | resid_started | coef_started;
+  assign status_busy = busy_now;
 
   // a port opens only when no unit of the other mode is in flight or starting
-  assign resid_enable = cfg_mode & ~list_hold & ~(~encoding & (status_busy | coef_start));
-  assign coef_enable  = ~cfg_mode & ~list_hold & ~(encoding & (status_busy | resid_start));
+  assign resid_enable = cfg_mode & ~list_hold & ~(~encoding & (busy_now | coef_start));
+  assign coef_enable  = ~cfg_mode & ~list_hold & ~(encoding & (busy_now | resid_start));
 
   // --------------------------------------------------------------------------
   // Counters
@@ -102,9 +123,9 @@ module core_status (
       units_in  <= 32'd0;
       units_out <= 32'd0;
     end else begin
-      if (resid_start | coef_start)
+      if (resid_started | coef_started)
         units_in <= units_in + 32'd1;
-      if (recon_done)
+      if (recon_finished)
         units_out <= units_out + 32'd1;
     end
   end
@@ -138,8 +159,8 @@ module core_status (
 
   assign list_hold   = (list_state == LIST_IDLE && list_req && !list_ack)
                      || (list_state != LIST_IDLE && list_state != LIST_RELEASE);
-  assign list_refuse = (list_state == LIST_CHECK) && list_req && status_busy;
-  assign list_access = (list_state == LIST_CHECK) && list_req && !status_busy;
+  assign list_refuse = (list_state == LIST_CHECK) && list_req && busy_now;
+  assign list_access = (list_state == LIST_CHECK) && list_req && !busy_now;
 
   // A configuration reset can withdraw the request before the answer. The
   // access then completes without list_ack, which would answer the next request.

@@ -16,13 +16,17 @@ module line_queue (
   logic [63:0] entry [4];
   logic [1:0]  head;
   logic [1:0]  tail;
+  logic [2:0]  count_next;
+
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry <= '{default: '0};
-      head  <= 2'd0;
-      tail  <= 2'd0;
-      count <= 3'd0;
+      head      <= 2'd0;
+      tail      <= 2'd0;
+      count     <= 3'd0;
+      not_empty <= 1'b0;
     end else begin
       if (push) begin
         entry[tail] <= push_data;
@@ -30,11 +34,11 @@ module line_queue (
       end
       if (pop)
         head <= head + 2'd1;
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count     <= count_next;
+      not_empty <= (count_next != 3'd0);
     end
   end
 
-  assign not_empty = (count != 3'd0);
   assign head_data = entry[head];
 
 endmodule

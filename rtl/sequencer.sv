@@ -34,6 +34,8 @@ module sequencer
   input  logic [63:0]  r_data,
   input  desc_t        r_desc,
   input  logic         r_first,
+  input  logic         r_small,
+  input  logic         r_large,
 
   // level port
   output logic         c_enable,
@@ -44,6 +46,7 @@ module sequencer
   input  logic [63:0]  c_data,
   input  desc_t        c_desc,
   input  logic         c_first,
+  input  logic         c_large,
   input  logic         c_last,
   input  logic [2:0]   c_sx,
   input  logic [2:0]   c_sy,
@@ -271,15 +274,74 @@ module sequencer
     return 7'd1 << log2n;
   endfunction
 
-  function automatic unit_t unit_of(input desc_t desc, input logic encode);
+  // the ports flag 4x4 units and units whose kept columns times height exceed one half
+  function automatic unit_t unit_of(input desc_t desc, input logic encode, input logic smallest,
+                                    input logic oversize);
     unit_t unit;
     unit.desc     = desc;
     unit.encode   = encode;
-    unit.bypass    = encode && desc.log2w == 3'd2 && desc.log2h == 3'd2;
-    unit.big      = ({1'b0, kept_log2(desc.log2w, desc.trh)} + {1'b0, desc.log2h}) > 4'd10;
+    unit.bypass   = encode & smallest;
+    unit.big      = oversize;
     unit.fwd_half = 1'b0;
     unit.inv_half = 1'b0;
     return unit;
+  endfunction
+
+
+  // line commands of each pass, less the line number and its last-line flag
+  function automatic line_cmd_t row_forward_command(input unit_t unit);
+    line_cmd_t cmd;
+    cmd.tag     = line_tag(unit.bypass ? ROUTE_FWD_SMALL : ROUTE_FWD_ROW, 1'b0, unit.fwd_half, unit.desc.log2h, 6'd0);
+    cmd.shift   = 4'(unit.desc.log2w) + 4'd1;
+    cmd.n_out   = side(log2kw(unit));
+    cmd.n_in    = side(unit.desc.log2w);
+    cmd.inverse = 1'b0;
+    cmd.ttype   = unit.desc.trh;
+    cmd.log2n   = unit.desc.log2w;
+    return cmd;
+  endfunction
+
+  function automatic line_cmd_t column_forward_command(input unit_t unit);
+    line_cmd_t cmd;
+    cmd.tag     = line_tag(ROUTE_QUANT, 1'b0, unit.fwd_half, unit.desc.log2h, 6'd0);
+    cmd.shift   = 4'(unit.desc.log2h) + 4'd6;
+    cmd.n_out   = side(log2kh(unit));
+    cmd.n_in    = side(unit.desc.log2h);
+    cmd.inverse = 1'b0;
+    cmd.ttype   = unit.desc.trv;
+    cmd.log2n   = unit.desc.log2h;
+    return cmd;
+  endfunction
+
+  function automatic line_cmd_t column_inverse_command(input unit_t unit);
+    line_cmd_t cmd;
+    cmd.tag     = line_tag(unit.bypass ? ROUTE_INV_SMALL : ROUTE_INV_COL, 1'b0, unit.inv_half, unit.desc.log2h, 6'd0);
+    cmd.shift   = 4'd7;
+    cmd.n_out   = side(unit.desc.log2h);
+    cmd.n_in    = side(log2kh(unit));
+    cmd.inverse = 1'b1;
+    cmd.ttype   = unit.desc.trv;
+    cmd.log2n   = unit.desc.log2h;
+    return cmd;
+  endfunction
+
+  function automatic line_cmd_t row_inverse_command(input unit_t unit);
+    line_cmd_t cmd;
+    cmd.tag     = line_tag(ROUTE_RECON, 1'b0, 1'b0, unit.desc.log2h, 6'd0);
+    cmd.shift   = 4'd10;
+    cmd.n_out   = side(unit.desc.log2w);
+    cmd.n_in    = side(log2kw(unit));
+    cmd.inverse = 1'b1;
+    cmd.ttype   = unit.desc.trh;
+    cmd.log2n   = unit.desc.log2w;
+    return cmd;
+  endfunction
+
+  function automatic line_cmd_t with_line(input line_cmd_t cmd, input logic last_line, input logic [5:0] line);
+    line_cmd_t numbered;
+    numbered = cmd;
+    numbered.tag = cmd.tag | line_tag(2'd0, last_line, 1'b0, 3'd0, line);
+    return numbered;
   endfunction
 
   // ==========================================================================
@@ -347,6 +409,10 @@ module sequencer
 
   logic [1:0] fwd_busy;
   logic [1:0] inv_busy;
+  logic       fwd_one_free;
+  logic       fwd_both_free;
+  logic       inv_one_free;
+  logic       inv_both_free;
   logic       fwd_small_busy;
   logic       inv_small_busy;
 
@@ -358,6 +424,8 @@ module sequencer
   logic inverse_reads_done;
   logic row_reads_done;
 
+  // Stages are entered ahead of their data. These counts of units whose
+  // results are all written release the first line of the next pass.
   logic [1:0] load_landed;
   logic [1:0] inverse_landed;
   logic [1:0] small_landed;
@@ -368,41 +436,50 @@ module sequencer
     return unit.big ? 2'b11 : (half ? 2'b10 : 2'b01);
   endfunction
 
-  function automatic logic halves_free(input unit_t unit, input logic [1:0] busy);
-    return unit.big ? (busy == 2'b00) : (busy != 2'b11);
-  endfunction
-
   // ==========================================================================
   // Load stage: E1 from resid_in, D1 from coef_in into the dequantizer
   // ==========================================================================
 
-  unit_t resid_unit;
-  unit_t coef_unit;
-  unit_t load_unit;
-  logic  load_enter_encode;
-  logic  load_enter_decode;
-  logic  load_enter;
-  logic  load_leave;
-  logic  e1_source_valid;
-  logic  e1_fire;
-  logic  e1_line_last;
-  logic  e1_unit_last;
+  unit_t      resid_unit;
+  unit_t      coef_unit;
+  unit_t      load_unit;
+  logic       load_enter_encode;
+  logic       load_enter_decode;
+  logic       load_enter;
+  logic       load_leave;
+  logic       e1_source_valid;
+  logic       e1_fire;
+  logic       e1_line_last;
+  logic       e1_unit_last;
   logic [5:0] e1_line;
   logic [3:0] e1_beat;
-  logic  d1_fire;
-  logic  d1_unit_last;
+  logic [3:0] e1_beats_last;
+  logic [5:0] e1_lines_last;
+  line_cmd_t  e1_cmd;
+  logic [3:0] load_beats_last;
+  logic [5:0] load_lines_last;
+  line_cmd_t  load_cmd;
+  logic       d1_fire;
+  logic       d1_unit_last;
+  logic       d1_busy;
+  unit_t      d1_owner;
+  logic [9:0] d1_last;
+  logic [9:0] d1_written;
+  logic       d1_unit_written;
+  logic       e1_unit_written;
 
   always_comb begin
-    resid_unit = unit_of(r_desc, 1'b1);
+    resid_unit = unit_of(r_desc, 1'b1, r_small, r_large);
     resid_unit.fwd_half = fwd_busy[0];
-    coef_unit = unit_of(c_desc, 1'b0);
+    coef_unit = unit_of(c_desc, 1'b0, 1'b0, c_large);
     coef_unit.fwd_half = fwd_busy[0];
   end
 
-  assign load_enter_encode = ~load.valid & r_valid & r_first & halves_free(resid_unit, fwd_busy)
+  // the dequantizer serves one D1 unit until its last group is written
+  assign load_enter_encode = ~load.valid & r_valid & r_first & (resid_unit.big ? fwd_both_free : fwd_one_free)
                            & ~(resid_unit.bypass & fwd_small_busy);
-  assign load_enter_decode = ~load.valid & ~load_drain.valid & c_valid & c_first
-                           & halves_free(coef_unit, fwd_busy);
+  assign load_enter_decode = ~load.valid & ~d1_busy & c_valid & c_first
+                           & (coef_unit.big ? fwd_both_free : fwd_one_free);
   assign load_enter = load_enter_encode | load_enter_decode;
 
   always_comb begin
@@ -414,10 +491,13 @@ module sequencer
       load_unit = coef_unit;
   end
 
-  // rows of the residual unit go straight into the horizontal array
+  // rows of the residual unit go straight into the horizontal array, also in the cycle it enters
+  assign e1_beats_last   = load.valid ? load_beats_last : groups_last(resid_unit.desc.log2w);
+  assign e1_lines_last   = load.valid ? load_lines_last : 6'(side(resid_unit.desc.log2h) - 7'd1);
+  assign e1_cmd          = load.valid ? load_cmd : row_forward_command(resid_unit);
   assign e1_source_valid = r_valid & ((load.valid & load.unit.encode & ~load_fed) | load_enter_encode);
-  assign e1_line_last    = (e1_beat == groups_last(load_unit.desc.log2w));
-  assign e1_unit_last    = e1_line_last & ({1'b0, e1_line} == side(load_unit.desc.log2h) - 7'd1);
+  assign e1_line_last    = (e1_beat == e1_beats_last);
+  assign e1_unit_last    = e1_line_last & (e1_line == e1_lines_last);
   assign r_ready         = e1_fire;
 
   // levels go into the dequantizer in coding order
@@ -448,12 +528,18 @@ module sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      load     <= '0;
-      load_fed <= 1'b0;
+      load            <= '0;
+      load_fed        <= 1'b0;
+      load_beats_last <= 4'd0;
+      load_lines_last <= 6'd0;
+      load_cmd        <= '0;
     end else begin
       if (load_enter) begin
-        load.valid <= 1'b1;
-        load.unit  <= load_unit;
+        load.valid      <= 1'b1;
+        load.unit       <= load_unit;
+        load_beats_last <= e1_beats_last;
+        load_lines_last <= e1_lines_last;
+        load_cmd        <= e1_cmd;
       end else if (load_leave) begin
         load.valid <= 1'b0;
       end
@@ -464,32 +550,36 @@ module sequencer
     end
   end
 
-  // ==========================================================================
-  // Load drain: the last E1 row or D1 column group written
-  // ==========================================================================
-
-  unit_t      d1_owner;
-  logic [9:0] d1_written;
-  logic       d1_unit_written;
-  logic       e1_unit_written;
-  logic       column_enter;
-
-  always_comb begin
-    if (load_drain.valid)
-      d1_owner = load_drain.unit;
-    else
-      d1_owner = load_unit;
-  end
-
-  assign d1_unit_written = dq_out_valid & ~encoding
-                         & (d1_written == (10'd1 << ({1'b0, log2kw(d1_owner)} + {1'b0, log2kh(d1_owner)} - 4'd2)) - 10'd1);
+  // D1 writes land under the context of their own unit
+  assign d1_unit_written = dq_out_valid & ~encoding & d1_busy & (d1_written == d1_last);
 
   always_ff @(posedge gclk) begin
-    if (rst)
+    if (rst) begin
+      d1_busy    <= 1'b0;
+      d1_owner   <= '0;
+      d1_last    <= 10'd0;
       d1_written <= 10'd0;
-    else if (dq_out_valid & ~encoding)
-      d1_written <= d1_unit_written ? 10'd0 : d1_written + 10'd1;
+    end else begin
+      if (load_enter_decode) begin
+        d1_busy    <= 1'b1;
+        d1_owner   <= coef_unit;
+        d1_last    <= (10'd1 << ({1'b0, log2kw(coef_unit)} + {1'b0, log2kh(coef_unit)} - 4'd2)) - 10'd1;
+        d1_written <= 10'd0;
+      end else if (dq_out_valid & ~encoding & d1_busy) begin
+        d1_written <= d1_written + 10'd1;
+        if (d1_unit_written)
+          d1_busy <= 1'b0;
+      end
+    end
   end
+
+  // ==========================================================================
+  // Load drain: units fed, waiting for the column stage
+  // ==========================================================================
+
+  logic       column_enter;
+  logic       column_leave;
+  logic [1:0] load_landed_next;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -502,7 +592,7 @@ module sequencer
       end else if (column_enter) begin
         load_drain.valid <= 1'b0;
       end
-      load_landed <= load_landed + {1'b0, e1_unit_written | d1_unit_written} - {1'b0, column_enter};
+      load_landed <= load_landed_next;
     end
   end
 
@@ -511,49 +601,56 @@ module sequencer
   // ==========================================================================
 
   unit_t      column_unit;
-  logic       column_leave;
+  logic       column_ready;
   logic       column_source_valid;
   logic       column_fire;
   logic       column_line_last;
   logic       column_unit_last;
+  logic       column_list_wait;
   logic [4:0] column_line;
   logic [3:0] column_beat;
   logic [3:0] column_groups_last;
+  logic [4:0] column_kw_last;
+  line_cmd_t  column_cmd;
+  line_cmd_t  small_cmd;
   logic [4:0] column_read_x;
   logic [3:0] column_read_group;
   logic       column_read_last;
-  logic [4:0] kw_last;
-  logic       column_list_wait;
   logic [2:0] column_open;
   logic       column_dc_wait;
+  logic [9:0] e2_target;
   logic [QUANT_LATENCY-1:0]      dq_request_delay;
   logic [QUANT_LATENCY-1:0][5:0] dq_column_delay;
-
-  unit_t      column_current;
-  logic       column_active;
 
   always_comb begin
     column_unit = load_drain.unit;
     column_unit.inv_half = inv_busy[0];
   end
 
-  // a unit's first line may enter the array in the cycle the unit enters the stage
-  assign column_current = column.valid ? column.unit : column_unit;
-  assign column_active  = (column.valid & ~column_fed) | column_enter;
-
-  assign column_enter = load_drain.valid & (load_landed != 2'd0) & ~column.valid
+  // E2 takes the quantizer only once the previous E2 unit has left its drain
+  assign column_enter = load_drain.valid & ~column.valid
                       & (load_drain.unit.encode
                          ? (~column_drain.valid & (load_drain.unit.bypass ? ~inv_small_busy
-                                                                          : halves_free(column_unit, inv_busy)))
-                         : halves_free(column_unit, inv_busy));
+                                                   : (column_unit.big ? inv_both_free : inv_one_free)))
+                         : (column_unit.big ? inv_both_free : inv_one_free));
 
-  // E2 reads the whole height, D2 only the kept rows
-  assign column_groups_last = column_current.encode ? groups_last(column_current.desc.log2h)
-                                                    : groups_last(log2kh(column_current));
-  assign kw_last            = 5'(side(log2kw(column_current)) - 7'd1);
+  // the stage's line flag is a register, set from the next state, so the array select starts short
+  logic       column_go;
 
-  assign column_read_last = (column_read_group == column_groups_last) & (column_read_x == kw_last);
-  assign f_cr_valid       = column.valid & ~column.unit.bypass & ~column_reads_done & f_cr_room;
+  assign load_landed_next = load_landed + {1'b0, e1_unit_written | d1_unit_written} - {1'b0, column_leave};
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      column_go <= 1'b0;
+    else
+      column_go <= (column_enter | (column.valid & ~column_leave)) & (load_landed_next != 2'd0)
+                 & ~column_leave & ~(column_fed | (column_fire & column_unit_last));
+  end
+
+  assign column_ready = column_go;
+
+  assign column_read_last = (column_read_group == column_groups_last) & (column_read_x == column_kw_last);
+  assign f_cr_valid       = column_ready & ~column.unit.bypass & ~column_reads_done & f_cr_room;
   assign f_cr_x           = column_read_x;
   assign f_cr_group       = column_read_group;
   assign f_cr_half        = column.unit.fwd_half;
@@ -573,11 +670,11 @@ module sequencer
     end
   end
 
-  assign column_list_wait    = column_current.encode & (column_beat == 4'd0) & ((column_open == 3'd4) | column_dc_wait);
-  assign column_source_valid = column_active & (column_current.bypass | f_cq_valid) & ~column_list_wait;
-  assign column_line_last    = column_current.bypass | (column_beat == column_groups_last);
-  assign column_unit_last    = column_line_last & (column_line == kw_last);
-  assign f_cq_ready          = column_fire & ~column_current.bypass;
+  assign column_list_wait    = column.unit.encode & (column_beat == 4'd0) & ((column_open == 3'd4) | column_dc_wait);
+  assign column_source_valid = column_ready & (column.unit.bypass | f_cq_valid) & ~column_list_wait;
+  assign column_line_last    = column.unit.bypass | (column_beat == column_groups_last);
+  assign column_unit_last    = column_line_last & (column_line == column_kw_last);
+  assign f_cq_ready          = column_fire & ~column.unit.bypass;
   assign f_t_read_index      = column_line[1:0];
 
   always_ff @(posedge gclk) begin
@@ -595,15 +692,28 @@ module sequencer
 
   assign column_leave = column.valid & column_fed & ~column_drain.valid;
 
+  // E2 reads the whole height, D2 only the kept rows
   always_ff @(posedge gclk) begin
     if (rst) begin
       column             <= '0;
       column_fed         <= 1'b0;
       column_reads_done  <= 1'b0;
+      column_groups_last <= 4'd0;
+      column_kw_last     <= 5'd0;
+      column_cmd         <= '0;
+      small_cmd          <= '0;
+      e2_target          <= 10'd0;
     end else begin
       if (column_enter) begin
-        column.valid <= 1'b1;
-        column.unit  <= column_unit;
+        column.valid       <= 1'b1;
+        column.unit        <= column_unit;
+        column_groups_last <= column_unit.encode ? groups_last(column_unit.desc.log2h)
+                                                 : groups_last(log2kh(column_unit));
+        column_kw_last     <= 5'(side(log2kw(column_unit)) - 7'd1);
+        column_cmd         <= column_unit.encode ? column_forward_command(column_unit)
+                                                 : column_inverse_command(column_unit);
+        small_cmd          <= column_inverse_command(column_unit);
+        e2_target          <= 10'd1 << ({1'b0, log2kw(column_unit)} + {1'b0, log2kh(column_unit)} - 4'd2);
       end else if (column_leave) begin
         column.valid <= 1'b0;
       end
@@ -619,33 +729,31 @@ module sequencer
   end
 
   // ==========================================================================
-  // Column drain: quantizer and dequantizer outputs (E2), or D2 columns written
+  // Column drain: quantizer and dequantizer results of E2, or D2 in flight
   // ==========================================================================
 
   unit_t      q_owner;
   logic [9:0] e2_written;
-  logic [9:0] e2_target;
   logic [2:0] small_lines;
   logic       to_scan;
   logic       to_row_decode;
   logic       column_drain_leave;
+  logic       inverse_enter;
+  logic       row_enter;
 
   always_comb begin
     if (column_drain.valid)
       q_owner = column_drain.unit;
     else
-      q_owner = column_current;
+      q_owner = column.unit;
   end
 
-  assign e2_target = 10'd1 << ({1'b0, log2kw(q_owner)} + {1'b0, log2kh(q_owner)} - 4'd2);
-
   assign column_landed = column_drain.unit.bypass ? (e2_written == e2_target) & (small_lines == 3'd4)
-                                                 : (e2_written == e2_target);
+                                                  : (e2_written == e2_target);
 
   assign to_scan = column_drain.valid & column_drain.unit.encode & column_landed & ~scan.valid & co_desc_room
                  & (column_drain.unit.bypass ? ~inverse.valid & ~inverse_drain.valid : ~inverse.valid);
-  assign to_row_decode = column_drain.valid & ~column_drain.unit.encode & (inverse_landed != 2'd0)
-                       & ~row.valid & ro_desc_room;
+  assign to_row_decode = column_drain.valid & ~column_drain.unit.encode & ~row.valid & ro_desc_room;
   assign column_drain_leave = to_scan | to_row_decode;
 
   always_ff @(posedge gclk) begin
@@ -672,6 +780,8 @@ module sequencer
 
   logic [2:0] scan_x;
   logic [2:0] scan_y;
+  logic [2:0] scan_last_x;
+  logic [2:0] scan_last_y;
   logic       scan_origin;
   logic       scan_take;
   logic       scan_leave;
@@ -681,8 +791,8 @@ module sequencer
     .rst       (rst),
     .load      (to_scan),
     .step      (scan_take),
-    .last_x    (to_scan ? 3'(groups_last(log2kw(column_drain.unit))) : 3'(groups_last(log2kw(scan.unit)))),
-    .last_y    (to_scan ? 3'(groups_last(log2kh(column_drain.unit))) : 3'(groups_last(log2kh(scan.unit)))),
+    .last_x    (to_scan ? 3'(groups_last(log2kw(column_drain.unit))) : scan_last_x),
+    .last_y    (to_scan ? 3'(groups_last(log2kh(column_drain.unit))) : scan_last_y),
     .sx        (scan_x),
     .sy        (scan_y),
     .at_origin (scan_origin)
@@ -701,10 +811,14 @@ module sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      scan <= '0;
+      scan        <= '0;
+      scan_last_x <= 3'd0;
+      scan_last_y <= 3'd0;
     end else if (to_scan) begin
-      scan.valid <= 1'b1;
-      scan.unit  <= column_drain.unit;
+      scan.valid  <= 1'b1;
+      scan.unit   <= column_drain.unit;
+      scan_last_x <= 3'(groups_last(log2kw(column_drain.unit)));
+      scan_last_y <= 3'(groups_last(log2kh(column_drain.unit)));
     end else if (scan_leave) begin
       scan.valid <= 1'b0;
     end
@@ -714,7 +828,6 @@ module sequencer
   // Inverse stage: E4, columns of the inverse buffer through the vertical array
   // ==========================================================================
 
-  logic       inverse_enter;
   logic       inverse_leave;
   logic       inverse_source_valid;
   logic       inverse_fire;
@@ -724,16 +837,15 @@ module sequencer
   logic [3:0] inverse_beat;
   logic [3:0] inverse_groups_last;
   logic [4:0] inverse_kw_last;
+  line_cmd_t  inverse_cmd;
   logic [4:0] inverse_read_x;
   logic [3:0] inverse_read_group;
   logic       inverse_read_last;
 
-  assign inverse_enter       = to_scan & ~column_drain.unit.bypass;
-  assign inverse_groups_last = groups_last(log2kh(inverse.unit));
-  assign inverse_kw_last     = 5'(side(log2kw(inverse.unit)) - 7'd1);
+  assign inverse_enter = to_scan & ~column_drain.unit.bypass;
 
   assign inverse_read_last = (inverse_read_group == inverse_groups_last) & (inverse_read_x == inverse_kw_last);
-  assign i_cr_valid        = inverse.valid & ~inverse_reads_done & i_cr_room;
+  assign i_cr_valid        = inverse_go & ~inverse_reads_done & i_cr_room;
   assign i_cr_x            = inverse_read_x;
   assign i_cr_group        = inverse_read_group;
   assign i_cr_half         = inverse.unit.inv_half;
@@ -753,7 +865,17 @@ module sequencer
     end
   end
 
-  assign inverse_source_valid = inverse.valid & ~inverse_fed & i_cq_valid;
+  logic inverse_go;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      inverse_go <= 1'b0;
+    else
+      inverse_go <= (inverse_enter | (inverse.valid & ~inverse_leave)) & ~inverse_leave
+                  & ~(inverse_fed | (inverse_fire & inverse_unit_last));
+  end
+
+  assign inverse_source_valid = inverse_go & i_cq_valid;
   assign inverse_line_last    = (inverse_beat == inverse_groups_last);
   assign inverse_unit_last    = inverse_line_last & (inverse_line == inverse_kw_last);
   assign i_cq_ready           = inverse_fire;
@@ -775,13 +897,19 @@ module sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      inverse            <= '0;
-      inverse_fed        <= 1'b0;
-      inverse_reads_done <= 1'b0;
+      inverse             <= '0;
+      inverse_fed         <= 1'b0;
+      inverse_reads_done  <= 1'b0;
+      inverse_groups_last <= 4'd0;
+      inverse_kw_last     <= 5'd0;
+      inverse_cmd         <= '0;
     end else begin
       if (inverse_enter) begin
-        inverse.valid <= 1'b1;
-        inverse.unit  <= column_drain.unit;
+        inverse.valid       <= 1'b1;
+        inverse.unit        <= column_drain.unit;
+        inverse_groups_last <= groups_last(log2kh(column_drain.unit));
+        inverse_kw_last     <= 5'(side(log2kw(column_drain.unit)) - 7'd1);
+        inverse_cmd         <= column_inverse_command(column_drain.unit);
       end else if (inverse_leave) begin
         inverse.valid <= 1'b0;
       end
@@ -797,20 +925,21 @@ module sequencer
   end
 
   // ==========================================================================
-  // Inverse drain: the last E4 or D2 column written
+  // Inverse drain: E4 units fed, waiting for the row stage
   // ==========================================================================
 
-  logic inv_unit_written;
-  logic small_unit_written;
-  unit_t row_unit;
-  logic to_row_encode;
-  logic row_enter;
+  logic       inv_unit_written;
+  logic       small_unit_written;
+  logic       to_row_encode;
+  logic       row_leave;
+  unit_t      row_unit;
+  logic [1:0] inverse_landed_next;
+  logic [1:0] small_landed_next;
 
-  // small units overtake E4 lines in the array, so their columns land on a count of their own
-  assign to_row_encode = inverse_drain.valid & ~row.valid & ro_desc_room
-                       & (inverse_drain.unit.bypass ? (small_landed != 2'd0) : (inverse_landed != 2'd0));
+  assign to_row_encode = inverse_drain.valid & ~row.valid & ro_desc_room;
   assign row_enter     = to_row_encode | to_row_decode;
 
+  // small units overtake E4 lines in the array, so their columns land on a count of their own
   always_ff @(posedge gclk) begin
     if (rst) begin
       inverse_drain  <= '0;
@@ -826,8 +955,8 @@ module sequencer
       end else if (to_row_encode) begin
         inverse_drain.valid <= 1'b0;
       end
-      inverse_landed <= inverse_landed + {1'b0, inv_unit_written} - {1'b0, row_enter & ~row_unit.bypass};
-      small_landed   <= small_landed + {1'b0, small_unit_written} - {1'b0, row_enter & row_unit.bypass};
+      inverse_landed <= inverse_landed_next;
+      small_landed   <= small_landed_next;
     end
   end
 
@@ -835,7 +964,7 @@ module sequencer
   // Row stage: E5 or D3, rows of the inverse buffer into the horizontal array
   // ==========================================================================
 
-  logic       row_leave;
+  logic       row_ready;
   logic       row_source_valid;
   logic       row_fire;
   logic       row_line_last;
@@ -844,25 +973,35 @@ module sequencer
   logic [3:0] row_beat;
   logic [3:0] row_groups_last;
   logic [5:0] row_h_last;
+  line_cmd_t  row_cmd;
   logic [5:0] row_read_y;
   logic [2:0] row_read_group;
   logic       row_read_last;
 
-  unit_t      row_current;
-  logic       row_active;
-
-  assign row_unit    = to_row_encode ? inverse_drain.unit : column_drain.unit;
-  assign row_current = row.valid ? row.unit : row_unit;
-  assign row_active  = (row.valid & ~row_fed) | row_enter;
+  assign row_unit = to_row_encode ? inverse_drain.unit : column_drain.unit;
 
   assign ro_desc_push = row_enter;
   assign ro_desc      = row_unit.desc;
 
-  assign row_groups_last = groups_last(log2kw(row_current));
-  assign row_h_last      = 6'(side(row_current.desc.log2h) - 7'd1);
+  logic       row_go;
+  logic       row_bypass_next;
+
+  assign inverse_landed_next = inverse_landed + {1'b0, inv_unit_written} - {1'b0, row_leave & ~row.unit.bypass};
+  assign small_landed_next   = small_landed + {1'b0, small_unit_written} - {1'b0, row_leave & row.unit.bypass};
+  assign row_bypass_next     = row_enter ? row_unit.bypass : row.unit.bypass;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      row_go <= 1'b0;
+    else
+      row_go <= (row_enter | (row.valid & ~row_leave)) & ~row_leave & ~(row_fed | (row_fire & row_unit_last))
+              & (row_bypass_next ? (small_landed_next != 2'd0) : (inverse_landed_next != 2'd0));
+  end
+
+  assign row_ready = row_go;
 
   assign row_read_last     = (row_read_group == row_groups_last[2:0]) & (row_read_y == row_h_last);
-  assign i_sr_valid        = row.valid & ~row.unit.bypass & ~row_reads_done & i_sr_room;
+  assign i_sr_valid        = row_ready & ~row.unit.bypass & ~row_reads_done & i_sr_room;
   assign i_sr_column_group = row_read_group;
   assign i_sr_y            = row_read_y;
   assign i_sr_half         = row.unit.inv_half;
@@ -882,10 +1021,10 @@ module sequencer
     end
   end
 
-  assign row_source_valid = row_active & (row_current.bypass | i_sq_valid);
-  assign row_line_last    = row_current.bypass | (row_beat == row_groups_last);
+  assign row_source_valid = row_ready & (row.unit.bypass | i_sq_valid);
+  assign row_line_last    = row.unit.bypass | (row_beat == row_groups_last);
   assign row_unit_last    = row_line_last & (row_line == row_h_last);
-  assign i_sq_ready       = row_fire & ~row_current.bypass;
+  assign i_sq_ready       = row_fire & ~row.unit.bypass;
   assign i_t_read_index   = row_line[1:0];
 
   always_ff @(posedge gclk) begin
@@ -905,13 +1044,19 @@ module sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      row            <= '0;
-      row_fed        <= 1'b0;
-      row_reads_done <= 1'b0;
+      row             <= '0;
+      row_fed         <= 1'b0;
+      row_reads_done  <= 1'b0;
+      row_groups_last <= 4'd0;
+      row_h_last      <= 6'd0;
+      row_cmd         <= '0;
     end else begin
       if (row_enter) begin
-        row.valid <= 1'b1;
-        row.unit  <= row_unit;
+        row.valid       <= 1'b1;
+        row.unit        <= row_unit;
+        row_groups_last <= groups_last(log2kw(row_unit));
+        row_h_last      <= 6'(side(row_unit.desc.log2h) - 7'd1);
+        row_cmd         <= row_inverse_command(row_unit);
       end else if (row_leave) begin
         row.valid <= 1'b0;
       end
@@ -932,11 +1077,13 @@ module sequencer
 
   logic [1:0] fwd_take;
   logic [1:0] fwd_release;
+  logic [1:0] fwd_next;
   logic [1:0] inv_take;
   logic [1:0] inv_release;
+  logic [1:0] inv_next;
 
-  assign fwd_take    = load_enter ? halves_of(load_unit, load_unit.fwd_half) : 2'b00;
-  assign inv_take    = (column_enter & ~column_unit.bypass) ? halves_of(column_unit, column_unit.inv_half) : 2'b00;
+  assign fwd_take = load_enter ? halves_of(load_unit, load_unit.fwd_half) : 2'b00;
+  assign inv_take = (column_enter & ~column_unit.bypass) ? halves_of(column_unit, column_unit.inv_half) : 2'b00;
 
   // a half is free once its last read has been issued
   always_comb begin
@@ -950,22 +1097,33 @@ module sequencer
       inv_release = halves_of(row.unit, row.unit.inv_half);
   end
 
+  assign fwd_next = (fwd_busy & ~fwd_release) | fwd_take;
+  assign inv_next = (inv_busy & ~inv_release) | inv_take;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       fwd_busy       <= 2'b00;
       inv_busy       <= 2'b00;
+      fwd_one_free   <= 1'b1;
+      fwd_both_free  <= 1'b1;
+      inv_one_free   <= 1'b1;
+      inv_both_free  <= 1'b1;
       fwd_small_busy <= 1'b0;
       inv_small_busy <= 1'b0;
     end else begin
-      fwd_busy <= (fwd_busy & ~fwd_release) | fwd_take;
-      inv_busy <= (inv_busy & ~inv_release) | inv_take;
+      fwd_busy      <= fwd_next;
+      inv_busy      <= inv_next;
+      fwd_one_free  <= (fwd_next != 2'b11);
+      fwd_both_free <= (fwd_next == 2'b00);
+      inv_one_free  <= (inv_next != 2'b11);
+      inv_both_free <= (inv_next == 2'b00);
       if (load_enter_encode & resid_unit.bypass)
         fwd_small_busy <= 1'b1;
-      else if (column_fire & column_unit_last & column_current.bypass)
+      else if (column_fire & column_unit_last & column.unit.bypass)
         fwd_small_busy <= 1'b0;
       if (column_enter & column_unit.bypass)
         inv_small_busy <= 1'b1;
-      else if (row_fire & row_unit_last & row_current.bypass)
+      else if (row_fire & row_unit_last & row.unit.bypass)
         inv_small_busy <= 1'b0;
     end
   end
@@ -984,28 +1142,14 @@ module sequencer
   always_comb begin
     if (h_pick_row) begin
       h_in_valid = row_source_valid;
-      h_in_data  = row_current.bypass ? i_t_read_data : i_sq_data;
+      h_in_data  = row.unit.bypass ? i_t_read_data : i_sq_data;
       h_in_last  = row_line_last;
-      h_in_cmd.tag     = line_tag(ROUTE_RECON, row_line == row_h_last, 1'b0, row_current.desc.log2h, row_line);
-      h_in_cmd.shift   = 4'd10;
-      h_in_cmd.n_out   = side(row_current.desc.log2w);
-      h_in_cmd.n_in    = side(log2kw(row_current));
-      h_in_cmd.inverse = 1'b1;
-      h_in_cmd.ttype   = row_current.desc.trh;
-      h_in_cmd.log2n   = row_current.desc.log2w;
+      h_in_cmd   = with_line(row_cmd, row_line == row_h_last, row_line);
     end else begin
       h_in_valid = e1_source_valid;
       h_in_data  = r_data;
       h_in_last  = e1_line_last;
-      h_in_cmd.tag     = line_tag(load_unit.bypass ? ROUTE_FWD_SMALL : ROUTE_FWD_ROW,
-                                  {1'b0, e1_line} == side(load_unit.desc.log2h) - 7'd1,
-                                  load_unit.fwd_half, load_unit.desc.log2h, e1_line);
-      h_in_cmd.shift   = 4'(load_unit.desc.log2w) + 4'd1;
-      h_in_cmd.n_out   = side(log2kw(load_unit));
-      h_in_cmd.n_in    = side(load_unit.desc.log2w);
-      h_in_cmd.inverse = 1'b0;
-      h_in_cmd.ttype   = load_unit.desc.trh;
-      h_in_cmd.log2n   = load_unit.desc.log2w;
+      h_in_cmd   = with_line(e1_cmd, e1_line == e1_lines_last, e1_line);
     end
   end
 
@@ -1045,8 +1189,19 @@ module sequencer
   v_source_t   v_pick;
   logic        v_fire;
 
-  // the dequantizer gives small-unit columns without back-pressure, so they queue here
-  assign small_mode         = encoding & q_owner.bypass;
+  // The dequantizer gives small-unit columns without back-pressure, so they
+  // queue here. The mode follows the quantizer's owner a cycle ahead.
+  always_ff @(posedge gclk) begin
+    if (rst)
+      small_mode <= 1'b0;
+    else if (column_leave | column_drain.valid)
+      small_mode <= encoding & ((column_leave | (column_drain.valid & ~column_drain_leave))
+                                ? (column_leave ? column.unit.bypass : column_drain.unit.bypass)
+                                : column.unit.bypass);
+    else
+      small_mode <= encoding & (column_enter ? column_unit.bypass : column.unit.bypass);
+  end
+
   assign small_source_valid = small_queue_valid | (dq_out_valid & small_mode);
 
   always_comb begin
@@ -1066,48 +1221,19 @@ module sequencer
         v_in_valid = small_source_valid;
         v_in_data  = small_queue_valid ? small_queue_data : dq_out_data;
         v_in_last  = 1'b1;
-        v_in_cmd.tag     = line_tag(ROUTE_INV_SMALL, small_lines == 3'd3, 1'b0, 3'd2, {4'd0, small_lines[1:0]});
-        v_in_cmd.shift   = 4'd7;
-        v_in_cmd.n_out   = 7'd4;
-        v_in_cmd.n_in    = 7'd4;
-        v_in_cmd.inverse = 1'b1;
-        v_in_cmd.ttype   = q_owner.desc.trv;
-        v_in_cmd.log2n   = 3'd2;
+        v_in_cmd   = with_line(small_cmd, small_lines == 3'd3, {4'd0, small_lines[1:0]});
       end
       V_INVERSE: begin
         v_in_valid = inverse_source_valid;
         v_in_data  = i_cq_data;
         v_in_last  = inverse_line_last;
-        v_in_cmd.tag     = line_tag(ROUTE_INV_COL, inverse_line == inverse_kw_last, inverse.unit.inv_half,
-                                    inverse.unit.desc.log2h, {1'b0, inverse_line});
-        v_in_cmd.shift   = 4'd7;
-        v_in_cmd.n_out   = side(inverse.unit.desc.log2h);
-        v_in_cmd.n_in    = side(log2kh(inverse.unit));
-        v_in_cmd.inverse = 1'b1;
-        v_in_cmd.ttype   = inverse.unit.desc.trv;
-        v_in_cmd.log2n   = inverse.unit.desc.log2h;
+        v_in_cmd   = with_line(inverse_cmd, inverse_line == inverse_kw_last, {1'b0, inverse_line});
       end
       default: begin
         v_in_valid = column_source_valid;
-        v_in_data  = column_current.bypass ? f_t_read_data : f_cq_data;
+        v_in_data  = column.unit.bypass ? f_t_read_data : f_cq_data;
         v_in_last  = column_line_last;
-        if (column_current.encode) begin
-          v_in_cmd.tag     = line_tag(ROUTE_QUANT, column_line == kw_last, column_current.fwd_half,
-                                      column_current.desc.log2h, {1'b0, column_line});
-          v_in_cmd.shift   = 4'(column_current.desc.log2h) + 4'd6;
-          v_in_cmd.n_out   = side(log2kh(column_current));
-          v_in_cmd.n_in    = side(column_current.desc.log2h);
-          v_in_cmd.inverse = 1'b0;
-        end else begin
-          v_in_cmd.tag     = line_tag(ROUTE_INV_COL, column_line == kw_last, column_current.inv_half,
-                                      column_current.desc.log2h, {1'b0, column_line});
-          v_in_cmd.shift   = 4'd7;
-          v_in_cmd.n_out   = side(column_current.desc.log2h);
-          v_in_cmd.n_in    = side(log2kh(column_current));
-          v_in_cmd.inverse = 1'b1;
-        end
-        v_in_cmd.ttype   = column_current.desc.trv;
-        v_in_cmd.log2n   = column_current.desc.log2h;
+        v_in_cmd   = with_line(column_cmd, column_line == column_kw_last, {1'b0, column_line});
       end
     endcase
   end
@@ -1148,7 +1274,7 @@ module sequencer
 
   // quantizer and dequantizer lists are fetched as each E2 column enters the array
   assign q_desc    = q_owner.desc;
-  assign q_col_req = column_fire & column_current.encode & (column_beat == 4'd0);
+  assign q_col_req = column_fire & column.unit.encode & (column_beat == 4'd0);
   assign q_col_x   = {1'b0, column_line};
 
   // The list readers keep at most four columns open and need a free read
@@ -1159,8 +1285,8 @@ module sequencer
       column_dc_wait <= 1'b0;
     end else begin
       column_open    <= column_open + {2'd0, q_col_req} - {2'd0, q_in_valid & q_in_col_last};
-      column_dc_wait <= q_col_req & (column_line == 5'd0) & column_current.desc.slen
-                      & (column_current.desc.log2w > 3'd3 || column_current.desc.log2h > 3'd3);
+      column_dc_wait <= q_col_req & (column_line == 5'd0) & column.unit.desc.slen
+                      & (column.unit.desc.log2w > 3'd3 || column.unit.desc.log2h > 3'd3);
     end
   end
 
@@ -1261,7 +1387,7 @@ module sequencer
 
   // levels go back in place into the forward buffer and on into the dequantizer
   assign dq_decode      = ~encoding;
-  assign dq_desc        = encoding ? q_owner.desc : d1_owner.desc;
+  assign dq_desc        = encoding ? q_owner.desc : (d1_busy ? d1_owner.desc : coef_unit.desc);
   assign dq_in_valid    = q_out_valid;
   assign dq_in_data     = q_out_data;
   assign dq_in_y0       = q_out_tag[11:6];

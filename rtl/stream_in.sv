@@ -26,6 +26,8 @@ module stream_in
   output desc_t              out_desc,
   output logic               out_first,
   output logic               out_last,
+  output logic               out_small,
+  output logic               out_large,
   output logic [2:0]         out_sx,
   output logic [2:0]         out_sy,
   output logic [1:0]         out_beat,
@@ -39,6 +41,8 @@ module stream_in
   typedef struct packed {
     logic [63:0] data;
     desc_t       desc;
+    logic        smallest;
+    logic        oversize;
     logic        first;
     logic        pad;
   } entry_t;
@@ -108,18 +112,26 @@ module stream_in
     end
   end
 
+  // The beat count is taken from the start beat's descriptor a cycle later.
+  // A unit has at least four beats, so the count is not compared before then.
+  desc_t unit_desc;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_unit   <= 1'b0;
       in_count  <= 10'd0;
       in_target <= 10'd0;
-    end else if (take) begin
-      in_unit <= in_unit_next;
-      if (start) begin
-        in_count  <= 10'd1;
-        in_target <= last_beat(legal_desc);
-      end else if (in_unit) begin
-        in_count <= in_count + 10'd1;
+      unit_desc <= '0;
+    end else begin
+      in_target <= last_beat(unit_desc);
+      if (take) begin
+        in_unit <= in_unit_next;
+        if (start) begin
+          in_count  <= 10'd1;
+          unit_desc <= legal_desc;
+        end else if (in_unit) begin
+          in_count <= in_count + 10'd1;
+        end
       end
     end
   end
@@ -146,12 +158,18 @@ module stream_in
 
   entry_t      slot [2];
   entry_t      incoming;
+  entry_t      head;
+  logic        write_slot;
+  logic        read_slot;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        pop;
+  logic        stored;
 
   assign incoming.data  = s_tdata;
   assign incoming.desc  = legal_desc;
+  assign incoming.smallest = (legal_desc.log2w == 3'd2) && (legal_desc.log2h == 3'd2);
+  assign incoming.oversize = ({1'b0, kept_log2(legal_desc.log2w, legal_desc.trh)} + {1'b0, legal_desc.log2h}) > 4'd10;
   assign incoming.first = start;
   assign incoming.pad   = short_end;
 
@@ -159,30 +177,30 @@ module stream_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count   <= 2'd0;
-      ready_q <= 1'b0;
+      count      <= 2'd0;
+      ready_q    <= 1'b0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      stored     <= 1'b0;
     end else begin
-      count   <= count_next;
-      ready_q <= (enable | in_unit_next) & (count_next < 2'd2);
+      count      <= count_next;
+      stored     <= (count_next != 2'd0);
+      ready_q    <= (enable | in_unit_next) & (count_next < 2'd2);
+      write_slot <= write_slot ^ keep;
+      read_slot  <= read_slot ^ pop;
     end
   end
 
-  // slot 0 is the head; a pushed beat lands in the first free slot after the pop
+  // The free slot takes the port's data whenever TREADY is 1, so that no data
+  // bit waits on TVALID; the slot pointer moves only for a kept beat.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      slot[0] <= '0;
-      slot[1] <= '0;
-    end else if (pop) begin
-      slot[0] <= (count == 2'd2) ? slot[1] : incoming;
-      if (count == 2'd2)
-        slot[1] <= incoming;
-    end else if (keep) begin
-      if (count == 2'd0)
-        slot[0] <= incoming;
-      else
-        slot[1] <= incoming;
-    end
+    if (rst)
+      slot <= '{default: '0};
+    else if (ready_q)
+      slot[write_slot] <= incoming;
   end
+
+  assign head = slot[read_slot];
 
   // --------------------------------------------------------------------------
   // Output side: padding of short units and coding-order positions
@@ -193,10 +211,12 @@ module stream_in
   logic [9:0]  out_target;
   logic        consume;
 
-  assign out_valid = padding | (count != 2'd0);
-  assign out_data  = padding ? 64'd0 : slot[0].data;
-  assign out_desc  = slot[0].desc;
-  assign out_first = ~padding & slot[0].first;
+  assign out_valid = padding | stored;
+  assign out_data  = padding ? 64'd0 : head.data;
+  assign out_desc  = head.desc;
+  assign out_small = head.smallest;
+  assign out_large = head.oversize;
+  assign out_first = ~padding & head.first;
   assign out_last  = ~out_first & (out_count == out_target);
   assign consume   = out_valid & out_ready;
   assign pop       = consume & ~padding;
@@ -209,14 +229,14 @@ module stream_in
     end else if (consume) begin
       if (out_first) begin
         out_count  <= 10'd1;
-        out_target <= last_beat(slot[0].desc);
+        out_target <= last_beat(head.desc);
       end else begin
         out_count <= out_count + 10'd1;
       end
       if (padding)
         padding <= ~out_last;
       else
-        padding <= slot[0].pad & ~out_last;
+        padding <= head.pad & ~out_last;
     end
   end
 
@@ -230,8 +250,8 @@ module stream_in
       logic [2:0] walk_x;
       logic [2:0] walk_y;
 
-      assign head_last_x = (3'd1 << (kept_log2(slot[0].desc.log2w, slot[0].desc.trh) - 3'd2)) - 3'd1;
-      assign head_last_y = (3'd1 << (kept_log2(slot[0].desc.log2h, slot[0].desc.trv) - 3'd2)) - 3'd1;
+      assign head_last_x = (3'd1 << (kept_log2(head.desc.log2w, head.desc.trh) - 3'd2)) - 3'd1;
+      assign head_last_y = (3'd1 << (kept_log2(head.desc.log2h, head.desc.trv) - 3'd2)) - 3'd1;
 
       always_ff @(posedge clk) begin
         if (rst) begin

@@ -66,29 +66,38 @@ module stream_out
   // --------------------------------------------------------------------------
 
   desc_t      queue [4];
+  logic [9:0] queue_last [4];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
+  logic [2:0] queue_count_next;
   logic       queue_pop;
+  logic       room_q;
+
+  assign queue_count_next = queue_count + {2'd0, desc_push} - {2'd0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue       <= '{default: '0};
+      queue_last  <= '{default: '0};
       queue_head  <= 2'd0;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
+      room_q      <= 1'b0;
     end else begin
       if (desc_push) begin
-        queue[queue_tail] <= desc_in;
-        queue_tail        <= queue_tail + 2'd1;
+        queue[queue_tail]      <= desc_in;
+        queue_last[queue_tail] <= last_beat(desc_in);
+        queue_tail             <= queue_tail + 2'd1;
       end
       if (queue_pop)
         queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + {2'd0, desc_push} - {2'd0, queue_pop};
+      queue_count <= queue_count_next;
+      room_q      <= (queue_count_next != 3'd4);
     end
   end
 
-  assign desc_room = (queue_count != 3'd4);
+  assign desc_room = room_q;
 
   // --------------------------------------------------------------------------
   // Beat source and framing
@@ -134,7 +143,7 @@ module stream_out
     incoming.data = source_data;
     incoming.user = unit_desc[TUSER_W-1:0];
     incoming.user[0] = (unit_count == 10'd0);
-    incoming.last = (unit_count == last_beat(unit_desc));
+    incoming.last = (unit_count == queue_last[queue_head]);
   end
 
   assign queue_pop = accept & incoming.last;
@@ -150,57 +159,43 @@ module stream_out
   // Egress and skid registers
   // --------------------------------------------------------------------------
 
-  beat_t slot [2];
-  logic  valid0;
-  logic  valid1;
+  // The egress register drives the port pins directly. The skid register
+  // takes every accepted beat, so that TREADY reaches only the egress load.
+  beat_t egress;
+  beat_t skid;
+  logic  egress_valid;
+  logic  skid_valid;
+  logic  egress_load;
   logic  ready_q;
   logic  send;
-  logic  valid0_next;
-  logic  valid1_next;
 
-  assign in_ready = ready_q;
-  assign accept   = source_valid & ready_q;
-  assign send     = valid0 & m_tready;
-
-  always_comb begin
-    valid0_next = valid0;
-    valid1_next = valid1;
-    if (send) begin
-      valid0_next = valid1 | accept;
-      valid1_next = valid1 & accept;
-    end else if (accept) begin
-      valid0_next = 1'b1;
-      valid1_next = valid0;
-    end
-  end
+  assign in_ready    = ready_q;
+  assign accept      = source_valid & ready_q;
+  assign send        = egress_valid & m_tready;
+  assign egress_load = ~egress_valid | m_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid0  <= 1'b0;
-      valid1  <= 1'b0;
-      ready_q <= 1'b0;
-      slot    <= '{default: '0};
+      egress       <= '0;
+      skid         <= '0;
+      egress_valid <= 1'b0;
+      skid_valid   <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
-      valid0  <= valid0_next;
-      valid1  <= valid1_next;
-      ready_q <= ~valid1_next;
-      if (send) begin
-        slot[0] <= valid1 ? slot[1] : incoming;
-        if (valid1)
-          slot[1] <= incoming;
-      end else if (accept) begin
-        if (valid0)
-          slot[1] <= incoming;
-        else
-          slot[0] <= incoming;
-      end
+      if (egress_load)
+        egress <= skid_valid ? skid : incoming;
+      if (accept)
+        skid <= incoming;
+      egress_valid <= egress_load ? (skid_valid | accept) : egress_valid;
+      skid_valid   <= egress_load ? (skid_valid & accept) : (skid_valid | accept);
+      ready_q      <= ~(egress_load ? (skid_valid & accept) : (skid_valid | accept));
     end
   end
 
-  assign m_tvalid = valid0 & ~rst;
-  assign m_tdata  = slot[0].data;
-  assign m_tuser  = slot[0].user;
-  assign m_tlast  = slot[0].last;
-  assign done     = send & slot[0].last;
+  assign m_tvalid = egress_valid & ~rst;
+  assign m_tdata  = egress.data;
+  assign m_tuser  = egress.user;
+  assign m_tlast  = egress.last;
+  assign done     = send & egress.last;
 
 endmodule

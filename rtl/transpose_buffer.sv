@@ -220,8 +220,21 @@ module transpose_buffer #(
     .count     (column_count)
   );
 
-  assign cr_room = ({1'b0, column_count} + {3'd0, column_flight[0]} + {3'd0, column_flight[1]}
-                    + {3'd0, column_flight[2]}) < 4'd4;
+  // Room is kept in a register, counted from the queue and flights after this edge.
+  logic       column_room;
+  logic [3:0] column_held_next;
+
+  assign column_held_next = {1'b0, column_count} + {3'd0, column_flight[2]} - {3'd0, cq_valid & cq_ready}
+                          + {3'd0, column_flight[1]} + {3'd0, column_flight[0]} + {3'd0, cr_valid};
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      column_room <= 1'b1;
+    else
+      column_room <= (column_held_next < 4'd4);
+  end
+
+  assign cr_room = column_room;
 
   generate
     if (ROW_READS) begin : g_rows
@@ -244,8 +257,20 @@ module transpose_buffer #(
         .count     (row_count)
       );
 
-      assign sr_room = ({1'b0, row_count} + {3'd0, span_flight[0]} + {3'd0, span_flight[1]}
-                        + {3'd0, span_flight[2]}) < 4'd4;
+      logic       row_room;
+      logic [3:0] row_held_next;
+
+      assign row_held_next = {1'b0, row_count} + {3'd0, span_flight[2]} - {3'd0, sq_valid & sq_ready}
+                           + {3'd0, span_flight[1]} + {3'd0, span_flight[0]} + {3'd0, sr_take};
+
+      always_ff @(posedge gclk) begin
+        if (rst)
+          row_room <= 1'b1;
+        else
+          row_room <= (row_held_next < 4'd4);
+      end
+
+      assign sr_room = row_room;
 
       assign block_valid = 1'b0;
       assign block_data  = '0;
@@ -262,7 +287,17 @@ module transpose_buffer #(
         end
       end
 
-      assign sr_room  = ~block_valid & (span_flight == 3'd0);
+      logic block_room;
+
+      always_ff @(posedge gclk) begin
+        if (rst)
+          block_room <= 1'b1;
+        else
+          block_room <= ~(span_flight[2] | (block_valid & ~block_taken)) & ~span_flight[1] & ~span_flight[0]
+                      & ~sr_take;
+      end
+
+      assign sr_room  = block_room;
       assign sq_valid = 1'b0;
       assign sq_data  = '0;
     end
