@@ -572,6 +572,49 @@ module core_tb;
     cfg_write(16'h000C, 32'h0000_0010, resp);
   endtask
 
+  // a block reset in mid-unit abandons every unit; the next units start clean
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    set_mode(1'b1);
+    fork
+      begin
+        send_encode(random_desc(5, 5, 0, 0, 1'b0, 1'b0), 0);
+        send_encode(random_desc(2, 2, 1, 1, 1'b0, 1'b0), 0);
+      end
+      repeat (300) @(posedge clk);
+    join_any
+    disable fork;
+    @(negedge clk);
+    resid_in_tvalid = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    coef_expect.delete();
+    recon_expect.delete();
+    coef_beat  = 0;
+    recon_beat = 0;
+    repeat (2) begin
+      @(negedge clk);
+      if (resid_in_tready || coef_in_tready || coef_out_tvalid || recon_out_tvalid) begin
+        $error("a stream handshake output is 1 in reset");
+        errors++;
+      end
+    end
+    repeat (12) @(posedge clk);
+    cfg_read(16'h0010, data, resp);
+    if (data != 32'd0) begin
+      $error("UNITS_IN is %0d after a block reset", data);
+      errors++;
+    end
+    send_decode(random_desc(4, 5, 0, 0, 1'b1, 1'b1), 0, 20);
+    drain(20000);
+    set_mode(1'b1);
+    send_encode(random_desc(5, 4, 1, 2, 1'b1, 1'b0), 0);
+    drain(20000);
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [1:0]  resp;
@@ -586,13 +629,17 @@ module core_tb;
     test_framing();
     test_backpressure();
     test_busy();
+    test_reset();
     cfg_read(16'h000C, data, resp);
     if (data[4:0] != 5'd0) begin
       $error("ERROR register %h after clean traffic", data);
       errors++;
     end
     cfg_read(16'h0014, data, resp);
-    $display("units out %0d", data);
+    if (data != 32'd2) begin
+      $error("UNITS_OUT is %0d after two units since the reset", data);
+      errors++;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
