@@ -201,14 +201,14 @@ SRAMs, clock gates, the divider and synchronizers sit behind wrappers.
 ====================================  ====================  ==============================================
 Instance                              Module                Content
 ====================================  ====================  ==============================================
-``u_resid_in``, ``u_coef_in``         stream ports          skid registers, framing, descriptor check, coding-order positions
-``u_coef_out``, ``u_recon_out``       stream ports          egress registers, framing
+``u_resid_in``, ``u_coef_in``         ``stream_in``         skid registers, framing, descriptor check, coding-order positions
+``u_coef_out``, ``u_recon_out``       ``stream_out``        egress registers, framing
 ``u_array_h``, ``u_array_v``          ``transform_array``   multipliers, constant-coefficient table, pre-adders, post-adders, accumulators, 4-point stage
 ``u_tbuf_fwd``, ``u_tbuf_inv``        ``transpose_buffer``  four ``sram_1r1w_128x64`` banks, bank mapping, read mux, 4x4 register transpose
 ``u_quant``                           ``quantizer``         four lanes, QP scale, rounding offset, shift, clip
 ``u_dequant``                         ``dequantizer``       four lanes, dependent-quantization state, QP scale, shift, clip
 ``u_slist_q``, ``u_slist_dq``         ``sram_sp_256x64``    scaling lists of the quantizer and the dequantizer
-``u_seq``                             ``sequencer``         pass scheduling, array ownership, buffer halves, stalls
+``u_seq``                             ``sequencer``         pass scheduling, array ownership, buffer halves, stalls, and in ``u_seq.u_status`` the error flags, unit counters, busy and list memory access
 ``u_cfg``                             ``cfg_regs``          AXI4-Lite slave, register file, list access, status
 ``u_clkdiv``                          ``clock_divider``     divider register and clock gate
 ``u_rst_core``, ``u_rst_cfg``         reset synchronizers   as in section 3.2
@@ -410,6 +410,76 @@ A configuration reset can lower ``list_req`` before ``list_ack`` rises. The
 core then completes the memory operation that it has started, but must not
 raise ``list_ack`` for it, because ``u_cfg`` would take that answer for its
 next request.
+
+
+4.6 Sequencer
+-------------
+
+The sequencer holds each unit in one of a chain of stages, one unit per
+stage. Decode units pass through load (D1), load drain, column (D2), column
+drain and row (D3). Encode units pass through load (E1), load drain, column
+(E2), column drain, then scan (E3) and inverse (E4) together, inverse drain
+and row (E5). A 4x4 encode unit skips the inverse stage, because its inverse
+columns are fed from the column drain. A stage is entered as soon as it is
+free and its buffer half or register transpose can be taken, and its first
+line waits on a count of units whose previous pass has landed in the buffer.
+Buffer halves are taken when a unit enters the load stage (forward buffer)
+or the column stage (inverse buffer), and given back in the cycle that
+issues their last read.
+
+Each array takes one line at a time, and a line keeps the array until its
+last beat. When lines of two passes are ready, the array takes them in the
+following order.
+
+==============  ==========================================================
+Array           Order of precedence
+==============  ==========================================================
+``u_array_h``   E5 and D3 rows, then E1 rows
+``u_array_v``   inverse columns of a 4x4 unit, then E4 columns, then E2 and D2 columns
+==============  ==========================================================
+
+The banks of a buffer meet requests of two passes as follows. A write that
+cannot wait takes the bank, and the pass that can wait holds its array's
+output. Column reads run ahead into a queue of four words, so a read that
+yields to another never loses a beat.
+
+==========================  ======================================  ==========================================
+Buffer and port             Precedence                              Pass that waits
+==========================  ======================================  ==========================================
+``u_tbuf_fwd`` write        E2 levels, D1 coefficients              E1 rows, by ``u_array_h`` output ready
+``u_tbuf_fwd`` read         E2 and D2 columns                       E3 subblocks
+``u_tbuf_inv`` write        E2 dequantized levels                   E4 and D2 columns, by ``u_array_v`` output ready
+``u_tbuf_inv`` read         E4 columns                              E5 and D3 rows
+==========================  ======================================  ==========================================
+
+A row write takes all four banks and waits for any column write. A column
+write of the second class waits only when it falls on the bank of a first-class
+write. No pass reads a word that another pass writes in the same cycle,
+because a half is given to a new unit only after its last read is issued.
+
+An E2 line is released only while the quantizer holds at most three open
+columns, and never in the cycle after column 0 of a unit of class 4 or above
+with ``slen`` = 1, as section 4.3 requires. The dequantizer receives the same
+column announcements four cycles later, the quantizer's own latency, so its
+list reads keep the same spacing. Only one encode unit at a time is in the
+column stage or its drain, so the quantizer and dequantizer always run one
+unit's descriptor. In decode the dequantizer keeps the descriptor of the D1
+unit until its last group is written, and the next D1 unit waits for that.
+
+The sequencer's line tag routes each array result, and the arrays return it
+unchanged. Its bits are as follows.
+
+=======  =================================================================
+Bits     Content
+=======  =================================================================
+1:0      route of ``u_array_h``: 0 forward buffer rows, 1 register transpose, 2 ``u_recon_out``
+1:0      route of ``u_array_v``: 0 quantizer, 1 inverse buffer columns, 2 register transpose
+2        last line of the pass for this unit
+3        buffer half of the destination
+6:4      ``log2h`` of the unit
+12:7     line: row y or column x
+15:13    0
+=======  =================================================================
 
 5 Memories
 ==========
