@@ -608,7 +608,7 @@ module core_tb;
       $error("UNITS_IN is %0d after a block reset", data);
       errors++;
     end
-    send_decode(random_desc(4, 5, 0, 0, 1'b1, 1'b1), 0, 20);
+    send_decode(random_desc(5, 6, 0, 0, 1'b1, 1'b1), 0, 20);
     drain(20000);
     set_mode(1'b1);
     send_encode(random_desc(5, 4, 1, 2, 1'b1, 1'b0), 0);
