@@ -1,15 +1,74 @@
 {
   "top": "argon_tq",
-  "files": ["rtl/argon_tq_pkg.sv","rtl/argon_tq.sv","rtl/array_coef_table.sv","rtl/array_drain.sv","rtl/array_input_buffer.sv","rtl/array_issue.sv","rtl/array_point4.sv","rtl/array_result_ring.sv","rtl/array_round.sv","rtl/axi_lite_slave.sv","rtl/booth_multiplier.sv","rtl/booth_recoder.sv","rtl/cfg_regs.sv","rtl/clock_divider.sv","rtl/clock_gate.sv","rtl/core_status.sv","rtl/dequant_lane.sv","rtl/dequant_scan.sv","rtl/dequantizer.sv","rtl/line_queue.sv","rtl/list_reader.sv","rtl/quant_lane.sv","rtl/quantizer.sv","rtl/register_transpose.sv","rtl/reset_sync_cfg.sv","rtl/reset_sync_core.sv","rtl/scan_order.sv","rtl/sequencer.sv","rtl/sram_1r1w_128x64.sv","rtl/sram_sp_256x64.sv","rtl/stream_in.sv","rtl/stream_out.sv","rtl/transform_array.sv","rtl/transpose_buffer.sv"],
+  "files": [
+    "rtl/argon_tq_pkg.sv",
+    "rtl/argon_tq.sv",
+    "rtl/array_coef_table.sv",
+    "rtl/array_drain.sv",
+    "rtl/array_issue.sv",
+    "rtl/array_line_store.sv",
+    "rtl/array_point4.sv",
+    "rtl/array_result_ring.sv",
+    "rtl/array_round.sv",
+    "rtl/axi_lite_slave.sv",
+    "rtl/booth_multiplier.sv",
+    "rtl/booth_recoder.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/clock_divider.sv",
+    "rtl/clock_gate.sv",
+    "rtl/core_status.sv",
+    "rtl/dequant_lane.sv",
+    "rtl/dequant_scan.sv",
+    "rtl/dequantizer.sv",
+    "rtl/line_queue.sv",
+    "rtl/list_reader.sv",
+    "rtl/quant_lane.sv",
+    "rtl/quantizer.sv",
+    "rtl/register_transpose.sv",
+    "rtl/reset_sync_cfg.sv",
+    "rtl/reset_sync_core.sv",
+    "rtl/scan_order.sv",
+    "rtl/sequencer.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/stream_in.sv",
+    "rtl/stream_out.sv",
+    "rtl/transform_array.sv",
+    "rtl/transpose_buffer.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "tb/tq_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
