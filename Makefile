@@ -96,6 +96,9 @@ floorplan: $(LAYOUT)/2_5_scan_swap.odb
 ci-flow:   $(LAYOUT)/3_2_scan_stitch.odb
 place:     $(LAYOUT)/3_3_detail_place.odb
 
+# Clock tree, routing, finish and their checks
+include flow/backend.mk
+
 # ============================================================================
 # Project checks
 # ============================================================================
