@@ -469,6 +469,17 @@ module core_tb;
       $error("32x32 decode units took %0d cycles each", period);
       errors++;
     end
+    set_mode(1'b1);
+    recon_done_cycles.delete();
+    for (int u = 0; u < units; u++)
+      send_encode(random_desc(5, 5, 0, 0, 1'b0, 1'b0), 0);
+    drain(100000);
+    period = (recon_done_cycles[units - 1] - recon_done_cycles[2]) / (units - 3);
+    $display("FIGURE dct32_encode_unit_cycles %0d", period);
+    if (period > 1500) begin
+      $error("32x32 encode units took %0d cycles each", period);
+      errors++;
+    end
   endtask
 
   // short, long, stray and replaced units, then the flags are cleared
