@@ -111,42 +111,42 @@ module array_coef_table #(
   // Rows: one per issue cycle, one coefficient per multiplier
   // ==========================================================================
 
-  function automatic int row_entry(input int row, input int m);
-    if (row < 64) begin
-      return dct2_odd(64, m + 16 * (row / 32), row % 32);
+  function automatic int row_entry(input int table_row, input int m);
+    if (table_row < 64) begin
+      return dct2_odd(64, m + 16 * (table_row / 32), table_row % 32);
     end
-    if (row < 80) begin
-      return dct2_odd(32, m, row - 64);
+    if (table_row < 80) begin
+      return dct2_odd(32, m, table_row - 64);
     end
-    if (row < 84) begin
-      return dct2_odd(16, m % 8, 4 * (m / 8) + row - 80);
+    if (table_row < 84) begin
+      return dct2_odd(16, m % 8, 4 * (m / 8) + table_row - 80);
     end
-    if (row == 84) begin
+    if (table_row == 84) begin
       return dct2_odd(8, m % 4, m / 4);
     end
-    if (row < 149) begin
-      return dst7_entry(32, m + 16 * ((row - 85) / 32), (row - 85) % 32);
+    if (table_row < 149) begin
+      return dst7_entry(32, m + 16 * ((table_row - 85) / 32), (table_row - 85) % 32);
     end
-    if (row < 165) begin
-      return dst7_entry(16, m, row - 149);
+    if (table_row < 165) begin
+      return dst7_entry(16, m, table_row - 149);
     end
-    if (row < 169) begin
-      return dst7_entry(8, m % 8, 4 * (m / 8) + row - 165);
+    if (table_row < 169) begin
+      return dst7_entry(8, m % 8, 4 * (m / 8) + table_row - 165);
     end
-    if (row < 233) begin
-      return dst7_entry(32, (row - 169) % 32, m + 16 * ((row - 169) / 32));
+    if (table_row < 233) begin
+      return dst7_entry(32, (table_row - 169) % 32, m + 16 * ((table_row - 169) / 32));
     end
-    if (row < 249) begin
-      return dst7_entry(16, row - 233, m);
+    if (table_row < 249) begin
+      return dst7_entry(16, table_row - 233, m);
     end
-    if (row < 253) begin
-      return dst7_entry(8, 4 * (m / 8) + row - 249, m % 8);
+    if (table_row < 253) begin
+      return dst7_entry(8, 4 * (m / 8) + table_row - 249, m % 8);
     end
-    if (row < 261) begin
-      return dct2_odd(32, m % 8, 8 * (m / 8) + row - 253);
+    if (table_row < 261) begin
+      return dct2_odd(32, m % 8, 8 * (m / 8) + table_row - 253);
     end
-    if (row < 263) begin
-      return dct2_odd(16, m % 4, 4 * (row - 261) + m / 4);
+    if (table_row < 263) begin
+      return dct2_odd(16, m % 4, 4 * (table_row - 261) + m / 4);
     end
     return 0;
   endfunction
@@ -154,10 +154,10 @@ module array_coef_table #(
   function automatic logic [512*32-1:0] build_table();
     logic [512*32-1:0] table_bits;
     int value;
-    for (int row = 0; row < 512; row++) begin
+    for (int table_row = 0; table_row < 512; table_row++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        value = row_entry(row, 4 * GROUP + lane);
-        table_bits[row*32+lane*8 +: 8] = value[7:0];
+        value = row_entry(table_row, 4 * GROUP + lane);
+        table_bits[table_row*32+lane*8 +: 8] = value[7:0];
       end
     end
     return table_bits;

@@ -58,94 +58,80 @@ module array_drain
   logic signed [EVEN_W-1:0]  even_store [4][8];
 
   // ==========================================================================
-  // Capture
+  // Step plan, registered a cycle ahead of its step
   // ==========================================================================
 
-  logic [1:0] last_step;
+  typedef struct packed {
+    logic [3:0]      group;
+    logic            from_hold;
+    logic            paired;
+    logic            write_even;
+    logic [2:0]      even_entry;
+    logic [2:0]      mirror_entry;
+    logic [3:0][5:0] pos_a;
+    logic [3:0][5:0] pos_b;
+    logic [3:0]      write_a;
+    logic [3:0]      write_b;
+    logic            last;
+  } step_plan_t;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int j = 0; j < 16; j++) begin
-        hold[j] <= acc[j][VALUE_W-1:0];
-      end
-      d_kind <= kind;
-      d_half <= half;
-      d_line_end <= line_end;
-      d_log2n <= log2n;
-      d_inverse <= inverse;
-      d_ttype <= ttype;
-      d_n_out <= n_out;
-      d_shift <= shift;
-      d_base <= base;
-    end
-  end
+  function automatic step_plan_t plan_step(
+    input logic [1:0] pass_kind,
+    input logic       pass_half,
+    input logic [2:0] pass_log2n,
+    input logic       pass_inverse,
+    input logic [1:0] pass_ttype,
+    input logic [6:0] pass_n_out,
+    input logic [1:0] index
+  );
+    step_plan_t plan;
+    logic       paired;
+    logic       kept_half;
+    logic [6:0] size;
+    logic [1:0] group;
+    logic [5:0] even_base;
+    logic [6:0] even_size;
+    logic [6:0] start;
+    logic [6:0] stride;
+    logic       reversed;
+    logic [1:0] last_step;
+    logic       final_level;
+    logic [6:0] position;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      step <= '0;
-    end else if (capture) begin
-      active <= 1'b1;
-      step <= '0;
-    end else if (active && step == last_step) begin
-      active <= 1'b0;
-    end else if (active) begin
-      step <= step + 2'd1;
-    end
-  end
+    paired = (pass_ttype == TR_DCT2) && pass_inverse;
+    kept_half = (pass_ttype == TR_DCT2) && !pass_inverse && (pass_log2n == 3'd6) && (pass_n_out <= 7'd32);
+    size = 7'd1 << pass_log2n;
 
-  // ==========================================================================
-  // Step decode
-  // ==========================================================================
-
-  logic       paired;
-  logic [6:0] size;
-  logic [1:0] group;
-  logic [5:0] even_base;
-  logic [6:0] even_size;
-  logic       from_hold;
-  logic       final_level;
-  logic [6:0] start;
-  logic [6:0] stride;
-  logic       reversed;
-
-  logic kept_half;
-
-  assign paired = (d_ttype == TR_DCT2) && d_inverse;
-  assign kept_half = (d_ttype == TR_DCT2) && !d_inverse && (d_log2n == 3'd6) && (d_n_out <= 7'd32);
-  assign size = 7'd1 << d_log2n;
-
-  always_comb begin
-    if (d_kind == PASS_MERGED && paired) begin
-      last_step = (d_log2n >= 3'd4) ? 2'd2 : 2'd0;
-    end else if (d_kind == PASS_MERGED && kept_half) begin
+    // steps per pass
+    if (pass_kind == PASS_MERGED && paired) begin
+      last_step = (pass_log2n >= 3'd4) ? 2'd2 : 2'd0;
+    end else if (pass_kind == PASS_MERGED && kept_half) begin
       last_step = 2'd2;
-    end else if (d_kind == PASS_MERGED) begin
-      last_step = (d_log2n >= 3'd4) ? 2'd3 : 2'd1;
-    end else if (d_kind == PASS_L32 && kept_half) begin
+    end else if (pass_kind == PASS_MERGED) begin
+      last_step = (pass_log2n >= 3'd4) ? 2'd3 : 2'd1;
+    end else if (pass_kind == PASS_L32 && kept_half) begin
       last_step = 2'd1;
-    end else if (d_kind != PASS_L32 && d_kind != PASS_L64 && d_log2n == 3'd3) begin
+    end else if (pass_kind != PASS_L32 && pass_kind != PASS_L64 && pass_log2n == 3'd3) begin
       last_step = 2'd1;
     end else begin
       last_step = 2'd3;
     end
-  end
 
-  always_comb begin
-    group = step;
+    // accumulator group and output positions of the index
+    group = index;
     even_base = '0;
     even_size = 7'd8;
-    from_hold = 1'b0;
+    plan.from_hold = 1'b0;
     start = '0;
     stride = 7'd1;
     reversed = 1'b0;
-    case (d_kind)
+    case (pass_kind)
       PASS_MERGED: begin
         if (paired) begin
-          case (step)
+          case (index)
             2'd0: begin
               group = 2'd2;
-              from_hold = 1'b1;
+              plan.from_hold = 1'b1;
             end
             2'd1: begin
               group = 2'd0;
@@ -158,7 +144,7 @@ module array_drain
             end
           endcase
         end else begin
-          case (step)
+          case (index)
             2'd0: begin
               group = 2'd3;
               stride = size >> 2;
@@ -182,25 +168,92 @@ module array_drain
         end
       end
       PASS_L32: begin
-        even_base = {2'b00, step, 2'b00};
+        even_base = {2'b00, index, 2'b00};
         even_size = 7'd32;
-        start = (size >> 5) * {2'b00, step, 3'b001};
+        start = (size >> 5) * {2'b00, index, 3'b001};
         stride = size >> 4;
       end
       PASS_L64: begin
-        even_base = {1'b0, d_half, step, 2'b00};
+        even_base = {1'b0, pass_half, index, 2'b00};
         even_size = 7'd64;
-        start = {1'b0, d_half, step, 3'b001};
+        start = {1'b0, pass_half, index, 3'b001};
         stride = 7'd2;
       end
       default: begin
-        start = {2'b00, d_half, step, 2'b00};
-        reversed = (d_ttype == TR_DCT8) && d_inverse;
+        start = {2'b00, pass_half, index, 2'b00};
+        reversed = (pass_ttype == TR_DCT8) && pass_inverse;
       end
     endcase
+
+    final_level = (even_size == size);
+    plan.group = 4'b0001 << group;
+    plan.paired = paired;
+    plan.write_even = paired && !final_level;
+    plan.even_entry = even_base[4:2];
+    plan.mirror_entry = 3'((even_size - 7'd4 - 7'(even_base)) >> 2);
+    plan.last = (index == last_step);
+
+    for (int l = 0; l < 4; l++) begin
+      position = start + 7'(stride * 7'(l));
+      if (paired) begin
+        plan.pos_a[l] = 6'(7'(even_base) + 7'(l));
+        plan.pos_b[l] = 6'(size - 7'd1 - 7'(even_base) - 7'(l));
+        plan.write_a[l] = final_level && (7'(plan.pos_a[l]) < pass_n_out);
+        plan.write_b[l] = final_level && (7'(plan.pos_b[l]) < pass_n_out);
+      end else begin
+        plan.pos_a[l] = reversed ? 6'(size - 7'd1 - position) : 6'(position);
+        plan.pos_b[l] = '0;
+        plan.write_a[l] = (7'(plan.pos_a[l]) < pass_n_out);
+        plan.write_b[l] = 1'b0;
+      end
+    end
+    return plan;
+  endfunction
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+
+  step_plan_t plan;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      for (int j = 0; j < 16; j++) begin
+        hold[j] <= acc[j][VALUE_W-1:0];
+      end
+      d_kind <= kind;
+      d_half <= half;
+      d_line_end <= line_end;
+      d_log2n <= log2n;
+      d_inverse <= inverse;
+      d_ttype <= ttype;
+      d_n_out <= n_out;
+      d_shift <= shift;
+      d_base <= base;
+    end
   end
 
-  assign final_level = (even_size == size);
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      plan <= plan_step(kind, half, log2n, inverse, ttype, n_out, 2'd0);
+    end else if (active) begin
+      plan <= plan_step(d_kind, d_half, d_log2n, d_inverse, d_ttype, d_n_out, step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      step <= '0;
+    end else if (capture) begin
+      active <= 1'b1;
+      step <= 2'd1;
+    end else if (active && plan.last) begin
+      active <= 1'b0;
+    end else if (active) begin
+      step <= step + 2'd1;
+    end
+  end
 
   // ==========================================================================
   // Step: odd part against even part
@@ -208,48 +261,29 @@ module array_drain
 
   logic signed [VALUE_W-1:0] sum_a [4];
   logic signed [VALUE_W-1:0] sum_b [4];
-  logic [5:0]                pos_a [4];
-  logic [5:0]                pos_b [4];
-  logic [3:0]                write_a;
-  logic [3:0]                write_b;
-  logic [2:0]                even_entry;
-  logic [2:0]                mirror_entry;
-
-  assign even_entry = even_base[4:2];
-  assign mirror_entry = 3'((even_size - 7'd4 - 7'(even_base)) >> 2);
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic signed [VALUE_W-1:0] odd;
       logic signed [VALUE_W-1:0] even;
-      logic [6:0]                position;
-      odd = hold[4*group+l];
-      even = from_hold ? hold[12+l] : VALUE_W'(even_store[l][even_entry]);
-      position = start + 7'(stride * 7'(l));
-      if (paired) begin
-        sum_a[l] = even + odd;
-        sum_b[l] = even - odd;
-        pos_a[l] = 6'(7'(even_base) + 7'(l));
-        pos_b[l] = 6'(size - 7'd1 - 7'(even_base) - 7'(l));
-        write_a[l] = final_level && (7'(pos_a[l]) < d_n_out);
-        write_b[l] = final_level && (7'(pos_b[l]) < d_n_out);
-      end else begin
-        sum_a[l] = odd;
-        sum_b[l] = odd;
-        pos_a[l] = reversed ? 6'(size - 7'd1 - position) : 6'(position);
-        pos_b[l] = '0;
-        write_a[l] = (7'(pos_a[l]) < d_n_out);
-        write_b[l] = 1'b0;
+      odd = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (plan.group[g]) begin
+          odd = hold[4*g+l];
+        end
       end
+      even = plan.from_hold ? hold[12+l] : VALUE_W'(even_store[l][plan.even_entry]);
+      sum_a[l] = plan.paired ? even + odd : odd;
+      sum_b[l] = even - odd;
     end
   end
 
   // each step writes E[n] into bank l and E[M-1-n] into bank 3-l
   always_ff @(posedge clk) begin
-    if (active && paired && !final_level) begin
+    if (active && plan.write_even) begin
       for (int l = 0; l < 4; l++) begin
-        even_store[l][even_entry] <= sum_a[l][EVEN_W-1:0];
-        even_store[3-l][mirror_entry] <= sum_b[l][EVEN_W-1:0];
+        even_store[l][plan.even_entry] <= sum_a[l][EVEN_W-1:0];
+        even_store[3-l][plan.mirror_entry] <= sum_b[l][EVEN_W-1:0];
       end
     end
   end
@@ -299,13 +333,15 @@ module array_drain
   end
 
   always_ff @(posedge clk) begin
-    d1_commit <= active && d_line_end && (step == last_step);
+    d1_commit <= active && d_line_end && plan.last;
     d1_a <= round_a;
     d1_b <= round_b;
-    d1_pos_a <= pos_a;
-    d1_pos_b <= pos_b;
-    d1_write_a <= write_a;
-    d1_write_b <= write_b;
+    for (int l = 0; l < 4; l++) begin
+      d1_pos_a[l] <= plan.pos_a[l];
+      d1_pos_b[l] <= plan.pos_b[l];
+    end
+    d1_write_a <= plan.write_a;
+    d1_write_b <= plan.write_b;
     d1_base <= d_base;
     d1_beats <= 5'(d_n_out >> 2);
   end

@@ -73,7 +73,7 @@ module array_issue
   localparam logic [1:0] MODE_4L = 2'd3;
 
   // a 4-point line waits this long after the last long operation
-  localparam logic [3:0] QUIET_CYCLES = 4'd7;
+  localparam logic [3:0] QUIET_CYCLES = 4'd8;
 
   logic        active;
   line_cmd_t   line;
@@ -287,11 +287,6 @@ module array_issue
     endcase
   end
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      core_entry[g] = inverse ? 6'(g << (line.log2n - 3'd2)) : 6'(g);
-    end
-  end
 
   // input order keeps zeros beyond the last beat out of the store
   logic natural;
@@ -302,7 +297,18 @@ module array_issue
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       read_mask[g] = natural && (7'(read_entry[g]) >= line_count);
-      core_mask[g] = natural && (7'(core_entry[g]) >= line_count);
+    end
+  end
+
+  // core entries depend on the line alone, so they are set when it starts
+  always_ff @(posedge clk) begin
+    if (take_long) begin
+      for (int g = 0; g < 4; g++) begin
+        logic [5:0] entry;
+        entry = x_cmd.inverse ? 6'(g << (x_cmd.log2n - 3'd2)) : 6'(g);
+        core_entry[g] <= entry;
+        core_mask[g] <= (x_cmd.ttype != TR_DCT2 || x_cmd.inverse) && (7'(entry) >= x_count);
+      end
     end
   end
 

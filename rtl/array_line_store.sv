@@ -113,7 +113,9 @@ module array_line_store
   assign beat_index = between_lines ? 4'd0 : beat[3:0];
   assign last_beat = 4'((7'd1 << line_cmd.log2n) >> 2) - 4'd1;
   assign forward_dct2 = (line_cmd.ttype == TR_DCT2) && !line_cmd.inverse && (line_cmd.log2n >= 3'd3);
-  assign paired_beat = forward_dct2 && (5'(beat_index) >= 5'(((7'd1 << line_cmd.log2n) >> 3)));
+  // a line's first beat is never paired, so pairing looks at the stored command only
+  assign paired_beat = !between_lines && (cmd_reg.ttype == TR_DCT2) && !cmd_reg.inverse && (cmd_reg.log2n >= 3'd3)
+                       && (5'(beat) >= 5'(((7'd1 << cmd_reg.log2n) >> 3)));
 
   // a beat that lands in the far half of a wide line waits for that half
   assign upper_ok = !beat_index[3] || free[!line_half];
@@ -144,7 +146,7 @@ module array_line_store
       write_even = 1'b1;
       write_odd = 1'b1;
     end else if (beat_op && paired_beat) begin
-      read_a = last_beat - beat_index;
+      read_a = 4'(((7'd1 << cmd_reg.log2n) >> 2) - 7'd1) - beat[3:0];
       even_slot = read_a;
       odd_slot = beat_index;
       write_even = 1'b1;

@@ -114,11 +114,11 @@ module transform_array
     .compute_active (compute_active),
     .compute_half   (compute_half),
     .compute_wide   (compute_wide),
-    .read_half      (read_half),
-    .read_entry     (read_entry),
-    .read_mask      (read_mask),
-    .core_entry     (core_entry),
-    .core_mask      (core_mask),
+    .read_half      (sel_half),
+    .read_entry     (sel_entry),
+    .read_mask      (sel_mask),
+    .core_entry     (sel_core_entry),
+    .core_mask      (sel_core_mask),
     .operand        (store_operand),
     .core           (store_core),
     .line4          (store_line4),
@@ -196,7 +196,50 @@ module transform_array
   );
 
   // ==========================================================================
-  // Stage 1: Booth digits and one operand per multiplier group
+  // Stage 1: table rows and store addresses
+  // ==========================================================================
+
+  logic                        sel_valid;
+  logic [8:0]                  sel_row [4];
+  logic [3:0]                  sel_negate_odd;
+  logic [3:0]                  sel_negate_all;
+  logic [1:0]                  sel_mode;
+  logic                        sel_core;
+  logic                        sel_inverse;
+  logic                        sel_half;
+  logic [5:0]                  sel_entry [4];
+  logic [3:0]                  sel_mask;
+  logic [5:0]                  sel_core_entry [4];
+  logic [3:0]                  sel_core_mask;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sel_valid <= 1'b0;
+    end else begin
+      sel_valid <= issue;
+    end
+  end
+
+  // the row and the sign controls fan out to every product term, so each
+  // multiplier group has its own copy
+  always_ff @(posedge gclk) begin
+    for (int g = 0; g < 4; g++) begin
+      sel_row[g] <= issue_row;
+      sel_negate_odd[g] <= issue_negate_odd;
+      sel_negate_all[g] <= issue_negate_all;
+    end
+    sel_mode <= issue_mode;
+    sel_core <= issue_core;
+    sel_inverse <= issue_inverse;
+    sel_half <= read_half;
+    sel_entry <= read_entry;
+    sel_mask <= read_mask;
+    sel_core_entry <= core_entry;
+    sel_core_mask <= core_mask;
+  end
+
+  // ==========================================================================
+  // Stage 2: Booth digits and one operand per multiplier group
   // ==========================================================================
 
   logic [3:0]                  digit_neg [MULTIPLIERS];
@@ -209,10 +252,10 @@ module transform_array
       .GROUP (g)
     ) u_table (
       .clk        (gclk),
-      .enable     (issue),
-      .row        (issue_row),
-      .negate_odd (issue_negate_odd),
-      .negate_all (issue_negate_all),
+      .enable     (sel_valid),
+      .row        (sel_row[g]),
+      .negate_odd (sel_negate_odd[g]),
+      .negate_all (sel_negate_all[g]),
       .digit_neg  (digit_neg[4*g +: 4]),
       .digit_one  (digit_one[4*g +: 4]),
       .digit_two  (digit_two[4*g +: 4])
@@ -220,9 +263,9 @@ module transform_array
 
     // all four multipliers of a group take the same operand in every mode
     always_ff @(posedge gclk) begin
-      if (issue_mode == MODE_16) begin
+      if (sel_mode == MODE_16) begin
         group_operand[g] <= store_operand[0];
-      end else if (issue_mode == MODE_8) begin
+      end else if (sel_mode == MODE_8) begin
         group_operand[g] <= store_operand[g/2];
       end else begin
         group_operand[g] <= store_operand[g];
@@ -230,15 +273,49 @@ module transform_array
     end
   end
 
+  logic       mid_valid;
+  logic       mid_first;
+  logic       mid_last;
+  logic [1:0] mid_mode;
+  pass_desc_t mid_desc;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= op_valid;
+    end
+  end
+
+  // accumulators start from the rounding offset, except that the inverse
+  // DCT-II gets it once, through the core
+  logic [14:0] mid_offset;
+  logic        mid_even_from_core;
+
+  assign mid_offset = 15'd1 << (mid_desc.shift - 4'd1);
+  assign mid_even_from_core = (mid_desc.ttype == TR_DCT2) && mid_desc.inverse;
+
+  always_ff @(posedge gclk) begin
+    mid_first <= op_first;
+    mid_last <= op_last;
+    mid_mode <= op_mode;
+    mid_desc <= op_desc;
+  end
+
   // ==========================================================================
-  // Stage 2: products and the 4-point stage
+  // Stage 3: products and the 4-point stage
   // ==========================================================================
 
   logic                        prod_valid;
   logic                        prod_first;
   logic                        prod_last;
-  logic [1:0]                  prod_mode;
+  logic                        prod_16;
+  logic                        prod_8;
+  logic                        prod_4;
+  logic                        prod_4l;
   pass_desc_t                  prod_desc;
+  logic [14:0]                 prod_start;
+  logic [14:0]                 prod_start_core;
   logic signed [PRODUCT_W-1:0] product [MULTIPLIERS];
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
@@ -264,15 +341,20 @@ module transform_array
     if (rst) begin
       prod_valid <= 1'b0;
     end else begin
-      prod_valid <= op_valid;
+      prod_valid <= mid_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    prod_first <= op_first;
-    prod_last <= op_last;
-    prod_mode <= op_mode;
-    prod_desc <= op_desc;
+    prod_first <= mid_first;
+    prod_last <= mid_last;
+    prod_16 <= (mid_mode == MODE_16);
+    prod_8 <= (mid_mode == MODE_8);
+    prod_4 <= (mid_mode == MODE_4);
+    prod_4l <= (mid_mode == MODE_4L);
+    prod_desc <= mid_desc;
+    prod_start <= mid_even_from_core ? '0 : mid_offset;
+    prod_start_core <= (mid_even_from_core && mid_desc.kind != PASS_MERGED) ? '0 : mid_offset;
   end
 
   logic               core_valid;
@@ -290,9 +372,9 @@ module transform_array
     .line_inverse (x_cmd.inverse),
     .line_shift   (x_cmd.shift),
     .line_entry   (ring_next),
-    .core_issue   (issue && issue_core),
+    .core_issue   (sel_valid && sel_core),
     .core_x       (store_core),
-    .core_inverse (issue_inverse),
+    .core_inverse (sel_inverse),
     .core_valid   (core_valid),
     .core_y       (core_y),
     .write_en     (line4_write),
@@ -302,19 +384,13 @@ module transform_array
   );
 
   // ==========================================================================
-  // Stage 3: accumulators
+  // Stage 4: accumulators
   // ==========================================================================
 
   logic                    acc_valid;
   logic                    acc_last;
   pass_desc_t              acc_desc;
   logic signed [ACC_W-1:0] acc [16];
-  logic signed [ACC_W-1:0] offset;
-  logic                    even_from_core;
-
-  // the inverse DCT-II gets its rounding offset once, through the core
-  assign offset = ACC_W'(1) <<< (prod_desc.shift - 4'd1);
-  assign even_from_core = (prod_desc.ttype == TR_DCT2) && prod_desc.inverse;
 
   // 16 outputs take one product each, 8 outputs two, 4 outputs four (in
   // accumulators 8 to 11, or 0 to 3 beside a second 4-output level)
@@ -322,32 +398,27 @@ module transform_array
     for (int j = 0; j < 16; j++) begin
       logic signed [ACC_W-1:0] start;
       logic signed [ACC_W-1:0] term [4];
-      if (even_from_core && !(prod_desc.kind == PASS_MERGED && j >= 12)) begin
-        start = '0;
+      start = ACC_W'(j >= 12 ? prod_start_core : prod_start);
+      if (j < 4) begin
+        term[0] = (prod_16 || prod_8 || prod_4l) ? ACC_W'(product[j]) : '0;
+        term[1] = (prod_8 || prod_4l) ? ACC_W'(product[j+8]) : '0;
+        term[2] = prod_4l ? ACC_W'(product[j+4]) : '0;
+        term[3] = prod_4l ? ACC_W'(product[j+12]) : '0;
+      end else if (j < 8) begin
+        term[0] = (prod_16 || prod_8) ? ACC_W'(product[j]) : '0;
+        term[1] = prod_8 ? ACC_W'(product[j+8]) : '0;
+        term[2] = '0;
+        term[3] = '0;
+      end else if (j < 12) begin
+        term[0] = (prod_16 || prod_4) ? ACC_W'(product[j]) : '0;
+        term[1] = prod_4 ? ACC_W'(product[j-8]) : '0;
+        term[2] = prod_4 ? ACC_W'(product[j-4]) : '0;
+        term[3] = prod_4 ? ACC_W'(product[j+4]) : '0;
       end else begin
-        start = offset;
-      end
-      for (int t = 0; t < 4; t++) begin
-        term[t] = '0;
-      end
-      if (prod_mode == MODE_16) begin
-        term[0] = ACC_W'(product[j]);
-      end else if (prod_mode == MODE_8 && j < 8) begin
-        term[0] = ACC_W'(product[j]);
-        term[1] = ACC_W'(product[j+8]);
-      end else if (prod_mode == MODE_4 && j >= 8 && j < 12) begin
-        term[0] = ACC_W'(product[j-8]);
-        term[1] = ACC_W'(product[j-4]);
-        term[2] = ACC_W'(product[j]);
-        term[3] = ACC_W'(product[j+4]);
-      end else if (prod_mode == MODE_4L && j < 4) begin
-        term[0] = ACC_W'(product[j]);
-        term[1] = ACC_W'(product[j+4]);
-        term[2] = ACC_W'(product[j+8]);
-        term[3] = ACC_W'(product[j+12]);
-      end
-      if (core_valid && j >= 12) begin
-        term[0] = ACC_W'(core_y[j-12]);
+        term[0] = prod_16 ? ACC_W'(product[j]) : '0;
+        term[1] = core_valid ? ACC_W'(core_y[j-12]) : '0;
+        term[2] = '0;
+        term[3] = '0;
       end
       acc[j] <= (prod_first ? start : acc[j]) + term[0] + term[1] + term[2] + term[3];
     end
@@ -366,7 +437,7 @@ module transform_array
     acc_desc <= prod_desc;
   end
 
-  assign pipe_busy = op_valid || prod_valid || acc_valid;
+  assign pipe_busy = sel_valid || op_valid || mid_valid || prod_valid || acc_valid;
 
   // ==========================================================================
   // Drain and result ring
