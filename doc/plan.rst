@@ -249,9 +249,10 @@ Instance                              Module                Content
 command of type ``line_cmd_t`` (``argon_tq_pkg``) that holds the size
 ``log2n``, the type, the direction, the number of inputs ``n_in`` supplied,
 the number of outputs ``n_out`` wanted, the rounding shift and a tag that is
-returned with the results. Inputs beyond ``n_in`` are zero. Forward lines
-give outputs 0 to ``n_out`` − 1 of section 5.2 of the interface
-specification, and inverse lines give all N.
+returned with the results. A line carries ``n_in`` / 4 input beats, and
+inputs beyond ``n_in`` are zero. Every line gives outputs 0 to ``n_out`` − 1
+of section 5.2 of the interface specification in ``n_out`` / 4 beats, so a
+forward line asks for its kept length and an inverse line for all N.
 
 =================  =====  =====================================================
 Port               Dir    Meaning
