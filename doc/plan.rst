@@ -544,6 +544,8 @@ coefficient table and direction into products  table output and select registere
 transpose read, bank mux, array operand        macro output (218 ps plus derate) and mux into a register next to the banks, then a full cycle to the array
 quantizer rounding multiply                    scale QS × w and magnitude in the first stage, product and offset in the second, shift, clip and sign in the third, on LVT
 port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only
+array line inputs                              the sequencer drives valid, data and command from registers through one source select and its fan-out, about 300 ps, because the array forms its input butterflies in the same cycle
+stream input fan-out                           TDATA and TUSER enter a free slot whose select is a register, so TVALID reaches only a few framing and count registers
 =============================================  ===================================================================
 
 The list weight w of a group can reach the quantizer at the edge that takes
