@@ -117,7 +117,7 @@ module array_drain
       last_step = 2'd3;
     end
 
-    // accumulator group and output positions of the index
+    // accumulator group and output positions
     group = index;
     even_base = '0;
     even_size = 7'd8;

@@ -121,10 +121,10 @@ module array_issue
   assign size = 7'd1 << line.log2n;
   assign line_beats = 5'(line.n_out >> 2);
 
-  // a forward 64-point line runs its top level first, so that it can start
-  // while the buffer still butterflies the lower levels and free the far
-  // half early; with 32 or fewer outputs its lower levels compute only the
-  // outputs that are kept
+  // A forward 64-point line runs its top level first, so that it can start
+  // while the store still butterflies the lower levels and can free its far
+  // half early. With 32 or fewer outputs its lower levels compute only the
+  // kept outputs.
   logic wide_forward;
   logic kept_half;
 
@@ -208,7 +208,7 @@ module array_issue
   end
 
   // ==========================================================================
-  // Table row and working-store addresses
+  // Table row and store addresses
   // ==========================================================================
 
   logic [5:0] quad_base;

@@ -14,7 +14,7 @@ module array_line_store
   input  logic               in_last,
   input  line_cmd_t          in_cmd,
 
-  // loaded line handed to the sequencer
+  // loaded line handed to the pass sequencer
   input  logic               take,
   input  logic               take_line4,
   output logic               loaded,
@@ -67,8 +67,8 @@ module array_line_store
   logic held [2];
   logic free [2];
 
-  // only registers decide, so the ready output stays short; a long line's
-  // successor therefore starts one cycle after the take
+  // Only registers decide which halves are free, so that in_ready stays
+  // short. A long line's successor therefore starts a cycle after the take.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       held[h] = compute_active && (compute_wide || compute_half == 1'(h));

@@ -8,7 +8,7 @@ module array_point4
   input  logic               clk,
   input  logic               rst,
 
-  // a whole 4-point line from the input buffer
+  // a whole 4-point line from the line store
   input  logic               line_issue,
   input  logic signed [19:0] line_x [4],
   input  logic [1:0]         line_ttype,

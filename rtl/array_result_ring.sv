@@ -128,7 +128,7 @@ module array_result_ring
   end
 
   assign out_valid = (commit_ptr != read_ptr);
-  assign out_last = (5'(beat) == line_beats[line_read[2:0]] - 5'd1);
+  assign out_last = out_valid && (5'(beat) == line_beats[line_read[2:0]] - 5'd1);
   assign out_tag = line_tag[line_read[2:0]];
   assign busy = (reserve_ptr != read_ptr) || (line_write != line_read);
 

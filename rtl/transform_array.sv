@@ -27,6 +27,8 @@ module transform_array
   // the pass program divides the odd parts over exactly 16 multipliers
   localparam int MULTIPLIERS = 16;
 
+  initial assert (ARRAY_MULTIPLIERS == MULTIPLIERS);
+
   localparam int OPERAND_W = 20;
   localparam int PRODUCT_W = 28;
     localparam int ACC_W     = 32;
@@ -95,6 +97,20 @@ module transform_array
   logic signed [OPERAND_W-1:0] store_operand [4];
   logic signed [OPERAND_W-1:0] store_core [4];
   logic signed [OPERAND_W-1:0] store_line4 [4];
+
+  // select stage, read by the store
+  logic                        sel_valid;
+  logic [8:0]                  sel_row [4];
+  logic [3:0]                  sel_negate_odd;
+  logic [3:0]                  sel_negate_all;
+  logic [1:0]                  sel_mode;
+  logic                        sel_core;
+  logic                        sel_inverse;
+  logic                        sel_half;
+  logic [5:0]                  sel_entry [4];
+  logic [3:0]                  sel_mask;
+  logic [5:0]                  sel_core_entry [4];
+  logic [3:0]                  sel_core_mask;
 
   array_line_store u_store (
     .clk            (gclk),
@@ -198,19 +214,6 @@ module transform_array
   // ==========================================================================
   // Stage 1: table rows and store addresses
   // ==========================================================================
-
-  logic                        sel_valid;
-  logic [8:0]                  sel_row [4];
-  logic [3:0]                  sel_negate_odd;
-  logic [3:0]                  sel_negate_all;
-  logic [1:0]                  sel_mode;
-  logic                        sel_core;
-  logic                        sel_inverse;
-  logic                        sel_half;
-  logic [5:0]                  sel_entry [4];
-  logic [3:0]                  sel_mask;
-  logic [5:0]                  sel_core_entry [4];
-  logic [3:0]                  sel_core_mask;
 
   always_ff @(posedge gclk) begin
     if (rst) begin

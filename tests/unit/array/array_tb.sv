@@ -274,6 +274,7 @@ module array_tb;
   int       in_size [$];
   int       last_cycle [$];
   int       first_out_cycle = -1;
+  logic     in_ready_seen;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -333,10 +334,25 @@ module array_tb;
     end
   end
 
-  logic in_ready_seen;
-
   always @(posedge clk) begin
     in_ready_seen <= in_valid && in_ready;
+  end
+
+  // a beat that waits holds its value until it transfers
+  logic        held_valid;
+  logic [63:0] held_data;
+  logic        held_last;
+  logic [15:0] held_tag;
+
+  always @(posedge clk) begin
+    if (held_valid && !(out_valid && out_data === held_data && out_last === held_last && out_tag === held_tag)) begin
+      $error("output beat changed while it waited");
+      errors++;
+    end
+    held_valid <= !rst && out_valid && !out_ready;
+    held_data <= out_data;
+    held_last <= out_last;
+    held_tag <= out_tag;
   end
 
   task automatic wait_drained(int limit);
