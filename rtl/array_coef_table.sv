@@ -108,7 +108,7 @@ module array_coef_table #(
   endfunction
 
   // ==========================================================================
-  // Rows: one per issue cycle, one coefficient per multiplier
+  // Rows: one per launch cycle, one coefficient per multiplier
   // ==========================================================================
 
   function automatic int row_entry(input int table_row, input int m);

@@ -9,7 +9,7 @@ module array_point4
   input  logic               rst,
 
   // a whole 4-point line from the line store
-  input  logic               line_issue,
+  input  logic               line_start,
   input  logic signed [19:0] line_x [4],
   input  logic [1:0]         line_ttype,
   input  logic               line_inverse,
@@ -17,7 +17,7 @@ module array_point4
   input  logic [3:0]         line_entry,
 
   // the DCT-II core of a longer line
-  input  logic               core_issue,
+  input  logic               core_start,
   input  logic signed [19:0] core_x [4],
   input  logic               core_inverse,
 
@@ -57,10 +57,10 @@ module array_point4
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      x[i] = line_issue ? 21'(line_x[i]) : 21'(core_x[i]);
+      x[i] = line_start ? 21'(line_x[i]) : 21'(core_x[i]);
     end
-    ttype = line_issue ? line_ttype : TR_DCT2;
-    inverse = line_issue ? line_inverse : core_inverse;
+    ttype = line_start ? line_ttype : TR_DCT2;
+    inverse = line_start ? line_inverse : core_inverse;
   end
 
   always_comb begin
@@ -102,13 +102,13 @@ module array_point4
       s1_line <= 1'b0;
       s1_core <= 1'b0;
     end else begin
-      s1_line <= line_issue;
-      s1_core <= core_issue && !line_issue;
+      s1_line <= line_start;
+      s1_core <= core_start && !line_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_issue || core_issue) begin
+    if (line_start || core_start) begin
       s1_r <= pre;
       s1_dct <= ttype == TR_DCT2;
       s1_inverse <= inverse;

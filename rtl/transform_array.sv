@@ -60,13 +60,13 @@ module transform_array
   logic gclk;
   logic gate_enable;
   logic input_busy;
-  logic issue_busy;
+  logic control_busy;
   logic pipe_busy;
   logic point4_busy;
   logic drain_busy;
   logic ring_busy;
 
-  assign gate_enable = rst || in_valid || input_busy || issue_busy || pipe_busy || point4_busy || drain_busy || ring_busy;
+  assign gate_enable = rst || in_valid || input_busy || control_busy || pipe_busy || point4_busy || drain_busy || ring_busy;
 
   clock_gate u_cg (
     .clk         (clk),
@@ -151,20 +151,20 @@ module transform_array
   logic                  reserve;
   logic [4:0]            reserve_beats;
   logic [LINE_TAG_W-1:0] reserve_tag;
-  logic                  issue;
-  logic [8:0]            issue_row;
-  logic                  issue_negate_odd;
-  logic                  issue_negate_all;
-  logic                  issue_core;
-  logic [1:0]            issue_mode;
-  logic                  issue_inverse;
+  logic                  launch;
+  logic [8:0]            launch_row;
+  logic                  launch_negate_odd;
+  logic                  launch_negate_all;
+  logic                  launch_core;
+  logic [1:0]            launch_mode;
+  logic                  launch_inverse;
   logic                  op_valid;
   logic                  op_first;
   logic                  op_last;
   logic [1:0]            op_mode;
   pass_desc_t            op_desc;
 
-  array_issue u_issue (
+  array_control u_control (
     .clk              (gclk),
     .rst              (rst),
     .x_full           (x_full),
@@ -183,13 +183,13 @@ module transform_array
     .reserve          (reserve),
     .reserve_beats    (reserve_beats),
     .reserve_tag      (reserve_tag),
-    .issue            (issue),
-    .issue_row        (issue_row),
-    .issue_negate_odd (issue_negate_odd),
-    .issue_negate_all (issue_negate_all),
-    .issue_core       (issue_core),
-    .issue_mode       (issue_mode),
-    .issue_inverse    (issue_inverse),
+    .launch            (launch),
+    .launch_row        (launch_row),
+    .launch_negate_odd (launch_negate_odd),
+    .launch_negate_all (launch_negate_all),
+    .launch_core       (launch_core),
+    .launch_mode       (launch_mode),
+    .launch_inverse    (launch_inverse),
     .read_half        (read_half),
     .read_entry       (read_entry),
     .read_mask        (read_mask),
@@ -208,7 +208,7 @@ module transform_array
     .op_n_out         (op_desc.n_out),
     .op_shift         (op_desc.shift),
     .op_base          (op_desc.base),
-    .busy             (issue_busy)
+    .busy             (control_busy)
   );
 
   // ==========================================================================
@@ -219,7 +219,7 @@ module transform_array
     if (rst) begin
       sel_valid <= 1'b0;
     end else begin
-      sel_valid <= issue;
+      sel_valid <= launch;
     end
   end
 
@@ -227,13 +227,13 @@ module transform_array
   // multiplier group has its own copy
   always_ff @(posedge gclk) begin
     for (int g = 0; g < 4; g++) begin
-      sel_row[g] <= issue_row;
-      sel_negate_odd[g] <= issue_negate_odd;
-      sel_negate_all[g] <= issue_negate_all;
+      sel_row[g] <= launch_row;
+      sel_negate_odd[g] <= launch_negate_odd;
+      sel_negate_all[g] <= launch_negate_all;
     end
-    sel_mode <= issue_mode;
-    sel_core <= issue_core;
-    sel_inverse <= issue_inverse;
+    sel_mode <= launch_mode;
+    sel_core <= launch_core;
+    sel_inverse <= launch_inverse;
     sel_half <= read_half;
     sel_entry <= read_entry;
     sel_mask <= read_mask;
@@ -369,13 +369,13 @@ module transform_array
   array_point4 u_point4 (
     .clk          (gclk),
     .rst          (rst),
-    .line_issue   (take_line4),
+    .line_start   (take_line4),
     .line_x       (store_line4),
     .line_ttype   (x_cmd.ttype),
     .line_inverse (x_cmd.inverse),
     .line_shift   (x_cmd.shift),
     .line_entry   (ring_next),
-    .core_issue   (sel_valid && sel_core),
+    .core_start   (sel_valid && sel_core),
     .core_x       (store_core),
     .core_inverse (sel_inverse),
     .core_valid   (core_valid),

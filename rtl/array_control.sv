@@ -1,8 +1,8 @@
 // ============================================================================
-// array_issue.sv   Pass sequencer of the transform array
+// array_control.sv   Pass sequencer of the transform array
 // ============================================================================
 
-module array_issue
+module array_control
   import argon_tq_pkg::*;
 (
   input  logic             clk,
@@ -29,13 +29,13 @@ module array_issue
   output logic [LINE_TAG_W-1:0] reserve_tag,
 
   // operation of this cycle, read from the tables and the line store
-  output logic             issue,
-  output logic [8:0]       issue_row,
-  output logic             issue_negate_odd,
-  output logic             issue_negate_all,
-  output logic             issue_core,
-  output logic [1:0]       issue_mode,
-  output logic             issue_inverse,
+  output logic             launch,
+  output logic [8:0]       launch_row,
+  output logic             launch_negate_odd,
+  output logic             launch_negate_all,
+  output logic             launch_core,
+  output logic [1:0]       launch_mode,
+  output logic             launch_inverse,
   output logic             read_half,
   output logic [5:0]       read_entry [4],
   output logic [3:0]       read_mask,
@@ -219,16 +219,16 @@ module array_issue
 
   always_comb begin
     case (kind)
-      PASS_MERGED: issue_row = sub ? 9'd84 : (kept_half ? 9'd261 : 9'd80) + 9'(cycle);
-      PASS_L32: issue_row = (kept_half ? 9'd253 : 9'd64) + 9'(cycle);
-      PASS_L64: issue_row = {3'b000, half, 5'(cycle)};
+      PASS_MERGED: launch_row = sub ? 9'd84 : (kept_half ? 9'd261 : 9'd80) + 9'(cycle);
+      PASS_L32: launch_row = (kept_half ? 9'd253 : 9'd64) + 9'(cycle);
+      PASS_L64: launch_row = {3'b000, half, 5'(cycle)};
       default: begin
         if (line.log2n == 3'd5) begin
-          issue_row = (inverse ? 9'd169 : 9'd85) + {3'b000, half, 5'(cycle)};
+          launch_row = (inverse ? 9'd169 : 9'd85) + {3'b000, half, 5'(cycle)};
         end else if (line.log2n == 3'd4) begin
-          issue_row = (inverse ? 9'd233 : 9'd149) + 9'(cycle);
+          launch_row = (inverse ? 9'd233 : 9'd149) + 9'(cycle);
         end else begin
-          issue_row = (inverse ? 9'd249 : 9'd165) + 9'(cycle);
+          launch_row = (inverse ? 9'd249 : 9'd165) + 9'(cycle);
         end
       end
     endcase
@@ -317,12 +317,12 @@ module array_issue
   // ==========================================================================
 
   assign stall = active && pass_end && ((drain_count > 3'd1) || (op_reserve && ((ring_free < line_beats) || lines_full)));
-  assign issue = active && !stall;
-  assign final_now = issue && line_end;
+  assign launch = active && !stall;
+  assign final_now = launch && line_end;
   assign x_line4 = (x_cmd.log2n == 3'd2);
   assign take_long = x_full && !x_line4 && (!active || final_now);
   assign take_line4 = x_full && x_line4 && !active && (quiet_count == 4'd0) && (ring_free != 5'd0) && !lines_full;
-  assign reserve = (issue && op_reserve) || take_line4;
+  assign reserve = (launch && op_reserve) || take_line4;
   assign reserve_beats = take_line4 ? 5'd1 : line_beats;
   assign reserve_tag = take_line4 ? x_cmd.tag : line.tag;
 
@@ -353,21 +353,21 @@ module array_issue
       half <= 1'b0;
       sub <= (x_cmd.log2n < 3'd4);
       cycle <= '0;
-    end else if (issue && sub_end && kind == PASS_MERGED && !sub) begin
+    end else if (launch && sub_end && kind == PASS_MERGED && !sub) begin
       sub <= 1'b1;
       cycle <= '0;
-    end else if (issue && sub_end) begin
+    end else if (launch && sub_end) begin
       kind <= next_kind;
       half <= next_half;
       sub <= (line.log2n < 3'd4);
       cycle <= '0;
-    end else if (issue) begin
+    end else if (launch) begin
       cycle <= cycle + 6'd1;
     end
-    if (issue && op_reserve) begin
+    if (launch && op_reserve) begin
       line_base <= ring_next;
     end
-    if (issue && pass_end && kind == PASS_L64 && next_kind == PASS_L32) begin
+    if (launch && pass_end && kind == PASS_L64 && next_kind == PASS_L32) begin
       line_far <= 1'b0;
     end
   end
@@ -378,12 +378,12 @@ module array_issue
       drain_count <= '0;
       quiet_count <= '0;
     end else begin
-      if (issue && pass_end) begin
+      if (launch && pass_end) begin
         drain_count <= drain_steps;
       end else if (drain_count != 3'd0) begin
         drain_count <= drain_count - 3'd1;
       end
-      if (issue) begin
+      if (launch) begin
         quiet_count <= QUIET_CYCLES;
       end else if (quiet_count != 4'd0) begin
         quiet_count <= quiet_count - 4'd1;
@@ -399,7 +399,7 @@ module array_issue
     if (rst) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= issue;
+      op_valid <= launch;
     end
   end
 
@@ -418,11 +418,11 @@ module array_issue
     op_base <= op_reserve ? ring_next : line_base;
   end
 
-  assign issue_negate_odd = dct8 && !inverse;
-  assign issue_negate_all = dct8 && inverse && cycle[0];
-  assign issue_core = core;
-  assign issue_mode = mode;
-  assign issue_inverse = inverse;
+  assign launch_negate_odd = dct8 && !inverse;
+  assign launch_negate_all = dct8 && inverse && cycle[0];
+  assign launch_core = core;
+  assign launch_mode = mode;
+  assign launch_inverse = inverse;
   assign compute_active = active;
   assign compute_half = line_half;
   assign compute_wide = line_wide && line_far;
