@@ -4,8 +4,8 @@
     "rtl/argon_tq_pkg.sv",
     "rtl/argon_tq.sv",
     "rtl/array_coef_table.sv",
+    "rtl/array_control.sv",
     "rtl/array_drain.sv",
-    "rtl/array_issue.sv",
     "rtl/array_line_store.sv",
     "rtl/array_point4.sv",
     "rtl/array_result_ring.sv",
