@@ -6,10 +6,7 @@ source flow/stage.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 
-read_corner_views
-read_db $layout_dir/3_3_detail_place.odb
-read_constraints
-set_routing_layers -signal $routing(signal) -clock $routing(clock)
+open_scene_stage 3_3_detail_place
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -128,8 +125,8 @@ clock_tree_synthesis \
 # the macro is clocked with them. Feeding it a level higher saved hold
 # buffers but clocked the macros up to 80 ps ahead of the latest registers
 # at the slow corner, which used up the skew limit.
-set macro_buffer [lindex $tree_buffers end-2]
-set master [[ord::get_db] findMaster $macro_buffer]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+if {$master eq "NULL" || [$master getName] ni $tree_buffers} { error "cts: no BUFx12f among the tree buffers" }
 
 proc feeding_net {net} {
     set driver [$net getFirstOutput]
@@ -173,8 +170,7 @@ set_dont_touch [get_cells $macro_buffers]
 # ============================================================================
 
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_mode_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -185,8 +181,10 @@ report_clock_latency
 # Repair
 # ============================================================================
 
-# Hold into the macros needs 50 ps at every corner. The margin covers the
-# difference between placed estimates and extracted wires.
+# Hold into the macros needs 50 ps at every corner, and every scan input
+# needs hold in shift, so the buffers may exceed the default cap of 20% of
+# the cells. The margin covers the step from placed estimates to extracted
+# wires.
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 

@@ -21,11 +21,14 @@ read_spef $layout_dir/final.spef
 # Timing
 # ============================================================================
 
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
-        > $report.$corner.setup.txt
-    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
-        > $report.$corner.hold.txt
+foreach {mode sdc} $modes {
+    foreach corner {slow fast} {
+        set scene ${mode}_$corner
+        report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
+            > $report.$scene.setup.txt
+        report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
+            > $report.$scene.hold.txt
+    }
 }
 report_worst_slack -max
 report_worst_slack -min
