@@ -131,6 +131,7 @@ module core_tb;
   byte unsigned qlist [256][8];
   byte unsigned dqlist [256][8];
   longint transfer_cycle;
+  bit     abort_sending = 1'b0;
   longint first_coef_cycle;
   longint last_resid_cycle;
   longint last_recon_cycle;
@@ -140,7 +141,12 @@ module core_tb;
   // Register access
   // ==========================================================================
 
+  // register outputs are sampled on the falling edge, half a cycle before the edge that takes them
   task automatic cfg_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp);
+    bit address_open = 1'b1;
+    bit data_open = 1'b1;
+    bit address_taken;
+    bit data_taken;
     @(posedge clk_cfg_out);
     #100;
     cfg_awvalid = 1'b1;
@@ -149,18 +155,26 @@ module core_tb;
     cfg_wdata   = data;
     cfg_wstrb   = 4'hF;
     cfg_bready  = 1'b1;
-    fork
-      begin
-        do @(posedge clk_cfg_out); while (!cfg_awready);
-        #100 cfg_awvalid = 1'b0;
-      end
-      begin
-        do @(posedge clk_cfg_out); while (!cfg_wready);
-        #100 cfg_wvalid = 1'b0;
-      end
-    join
-    while (!cfg_bvalid)
+    while (address_open || data_open) begin
+      @(negedge clk_cfg_out);
+      address_taken = address_open && cfg_awready;
+      data_taken    = data_open && cfg_wready;
       @(posedge clk_cfg_out);
+      #100;
+      if (address_taken) begin
+        cfg_awvalid  = 1'b0;
+        address_open = 1'b0;
+      end
+      if (data_taken) begin
+        cfg_wvalid = 1'b0;
+        data_open  = 1'b0;
+      end
+    end
+    forever begin
+      @(negedge clk_cfg_out);
+      if (cfg_bvalid)
+        break;
+    end
     resp = cfg_bresp;
     @(posedge clk_cfg_out);
     #100 cfg_bready = 1'b0;
@@ -172,10 +186,18 @@ module core_tb;
     cfg_arvalid = 1'b1;
     cfg_araddr  = addr;
     cfg_rready  = 1'b1;
-    do @(posedge clk_cfg_out); while (!cfg_arready);
+    forever begin
+      @(negedge clk_cfg_out);
+      if (cfg_arready)
+        break;
+    end
+    @(posedge clk_cfg_out);
     #100 cfg_arvalid = 1'b0;
-    while (!cfg_rvalid)
-      @(posedge clk_cfg_out);
+    forever begin
+      @(negedge clk_cfg_out);
+      if (cfg_rvalid)
+        break;
+    end
     data = cfg_rdata;
     resp = cfg_rresp;
     @(posedge clk_cfg_out);
@@ -233,7 +255,7 @@ module core_tb;
   task automatic wait_ready(input bit resid);
     forever begin
       @(negedge clk);
-      if (resid ? resid_in_tready : coef_in_tready)
+      if ((resid ? resid_in_tready : coef_in_tready) || abort_sending)
         break;
     end
     transfer_cycle = cycle + 1;
@@ -269,7 +291,7 @@ module core_tb;
       recon_unit.values[i] = recon[i / w][i % w];
     coef_expect.push_back(coef);
     recon_expect.push_back(recon_unit);
-    for (int b = 0; b < beats; b++) begin
+    for (int b = 0; b < beats && !abort_sending; b++) begin
       while ($urandom_range(0, 99) < gap_percent)
         @(posedge clk);
       #100;
@@ -438,10 +460,8 @@ module core_tb;
     int shapes [10][4] = '{'{3, 3, 0, 0}, '{4, 2, 1, 2}, '{2, 5, 0, 0}, '{5, 5, 0, 0}, '{6, 6, 0, 0},
                            '{5, 6, 0, 0}, '{6, 4, 0, 1}, '{4, 4, 2, 1}, '{3, 5, 1, 2}, '{2, 2, 1, 2}};
     set_mode(1'b1);
-    fork
-      for (int s = 0; s < 10; s++)
-        send_encode(random_desc(shapes[s][0], shapes[s][1], shapes[s][2], shapes[s][3], s % 3 == 1, 1'b0), 10);
-    join
+    for (int s = 0; s < 10; s++)
+      send_encode(random_desc(shapes[s][0], shapes[s][1], shapes[s][2], shapes[s][3], s % 3 == 1, 1'b0), 10);
     drain(200000);
   endtask
 
@@ -518,30 +538,44 @@ module core_tb;
   endtask
 
   // outputs stall at random while units of mixed shapes overlap
-  bit stalls_done = 1'b0;
+  bit stalling = 1'b0;
+
+  always @(posedge clk) begin
+    if (stalling) begin
+      #200;
+      coef_out_tready  = ($urandom_range(0, 3) != 0);
+      recon_out_tready = ($urandom_range(0, 2) != 0);
+    end
+  end
 
   task automatic test_backpressure();
     int shapes [6][2] = '{'{5, 5}, '{2, 2}, '{3, 6}, '{2, 2}, '{6, 6}, '{4, 3}};
     set_mode(1'b1);
-    fork
-      begin
-        for (int s = 0; s < 6; s++)
-          send_encode(random_desc(shapes[s][0], shapes[s][1], 0, 0, 1'b1, 1'b0), 0);
-        drain(200000);
-        stalls_done = 1'b1;
-      end
-      begin
-        while (!stalls_done) begin
-          @(posedge clk);
-          #200;
-          coef_out_tready  = ($urandom_range(0, 3) != 0);
-          recon_out_tready = ($urandom_range(0, 2) != 0);
-        end
-        coef_out_tready  = 1'b1;
-        recon_out_tready = 1'b1;
-      end
-    join
+    stalling = 1'b1;
+    for (int s = 0; s < 6; s++)
+      send_encode(random_desc(shapes[s][0], shapes[s][1], 0, 0, 1'b1, 1'b0), 0);
+    drain(200000);
+    stalling = 1'b0;
+    @(posedge clk);
+    #300;
+    coef_out_tready  = 1'b1;
+    recon_out_tready = 1'b1;
   endtask
+
+  // encode units sent beside the foreground, for the busy and reset runs
+  unit_desc_t background [$];
+  bit         background_busy = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (background.size() != 0) begin
+        background_busy = 1'b1;
+        send_encode(background.pop_front(), 0);
+        background_busy = 1'b0;
+      end
+    end
+  end
 
   // list access refused while busy, and a mode change waits for the units in flight
   task automatic test_busy();
@@ -550,25 +584,23 @@ module core_tb;
     longint      encode_done;
     longint      decode_start;
     set_mode(1'b1);
-    fork
-      send_encode(random_desc(6, 6, 0, 0, 1'b0, 1'b0), 0);
-      begin
-        repeat (200) @(posedge clk);
-        cfg_read(16'h0008, data, resp);
-        if (data[0] !== 1'b1) begin
-          $error("STATUS.BUSY is 0 with a unit in flight");
-          errors++;
-        end
-        cfg_write(16'h1004, 32'h1234_5678, resp);
-        if (resp != 2'b10) begin
-          $error("list write while busy answered %b", resp);
-          errors++;
-        end
-        set_mode(1'b0);
-        send_decode(random_desc(3, 3, 0, 0, 1'b0, 1'b0), 0, 10);
-        decode_start = first_coef_cycle;
-      end
-    join
+    background.push_back(random_desc(6, 6, 0, 0, 1'b0, 1'b0));
+    repeat (200) @(posedge clk);
+    cfg_read(16'h0008, data, resp);
+    if (data[0] !== 1'b1) begin
+      $error("STATUS.BUSY is 0 with a unit in flight");
+      errors++;
+    end
+    cfg_write(16'h1004, 32'h1234_5678, resp);
+    if (resp != 2'b10) begin
+      $error("list write while busy answered %b", resp);
+      errors++;
+    end
+    set_mode(1'b0);
+    send_decode(random_desc(3, 3, 0, 0, 1'b0, 1'b0), 0, 10);
+    decode_start = first_coef_cycle;
+    while (background_busy)
+      @(posedge clk);
     encode_done = last_recon_cycle;
     drain(100000);
     if (decode_start <= encode_done) begin
@@ -588,14 +620,14 @@ module core_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     set_mode(1'b1);
-    fork
-      begin
-        send_encode(random_desc(5, 5, 0, 0, 1'b0, 1'b0), 0);
-        send_encode(random_desc(2, 2, 1, 1, 1'b0, 1'b0), 0);
-      end
-      repeat (300) @(posedge clk);
-    join_any
-    disable fork;
+    background.push_back(random_desc(5, 5, 0, 0, 1'b0, 1'b0));
+    background.push_back(random_desc(6, 6, 0, 0, 1'b0, 1'b0));
+    repeat (600) @(posedge clk);
+    abort_sending = 1'b1;
+    while (background_busy)
+      @(posedge clk);
+    background.delete();
+    abort_sending = 1'b0;
     @(negedge clk);
     resid_in_tvalid = 1'b0;
     rst_n = 1'b0;
