@@ -55,6 +55,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # ============================================================================
 
+# Register enables become kit clock gates where four or more bits share one,
+# which replaces a multiplexer in front of every such bit.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
 synthesize -effort medium -stages $out/stages
 
 report_results                     > $out/results.txt
