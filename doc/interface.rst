@@ -131,8 +131,12 @@ Edge   Event
 After edge 4, ``clk_cfg_out`` rises on every even-numbered edge (6, 8, 10 and
 so on). During a block reset ``clk_cfg_out`` is held low.
 
-The minimum length of either reset is 4 ``clk`` cycles, measured as the
-number of ``clk`` rising edges at which the input is low. A reset pulse of
+A reset takes effect at the second ``clk`` rising edge at which its input
+is sampled low: the block reset flag and the configuration reset request
+assert right after that edge. Until then the outputs keep the state they had,
+which after power-up is unknown. The minimum length of either reset is 4
+``clk`` cycles, measured as the number of ``clk`` rising edges at which the
+input is low. A reset pulse of
 that length always takes full effect. Both resets may be asserted and
 released in any order and at any time, including together.
 
