@@ -188,6 +188,7 @@ module argon_tq
   ) u_resid_in (
     .clk       (clk),
     .rst       (core_rst),
+    .rst_early (block_rst),
     .s_tvalid  (resid_in_tvalid),
     .s_tready  (resid_in_tready),
     .s_tdata   (resid_in_tdata),
@@ -233,6 +234,7 @@ module argon_tq
   ) u_coef_in (
     .clk       (clk),
     .rst       (core_rst),
+    .rst_early (block_rst),
     .s_tvalid  (coef_in_tvalid),
     .s_tready  (coef_in_tready),
     .s_tdata   (coef_in_tdata),
@@ -272,6 +274,7 @@ module argon_tq
   ) u_coef_out (
     .clk         (clk),
     .rst         (core_rst),
+    .rst_early   (block_rst),
     .m_tvalid    (coef_out_tvalid),
     .m_tready    (coef_out_tready),
     .m_tdata     (coef_out_tdata),
@@ -304,6 +307,7 @@ module argon_tq
   ) u_recon_out (
     .clk         (clk),
     .rst         (core_rst),
+    .rst_early   (block_rst),
     .m_tvalid    (recon_out_tvalid),
     .m_tready    (recon_out_tready),
     .m_tdata     (recon_out_tdata),

@@ -10,6 +10,7 @@ module stream_in
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_early,
 
   input  logic               s_tvalid,
   output logic               s_tready,
@@ -93,7 +94,7 @@ module stream_in
     legal_desc = desc_legalize(raw_desc, legal_error);
   end
 
-  assign s_tready  = ready_q & ~rst;
+  assign s_tready  = ready_q;
   assign take      = s_tvalid & s_tready;
   assign sou       = s_tuser[0];
   assign start     = take & ~in_unit & sou;
@@ -178,17 +179,24 @@ module stream_in
   always_ff @(posedge clk) begin
     if (rst) begin
       count      <= 2'd0;
-      ready_q    <= 1'b0;
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
       stored     <= 1'b0;
     end else begin
       count      <= count_next;
       stored     <= (count_next != 2'd0);
-      ready_q    <= (enable | in_unit_next) & (count_next < 2'd2);
       write_slot <= write_slot ^ keep;
       read_slot  <= read_slot ^ pop;
     end
+  end
+
+  // TREADY drives the pin straight from its register. The block reset flag
+  // clears it an edge ahead of the core reset flag, so it is 0 all through reset.
+  always_ff @(posedge clk) begin
+    if (rst | rst_early)
+      ready_q <= 1'b0;
+    else
+      ready_q <= (enable | in_unit_next) & (count_next < 2'd2);
   end
 
   // The free slot takes the port's data whenever TREADY is 1, so that no data

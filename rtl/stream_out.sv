@@ -10,6 +10,7 @@ module stream_out
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_early,
 
   output logic               m_tvalid,
   input  logic               m_tready,
@@ -178,7 +179,6 @@ module stream_out
     if (rst) begin
       egress       <= '0;
       skid         <= '0;
-      egress_valid <= 1'b0;
       skid_valid   <= 1'b0;
       ready_q      <= 1'b0;
     end else begin
@@ -186,13 +186,21 @@ module stream_out
         egress <= skid_valid ? skid : incoming;
       if (accept)
         skid <= incoming;
-      egress_valid <= egress_load ? (skid_valid | accept) : egress_valid;
       skid_valid   <= egress_load ? (skid_valid & accept) : (skid_valid | accept);
       ready_q      <= ~(egress_load ? (skid_valid & accept) : (skid_valid | accept));
     end
   end
 
-  assign m_tvalid = egress_valid & ~rst;
+  // TVALID drives the pin straight from its register. The block reset flag
+  // clears it an edge ahead of the core reset flag, so it is 0 all through reset.
+  always_ff @(posedge clk) begin
+    if (rst | rst_early)
+      egress_valid <= 1'b0;
+    else if (egress_load)
+      egress_valid <= skid_valid | accept;
+  end
+
+  assign m_tvalid = egress_valid;
   assign m_tdata  = egress.data;
   assign m_tuser  = egress.user;
   assign m_tlast  = egress.last;
