@@ -631,20 +631,21 @@ module core_tb;
     @(negedge clk);
     resid_in_tvalid = 1'b0;
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    coef_expect.delete();
-    recon_expect.delete();
-    coef_beat  = 0;
-    recon_beat = 0;
-    repeat (2) begin
+    repeat (3) @(posedge clk);
+    // from the third edge of the reset, which raises the core flag, until beats may pass again
+    for (int c = 0; c < 8; c++) begin
       @(negedge clk);
+      if (c == 1)
+        rst_n = 1'b1;
       if (resid_in_tready || coef_in_tready || coef_out_tvalid || recon_out_tvalid) begin
         $error("a stream handshake output is 1 in reset");
         errors++;
       end
     end
+    coef_expect.delete();
+    recon_expect.delete();
+    coef_beat  = 0;
+    recon_beat = 0;
     repeat (12) @(posedge clk);
     cfg_read(16'h0010, data, resp);
     if (data != 32'd0) begin
