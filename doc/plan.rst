@@ -543,7 +543,7 @@ Path                                           Plan
 coefficient table and direction into products  table output and select registered per multiplier a stage ahead, duplicated per multiplier group
 transpose read, bank mux, array operand        macro output (218 ps plus derate) and mux into a register next to the banks, then a full cycle to the array
 quantizer rounding multiply                    scale QS × w and magnitude in the first stage, product and offset in the second, shift, clip and sign in the third, on LVT
-port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only
+port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only. The stream ports drive them straight from registers that the block reset flag clears an edge ahead of the core flag
 array line inputs                              the sequencer drives valid, data and command from registers through one source select and its fan-out, about 300 ps, because the array forms its input butterflies in the same cycle
 stream input fan-out                           TDATA and TUSER enter a free slot whose select is a register, so TVALID reaches only a few framing and count registers
 =============================================  ===================================================================
