@@ -209,6 +209,19 @@ module core_tb;
     cfg_write(16'h0004, {31'd0, encode}, resp);
   endtask
 
+  // while lists are written to an idle engine in decode mode, coef_in may hold off for 8 cycles at most
+  bit watch_holdoff = 1'b0;
+  int holdoff = 0;
+  int holdoff_worst = 0;
+
+  always @(negedge clk) begin
+    if (watch_holdoff) begin
+      holdoff = coef_in_tready ? 0 : holdoff + 1;
+      if (holdoff > holdoff_worst)
+        holdoff_worst = holdoff;
+    end
+  end
+
   task automatic write_lists();
     logic [1:0] resp;
     for (int a = 0; a < 256; a++) begin
@@ -665,7 +678,15 @@ module core_tb;
     repeat (6) @(posedge clk);
     #100 rst_n = 1'b1;
     repeat (12) @(posedge clk);
+    repeat (8) @(posedge clk);
+    watch_holdoff = 1'b1;
     write_lists();
+    watch_holdoff = 1'b0;
+    $display("FIGURE list_holdoff_cycles %0d", holdoff_worst);
+    if (holdoff_worst > 8) begin
+      $error("coef_in held off for %0d cycles by a list access", holdoff_worst);
+      errors++;
+    end
     test_loop();
     test_encode_shapes();
     test_decode_shapes();
