@@ -49,7 +49,33 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "argon_tq_tb",
+    "files": [
+      "tb/tq_model_pkg.sv",
+      "tb/tq_bench_pkg.sv",
+      "tb/stream_source.sv",
+      "tb/stream_sink.sv",
+      "tb/axi_lite_master.sv",
+      "tb/argon_tq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=roundtrip",
+      "+test=sizes",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=registers",
+      "+test=lists",
+      "+test=malformed",
+      "+test=reset_block",
+      "+test=reset_cfg"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/tq_model_pkg.sv",
   "macros": [
