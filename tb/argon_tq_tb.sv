@@ -98,8 +98,11 @@ module argon_tq_tb;
 
   wire [7:0]  scan_out;
 
-  // Sinks check stream protocol only while the block is out of reset.
+  // Sinks check stream protocol only while the block is out of reset, and
+  // score beats once the first reset has acted, since a gate-level start
+  // state may hold a beat.
   logic       streams_checked = 1'b0;
+  logic       streams_scored = 1'b0;
 
   // ==========================================================================
   // Design and bench components
@@ -182,6 +185,7 @@ module argon_tq_tb;
     .sample         (sample),
     .cycle          (cycle),
     .protocol_check (streams_checked),
+    .score          (streams_scored),
     .tvalid         (coef_out_tvalid),
     .tready         (coef_out_tready),
     .tdata          (coef_out_tdata),
@@ -194,6 +198,7 @@ module argon_tq_tb;
     .sample         (sample),
     .cycle          (cycle),
     .protocol_check (streams_checked),
+    .score          (streams_scored),
     .tvalid         (recon_out_tvalid),
     .tready         (recon_out_tready),
     .tdata          (recon_out_tdata),
@@ -278,6 +283,8 @@ module argon_tq_tb;
   task automatic finish_run();
     int total;
     repeat (4) @(posedge clk);
+    $display("%0s: %0d coef_out and %0d recon_out beats checked, %0d units, %0d cycles",
+             test_name, u_coef_out.beats_taken, u_recon.beats_taken, u_recon.units_taken, cycle);
     total = total_errors();
     if (total == 0) begin
       $display("BENCH PASS");
@@ -332,8 +339,11 @@ module argon_tq_tb;
       end
     end
 
-    // Edges at which the logic behind each port is in reset
-    core_held = (!rst_n && block_low >= 3) || (rst_n && block_armed && block_edge <= 7);
+    // Edges at which the logic behind each port is in reset. The block flag
+    // asserts on the edge after rst_n is first sampled low. The core flag
+    // is only known to follow it, so the streams are held from one edge
+    // later, and the AXI4-Lite outputs from the edge after the flag.
+    core_held = (!rst_n && block_low >= 4) || (rst_n && block_armed && block_edge <= 7);
     axi_held = (!rst_n && block_low >= 3) || (rst_n && block_armed && block_edge <= 6)
                || (!rst_cfg_n && cfg_low >= 6) || (rst_cfg_n && cfg_armed && cfg_edge <= 3);
 
@@ -485,6 +495,7 @@ module argon_tq_tb;
       @(posedge clk);
     end
     streams_checked = 1'b1;
+    streams_scored = 1'b1;
   endtask
 
   task automatic wait_cycles(int count);
@@ -667,7 +678,7 @@ module argon_tq_tb;
 
     set_flow(100, 100);
     set_mode(0);
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       descriptor_t d;
       d = unit_builder::random_descriptor(5, 5, 0, 30);
       d.trh = DCT2;
@@ -679,14 +690,15 @@ module argon_tq_tb;
     for (int i = 1; i < u_recon.unit_last_cycles.size(); i++) begin
       intervals.push_back(int'(u_recon.unit_last_cycles[i] - u_recon.unit_last_cycles[i - 1]));
     end
-    interval = intervals[intervals.size() - 1];
+    // Units alternate between the two halves of the ping-pong buffers, so
+    // the steady interval is the mean over the last four, rounded up.
     $display("decode intervals between last beats: %p", intervals);
-    if (intervals[intervals.size() - 2] != interval) begin
-      $display("note: decode interval not yet steady (%0d then %0d)",
-               intervals[intervals.size() - 2], interval);
+    interval = 0;
+    for (int i = intervals.size() - 4; i < intervals.size(); i++) begin
+      interval += intervals[i];
     end
-    $display("FIGURE dct32_array_cycles %0d", interval);
-    $display("FIGURE decode_samples_per_cycle %0.3f", 1024.0 / interval);
+    $display("FIGURE dct32_array_cycles %0d", (interval + 3) / 4);
+    $display("FIGURE decode_samples_per_cycle %0.3f", 4096.0 / interval);
 
     for (int i = 0; i < 4; i++) begin
       descriptor_t d;
@@ -1182,6 +1194,7 @@ module argon_tq_tb;
       begin
         logic [31:0] flags;
         cfg_read(ADDR_ERROR, flags);
+        $display("flags after a long unit with extra beats: %02h", flags);
         if (flags != ERROR_LONG && flags != (ERROR_LONG | ERROR_STRAY)) begin
           fail($sformatf("flags after a long unit with extra beats: %08h", flags));
         end
@@ -1201,6 +1214,60 @@ module argon_tq_tb;
       expect_flags(0, "flags after a start flag inside a unit");
     end
     check_counters("malformed run counters");
+    run_mode_rules();
+  endtask
+
+  // A unit offered on the port of the other mode waits for a CONFIG write,
+  // and a unit of a new mode starts only after the old units have left.
+  task automatic run_mode_rules();
+    tq_unit waiting;
+    longint taken;
+    longint old_last;
+
+    for (int encode = 0; encode < 2; encode++) begin
+      set_mode(!encode);
+      wait_idle();
+      if (encode != 0) begin
+        waiting = builder.random_encode(unit_builder::random_descriptor(3, 2, 0, 0), 1);
+        taken = u_resid.beats_sent;
+      end else begin
+        waiting = builder.random_decode(unit_builder::random_descriptor(3, 2, 0, 0), 1);
+        taken = u_coef_in.beats_sent;
+      end
+      expect_unit(waiting);
+      offer_inputs(waiting);
+      units_started++;
+      units_completed++;
+      wait_cycles(60);
+      if ((encode != 0 && u_resid.beats_sent != taken) || (encode == 0 && u_coef_in.beats_sent != taken)) begin
+        fail($sformatf("the %0s port took a beat in the other mode", (encode != 0) ? "resid_in" : "coef_in"));
+      end
+      set_mode(encode);
+      wait_idle();
+    end
+
+    for (int encode = 0; encode < 2; encode++) begin
+      descriptor_t d;
+      d = unit_builder::random_descriptor(5, 5, 0, 0);
+      d.trh = DCT2;
+      d.trv = DCT2;
+      if (encode != 0) begin
+        send(builder.random_encode(d, 1));
+        send(builder.random_decode(unit_builder::random_descriptor(2, 2, 0, 0), 1));
+      end else begin
+        send(builder.random_decode(d, 1));
+        send(builder.random_encode(unit_builder::random_descriptor(2, 2, 0, 0), 1));
+      end
+      wait_idle();
+      old_last = u_recon.unit_last_cycles[u_recon.unit_last_cycles.size() - 2];
+      taken = (encode != 0) ? u_coef_in.unit_first_cycles[u_coef_in.unit_first_cycles.size() - 1]
+                            : u_resid.unit_first_cycles[u_resid.unit_first_cycles.size() - 1];
+      if (taken <= old_last) begin
+        fail($sformatf("a unit of the new mode was taken on cycle %0d, before the old unit left on cycle %0d",
+                       taken, old_last));
+      end
+    end
+    check_counters("mode rule counters");
   endtask
 
   // ==========================================================================
@@ -1311,7 +1378,10 @@ module argon_tq_tb;
         u_axi.response_delay_percent = 0;
       end
       begin
-        wait_cycles(9);
+        while (cfg_bvalid !== 1'b1) begin
+          @(posedge sample);
+        end
+        wait_cycles(bench_random::range(0, 3));
         pulse_resets(5, 0, 1);
       end
     join

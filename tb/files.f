@@ -1,3 +1,6 @@
+// ============================================================================
+// files.f   Testbench file list
+// ============================================================================
 tb/tq_model_pkg.sv
 tb/tq_bench_pkg.sv
 tb/stream_source.sv

@@ -12,6 +12,7 @@ module stream_sink #(
   input  logic                 sample,
   input  longint               cycle,
   input  logic                 protocol_check,
+  input  logic                 score,
   input  logic                 tvalid,
   output logic                 tready,
   input  logic [63:0]          tdata,
@@ -81,7 +82,7 @@ module stream_sink #(
   always @(posedge sample) begin
     seen_valid = tvalid;
     seen_unknown = $isunknown(tvalid);
-    seen_transfer = tvalid && tready;
+    seen_transfer = tvalid && tready && score;
     seen_beat.data = tdata;
     seen_beat.user = 23'(tuser);
     seen_beat.last = tlast;

@@ -29,9 +29,11 @@ module stream_source #(
 
   longint beats_sent = 0;
   longint last_beat_cycle = -1;
+  longint unit_first_cycles [$];
   longint unit_last_cycles [$];
 
   logic   seen_transfer = 1'b0;
+  logic   seen_first = 1'b0;
   logic   seen_last = 1'b0;
 
   initial begin
@@ -60,6 +62,7 @@ module stream_source #(
 
   always @(posedge sample) begin
     seen_transfer = tvalid && tready;
+    seen_first = tuser[0];
     seen_last = tlast;
   end
 
@@ -72,6 +75,9 @@ module stream_source #(
       void'(queue.pop_front());
       beats_sent++;
       last_beat_cycle = cycle;
+      if (seen_first) begin
+        unit_first_cycles.push_back(cycle);
+      end
       if (seen_last) begin
         unit_last_cycles.push_back(cycle);
       end
