@@ -1186,20 +1186,11 @@ module argon_tq_tb;
       send_framed(encode, unit_builder::random_descriptor(2, 2, 0, 0), clean_framing());
       expect_flags(ERROR_LONG, "flags after a missing TLAST");
 
-      // TLAST missing with extra beats, which may also count as stray
+      // TLAST missing with extra beats, which are stray beats too
       framing.extra_beats = 3;
       send_framed(encode, unit_builder::random_descriptor(2, 3, 0, 0), framing);
       send_framed(encode, unit_builder::random_descriptor(2, 2, 0, 0), clean_framing());
-      wait_idle();
-      begin
-        logic [31:0] flags;
-        cfg_read(ADDR_ERROR, flags);
-        $display("flags after a long unit with extra beats: %02h", flags);
-        if (flags != ERROR_LONG && flags != (ERROR_LONG | ERROR_STRAY)) begin
-          fail($sformatf("flags after a long unit with extra beats: %08h", flags));
-        end
-        clear_errors();
-      end
+      expect_flags(ERROR_LONG | ERROR_STRAY, "flags after a long unit with extra beats");
 
       // Stray beats between units
       send_stray_beats(encode, 3);
