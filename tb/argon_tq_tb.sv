@@ -1014,7 +1014,8 @@ module argon_tq_tb;
     wait_cycles(4);
     cfg_check(ADDR_STATUS, 1, "STATUS while a unit is held");
     cfg_read(ADDR_QLIST + 16'd8 * 5, data, SLVERR);
-    cfg_write(ADDR_QLIST + 16'd8 * 5, 32'hDEAD_BEEF, 4'hF, SLVERR);
+    // A low half only reaches the staging register, so it is not refused.
+    cfg_write(ADDR_QLIST + 16'd8 * 5, 32'hDEAD_BEEF, 4'hF, OKAY);
     cfg_write(ADDR_QLIST + 16'd8 * 5 + 16'd4, 32'hDEAD_BEEF, 4'hF, SLVERR);
     cfg_write(ADDR_DQLIST + 16'd8 * 255 + 16'd4, 32'hDEAD_BEEF, 4'hF, SLVERR);
     cfg_check(ADDR_ERROR, ERROR_SLIST, "ERROR after list accesses while busy");
