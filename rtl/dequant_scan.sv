@@ -217,7 +217,7 @@ module dequant_scan (
 
   assign busy = !scan_ready || beat_valid || dc_read || written_valid || ready_valid || column0_pending;
 
-  assert property (@(posedge clk) disable iff (rst) !(column0_pending && ready_valid && ready_beat != 2'd0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(column0_pending && ready_valid && ready_beat != 2'd0))
     else $error("two subblock columns leave in one cycle");
 
 endmodule

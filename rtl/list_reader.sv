@@ -210,15 +210,15 @@ module list_reader
   end
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (rst) !(dc_pending && column_request))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dc_pending && column_request))
     else $error("list read collides with the DC read");
-  assert property (@(posedge clk) disable iff (rst) !(word_arrival && !word_pop && word_count == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(word_arrival && !word_pop && word_count == 3'(DEPTH)))
     else $error("list word queue overflow");
-  assert property (@(posedge clk) disable iff (rst) !(x_push && !x_pop && x_count == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(x_push && !x_pop && x_count == 3'(DEPTH)))
     else $error("column queue overflow");
-  assert property (@(posedge clk) disable iff (rst) !(word_pop && word_count == 3'd0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(word_pop && word_count == 3'd0))
     else $error("group without its list word");
-  assert property (@(posedge clk) disable iff (rst) !(x_pop && x_count == 3'd0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(x_pop && x_count == 3'd0))
     else $error("group without its column announcement");
 
 endmodule
