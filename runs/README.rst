@@ -1,0 +1,45 @@
+.. ==========================================================================
+.. README.rst   Table of the decisive flow and sign-off runs
+.. ==========================================================================
+
+=============
+Argon-TQ runs
+=============
+
+Each run that decided something has a short record beside this file. The
+table below gives, for each, the stage it reached and its main figures at
+the slow corner (SS, 0.63 V, 100 C) with 5% derate and 35 ps setup
+uncertainty. WNS and TNS are setup figures in ps, hold is the worst hold
+slack in ps, overflow is the global-route overflow, DRC is the router's
+violation count, and area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`synth_first`
+     - 90c5501
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,856
+   * - :doc:`place_first`
+     - 4798bbd
+     - detailed placement
+     - -54.7
+     - -1,020
+     - 
+     - 
+     - 
+     - 19,079
