@@ -35,6 +35,26 @@ puts "cts: tree buffers $tree_buffers"
 set_wire_rc -clock -layer M5
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Synthesis leaves about one ICGx1 (RVT) per register group, and the unit
+# gates drive whole subtrees. Each gate becomes the LVT ICGx2 of the same
+# pins, which took about 50 ps off the slow-corner insertion delay of the
+# block, where the RVT ICGx1 put it over 350 ps. The layout's barred cells
+# keep the tools from adding gates, not from sizing these.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+if {$gate_master eq "NULL"} { error "cts: the kit has no ICGx2_ASAP7_75t_L" }
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx[0-9]+_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "cts: $gates clock gates on ICGx2_ASAP7_75t_L"
+
+# ============================================================================
 # Divider gate
 # ============================================================================
 
@@ -121,12 +141,14 @@ clock_tree_synthesis \
 
 # A macro's clock pins load 25 fF each, as much as a full leaf of
 # registers, so a buffer of its own beside the pins takes that load. It is
-# fed by the branch that feeds the leaf of the macro's input registers, so
-# the macro is clocked with them. Feeding it a level higher saved hold
-# buffers but clocked the macros up to 80 ps ahead of the latest registers
-# at the slow corner, which used up the skew limit.
+# fed from the branch above the leaf of the macro's input registers, or
+# from the one above that, whichever clocks the macro nearer to 10 ps ahead
+# of those registers at the slow corner. Fed always a level higher, the
+# macros came up to 80 ps ahead of the latest registers, which used up the
+# skew limit; fed always at the leaf level, the far ones came last of all.
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$master eq "NULL" || [$master getName] ni $tree_buffers} { error "cts: no BUFx12f among the tree buffers" }
+set macro_lead 10.0
 
 proc feeding_net {net} {
     set driver [$net getFirstOutput]
@@ -134,17 +156,23 @@ proc feeding_net {net} {
     [[$driver getInst] findITerm A] getNet
 }
 
+proc macro_lead {buffer net macro_pin register_pin} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}
+}
+
 set macro_buffers {}
 foreach entry $macro_clocks {
     lassign $entry name clock_pins sibling
     set inst     [$block findInst $name]
     set leaf_net [[[$block findInst $sibling] findITerm CLK] getNet]
-    set branch   [feeding_net $leaf_net]
 
     set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _} $name]]
     set output [odb::dbNet_create $block clknet_macro_[string map {. _} $name]]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $output
     foreach mterm $clock_pins { [$inst findITerm [$mterm getName]] connect $output }
 
@@ -159,8 +187,25 @@ foreach entry $macro_clocks {
     }
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+
+    # Feed
+    set macro_pin    [sta::find_pin $name/[[lindex $clock_pins 0] getName]]
+    set register_pin [sta::find_pin $sibling/CLK]
+    set best ""
+    set net  [feeding_net $leaf_net]
+    foreach level {1 2} {
+        set lead [macro_lead $buffer $net $macro_pin $register_pin]
+        if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} {
+            set best [list $net $lead]
+        }
+        set upper [feeding_net $net]
+        if {$upper eq $net} break
+        set net $upper
+    }
+    lassign $best net lead
+    macro_lead $buffer $net $macro_pin $register_pin
     lappend macro_buffers [$buffer getName]
-    puts "cts: $name on [$buffer getName] from [$branch getName]"
+    puts [format "cts: %s on %s from %s, %.1f ps ahead of %s" $name [$buffer getName] [$net getName] $lead $sibling]
 }
 detailed_placement
 set_dont_touch [get_cells $macro_buffers]
