@@ -592,9 +592,13 @@ across the block, and sign-off is given those points as sources.
 
 One tree serves ``clk``, with LVT and RVT buffers only, M5 and M6 wiring for
 the trunk, and the macros' clock pins hung on the register tree. Each macro
-has a clock buffer of its own beside its pins, fed by the branch that feeds
-the leaf of the macro's input registers, so that its clock pins (25 fF each)
-load no leaf. The
+has a clock buffer of its own beside its pins, so that its clock pins (25 fF
+each) load no leaf. The buffer is fed by the branch above the leaf of the
+macro's input registers, or by the one above that, whichever clocks the
+macro nearer to 10 ps ahead of those registers. Before the tree, every clock
+gate of the netlist is given the LVT ICGx2 of the same pins, because the
+RVT ICGx1 of the wrappers and of synthesis puts the insertion delay over
+350 ps. The
 ``clk_cfg`` gate is placed near the north edge on an early branch of the
 ``clk`` tree, so that the configuration registers stay within 420 ps through
 one gate and their own short tree. Port registers are balanced to within the
