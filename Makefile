@@ -134,8 +134,9 @@ equiv: $(SYNTH)/synth.v
 early: place
 	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out $(IMPL)/signoff/early
 
+# The bench's figures feed the goals, so both run in one call.
 signoff-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(IMPL)/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j 6 --out $(IMPL)/signoff/bench
 
 # ============================================================================
 # Pictures
