@@ -15,9 +15,13 @@ set report $layout_dir/5_route
 
 # Signals stay on M2 to M7, since M8 and M9 carry the supply mesh.
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
+
+# M2 to M4 hold the rails and the pin access of cells and banks, and keep a
+# quarter of their tracks for detailed routing. On the full netlist the
+# global route used M5 and M7 least (19% and 21%), so the upper layers are
+# derated least. That left 4 overflowing tracks, against 10 with a flat 25%
+# and 39 with M2 at half.
+set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 global_route -congestion_report_file $report.congestion.rpt -verbose
