@@ -55,12 +55,15 @@ module array_point4
   logic               inverse;
   logic signed [20:0] pre [5];
 
+  // The operands are chosen by core_start, a register, because line_start
+  // arrives late from the ring's free count. The two never start together,
+  // since a 4-point line waits until the pass pipeline has drained.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      x[i] = line_start ? 21'(line_x[i]) : 21'(core_x[i]);
+      x[i] = core_start ? 21'(core_x[i]) : 21'(line_x[i]);
     end
-    ttype = line_start ? line_ttype : TR_DCT2;
-    inverse = line_start ? line_inverse : core_inverse;
+    ttype = core_start ? TR_DCT2 : line_ttype;
+    inverse = core_start ? core_inverse : line_inverse;
   end
 
   always_comb begin
@@ -124,6 +127,8 @@ module array_point4
 
   logic signed [28:0] even0;
   logic signed [28:0] even1;
+  logic signed [28:0] even0_split;
+  logic signed [28:0] even1_split;
   logic signed [28:0] odd0;
   logic signed [28:0] odd1;
   logic signed [28:0] dst_a;
@@ -135,6 +140,10 @@ module array_point4
   always_comb begin
     even0 = 29'sd64 * (29'(s1_r[0]) + 29'(s1_r[1]));
     even1 = 29'sd64 * (29'(s1_r[0]) - 29'(s1_r[1]));
+    // The inverse sums take the even part as two products, so that each
+    // output is one carry-propagate add rather than two in series.
+    even0_split = 29'sd64 * 29'(s1_r[0]) + 29'sd64 * 29'(s1_r[1]);
+    even1_split = 29'sd64 * 29'(s1_r[0]) - 29'sd64 * 29'(s1_r[1]);
     odd0 = 29'sd83 * 29'(s1_r[2]) + 29'sd36 * 29'(s1_r[3]);
     odd1 = 29'sd36 * 29'(s1_r[2]) - 29'sd83 * 29'(s1_r[3]);
     dst_a = 29'sd29 * 29'(s1_r[0]) + 29'sd55 * 29'(s1_r[1]) + 29'sd74 * 29'(s1_r[3]);
@@ -148,10 +157,10 @@ module array_point4
       y[2] = even1;
       y[3] = odd1;
     end else if (s1_dct) begin
-      y[0] = even0 + odd0;
-      y[1] = even1 + odd1;
-      y[2] = even1 - odd1;
-      y[3] = even0 - odd0;
+      y[0] = even0_split + odd0;
+      y[1] = even1_split + odd1;
+      y[2] = even1_split - odd1;
+      y[3] = even0_split - odd0;
     end else if (!s1_inverse) begin
       y[0] = dst_a;
       y[1] = dst_t;
@@ -219,5 +228,7 @@ module array_point4
   assign core_valid = s2_core;
   assign core_y = s2_y;
   assign busy = s1_line || s1_core || s2_line || s2_core;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(line_start && core_start));
 
 endmodule
