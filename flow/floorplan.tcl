@@ -120,6 +120,58 @@ set pair_x [list \
     [expr {$middle_x + $floorplan(channel)}] \
     [expr {$middle_x + $floorplan(channel) + 2.0 * $bank_w + $floorplan(centre_channel)}]]
 
+# A bank pin that an M3 or M5 track crosses is reached by a via beside the
+# ends of the bank's own M4 supply pins, which leaves spacing violations at
+# the pin edge. Each pair therefore moves by at most one track period, to a
+# place where neither pin edge of the pair lies on such a track.
+proc track_hits {layer_name x0 x1} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [[ord::get_db_block] findTrackGrid $layer]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set hits  0
+    foreach track [$grid getGridX] {
+        set t [expr {double($track) / $dbu}]
+        if {$t >= $x0 && $t <= $x1} { incr hits }
+    }
+    return $hits
+}
+
+proc pin_width {master} {
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ne "SIGNAL"} { continue }
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+                return [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+            }
+        }
+    }
+    error "floorplan: no signal pin on [$master getName]"
+}
+
+set pin_w [pin_width [[lindex $north_banks 0] getMaster]]
+set pair_span [expr {2.0 * $bank_w}]
+set snapped {}
+foreach x $pair_x {
+    set found ""
+    for {set step 0} {$step <= 144} {incr step} {
+        foreach sign {1 -1} {
+            set trial [expr {round(($x + $sign * $step * 0.001) * 1000.0) / 1000.0}]
+            set hits 0
+            foreach layer $floorplan(pin_via_layers) {
+                incr hits [track_hits $layer [expr {$trial - 0.0005}] [expr {$trial + $pin_w + 0.0005}]]
+                incr hits [track_hits $layer [expr {$trial + $pair_span - $pin_w - 0.0005}] \
+                    [expr {$trial + $pair_span + 0.0005}]]
+            }
+            if {$hits == 0 && $found eq ""} { set found $trial }
+        }
+        if {$found ne ""} { break }
+    }
+    if {$found eq ""} { error "floorplan: no off-track place for the bank pair near $x" }
+    lappend snapped $found
+}
+set pair_x $snapped
+
 # place_macro moves a macro onto the pin tracks, so the north rows start
 # one track low to stay inside the core.
 set track 0.048

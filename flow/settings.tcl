@@ -23,6 +23,7 @@ set floorplan(list_channel)   16.2
 set floorplan(halo_x)         1.08
 set floorplan(halo_y)         0.54
 set floorplan(min_row)        1.08
+set floorplan(pin_via_layers) {M3 M5}
 
 # Units whose macros stand against each edge
 set floorplan(north_banks)    u_tbuf_fwd
