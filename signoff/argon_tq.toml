@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/impl/synth/synth.v"
-def   = "build/impl/layout/placed.def"
+def   = "build/impl/layout/routed.def"
+gds   = "build/impl/layout/final.gds"
 
 # ============================================================================
 # Modes
@@ -50,3 +51,29 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the block reset is asynchronous at the pin and is sampled by u_rst_core and u_rst_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_cfg_n"]
+reason = "the configuration reset is asynchronous at the pin and is sampled by u_rst_cfg"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The feed points are the ends of the M9 straps on the die edge, where the
+# codec core's mesh continues. The two lists below are written by
+# scripts/power_sources.tcl from the routed database (make power-sources).
+[power]
+sources.VDD = [["M9", 17.280, 0.800], ["M9", 17.280, 159.850], ["M9", 38.880, 0.800], ["M9", 38.880, 159.850], ["M9", 60.480, 0.800], ["M9", 60.480, 159.850], ["M9", 82.080, 0.800], ["M9", 82.080, 159.850], ["M9", 103.680, 0.800], ["M9", 103.680, 159.850], ["M9", 125.280, 0.800], ["M9", 125.280, 159.850], ["M9", 146.880, 0.800], ["M9", 146.880, 159.850], ["M9", 168.480, 0.800], ["M9", 168.480, 159.850], ["M9", 190.080, 0.800], ["M9", 190.080, 159.850], ["M9", 211.680, 0.800], ["M9", 211.680, 159.850], ["M9", 233.280, 0.800], ["M9", 233.280, 159.850], ["M9", 254.880, 0.800], ["M9", 254.880, 159.850]]
+sources.VSS = [["M9", 6.480, 0.800], ["M9", 6.480, 159.850], ["M9", 28.080, 0.800], ["M9", 28.080, 159.850], ["M9", 49.680, 0.800], ["M9", 49.680, 159.850], ["M9", 71.280, 0.800], ["M9", 71.280, 159.850], ["M9", 92.880, 0.800], ["M9", 92.880, 159.850], ["M9", 114.480, 0.800], ["M9", 114.480, 159.850], ["M9", 136.080, 0.800], ["M9", 136.080, 159.850], ["M9", 157.680, 0.800], ["M9", 157.680, 159.850], ["M9", 179.280, 0.800], ["M9", 179.280, 159.850], ["M9", 200.880, 0.800], ["M9", 200.880, 159.850], ["M9", 222.480, 0.800], ["M9", 222.480, 159.850], ["M9", 244.080, 0.800], ["M9", 244.080, 159.850]]
