@@ -53,6 +53,20 @@ stage  = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, and both have a low bit of 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awprot", "cfg_arprot"]
+reason = "the AXI4-Lite protection bits carry no function in this block"
+
+# ============================================================================
 # Resets
 # ============================================================================
 
