@@ -397,6 +397,11 @@ clock gate, with its test enable on ``scan_en``. Gates sit at unit level:
 each array, the quantizer lanes, the dequantizer lanes, each buffer's control
 and the register file.
 
+Synthesis adds gates of its own for register enables of four bits or more,
+with their test enable tied low. The scan swap connects the test enable of
+each of these to ``scan_en`` as well, because a gate that stays shut while
+shifting stops every register behind it and breaks its chain.
+
 In Verilator a gated clock rises one evaluation step after ``clk``. A
 testbench that assigns an input in an initial block right after
 ``@(posedge clk)`` can therefore reach a register behind a gate on the same
