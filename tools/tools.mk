@@ -31,6 +31,12 @@ PNR_RUN = FLOW_STAGE_HOOK=tools/hooks/stage_end.tcl \
 # $(call SIM_RUN,FILE_LIST,TOP,SEED)
 SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
 
+# A netlist runs with the kit's cell models from unknown state. Their
+# specify blocks are left out, so the run has no delays and no timing
+# checks.
+# $(call NETLIST_SIM_RUN,FILE_LIST,TOP,SEED)
+NETLIST_SIM_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
