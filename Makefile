@@ -99,6 +99,9 @@ place:     $(LAYOUT)/3_3_detail_place.odb
 # Clock tree, routing, finish and their checks
 include flow/backend.mk
 
+# Bench runs, netlist simulations and the sign-off run
+include tests/scan/scan.mk
+
 # ============================================================================
 # Project checks
 # ============================================================================

@@ -1,0 +1,142 @@
+# ============================================================================
+# scan.mk   Bench runs, netlist simulations and the sign-off run
+# ============================================================================
+
+.PHONY: test check-scan check-scan-faults check-reset check-reset-faults signoff
+
+TEST_DIR     := $(IMPL)/test
+SCAN_DIR     := $(IMPL)/scan
+RESET_DIR    := $(IMPL)/reset
+FINAL        := $(LAYOUT)/final.v
+SIM_MODELS   := $(wildcard models/*.sv)
+SIM_MACROS   := $(foreach macro,$(MACRO_CELLS),models/$(macro).sv)
+SIM_CELLS    := $(SCAN_DIR)/cells/cells.f
+SIM_TIMEOUT  := 1800
+
+# ============================================================================
+# Testbench on the RTL
+# ============================================================================
+
+BENCH_TOP   := $(if $(wildcard $(DESIGN)),$(shell jq -r '.bench.top' $(DESIGN)))
+BENCH_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.bench.files[]' $(DESIGN)))
+BENCH_INC   := $(if $(wildcard $(DESIGN)),$(shell jq -r '.inc[], .bench.inc[]' $(DESIGN)))
+PERIOD_NS   := $(if $(wildcard $(DESIGN)),$(shell jq -r '.clocks[0].period_ns' $(DESIGN)))
+
+# Every run of the design description, each with the first clock's period
+# added as the sign-off adds it. A run passes on exit 0 with BENCH PASS as
+# its last line. The simulator's standard input is closed, so that it
+# cannot read the loop's list of runs.
+test:
+	@test -n "$(BENCH_TOP)" || (echo "test: $(DESIGN) names no bench" >&2; exit 1)
+	rm -rf $(TEST_DIR)
+	mkdir -p $(TEST_DIR)
+	printf '%s\n' $(addprefix -I,$(BENCH_INC)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(TEST_DIR)/files.f
+	jq -r '.bench.plusargs[]' $(DESIGN) > $(TEST_DIR)/runs.txt
+	@status=0; runs=0; \
+	while read -r plusargs; do \
+	    runs=$$((runs + 1)); \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    start=$$(date +%s); \
+	    timeout $(SIM_TIMEOUT) $(call SIM_RUN,$(TEST_DIR)/files.f,$(BENCH_TOP),1) $$plusargs +period_ns=$(PERIOD_NS) \
+	        < /dev/null > $(TEST_DIR)/$$name.log 2>&1; \
+	    code=$$?; \
+	    last=$$(tail -n 1 $(TEST_DIR)/$$name.log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf 'PASS  %-24s %4d s\n' "$$name" $$seconds; \
+	    else \
+	        printf 'FAIL  %-24s %4d s  exit %d, last line: %s\n' "$$name" $$seconds $$code "$$last"; \
+	        status=1; \
+	    fi; \
+	done < $(TEST_DIR)/runs.txt; \
+	test $$runs -gt 0 || { echo "test: $(DESIGN) lists no bench run"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "test: PASS $$runs runs"; else echo "test: FAIL"; fi; \
+	exit $$status
+
+# ============================================================================
+# Netlist simulation set-up
+# ============================================================================
+
+$(SIM_CELLS): tests/scan/cell_models.tcl $(KIT)/kit.tcl
+	tclsh tests/scan/cell_models.tcl $(@D)
+
+# $(call netlist_sim,LOG_STEM,NETLIST,BENCH,TOP,PASS_LINE,MORE_ARGUMENTS)
+# One shell command, so that a recipe can negate it. A run passes on exit 0
+# with PASS_LINE as its last line.
+netlist_sim = ( mkdir -p $(dir $(1)) && \
+    (cat $(SIM_CELLS); printf '%s\n' $(SIM_MACROS) $(2) $(3)) > $(1).f && \
+    start=$$(date +%s) && \
+    { timeout $(SIM_TIMEOUT) $(call NETLIST_SIM_RUN,$(1).f,$(4),1) $(6) < /dev/null > $(1).log 2>&1; \
+      code=$$?; \
+      echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s, exit $$code, last line: $$(tail -n 1 $(1).log)"; \
+      test $$code -eq 0 && test "$$(tail -n 1 $(1).log)" = "$(5)"; } )
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+$(SCAN_DIR)/chains.f: $(FINAL) tests/scan/scan_chains.tcl tests/scan/netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	tclsh tests/scan/scan_chains.tcl $< $@ > $(SCAN_DIR)/chains.log 2>&1 || (cat $(SCAN_DIR)/chains.log; exit 1)
+	cat $(SCAN_DIR)/chains.log
+
+# Every chain as the netlist stitches it, shifted with scan_mode and
+# scan_en high
+check-scan: $(SCAN_DIR)/chains.f $(SIM_CELLS)
+	$(call netlist_sim,$(SCAN_DIR)/shift,$(FINAL),tests/scan/scan_tb.sv,scan_tb,SCAN PASS,-f $(SCAN_DIR)/chains.f) \
+	    || (grep "scan_tb" $(SCAN_DIR)/shift.log; exit 1)
+	grep "scan_tb: chain" $(SCAN_DIR)/shift.log
+	@echo "check-scan: PASS"
+
+# Two breaks of chain 3. The trace must find the exchanged scan inputs, and
+# the simulation the flop whose scan enable is tied low, on chain 3 alone.
+check-scan-faults: $(FINAL) $(SIM_CELLS)
+	@mkdir -p $(SCAN_DIR)/cases
+	tclsh tests/cases/break_scan_chain.tcl swap $(FINAL) $(SCAN_DIR)/cases/swap.v
+	! tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/cases/swap.v $(SCAN_DIR)/cases/swap_chains.f \
+	    > $(SCAN_DIR)/cases/swap_chains.log 2>&1
+	grep -q "FAIL 10 of [0-9]* scan flops are on no chain" $(SCAN_DIR)/cases/swap_chains.log
+	tclsh tests/cases/break_scan_chain.tcl enable $(FINAL) $(SCAN_DIR)/cases/enable.v
+	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/cases/enable.v $(SCAN_DIR)/cases/enable_chains.f \
+	    > $(SCAN_DIR)/cases/enable_chains.log 2>&1
+	! $(call netlist_sim,$(SCAN_DIR)/cases/enable,$(SCAN_DIR)/cases/enable.v,tests/scan/scan_tb.sv,scan_tb,SCAN PASS,-f $(SCAN_DIR)/cases/enable_chains.f)
+	grep -q "scan_tb: chain 3 .* [1-9][0-9]* mismatches" $(SCAN_DIR)/cases/enable.log
+	test $$(grep -c "scan_tb: chain .* 0 mismatches" $(SCAN_DIR)/cases/enable.log) -eq 7
+	@echo "check-scan-faults: the trace failed on the exchanged inputs, the simulation on chain 3 alone"
+
+# ============================================================================
+# Reset from unknown state
+# ============================================================================
+
+check-reset: $(FINAL) $(SIM_CELLS)
+	$(call netlist_sim,$(RESET_DIR)/reset,$(FINAL),tests/reset/reset_tb.sv,reset_tb,RESET PASS,) \
+	    || (grep "reset_tb" $(RESET_DIR)/reset.log; exit 1)
+	grep "reset_tb" $(RESET_DIR)/reset.log
+	@echo "check-reset: PASS"
+
+# The register behind coef_out_tvalid keeps its power-up state.
+check-reset-faults: $(FINAL) $(SIM_CELLS)
+	@mkdir -p $(RESET_DIR)/cases
+	tclsh tests/cases/cut_port_reset.tcl $(FINAL) coef_out_tvalid $(RESET_DIR)/cases/cut.v
+	! $(call netlist_sim,$(RESET_DIR)/cases/cut,$(RESET_DIR)/cases/cut.v,tests/reset/reset_tb.sv,reset_tb,RESET PASS,)
+	grep -q "coef_out_tvalid is x" $(RESET_DIR)/cases/cut.log
+	@echo "check-reset-faults: the check failed on the unreset coef_out_tvalid register"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
+
+# The back end runs in a second make, which reads the kit's file lists
+# that the first one writes. The sign-off command and every check run even
+# after a failure, so that one run lists all that is missed.
+signoff:
+	$(MAKE) kit
+	$(MAKE) backend
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(IMPL)/signoff/full || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: the sign-off run and the project's checks passed"; \
+	else echo "signoff: FAIL"; fi; \
+	exit $$status
