@@ -35,6 +35,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+# Hold buffers put in front of long or heavy nets drove them with up to
+# 0.61 ns of slew at SS, against a limit of 0.32 ns; a second design repair
+# rebuffers those nets.
+repair_design
 detailed_placement
 global_route -end_incremental
 
