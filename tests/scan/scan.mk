@@ -127,16 +127,20 @@ check-reset-faults: $(FINAL) $(SIM_CELLS)
 # ============================================================================
 
 SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
+SIGNOFF_OUT    := $(IMPL)/signoff/full
 
-# The back end runs in a second make, which reads the kit's file lists
-# that the first one writes. The sign-off command and every check run even
-# after a failure, so that one run lists all that is missed.
+# The back end runs in a second make, which reads the kit's file lists that
+# the first one writes. The sign-off command and every check run even after
+# a failure, so that one run lists all that is missed. The sign-off command
+# has a line of its own, so that make -n only prints it.
 signoff:
 	$(MAKE) kit
-	$(MAKE) backend
-	@status=0; \
-	signoff run $(SIGNOFF) --out $(IMPL)/signoff/full || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: the sign-off run and the project's checks passed"; \
-	else echo "signoff: FAIL"; fi; \
-	exit $$status
+	$(MAKE) backend && mkdir -p $(IMPL)/signoff
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > $(IMPL)/signoff/checks.status
+	@if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(IMPL)/signoff/checks.status)" = 0 ]; then \
+	    echo "signoff: the sign-off command and the project's checks passed"; \
+	else \
+	    echo "signoff: FAIL, sign-off command exit $$(cat $(SIGNOFF_OUT).status), checks exit $$(cat $(IMPL)/signoff/checks.status)"; \
+	    exit 1; \
+	fi
