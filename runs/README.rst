@@ -43,3 +43,12 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 
      - 19,079
+   * - :doc:`route_first`
+     - d029792
+     - detailed route, sign-off of layout and timing
+     - +30.6
+     - 0
+     - +10.3
+     - 5
+     - 240 as committed, 0 with the banks moved
+     - 19,789
