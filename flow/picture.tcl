@@ -10,7 +10,7 @@ foreach lef [concat $::kit(lef,cells) $::kit(lef,macros)] { read_lef $lef }
 read_def $::env(DEF)
 
 # The supply mesh and fill would hide the macros and the signal wiring.
-save_image -width 640 \
+save_image -width 480 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} \
