@@ -1,5 +1,5 @@
 # ============================================================================
-# power_sources.tcl   M9 strap ends on the block edges as feed points
+# power_sources.tcl   Supply feed points at the M9 strap ends
 # ============================================================================
 
 # Run by the layout tool with DB and OUT in the environment. The codec

@@ -1,5 +1,5 @@
 // ============================================================================
-// vt_slvt.v   Netlist with an SLVT cell, for the Vt count check
+// vt_slvt.v   Netlist with one SLVT cell for the Vt check
 // ============================================================================
 
 module vt_slvt (a, b, y, z);
