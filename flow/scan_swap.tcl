@@ -28,6 +28,32 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates that synthesis inferred have their test enable tied low. They
+# take the scan enable, as the unit gates do, or their registers would not
+# shift.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq "NULL"} continue
+    set tie ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq ""} continue
+    $test disconnect
+    $test connect $enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr opened
+}
+puts "scan_swap: $opened clock gates take $scan(enable)"
+
 set plain {}
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
