@@ -8,7 +8,10 @@ include tools/backend.mk
 -include $(KIT)/kit.mk
 
 # The kit's file lists come with its set-up.
+# The recipe marks the list as remade, so that make reads it again before
+# the stages that need it, also in a first build from a clean checkout.
 $(KIT)/kit.mk: $(KIT)/kit.tcl
+	@test -f $@ && touch $@
 
 CHECKS       := $(IMPL)/checks
 CHECK_CASES  := tests/cases
