@@ -102,5 +102,26 @@ every one of these checks passed::
 
 The drc check ran the deck on 89 of the die's 442 windows, as it does on a
 die of this size. The function, logic, power, drop and project checks were
-not run, and the picture of the block waits for a routed layout of the
-committed scripts.
+not run.
+
+4 With the floorplan fix
+========================
+
+The floorplan now moves each bank pair off the M3 and M5 tracks at its pin
+edges. ``make place cts route finish gds check-backend`` on commit bad8c5f
+(118,076 synthesized cells) routed with no violation, in 50 s of placement,
+164 s of clock tree, 105 s of routing, 22 s of finish and 70 s of GDS merge.
+The project's checks passed, with the following figures at the slow corner:
+
+=========================================  ===============================
+Item                                       Value
+=========================================  ===============================
+``clk`` insertion delay, skew              296 to 336 ps, 39 ps
+``clk_cfg`` insertion delay, skew          311 to 318 ps, 7 ps
+worst setup slack, extracted, ``func``     +20.2 ps
+Vt count of the routed netlist             41,137 LVT, 100,039 RVT, no SLVT
+utilization of the scan netlist            53.96%
+=========================================  ===============================
+
+The picture in the README comes from this layout. The sign-off command was
+not run on it.
