@@ -87,7 +87,8 @@ reason = "the configuration reset is asynchronous at the pin and is sampled by u
 
 # The feed points are the ends of the M9 straps on the die edge, where the
 # codec core's mesh continues. The two lists below are written by
-# scripts/power_sources.tcl from the routed database (make power-sources).
+# scripts/power_sources.tcl from the routed database (make power-sources),
+# and follow the outline, which is fixed at RTL freeze.
 [power]
-sources.VDD = [["M9", 17.280, 0.800], ["M9", 17.280, 159.850], ["M9", 38.880, 0.800], ["M9", 38.880, 159.850], ["M9", 60.480, 0.800], ["M9", 60.480, 159.850], ["M9", 82.080, 0.800], ["M9", 82.080, 159.850], ["M9", 103.680, 0.800], ["M9", 103.680, 159.850], ["M9", 125.280, 0.800], ["M9", 125.280, 159.850], ["M9", 146.880, 0.800], ["M9", 146.880, 159.850], ["M9", 168.480, 0.800], ["M9", 168.480, 159.850], ["M9", 190.080, 0.800], ["M9", 190.080, 159.850], ["M9", 211.680, 0.800], ["M9", 211.680, 159.850], ["M9", 233.280, 0.800], ["M9", 233.280, 159.850], ["M9", 254.880, 0.800], ["M9", 254.880, 159.850]]
-sources.VSS = [["M9", 6.480, 0.800], ["M9", 6.480, 159.850], ["M9", 28.080, 0.800], ["M9", 28.080, 159.850], ["M9", 49.680, 0.800], ["M9", 49.680, 159.850], ["M9", 71.280, 0.800], ["M9", 71.280, 159.850], ["M9", 92.880, 0.800], ["M9", 92.880, 159.850], ["M9", 114.480, 0.800], ["M9", 114.480, 159.850], ["M9", 136.080, 0.800], ["M9", 136.080, 159.850], ["M9", 157.680, 0.800], ["M9", 157.680, 159.850], ["M9", 179.280, 0.800], ["M9", 179.280, 159.850], ["M9", 200.880, 0.800], ["M9", 200.880, 159.850], ["M9", 222.480, 0.800], ["M9", 222.480, 159.850], ["M9", 244.080, 0.800], ["M9", 244.080, 159.850]]
+sources.VDD = [["M9", 17.280, 0.800], ["M9", 17.280, 160.930], ["M9", 38.880, 0.800], ["M9", 38.880, 160.930], ["M9", 60.480, 0.800], ["M9", 60.480, 160.930], ["M9", 82.080, 0.800], ["M9", 82.080, 160.930], ["M9", 103.680, 0.800], ["M9", 103.680, 160.930], ["M9", 125.280, 0.800], ["M9", 125.280, 160.930], ["M9", 146.880, 0.800], ["M9", 146.880, 160.930], ["M9", 168.480, 0.800], ["M9", 168.480, 160.930], ["M9", 190.080, 0.800], ["M9", 190.080, 160.930], ["M9", 211.680, 0.800], ["M9", 211.680, 160.930], ["M9", 233.280, 0.800], ["M9", 233.280, 160.930], ["M9", 254.880, 0.800], ["M9", 254.880, 160.930]]
+sources.VSS = [["M9", 6.480, 0.800], ["M9", 6.480, 160.930], ["M9", 28.080, 0.800], ["M9", 28.080, 160.930], ["M9", 49.680, 0.800], ["M9", 49.680, 160.930], ["M9", 71.280, 0.800], ["M9", 71.280, 160.930], ["M9", 92.880, 0.800], ["M9", 92.880, 160.930], ["M9", 114.480, 0.800], ["M9", 114.480, 160.930], ["M9", 136.080, 0.800], ["M9", 136.080, 160.930], ["M9", 157.680, 0.800], ["M9", 157.680, 160.930], ["M9", 179.280, 0.800], ["M9", 179.280, 160.930], ["M9", 200.880, 0.800], ["M9", 200.880, 160.930], ["M9", 222.480, 0.800], ["M9", 222.480, 160.930], ["M9", 244.080, 0.800], ["M9", 244.080, 160.930]]
