@@ -113,5 +113,5 @@ design as it stood when it was raised.
    * - S3
      - an in-place column pass could read and write one bank address in one cycle, which a real 1R1W macro may not define
      - high
-     - every buffer keeps its unit in column words, so different columns never share a word and a column is read in full before its results are written; the bank model returns unknown data on a collision and an assertion flags it
-     - every testbench run (model assertion); the plan's buffer layout
+     - every buffer keeps its unit in column words, so different columns never share a word and a column is read in full before its results are written; the bank model returns unknown data on a collision, which the scoreboard catches
+     - every testbench run (unknown read data reaches the scoreboard); the plan's buffer layout

@@ -92,7 +92,9 @@ four banks at one lane each, and the sixteen values of a 4x4 subblock from
 all four banks in one cycle. Different columns never share a word, so a
 column pass that reads column x + 1 while it writes column x never reads and
 writes one address in one cycle. The bank models return unknown data on such
-a collision, and an assertion flags it.
+a collision, which the testbench's scoreboard then catches. The model raises
+no error of its own, because from an arbitrary start state the enable
+registers in front of it collide on the first edges, before any reset.
 
 2.3 4x4 units
 -------------
