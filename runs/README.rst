@@ -52,3 +52,12 @@ violation count, and area is the standard-cell area in um2.
      - 5
      - 240 as committed, 0 with the banks moved
      - 19,789
+   * - :doc:`signoff_first`
+     - a5d4d1b
+     - GDS, full sign-off
+     - +39.2
+     - 0
+     - +9.1
+     - 11
+     - 0
+     - 20,023
