@@ -61,10 +61,10 @@ set grid(m5_pitch)      5.4
 set grid(m6_width)      0.288
 set grid(m6_spacing)    0.096
 set grid(m6_pitch)      5.4
-set grid(m7_width)      0.544
-set grid(m7_pitch)      21.6
+set grid(m7_width)      1.2
+set grid(m7_pitch)      10.8
 set grid(mesh_width)    1.6
-set grid(mesh_pitch)    21.6
+set grid(mesh_pitch)    5.4
 set grid(macro_width)   0.12
 set grid(macro_pitch)   2.16
 set grid(m6_m7_cut)     0.078
