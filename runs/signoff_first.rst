@@ -71,3 +71,19 @@ With the model fix alone, ``signoff run --only power,ir,gatesim,rtl`` on the
 same layout gave gatesim 22 of 22 items passed. The drop on the old grid was
 10.57% on VDD and 6.81% on VSS with the feed points of the current outline,
 which confirms that the mesh, not the feed points, sets it.
+
+The denser mesh of commit 320d76a was built to GDS from the same RTL, with
+no router violation, and ``signoff run --only power,ir`` gave::
+
+  FAIL  ir           1 of 2 items passed
+          fail drop/VDD: 2.0563 % (at most 2), 14.4 mV at u_tbuf_fwd.u_bank0.u_ram (110.29, 143.952)
+
+=====================  ==========  ==========
+Rail                   a5d4d1b     320d76a
+=====================  ==========  ==========
+VDD                    10.6%       2.06%
+VSS                    6.8%        under 2%
+=====================  ==========  ==========
+
+The remaining drop peaks at the banks, which carry most of the estimated
+power, so the macro grid over them is the next step.
