@@ -66,7 +66,7 @@ set grid(m7_pitch)      10.8
 set grid(mesh_width)    1.6
 set grid(mesh_pitch)    5.4
 set grid(macro_width)   0.12
-set grid(macro_pitch)   2.16
+set grid(macro_pitch)   1.08
 set grid(m6_m7_cut)     0.078
 set grid(m8_m9_cut)     0.114
 
