@@ -78,12 +78,18 @@ no router violation, and ``signoff run --only power,ir`` gave::
   FAIL  ir           1 of 2 items passed
           fail drop/VDD: 2.0563 % (at most 2), 14.4 mV at u_tbuf_fwd.u_bank0.u_ram (110.29, 143.952)
 
-=====================  ==========  ==========
-Rail                   a5d4d1b     320d76a
-=====================  ==========  ==========
-VDD                    10.6%       2.06%
-VSS                    6.8%        under 2%
-=====================  ==========  ==========
+The remaining drop peaked at the banks, which carry most of the estimated
+power. Commit 6ac54a6 also halves the pitch of the M5 straps over each memory,
+to 1.08 um; built to GDS again (no router violation, setup +27.4 ps in the
+flow's own timing), signoff run --only power,ir then passed both rails::
 
-The remaining drop peaks at the banks, which carry most of the estimated
-power, so the macro grid over them is the next step.
+  PASS  ir           2 of 2 items passed
+  figures: ir_drop_pct=1.811, ir_drop_mv=12.68, power_mw=115.7
+
+=====================  ==========  ==========  ==========
+Rail drop              a5d4d1b     320d76a     6ac54a6
+=====================  ==========  ==========  ==========
+worst rail             10.6%       2.06%       1.81%
+=====================  ==========  ==========  ==========
+
+The whole sign-off has not been run again on this grid.

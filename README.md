@@ -36,7 +36,7 @@ figure that rests on them is an estimate.
 | Vt mix | no SLVT | 0 SLVT; 37,932 LVT, 101,847 RVT | project Vt count, sign-off `corners` |
 | Outline | 1.6:1, 54% at floorplan | 258.55 x 161.73 um die, 54.0% | project utilization check |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | sign-off `routing` |
-| Static IR drop | <= 2% per rail | 2.06% VDD (open), VSS within 2%; 10.6% and 6.8% at a5d4d1b | sign-off `ir` on the grid of commit 320d76a |
+| Static IR drop | <= 2% per rail | 1.81% worst rail (10.6% at a5d4d1b) | sign-off `power,ir` on the grid of commit 6ac54a6 |
 | 4x4 encode loop | <= 34 cycles | 34 | testbench `loop` |
 | 32x32 DCT-II array occupancy | <= 700 cycles at 16 multipliers | 677 | testbench `workload` |
 | Decode rate, 32x32 DCT-II | about 1.5 samples/cycle | 1.514 | testbench `workload` |
@@ -55,10 +55,12 @@ check, insertion delay, skew, Vt count, utilization and the floorplan check.
 The open items, each listed with its figure in
 [signoff/pending](signoff/pending), are:
 
-- Static IR drop: the run of a5d4d1b dropped 10.6% on VDD and 6.8% on VSS,
+- Static IR drop failed in the run of a5d4d1b (10.6% on VDD, 6.8% on VSS),
   because the M8 and M9 mesh was far too sparse for a supply fed only at the
-  M9 strap ends on the block edges. The denser mesh of commit 320d76a gives
-  2.06% on VDD, still just over 2%, and VSS within 2%
+  M9 strap ends on the block edges. With a four times denser mesh and a
+  denser grid over the memories (commit 6ac54a6) it is 1.81% on the worst rail,
+  measured by `signoff run --only power,ir` on a layout of that grid; the
+  whole sign-off has not yet been run again on it
   ([runs/signoff_first.rst](runs/signoff_first.rst)).
 - Gate-level runs failed from the all-ones start on the memory model's
   collision assertion, before reset; with the model fixed, a rerun of
