@@ -128,15 +128,17 @@ check-reset-faults: $(FINAL) $(SIM_CELLS)
 
 SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
 SIGNOFF_OUT    := $(IMPL)/signoff/full
+SIGNOFF_ARGS   ?=
 
 # The back end runs in a second make, which reads the kit's file lists that
 # the first one writes. The sign-off command and every check run even after
 # a failure, so that one run lists all that is missed. The sign-off command
-# has a line of its own, so that make -n only prints it.
+# has a line of its own, so that make -n only prints it. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff:
 	$(MAKE) kit
 	$(MAKE) backend && mkdir -p $(IMPL)/signoff
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > $(IMPL)/signoff/checks.status
 	@if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(IMPL)/signoff/checks.status)" = 0 ]; then \
 	    echo "signoff: the sign-off command and the project's checks passed"; \
