@@ -154,25 +154,27 @@ The rates below were measured in RTL simulation of the whole block, on six
 back-to-back units of one shape with both output streams always ready and
 the input stream always valid. A unit's period is the mean number of cycles
 between the last ``recon_out`` beats of successive units, and the rate is
-W × H samples over that period, in samples per cycle. Shapes that fill a
-whole buffer (32x64 and 64x64) cannot overlap passes in that buffer, so they
-run slower than shapes of half their size.
+W × H samples over that period, in samples per cycle. The cycle figures are
+upper bounds on the period in whole cycles, and the testbench holds the
+block to them. Shapes that fill a whole buffer (32x64 and 64x64) cannot
+overlap passes in that buffer, so they run slower than shapes of half their
+size.
 
 =========  =================  ==============  ==============  ==============  ==============
 Shape      trh, trv           decode cycles   decode rate     encode cycles   encode rate
 =========  =================  ==============  ==============  ==============  ==============
 4x4        DCT-II             12              1.33            25              0.64
-8x8        DCT-II             30              2.13            71              0.90
+8x8        DCT-II             30              2.13            72              0.89
 16x16      DCT-II             90              2.84            213             1.20
 32x32      DCT-II             676             1.52            1381            0.74
-64x64      DCT-II             4289            0.96            8470            0.48
-32x64      DCT-II             2801            0.73            4954            0.41
-64x32      DCT-II             1440            1.42            3102            0.66
+64x64      DCT-II             4289            0.96            8471            0.48
+32x64      DCT-II             2801            0.73            4955            0.41
+64x32      DCT-II             1440            1.42            3103            0.66
 16x64      DCT-II             720             1.42            1607            0.64
 4x32       DCT-II             84              1.52            208             0.62
 32x32      DST-VII            1024            1.00            2036            0.50
-16x16      DST-VII, DCT-VIII  256             1.00            539             0.47
-8x8        DCT-VIII, DST-VII  37              1.73            88              0.73
+16x16      DST-VII, DCT-VIII  256             1.00            540             0.47
+8x8        DCT-VIII, DST-VII  37              1.73            89              0.72
 =========  =================  ==============  ==============  ==============  ==============
 
 3 Clocks, resets and modes
