@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=loop",
+      "+test=rates",
       "+test=roundtrip",
       "+test=sizes",
       "+test=stress +seed=1",

@@ -1526,6 +1526,77 @@ module argon_tq_tb;
   endtask
 
   // ==========================================================================
+  // Run: rates
+  // ==========================================================================
+
+  localparam int RATE_UNITS = 6;
+
+  // Mean cycles between the last recon_out beats of successive units, each
+  // shape starting from an idle engine
+  task automatic measure_period(bit encode, int shape [6]);
+    descriptor_t d;
+    int first;
+    int bound;
+    longint span;
+    string name;
+
+    first = u_recon.unit_last_cycles.size();
+    for (int i = 0; i < RATE_UNITS; i++) begin
+      d = unit_builder::random_descriptor(shape[0], shape[1], 0, 0);
+      d.trh = shape[2];
+      d.trv = shape[3];
+      if (encode) begin
+        send(builder.random_encode(d, 1));
+      end else begin
+        send(builder.random_decode(d, 1));
+      end
+    end
+    wait_idle();
+
+    name = $sformatf("%0s %0dx%0d, trh %0d, trv %0d", encode ? "encode" : "decode",
+                     1 << shape[0], 1 << shape[1], shape[2], shape[3]);
+    if (u_recon.unit_last_cycles.size() != first + RATE_UNITS) begin
+      fail($sformatf("%0s: %0d units left recon_out, expected %0d", name,
+                     u_recon.unit_last_cycles.size() - first, RATE_UNITS));
+      return;
+    end
+    span = u_recon.unit_last_cycles[first + RATE_UNITS - 1] - u_recon.unit_last_cycles[first];
+    bound = encode ? shape[5] : shape[4];
+    $display("%0s: period %0.1f cycles, bound %0d", name, real'(span) / (RATE_UNITS - 1), bound);
+    if (span > longint'(bound) * (RATE_UNITS - 1)) begin
+      fail($sformatf("%0s: period %0.1f cycles is over the bound of %0d", name,
+                     real'(span) / (RATE_UNITS - 1), bound));
+    end
+  endtask
+
+  // Period bounds per shape, in cycles
+  task automatic run_rates();
+    int shapes [12][6];
+
+    //           log2w  log2h  trh   trv   decode  encode
+    shapes = '{'{2,     2,     DCT2, DCT2, 12,     25},
+               '{3,     3,     DCT2, DCT2, 30,     72},
+               '{4,     4,     DCT2, DCT2, 90,     213},
+               '{5,     5,     DCT2, DCT2, 676,    1381},
+               '{6,     6,     DCT2, DCT2, 4289,   8471},
+               '{5,     6,     DCT2, DCT2, 2801,   4955},
+               '{6,     5,     DCT2, DCT2, 1440,   3103},
+               '{4,     6,     DCT2, DCT2, 720,    1607},
+               '{2,     5,     DCT2, DCT2, 84,     208},
+               '{5,     5,     DST7, DST7, 1024,   2036},
+               '{4,     4,     DST7, DCT8, 256,    540},
+               '{3,     3,     DCT8, DST7, 37,     89}};
+
+    set_flow(100, 100);
+    for (int encode = 0; encode < 2; encode++) begin
+      foreach (shapes[s]) begin
+        measure_period(encode, shapes[s]);
+      end
+    end
+    check_counters("rate run counters");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1563,6 +1634,7 @@ module argon_tq_tb;
       "malformed":   run_malformed();
       "reset_block": run_reset_block();
       "reset_cfg":   run_reset_cfg();
+      "rates":       run_rates();
       default:       fail($sformatf("unknown run %0s", test_name));
     endcase
 
