@@ -44,25 +44,18 @@ if {[llength $macros] != 10} {
 # Outline
 # ============================================================================
 
-# The core holds cells and macros at the starting utilization, and the die
-# around it keeps the aspect ratio.
-set site ""
-foreach lib [[ord::get_db] getLibs] {
-    if {[set found [$lib findSite $::kit(site)]] ne "NULL"} { set site $found }
+# The core size is fixed. A netlist whose utilization in it strays more than
+# two points from the target needs a new outline.
+set margin      $floorplan(core_margin)
+set core_w      $floorplan(core_width)
+set core_h      $floorplan(core_height)
+set die_w       [expr {$core_w + 2.0 * $margin}]
+set die_h       [expr {$core_h + 2.0 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+if {abs($utilization - $floorplan(utilization)) > 0.02} {
+    error [format "floorplan: utilization %.3f in the fixed core, target %.2f" \
+        $utilization $floorplan(utilization)]
 }
-set site_x     [expr {double([$site getWidth]) / $dbu}]
-set row_y      [expr {double([$site getHeight]) / $dbu}]
-set margin     $floorplan(core_margin)
-set core_area  [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set aspect     $floorplan(aspect)
-
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_w [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_x) * $site_x}]
-set core_h [expr {round(($die_height - 2.0 * $margin) / $row_y) * $row_y}]
-set die_w  [expr {$core_w + 2.0 * $margin}]
-set die_h  [expr {$core_h + 2.0 * $margin}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -70,8 +63,8 @@ initialize_floorplan \
     -site      $::kit(site)
 source $::kit(platform)/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_w $core_h $die_w $die_h]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.2f um, die %.3f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_w $core_h $die_w $die_h $utilization]
 
 # ============================================================================
 # Macro placement
