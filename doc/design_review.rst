@@ -6,9 +6,9 @@
 Argon-TQ design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-round of cases was raised later against the plan and the requirements. Every
+The plan was reviewed before design work by working concrete cases through
+it against the requirements. A second round of cases was raised later
+against the plan and the requirements. Every
 finding that held is listed below with the fix that the plan or the
 specification now carries and the test or run that covers it. The cover
 column names tests and runs by their names in the testbench, the flow and the
