@@ -65,8 +65,10 @@ set grid(m5_pitch)      5.4
 set grid(m6_width)      0.288
 set grid(m6_spacing)    0.096
 set grid(m6_pitch)      5.4
-set grid(m7_width)      1.2
-set grid(m7_pitch)      10.8
+# The rules allow horizontal M7 at most 0.64 um wide, so the M7 straps are
+# narrow and as dense as the mesh.
+set grid(m7_width)      0.544
+set grid(m7_pitch)      5.4
 set grid(mesh_width)    1.6
 set grid(mesh_pitch)    5.4
 set grid(macro_width)   0.12
