@@ -9,9 +9,9 @@ Argon-TQ architecture plan
 Argon-TQ is the unified forward and inverse transform and quantization
 engine of a VVC codec core. The codec core carries two engines, so that an
 encode and a decode session can run at once, and this block is one engine at
-full size. It is a single flat level, ``argon_tq``, of about 48,000 placed
-cells and ten SRAM macros, closed at 900 MHz on ASAP7 with LVT and RVT cells
-only. Its ports, stream orders, arithmetic and registers are specified in the
+full size. It is a single flat level, ``argon_tq``, planned at about 48,000
+placed cells and built with about 132,000 (section 1.1), with ten SRAM
+macros, closed at 900 MHz on ASAP7 with LVT and RVT cells only. Its ports, stream orders, arithmetic and registers are specified in the
 interface specification; this plan gives the implementation.
 
 1 Targets
@@ -43,6 +43,36 @@ area, over the core area. Insertion delay is measured from the ``clk`` port
 to each register clock pin and macro clock pin, as the late arrival of the
 rising edge at each corner and mode. Skew is the spread of these delays
 among the pins of one clock.
+
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 3e9abc2, the last commit to change the RTL or
+the macro models. A later RTL change names in its commit
+message the report, review finding or failing test that calls for it. The
+outline, fixed at freeze from the scan netlist's area, is given in the table
+below.
+
+=====================  ===============================================
+Item                   Value at RTL freeze
+=====================  ===============================================
+Die                    258.552 x 161.73 um (1.60:1 landscape)
+Core                   256.392 x 159.57 um, 1.08 um from the die edge
+Utilization            54.0% (18,426 um2 of cells, 3,652 um2 of macros)
+ARRAY_MULTIPLIERS      16
+Synthesized cells      118,076
+=====================  ===============================================
+
+The block is about 2.5 times the planned cell count. Each transform array
+synthesizes to about 46,000 cells, of which the 16 multipliers and the four
+coefficient tables take about 11,000 and the line store, drain and result
+ring together about 21,000. A broadcast-operand schedule with out-of-order
+result writeback would remove most of the drain and result ring and shrink
+the line store's operand selection. It was not made before freeze: by the
+same trial synthesis one array would keep at least about 27,000 cells, so
+the block would still have about 80,000, and the change would reopen the
+34-cycle loop, which has no spare cycle, and the measured rates. The trial
+synthesis is recorded with the first synthesis under runs/.
 
 2 Data flow
 ===========

@@ -48,6 +48,27 @@ one stream port                         1,000 to 1,400
 clocks, resets, register file           501
 ======================================  =======
 
+A second trial synthesis of one array alone, at the frozen RTL (commit
+3e9abc2), with each submodule kept as a level and clock gates inferred for
+enables of 4 bits or more as in the block's synthesis, gave 46,314 cells.
+
+======================================  =======  ======================================
+Part of one array                       Cells    Kept by a broadcast-operand schedule
+======================================  =======  ======================================
+line store                              8,509    in part (storage, one operand select)
+16 multipliers with Booth recoders      6,556    yes
+result ring                             6,141    no
+drain                                   6,131    no
+4-point stage                           5,122    yes (the loop needs it)
+four coefficient tables                 5,101    yes
+rounding                                1,639    yes
+accumulators and pipeline registers     6,392    yes
+control                                 722      yes
+======================================  =======  ======================================
+
+The parts kept by such a schedule come to about 27,000 cells with a line
+store of about 2,000, so the whole block would remain near 80,000 cells.
+
 ARRAY_MULTIPLIERS
 -----------------
 
