@@ -14,8 +14,8 @@ interface specification.
 1 Views
 =======
 
-The block is handed over as the following views, all built by ``make`` from
-this repository.
+The block is handed over as the following views, all built by
+``make views`` from this repository into build/impl/views.
 
 ===============  ===========================================================
 View             Content
@@ -29,7 +29,9 @@ SDC              constraints of the modes ``func`` and ``shift``
 ===============  ===========================================================
 
 Timing views are written in one session per corner, because a session with
-several corners loaded gives the fast view the slow corner's delays. The
+several corners loaded gives the fast view the slow corner's delays. They
+are written from the functional constraints without the input drive, which
+the model would otherwise count into every arc from an input. The
 technology set-up that removes every SLVT cell is described in the
 technology set-up note and is shared with the next blocks of the product.
 
