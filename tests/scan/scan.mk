@@ -130,6 +130,10 @@ SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
 SIGNOFF_OUT    := $(IMPL)/signoff/full
 SIGNOFF_ARGS   ?=
 
+# At the default of every core, the checks that run side by side outgrow
+# 48 GB and the RTL check's reader is killed. Eight cores fit.
+SIGNOFF_JOBS   ?= 8
+
 # The back end runs in a second make, which reads the kit's file lists that
 # the first one writes. The sign-off command and every check run even after
 # a failure, so that one run lists all that is missed. The sign-off command
@@ -138,7 +142,7 @@ SIGNOFF_ARGS   ?=
 signoff:
 	$(MAKE) kit
 	$(MAKE) backend && mkdir -p $(IMPL)/signoff
-	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > $(IMPL)/signoff/checks.status
 	@if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(IMPL)/signoff/checks.status)" = 0 ]; then \
 	    echo "signoff: the sign-off command and the project's checks passed"; \
