@@ -48,7 +48,7 @@ The findings of the first round are as follows.
      - a divider restarted on an odd edge left 111 ps for the AXI4-Lite master
      - high
      - the divider phase after a block reset is specified and never changed by the configuration reset; ``clk_cfg`` is forwarded on ``clk_cfg_out``, against which the ``cfg_`` ports are timed
-     - testbench run ``reset_block`` (first ``clk_cfg_out`` edge on edge 4); sign-off timing of the ``cfg_`` ports
+     - testbench run ``reset_block`` (first ``clk_cfg_out`` edge on edge 4); sign-off timing of the ``cfg_`` ports against ``clk_cfg_out`` on the routed design, run of commit 8680261 (run record "Full sign-off on the final power grid"): worst input setup +931.6 ps (SS), input hold +50.1 ps (FF), output setup +853.5 ps (SS), output hold +39.2 ps (FF)
    * - R5
      - a block reset in mid-unit let a later beat be taken as a new unit's first beat
      - high
@@ -68,7 +68,7 @@ The findings of the first round are as follows.
      - a register divider as a balanced leaf put ``clk_cfg`` insertion near 530 ps
      - medium
      - ``clk_cfg`` comes from one clock gate placed near the north edge on an early branch
-     - the project's insertion-delay script on the routed design
+     - the project's insertion-delay script on the routed design, run of commit 8680261 (run record "Full sign-off on the final power grid"): ``clk_cfg`` insertion 305.8 to 313.2 ps at SS against 420 ps, with 7.5 ps of skew
    * - R9
      - a two-cycle exception between ``clk_cfg`` and ``clk`` would accept a path still in flight
      - medium

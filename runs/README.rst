@@ -61,3 +61,21 @@ violation count, and area is the standard-cell area in um2.
      - 11
      - 0
      - 20,023
+   * - :doc:`signoff_second`
+     - b84dd71
+     - GDS, full sign-off, stopped by memory
+     - 
+     - 
+     - 
+     - 12
+     - 45 M7.W.2 markers
+     - 
+   * - :doc:`signoff_second`
+     - 8680261
+     - GDS, full sign-off
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019
