@@ -79,3 +79,12 @@ violation count, and area is the standard-cell area in um2.
      - 18
      - 0
      - 20,019
+   * - :doc:`signoff_second`
+     - 5bc5df7
+     - clean ``make signoff``, SIGNOFF PASS
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019

@@ -81,9 +81,25 @@ side by side fit in memory. It took 64 minutes and ended in::
 Its figures equal those of the second run. ``make signoff`` now passes
 eight cores to the sign-off command.
 
-4 Unchecked
+4 Clean run of commit 5bc5df7
+=============================
+
+``make signoff`` on a clean export of commit 5bc5df7, which changes only
+documents, the sign-off settings of the run and the hand-off target after
+8680261, rebuilt the same layout and ended in::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS argon_tq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: the sign-off command and the project's checks passed
+
+It took 78 minutes, and every project check passed with the figures of the
+second run.
+
+5 Unchecked
 ===========
 
 The DRC deck ran on 89 of the die's 442 windows, the sign-off command's
-default draw. The memories are black boxes with a typical timing view only,
+default draw. A second draw on the same layout (``--only drc --seed 2``)
+also passed, with no marker beyond a stock block's; the other windows were
+not checked. The memories are black boxes with a typical timing view only,
 so every figure that rests on them is an estimate.

@@ -37,7 +37,7 @@ level, so the sign-off timing is flat.
 | Vt mix | no SLVT | 0 SLVT; 38,853 LVT, 100,757 RVT | project Vt count, sign-off `corners` |
 | Outline | 1.6:1, 54% at floorplan | 258.55 x 161.73 um die, 53.96% | project utilization check |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | sign-off `routing` |
-| DRC | clean | 0 on 89 of 442 windows | sign-off `drc` |
+| DRC | clean | 0 on the default draw of 89 of 442 windows, and 0 on a second draw | sign-off `drc`, `--seed 2` |
 | Static IR drop | <= 2% per rail | 1.79% VDD, 1.58% VSS | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | testbench `loop` |
 | 32x32 DCT-II array occupancy | <= 700 cycles at 16 multipliers | 677 | testbench `workload` |
@@ -52,15 +52,13 @@ RTL freeze is declared at commit 3e9abc2, with the outline and
 `ARRAY_MULTIPLIERS` = 16 fixed in section 1.1 of the
 [plan](doc/plan.rst).
 
-The block is **signed off**: the sign-off command, run again on the build
-of that `make signoff` run with eight cores, ended in SIGNOFF PASS, with 29
-checks passed in both modes and none failed
-([runs/signoff_second.rst](runs/signoff_second.rst)). In the `make signoff`
-run itself the RTL check's reader had been killed for memory, and the
-record check had failed on a stale pending row. The project's own checks
-passed in that run: scan shift through all eight chains, the four-state
-reset check, insertion delay, skew, Vt count, utilization and the floorplan
-check.
+The block is **signed off**. `make signoff` on a clean export of commit
+5bc5df7, which has the same RTL, flow and layout as 8680261, ended in
+SIGNOFF PASS (29 checks passed in both modes, none failed, the figures
+within the record) and `signoff: the sign-off command and the project's
+checks passed`, in 78 minutes: scan shift through all eight chains, the
+four-state reset check, insertion delay, skew, Vt count, utilization and
+the floorplan check ([runs/signoff_second.rst](runs/signoff_second.rst)).
 
 The open items, each listed in [signoff/pending](signoff/pending), are:
 
