@@ -17,7 +17,7 @@ DESIGN  := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
 .PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults \
-        check-vt early equiv signoff-bench image ci FORCE
+        check-vt equiv image ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,8 +99,8 @@ place:     $(LAYOUT)/3_3_detail_place.odb
 # Clock tree, routing, finish and their checks
 include flow/backend.mk
 
-# Bench runs, netlist simulations and the sign-off run
-include tests/scan/scan.mk
+# Bench runs and netlist simulations
+include tests/tests.mk
 
 # ============================================================================
 # Project checks
@@ -130,16 +130,8 @@ check-vt: place
 equiv: $(SYNTH)/synth.v
 	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(SYNTH)/synth.v,$(SYNTH)/stages,$(IMPL)/equiv)
 
-# ============================================================================
-# Sign-off runs
-# ============================================================================
-
-early: place
-	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out $(IMPL)/signoff/early
-
-# The bench's figures feed the goals, so both run in one call.
-signoff-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j 6 --out $(IMPL)/signoff/bench
+# The sign-off runs
+include signoff/signoff.mk
 
 # ============================================================================
 # Pictures

@@ -20,7 +20,7 @@ Item                                                       Value
 =========================================================  ==========
 worst setup slack                                          -54.7 ps
 total negative slack                                       -1,020 ps
-limit of the milestone (5% of the period)                  -55 ps
+bound at placement before repair (5% of the period)      -55 ps
 =========================================================  ==========
 
 The worst paths, from the detailed placement report:

@@ -89,3 +89,9 @@ max = 34
 
 [[goal]]
 figure = "bench_decode_samples_per_cycle"
+min = 1.5
+
+# Outline frozen with the RTL: 258.552 x 161.73 um die, 1.6:1 at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 41816

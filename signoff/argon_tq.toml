@@ -82,17 +82,6 @@ from   = ["rst_cfg_n"]
 reason = "the configuration reset is asynchronous at the pin and is sampled by u_rst_cfg"
 
 # ============================================================================
-# Goals
-# ============================================================================
-
-# The specification asks for about 1.5 samples per cycle on back-to-back
-# 32x32 DCT-II decode units, and the locked goal carries no bound.
-[[goal]]
-figure = "decode_rate_at_least_1_5"
-value  = "bench_decode_samples_per_cycle"
-min    = 1.5
-
-# ============================================================================
 # Power
 # ============================================================================
 

@@ -1,8 +1,8 @@
 # ============================================================================
-# scan.mk   Bench runs, netlist simulations and the sign-off run
+# tests.mk   Bench runs and netlist simulations
 # ============================================================================
 
-.PHONY: test check-scan check-scan-faults check-reset check-reset-faults signoff
+.PHONY: test check-scan check-scan-faults check-reset check-reset-faults
 
 TEST_DIR     := $(IMPL)/test
 SCAN_DIR     := $(IMPL)/scan
@@ -121,32 +121,3 @@ check-reset-faults: $(FINAL) $(SIM_CELLS)
 	! $(call netlist_sim,$(RESET_DIR)/cases/cut,$(RESET_DIR)/cases/cut.v,tests/reset/reset_tb.sv,reset_tb,RESET PASS,)
 	grep -q "coef_out_tvalid is x" $(RESET_DIR)/cases/cut.log
 	@echo "check-reset-faults: the check failed on the unreset coef_out_tvalid register"
-
-# ============================================================================
-# Sign-off
-# ============================================================================
-
-SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
-SIGNOFF_OUT    := $(IMPL)/signoff/full
-SIGNOFF_ARGS   ?=
-
-# At the default of every core, the checks that run side by side outgrow
-# 48 GB and the RTL check's reader is killed. Eight cores fit.
-SIGNOFF_JOBS   ?= 8
-
-# The back end runs in a second make, which reads the kit's file lists that
-# the first one writes. The sign-off command and every check run even after
-# a failure, so that one run lists all that is missed. The sign-off command
-# has a line of its own, so that make -n only prints it. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
-signoff:
-	$(MAKE) kit
-	$(MAKE) backend && mkdir -p $(IMPL)/signoff
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > $(IMPL)/signoff/checks.status
-	@if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(IMPL)/signoff/checks.status)" = 0 ]; then \
-	    echo "signoff: the sign-off command and the project's checks passed"; \
-	else \
-	    echo "signoff: FAIL, sign-off command exit $$(cat $(SIGNOFF_OUT).status), checks exit $$(cat $(IMPL)/signoff/checks.status)"; \
-	    exit 1; \
-	fi

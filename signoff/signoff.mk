@@ -1,0 +1,45 @@
+# ============================================================================
+# signoff.mk   Sign-off runs of argon_tq
+# ============================================================================
+
+.PHONY: early signoff-bench signoff
+
+# ============================================================================
+# Early and bench runs
+# ============================================================================
+
+early: place
+	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out $(IMPL)/signoff/early
+
+# The bench's figures feed the goals, so both run in one call.
+signoff-bench:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j 6 --out $(IMPL)/signoff/bench
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
+SIGNOFF_OUT    := $(IMPL)/signoff/full
+SIGNOFF_ARGS   ?=
+
+# At the default of every core, the checks that run side by side outgrow
+# 48 GB and the RTL check's reader is killed. Eight cores fit.
+SIGNOFF_JOBS   ?= 8
+
+# The back end runs in a second make, which reads the kit's file lists that
+# the first one writes. The sign-off command and every check run even after
+# a failure, so that one run lists all that is missed. The sign-off command
+# has a line of its own, so that make -n only prints it. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+signoff:
+	$(MAKE) kit
+	$(MAKE) backend && mkdir -p $(IMPL)/signoff
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > $(IMPL)/signoff/checks.status
+	@if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] && [ "$$(cat $(IMPL)/signoff/checks.status)" = 0 ]; then \
+	    echo "signoff: the sign-off command and the project's checks passed"; \
+	else \
+	    echo "signoff: FAIL, sign-off command exit $$(cat $(SIGNOFF_OUT).status), checks exit $$(cat $(IMPL)/signoff/checks.status)"; \
+	    exit 1; \
+	fi
