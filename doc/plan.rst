@@ -9,10 +9,11 @@ Argon-TQ architecture plan
 Argon-TQ is the unified forward and inverse transform and quantization
 engine of a VVC codec core. The codec core carries two engines, so that an
 encode and a decode session can run at once, and this block is one engine at
-full size. It is a single flat level, ``argon_tq``, planned at about 48,000
-placed cells and built with about 132,000 (section 1.1), with ten SRAM
-macros, closed at 900 MHz on ASAP7 with LVT and RVT cells only. Its ports, stream orders, arithmetic and registers are specified in the
-interface specification; this plan gives the implementation.
+full size. It is a single flat level, ``argon_tq``, estimated at about
+48,000 placed cells and built with 132,010 (section 1.2), with ten SRAM
+macros, closed at 900 MHz on ASAP7 with LVT and RVT cells only. Its ports,
+stream orders, arithmetic and registers are specified in the interface
+specification; this plan gives the implementation.
 
 1 Targets
 =========
@@ -63,16 +64,64 @@ ARRAY_MULTIPLIERS      16
 Synthesized cells      118,076
 =====================  ===============================================
 
-The block is about 2.5 times the planned cell count. Each transform array
-synthesizes to about 46,000 cells, of which the 16 multipliers and the four
-coefficient tables take about 11,000 and the line store, drain and result
-ring together about 21,000. A broadcast-operand schedule with out-of-order
-result writeback would remove most of the drain and result ring and shrink
-the line store's operand selection. It was not made before freeze: by the
-same trial synthesis one array would keep at least about 27,000 cells, so
-the block would still have about 80,000, and the change would reopen the
-34-cycle loop, which has no spare cycle, and the measured rates. The trial
-synthesis is recorded with the first synthesis under runs/.
+The RTL accepts only ``ARRAY_MULTIPLIERS`` = 16. Each array's pass program
+divides the odd parts of the 8-, 16- and 32-point stages (16, 64 and 256
+products a line) over exactly 16 multipliers, and any other count in the
+accepted range of 12 to 24 leaves a partly used cycle in each stage, so the
+array would need another program and the occupancy and rates of sections
+2.4 and 2.5 would change. An assertion in ``transform_array`` stops
+elaboration at any other value.
+
+1.2 Size at 16 multipliers
+--------------------------
+
+The specification estimates about 48,000 placed cells. At 16 multipliers
+the block needs about 2.75 times that, and the corrected planned size is
+118,000 synthesized and 132,000 placed cells. The table gives the measured
+counts of the signed-off layout. Placed cells are the standard cells of the
+routed block, without tap cells, fill and the ten macros.
+
+=======================================  ==========  ==========================================
+Count                                    Cells       Measured in
+=======================================  ==========  ==========================================
+synthesized, with clock gates            118,076     synthesis of the frozen RTL
+placed, after scan, tree and repair      132,010     routed block (7,600 tap cells not counted)
+specification's estimate                 48,000      requirements
+=======================================  ==========  ==========================================
+
+The next table shows where the cells go. The first rows come from trial
+syntheses of each unit alone at the block's clock and Vt set, which count
+slightly more than the flat synthesis because nothing is shared across unit
+boundaries. The last row is the growth from the synthesized to the final
+netlist. The figures are rounded.
+
+=======================================  ==========
+Part                                     Cells
+=======================================  ==========
+two transform arrays                     92,600
+quantizer and dequantizer                15,700
+two transpose buffers                    10,000
+sequencer                                3,900
+four stream ports                        4,800
+clocks, resets and register file         500
+layout buffers and inverters             13,600
+=======================================  ==========
+
+Each transform array takes 46,300 cells. The 16 multipliers with their Booth
+recoders are 6,600 of them and the four coefficient tables 5,100, while the
+line store (8,500), the result ring (6,100) and the drain (6,100) select
+each multiplier's own operand from up to 64 stored samples and put the
+results back in index order. In the layout, the clock tree, hold repair and
+design repair add 13,600 buffers and inverters (31,753 in the final netlist against 18,181 synthesized).
+
+A broadcast-operand schedule with out-of-order result writeback would
+remove most of the drain and result ring and shrink the line store's
+operand selection. It was not made before freeze. By the same trial
+synthesis one array would keep at least about 27,000 cells, so the block
+would still have about 80,000, and the change would reopen the 34-cycle loop,
+which has no spare cycle, and the measured rates. The trial synthesis is
+recorded with the first synthesis under runs/. The size miss against the
+specification's estimate stays open in the sign-off pending list.
 
 2 Data flow
 ===========
