@@ -8,6 +8,7 @@
 set backend_checks {
     4_1_cts   {placement power_grid clocked}
     5_route   {placement power_grid routed route_violations antennas}
+    5_2_eco   {placement power_grid routed route_violations antennas}
     6_finish  {placement routed}
 }
 check_run [dict get $backend_checks $::flow_stage]
