@@ -29,7 +29,7 @@ UTILIZATION_TOL := 0.5
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
-.PHONY: cts route finish gds backend check-clocks check-vt-count check-utilization \
+.PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
         power-sources check-backend check-backend-faults
 
 # ============================================================================
@@ -47,28 +47,30 @@ endef
 
 $(eval $(call backend_stage,4_1_cts,cts,$(LAYOUT)/3_3_detail_place.odb))
 $(eval $(call backend_stage,5_route,route,$(LAYOUT)/4_1_cts.odb))
+$(eval $(call backend_stage,5_2_eco,eco,$(LAYOUT)/5_route.odb))
 
 $(eval $(call content_stamp,6_finish,flow/finish.tcl $(BACKEND_COMMON)))
-$(LAYOUT)/final.v: $(LAYOUT)/5_route.odb $(STAMPS)/6_finish.sum
+$(LAYOUT)/final.v: $(LAYOUT)/5_2_eco.odb $(STAMPS)/6_finish.sum
 	@echo "layout: 6_finish"
 	@LAYOUT_DIR=$(LAYOUT) FLOW_STAGE_HOOK=tools/hooks/backend_end.tcl \
 	    $(call BACKEND_REPORT_RUN,$(LAYOUT)/6_finish,flow/finish.tcl) \
 	    || (tail -30 $(LAYOUT)/6_finish.log; exit 1)
 
 # The cells' streams of both Vt flavours, and the macros, which have none.
-$(LAYOUT)/final.gds: $(LAYOUT)/5_route.odb flow/merge_gds.py $(KIT)/kit.tcl
+$(LAYOUT)/final.gds: $(LAYOUT)/5_2_eco.odb flow/merge_gds.py $(KIT)/kit.tcl
 	@echo "layout: final.gds"
 	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT)/routed.def --lyt $(LAYOUT_LYT) \
 	    --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty 'fake.*' --out $@ \
 	    > $(LAYOUT)/final_gds.log 2>&1 || (tail -20 $(LAYOUT)/final_gds.log; exit 1)
 	tail -1 $(LAYOUT)/final_gds.log
 
-doc/layout.png: $(LAYOUT)/5_route.odb flow/picture.tcl
+doc/layout.png: $(LAYOUT)/5_2_eco.odb flow/picture.tcl
 	DEF=$(LAYOUT)/routed.def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl \
 	    > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; exit 1)
 
 cts:     $(LAYOUT)/4_1_cts.odb
 route:   $(LAYOUT)/5_route.odb
+eco:     $(LAYOUT)/5_2_eco.odb
 finish:  $(LAYOUT)/final.v
 gds:     $(LAYOUT)/final.gds
 backend: finish gds doc/layout.png
@@ -79,9 +81,9 @@ backend: finish gds doc/layout.png
 
 # One report for each corner and mode, with parasitics extracted afresh
 define clock_report
-$(CHECKS)/clock_$(1)_$(2).rpt: $(LAYOUT)/5_route.odb scripts/clock_report.tcl constraints/$(2).sdc
+$(CHECKS)/clock_$(1)_$(2).rpt: $(LAYOUT)/5_2_eco.odb scripts/clock_report.tcl constraints/$(2).sdc
 	@mkdir -p $(CHECKS)
-	DB=$(LAYOUT)/5_route.odb CORNER=$(1) MODE=$(2) SDC=constraints/$(2).sdc OUT=$$@ \
+	DB=$(LAYOUT)/5_2_eco.odb CORNER=$(1) MODE=$(2) SDC=constraints/$(2).sdc OUT=$$@ \
 	    $$(call BACKEND_REPORT_RUN,$(CHECKS)/clock_$(1)_$(2),scripts/clock_report.tcl) \
 	    || (tail -20 $(CHECKS)/clock_$(1)_$(2).log; exit 1)
 endef
@@ -103,9 +105,9 @@ check-utilization: $(CHECKS)/utilization.rpt
 	tclsh scripts/check_utilization.tcl $< $(UTILIZATION_PCT) $(UTILIZATION_TOL)
 
 # Feed points for the [power] table of the sign-off configuration
-$(CHECKS)/power_sources.toml: $(LAYOUT)/5_route.odb scripts/power_sources.tcl
+$(CHECKS)/power_sources.toml: $(LAYOUT)/5_2_eco.odb scripts/power_sources.tcl
 	@mkdir -p $(CHECKS)
-	DB=$(LAYOUT)/5_route.odb OUT=$@ \
+	DB=$(LAYOUT)/5_2_eco.odb OUT=$@ \
 	    $(call BACKEND_REPORT_RUN,$(CHECKS)/power_sources,scripts/power_sources.tcl) \
 	    || (tail -20 $(CHECKS)/power_sources.log; exit 1)
 

@@ -5,7 +5,7 @@
 source flow/stage.tcl
 source flow/corners.tcl
 
-open_clocked_stage 5_route
+open_clocked_stage 5_2_eco
 set report $layout_dir/6_finish
 
 # ============================================================================

@@ -67,7 +67,6 @@ check_placement -verbose
 
 check_supplies 5_route
 
-# The database and DEF are written before any extraction, which drops the
-# router's patches.
+# The database is written before any extraction, which drops the router's
+# patches. The routed DEF comes from the ECO stage.
 save_stage 5_route
-write_def $layout_dir/routed.def

@@ -17,7 +17,7 @@ set_thread_count $design(threads)
 # One corner is loaded in each session, because with several the model of
 # the fast corner takes the slow clock-to-output delays.
 foreach lib [concat $kit(lib,$corner) $kit(lib,macros)] { read_liberty $lib }
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/5_2_eco.odb
 read_spef $layout_dir/final.spef
 
 # The functional constraints without the input drive, which the model would
