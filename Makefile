@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 TOP     := argon_tq
-KIT     := build/kit
+KIT     ?= build/kit
 IMPL    := build/impl
 SYNTH   := $(IMPL)/synth
 LAYOUT  := $(IMPL)/layout
@@ -17,7 +17,7 @@ DESIGN  := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
 .PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults \
-        check-vt equiv image ci FORCE
+        check-vt vt-report equiv image ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,9 +40,16 @@ endef
 # Technology set-up
 # ============================================================================
 
-$(eval $(call content_stamp,kit,flow/kit/make_kit.tcl flow/kit/check_vt.tcl))
+# The kit's stamp lies beside the kit and not in IMPL, so that a new build
+# folder does not rewrite a kit that other builds are reading.
+KIT_STAMP := $(patsubst %/,%,$(KIT)).sum
 
-$(KIT)/kit.tcl: $(STAMPS)/kit.sum
+$(KIT_STAMP): flow/kit/make_kit.tcl flow/kit/check_vt.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/kit/make_kit.tcl flow/kit/check_vt.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT)/kit.tcl: $(KIT_STAMP)
 	tclsh flow/kit/make_kit.tcl $(KIT)
 	tclsh flow/kit/check_vt.tcl $(KIT)
 
@@ -126,6 +133,26 @@ check-floorplan-faults: kit
 
 check-vt: place
 	tclsh flow/kit/check_vt.tcl $(KIT) $(SYNTH)/synth.v $(LAYOUT)/placed.def
+
+# The report reads the netlists of the last build as they are. It first
+# runs on the faulty cases and must fail there, for each planted fault.
+VT_REPORT ?= $(CHECKS)/vt_report.txt
+VT_FAULTS  = $(basename $(VT_REPORT))_faults.txt
+
+vt-report: $(KIT)/kit.tcl
+	@mkdir -p $(dir $(VT_REPORT))
+	! tclsh flow/kit/vt_report.tcl $(KIT) slvt=$(CHECK_CASES)/vt_slvt.v faults_v=$(CHECK_CASES)/vt_faults.v \
+	    faults_def=$(CHECK_CASES)/vt_faults.def missing=$(CHECK_CASES)/vt_missing.v > $(VT_FAULTS)
+	grep -q "FAIL slvt: 1 SLVT instance" $(VT_FAULTS)
+	grep -q "FAIL faults_v: statements not understood: 1" $(VT_FAULTS)
+	grep -q "FAIL faults_v: 2 SRAM-Vt instances" $(VT_FAULTS)
+	grep -q "FAIL faults_v: 2 unclassified instances" $(VT_FAULTS)
+	grep -q "FAIL faults_def: 3 components listed, 4 declared" $(VT_FAULTS)
+	grep -q "FAIL faults_def: 1 SLVT instance" $(VT_FAULTS)
+	grep -q "FAIL missing: cannot read" $(VT_FAULTS)
+	tclsh flow/kit/vt_report.tcl $(KIT) synthesized=$(SYNTH)/synth.v placed=$(LAYOUT)/placed.def \
+	    final=$(LAYOUT)/final.v > $(VT_REPORT) || (cat $(VT_REPORT); exit 1)
+	cat $(VT_REPORT)
 
 equiv: $(SYNTH)/synth.v
 	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(SYNTH)/synth.v,$(SYNTH)/stages,$(IMPL)/equiv)

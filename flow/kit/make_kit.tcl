@@ -3,8 +3,8 @@
 # make_kit.tcl   SLVT-free ASAP7 views built from the installed kit
 # ============================================================================
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/kit/make_kit.tcl OUTPUT_FOLDER"
+if {![llength $argv]} {
+    puts stderr "usage: tclsh flow/kit/make_kit.tcl OUTPUT_FOLDER ?MACRO..?"
     exit 2
 }
 set out [lindex $argv 0]
@@ -23,7 +23,10 @@ set vts     {LVT RVT}
 set tags    {LVT L RVT R}
 set corners {SS TT FF}
 set groups  {AO INVBUF OA SEQ SIMPLE}
-set macros  {fakeregfile_128x64 fakeram_256x64}
+
+# The macros of this block unless others are named
+set macros [lrange $argv 1 end]
+if {![llength $macros]} { set macros {fakeregfile_128x64 fakeram_256x64} }
 
 set stamps {
     AO      211120
@@ -159,34 +162,56 @@ write_text [file join $out dont_use_layout.txt] "[join $dont_use_layout \n]\n"
 # Index for Tcl and make
 # ============================================================================
 
-# Paths stay relative to the project's root, where every tool is started.
-set root $out
-proc absolute {root names} { lmap name $names { file join $root $name } }
-
-set tcl "# Views of the SLVT-free ASAP7 set-up, written by make_kit.tcl\n"
-foreach lower [string tolower $corners] {
-    append tcl [list set ::kit(lib,$lower) [absolute $root [dict get $lib_files $lower]]] \n
+# Both indexes find the folder from their own location, so the set-up can
+# be written anywhere and read from any working folder.
+set tcl "# Views of the SLVT-free ASAP7 set-up, written by make_kit.tcl\n\n"
+append tcl "if {\[info script\] eq {}} { error \"kit.tcl must be sourced from its file\" }\n"
+append tcl "set ::kit(root) \[file dirname \[file normalize \[info script\]\]\]\n\n"
+proc tcl_paths {names} {
+    set paths [lmap name $names { format {$::kit(root)/%s} $name }]
+    return "\[list [join $paths { }]\]"
 }
-append tcl [list set ::kit(lib,macros)       [absolute $root $macro_libs]] \n
-append tcl [list set ::kit(lef,tech)         [file join $root lef $tech_lef]] \n
-append tcl [list set ::kit(lef,cells)        [absolute $root [lrange $lef_files 1 end]]] \n
-append tcl [list set ::kit(lef,macros)       [absolute $root $macro_lefs]] \n
-append tcl [list set ::kit(gds,cells)        [absolute $root $gds_files]] \n
-append tcl [list set ::kit(dont_use,synth)   $dont_use_synth] \n
-append tcl [list set ::kit(dont_use,layout)  $dont_use_layout] \n
-append tcl [list set ::kit(site)             asap7sc7p5t] \n
-append tcl [list set ::kit(tap)              TAPCELL_ASAP7_75t_R] \n
-append tcl [list set ::kit(tie)              {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}] \n
-append tcl [list set ::kit(platform)         $platform] \n
+foreach lower [string tolower $corners] {
+    append tcl [format "set %-22s %s\n" ::kit(lib,$lower) [tcl_paths [dict get $lib_files $lower]]]
+}
+append tcl [format "set %-22s %s\n" ::kit(lef,tech) "\"\$::kit(root)/[lindex $lef_files 0]\""]
+foreach {key names} [list \
+        lib,macros $macro_libs \
+        lef,cells  [lrange $lef_files 1 end] \
+        lef,macros $macro_lefs \
+        gds,cells  $gds_files] {
+    append tcl [format "set %-22s %s\n" ::kit($key) [tcl_paths $names]]
+}
+foreach {key value} [list \
+        macros          $macros \
+        dont_use,synth  $dont_use_synth \
+        dont_use,layout $dont_use_layout \
+        site            asap7sc7p5t \
+        tap             TAPCELL_ASAP7_75t_R \
+        tie             {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} \
+        platform        $platform] {
+    append tcl [format "set %-22s %s\n" ::kit($key) [list $value]]
+}
 write_text [file join $out kit.tcl] $tcl
 
-set mk "# Views of the SLVT-free ASAP7 set-up, written by make_kit.tcl\n"
-foreach lower [string tolower $corners] {
-    append mk "KIT_LIB_[string toupper $lower] := [absolute $root [dict get $lib_files $lower]]\n"
+set mk "# Views of the SLVT-free ASAP7 set-up, written by make_kit.tcl\n\n"
+append mk "KIT_ROOT := \$(realpath \$(dir \$(lastword \$(MAKEFILE_LIST))))\n\n"
+proc make_paths {names} {
+    return [join [lmap name $names { format {$(KIT_ROOT)/%s} $name }] { }]
 }
-append mk "KIT_LIB_MACROS := [absolute $root $macro_libs]\n"
-append mk "KIT_LEF := [absolute $root [concat $lef_files $macro_lefs]]\n"
-append mk "KIT_GDS := [absolute $root $gds_files]\n"
+foreach lower [string tolower $corners] {
+    append mk [format "%-20s := %s\n" KIT_LIB_[string toupper $lower] [make_paths [dict get $lib_files $lower]]]
+}
+foreach {name value} [list \
+        KIT_LIB_MACROS      [make_paths $macro_libs] \
+        KIT_LEF             [make_paths [concat $lef_files $macro_lefs]] \
+        KIT_GDS             [make_paths $gds_files] \
+        KIT_MACROS          [join $macros { }] \
+        KIT_DONT_USE_SYNTH  [join $dont_use_synth { }] \
+        KIT_DONT_USE_LAYOUT [join $dont_use_layout { }] \
+        KIT_PLATFORM        $platform] {
+    append mk [format "%-20s := %s\n" $name $value]
+}
 write_text [file join $out kit.mk] $mk
 
 proc count_files {folder} {
