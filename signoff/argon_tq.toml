@@ -92,3 +92,73 @@ reason = "the configuration reset is asynchronous at the pin and is sampled by u
 [power]
 sources.VDD = [["M9", 5.130, 0.800], ["M9", 5.130, 160.930], ["M9", 10.530, 0.800], ["M9", 10.530, 160.930], ["M9", 15.930, 0.800], ["M9", 15.930, 160.930], ["M9", 21.330, 0.800], ["M9", 21.330, 160.930], ["M9", 26.730, 0.800], ["M9", 26.730, 160.930], ["M9", 32.130, 0.800], ["M9", 32.130, 160.930], ["M9", 37.530, 0.800], ["M9", 37.530, 160.930], ["M9", 42.930, 0.800], ["M9", 42.930, 160.930], ["M9", 48.330, 0.800], ["M9", 48.330, 160.930], ["M9", 53.730, 0.800], ["M9", 53.730, 160.930], ["M9", 59.130, 0.800], ["M9", 59.130, 160.930], ["M9", 64.530, 0.800], ["M9", 64.530, 160.930], ["M9", 69.930, 0.800], ["M9", 69.930, 160.930], ["M9", 75.330, 0.800], ["M9", 75.330, 160.930], ["M9", 80.730, 0.800], ["M9", 80.730, 160.930], ["M9", 86.130, 0.800], ["M9", 86.130, 160.930], ["M9", 91.530, 0.800], ["M9", 91.530, 160.930], ["M9", 96.930, 0.800], ["M9", 96.930, 160.930], ["M9", 102.330, 0.800], ["M9", 102.330, 160.930], ["M9", 107.730, 0.800], ["M9", 107.730, 160.930], ["M9", 113.130, 0.800], ["M9", 113.130, 160.930], ["M9", 118.530, 0.800], ["M9", 118.530, 160.930], ["M9", 123.930, 0.800], ["M9", 123.930, 160.930], ["M9", 129.330, 0.800], ["M9", 129.330, 160.930], ["M9", 134.730, 0.800], ["M9", 134.730, 160.930], ["M9", 140.130, 0.800], ["M9", 140.130, 160.930], ["M9", 145.530, 0.800], ["M9", 145.530, 160.930], ["M9", 150.930, 0.800], ["M9", 150.930, 160.930], ["M9", 156.330, 0.800], ["M9", 156.330, 160.930], ["M9", 161.730, 0.800], ["M9", 161.730, 160.930], ["M9", 167.130, 0.800], ["M9", 167.130, 160.930], ["M9", 172.530, 0.800], ["M9", 172.530, 160.930], ["M9", 177.930, 0.800], ["M9", 177.930, 160.930], ["M9", 183.330, 0.800], ["M9", 183.330, 160.930], ["M9", 188.730, 0.800], ["M9", 188.730, 160.930], ["M9", 194.130, 0.800], ["M9", 194.130, 160.930], ["M9", 199.530, 0.800], ["M9", 199.530, 160.930], ["M9", 204.930, 0.800], ["M9", 204.930, 160.930], ["M9", 210.330, 0.800], ["M9", 210.330, 160.930], ["M9", 215.730, 0.800], ["M9", 215.730, 160.930], ["M9", 221.130, 0.800], ["M9", 221.130, 160.930], ["M9", 226.530, 0.800], ["M9", 226.530, 160.930], ["M9", 231.930, 0.800], ["M9", 231.930, 160.930], ["M9", 237.330, 0.800], ["M9", 237.330, 160.930], ["M9", 242.730, 0.800], ["M9", 242.730, 160.930], ["M9", 248.130, 0.800], ["M9", 248.130, 160.930], ["M9", 253.530, 0.800], ["M9", 253.530, 160.930]]
 sources.VSS = [["M9", 2.430, 0.800], ["M9", 2.430, 160.930], ["M9", 7.830, 0.800], ["M9", 7.830, 160.930], ["M9", 13.230, 0.800], ["M9", 13.230, 160.930], ["M9", 18.630, 0.800], ["M9", 18.630, 160.930], ["M9", 24.030, 0.800], ["M9", 24.030, 160.930], ["M9", 29.430, 0.800], ["M9", 29.430, 160.930], ["M9", 34.830, 0.800], ["M9", 34.830, 160.930], ["M9", 40.230, 0.800], ["M9", 40.230, 160.930], ["M9", 45.630, 0.800], ["M9", 45.630, 160.930], ["M9", 51.030, 0.800], ["M9", 51.030, 160.930], ["M9", 56.430, 0.800], ["M9", 56.430, 160.930], ["M9", 61.830, 0.800], ["M9", 61.830, 160.930], ["M9", 67.230, 0.800], ["M9", 67.230, 160.930], ["M9", 72.630, 0.800], ["M9", 72.630, 160.930], ["M9", 78.030, 0.800], ["M9", 78.030, 160.930], ["M9", 83.430, 0.800], ["M9", 83.430, 160.930], ["M9", 88.830, 0.800], ["M9", 88.830, 160.930], ["M9", 94.230, 0.800], ["M9", 94.230, 160.930], ["M9", 99.630, 0.800], ["M9", 99.630, 160.930], ["M9", 105.030, 0.800], ["M9", 105.030, 160.930], ["M9", 110.430, 0.800], ["M9", 110.430, 160.930], ["M9", 115.830, 0.800], ["M9", 115.830, 160.930], ["M9", 121.230, 0.800], ["M9", 121.230, 160.930], ["M9", 126.630, 0.800], ["M9", 126.630, 160.930], ["M9", 132.030, 0.800], ["M9", 132.030, 160.930], ["M9", 137.430, 0.800], ["M9", 137.430, 160.930], ["M9", 142.830, 0.800], ["M9", 142.830, 160.930], ["M9", 148.230, 0.800], ["M9", 148.230, 160.930], ["M9", 153.630, 0.800], ["M9", 153.630, 160.930], ["M9", 159.030, 0.800], ["M9", 159.030, 160.930], ["M9", 164.430, 0.800], ["M9", 164.430, 160.930], ["M9", 169.830, 0.800], ["M9", 169.830, 160.930], ["M9", 175.230, 0.800], ["M9", 175.230, 160.930], ["M9", 180.630, 0.800], ["M9", 180.630, 160.930], ["M9", 186.030, 0.800], ["M9", 186.030, 160.930], ["M9", 191.430, 0.800], ["M9", 191.430, 160.930], ["M9", 196.830, 0.800], ["M9", 196.830, 160.930], ["M9", 202.230, 0.800], ["M9", 202.230, 160.930], ["M9", 207.630, 0.800], ["M9", 207.630, 160.930], ["M9", 213.030, 0.800], ["M9", 213.030, 160.930], ["M9", 218.430, 0.800], ["M9", 218.430, 160.930], ["M9", 223.830, 0.800], ["M9", 223.830, 160.930], ["M9", 229.230, 0.800], ["M9", 229.230, 160.930], ["M9", 234.630, 0.800], ["M9", 234.630, 160.930], ["M9", 240.030, 0.800], ["M9", 240.030, 160.930], ["M9", 245.430, 0.800], ["M9", 245.430, 160.930], ["M9", 250.830, 0.800], ["M9", 250.830, 160.930], ["M9", 256.230, 0.800], ["M9", 256.230, 160.930]]
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# Each fault is planted in the copy's own build, and every file is replaced
+# by a new one, never written in place, so that no file of another build is
+# changed through a link. Where a check runs from make, -o holds the kit and
+# the layout file it reads as built, so that make runs only the check and the
+# reports it reads, whatever the file dates of the copy.
+
+[[fault]]
+name    = "scan_inputs_exchanged"
+build   = "tclsh tests/cases/break_scan_chain.tcl swap build/impl/layout/final.v build/impl/layout/final.v.fault && mv build/impl/layout/final.v.fault build/impl/layout/final.v && rm -rf build/impl/scan build/impl/reset"
+command = "make -o build/kit/kit.tcl -o build/impl/layout/final.v check-scan"
+says    = "scan flops are on no chain"
+needs   = ["build/impl/layout/final.v"]
+
+# The chain stays whole in the netlist, so only the shift simulation sees it.
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "tclsh tests/cases/break_scan_chain.tcl enable build/impl/layout/final.v build/impl/layout/final.v.fault && mv build/impl/layout/final.v.fault build/impl/layout/final.v && rm -rf build/impl/scan build/impl/reset"
+command = "make -o build/kit/kit.tcl -o build/impl/layout/final.v check-scan"
+says    = "scan_tb: 1 of 8 chains failed"
+needs   = ["build/impl/layout/final.v"]
+
+[[fault]]
+name    = "port_register_unreset"
+build   = "tclsh tests/cases/cut_port_reset.tcl build/impl/layout/final.v coef_out_tvalid build/impl/layout/final.v.fault && mv build/impl/layout/final.v.fault build/impl/layout/final.v && rm -rf build/impl/scan build/impl/reset"
+command = "make -o build/kit/kit.tcl -o build/impl/layout/final.v check-reset"
+says    = "coef_out_tvalid is x"
+needs   = ["build/impl/layout/final.v"]
+
+[[fault]]
+name    = "slvt_cell"
+build   = "sed -i '0,/_ASAP7_75t_L /s//_ASAP7_75t_SL /' build/impl/layout/final.v"
+command = "tclsh scripts/check_vt_count.tcl build/impl/layout/final.v fakeregfile_128x64 fakeram_256x64"
+says    = "FAIL 1 SLVT"
+needs   = ["build/impl/layout/final.v"]
+
+# The report is written first and then damaged, and make leaves it as it is
+# because it is newer than all it is made from.
+[[fault]]
+name    = "utilization_over"
+build   = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb build/impl/checks/utilization.rpt && tclsh tests/cases/grow_utilization.tcl build/impl/checks/utilization.rpt 1.15"
+command = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb check-utilization"
+says    = "is more than 0.50 points from 54.00%"
+needs   = ["build/impl/layout/2_5_scan_swap.odb"]
+
+[[fault]]
+name    = "utilization_report_cut"
+build   = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb build/impl/checks/utilization.rpt && sed -i '/^end$/d' build/impl/checks/utilization.rpt"
+command = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb check-utilization"
+says    = "has no end line"
+needs   = ["build/impl/layout/2_5_scan_swap.odb"]
+
+# FN keeps the macro's box and mirrors its pins to the east edge.
+[[fault]]
+name    = "scaling_list_flipped"
+build   = "sed -i 's/^\\( *- u_slist_q\\.u_ram fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\\) N ;/\\1 FN ;/' build/impl/layout/placed.def"
+command = "DEF=build/impl/layout/placed.def STAGE=placed openroad -exit scripts/check_floorplan.tcl"
+says    = "u_slist_q.u_ram faces east, not west"
+needs   = ["build/impl/layout/placed.def"]
+
+[[fault]]
+name    = "residual_pin_east"
+build   = "sed -i '/^ *- resid_in_tvalid + NET/,/PLACED/ s/PLACED ( [0-9]* \\([0-9]*\\) )/PLACED ( 258510 \\1 )/' build/impl/layout/placed.def"
+command = "DEF=build/impl/layout/placed.def STAGE=placed openroad -exit scripts/check_floorplan.tcl"
+says    = "resid_in_tvalid on the east edge, planned on the west edge"
+needs   = ["build/impl/layout/placed.def"]

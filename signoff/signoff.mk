@@ -19,7 +19,16 @@ signoff-bench:
 # Full sign-off
 # ============================================================================
 
-SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt
+SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt vt-report
+
+# The sign-off command plants the scan, reset, Vt and utilization faults and
+# two floorplan faults in a copy of the build. The clock reports are written
+# from the database of the last layout stage, which a copy could reach only
+# by naming that stage or remaking it, so the clock faults stay fixed
+# reports here. So do the floorplan faults that no entry plants (outline,
+# macro count, supplies, scan ports, pin layer).
+SIGNOFF_CHECKS += check-backend-faults check-floorplan-faults
+
 SIGNOFF_OUT    := $(IMPL)/signoff/full
 SIGNOFF_ARGS   ?=
 
