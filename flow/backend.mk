@@ -30,7 +30,7 @@ UTILIZATION_TOL := 0.5
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
-        power-sources check-backend check-backend-faults
+        power-sources check-backend check-backend-faults worst-paths check-worst-paths-faults
 
 # ============================================================================
 # Stages
@@ -140,3 +140,30 @@ check-backend-faults:
 
 # Hand-off views
 include flow/views.mk
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+# Setup at SS in func, hold at FF in both modes, and the clock gates'
+# enables, by class of path
+PATHS := $(IMPL)/paths
+
+$(PATHS)/worst_paths.rpt: $(LAYOUT)/5_2_eco.odb scripts/worst_paths.tcl $(BACKEND_COMMON) constraints/shift.sdc
+	@mkdir -p $(PATHS)
+	DB=$(LAYOUT)/5_2_eco.odb OUT=$@ FLOW_STAGE_HOOK=tools/hooks/backend_end.tcl \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/worst_paths,scripts/worst_paths.tcl) \
+	    || (tail -20 $(PATHS)/worst_paths.log; exit 1)
+
+worst-paths: $(PATHS)/worst_paths.rpt
+
+# The report must stop at the first class that finds no path.
+check-worst-paths-faults: $(LAYOUT)/5_2_eco.odb
+	@mkdir -p $(PATHS)/faults
+	DB=$(LAYOUT)/5_2_eco.odb OUT=$(PATHS)/faults/cut_macro_inputs.odb \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/faults/cut_macro_inputs,$(CHECK_CASES)/cut_macro_inputs.tcl)
+	! DB=$(PATHS)/faults/cut_macro_inputs.odb OUT=$(PATHS)/faults/worst_paths.rpt \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/faults/worst_paths,scripts/worst_paths.tcl)
+	grep -q "no path in setup func_slow, into the macros" $(PATHS)/faults/worst_paths.log
+	rm -f $(PATHS)/faults/cut_macro_inputs.odb
+	@echo "check-worst-paths-faults: the report stopped at the cut macro inputs"
