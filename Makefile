@@ -17,7 +17,7 @@ DESIGN  := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
 .PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults \
-        check-vt vt-report equiv image ci FORCE
+        check-vt vt-report units check-units-faults equiv image ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -159,6 +159,27 @@ equiv: $(SYNTH)/synth.v
 
 # The sign-off runs
 include signoff/signoff.mk
+
+# ============================================================================
+# Units against their planned regions
+# ============================================================================
+
+units: doc/layout_units.png
+
+$(LAYOUT)/units.rpt: $(LAYOUT)/3_3_detail_place.odb scripts/unit_report.tcl flow/settings.tcl
+	DEF=$(LAYOUT)/placed.def REPORT=$@ CELLS=$(LAYOUT)/units.cells openroad -exit scripts/unit_report.tcl \
+	    > $(LAYOUT)/units.log 2>&1 || (grep unit_report $(LAYOUT)/units.log; exit 1)
+	grep -h "unit_report: PASS" $(LAYOUT)/units.log
+
+doc/layout_units.png: $(LAYOUT)/units.rpt flow/units_picture.py
+	$(PYTHON_EXE) flow/units_picture.py $(LAYOUT)/units.cells $@
+
+check-units-faults: kit
+	@mkdir -p $(IMPL)
+	! DEF=tests/cases/units_no_quantizer.def REPORT=$(IMPL)/units_faults.rpt openroad -exit scripts/unit_report.tcl \
+	    > $(IMPL)/units_faults.log 2>&1
+	grep -q "FAIL u_quant of the plan has no placed standard cell" $(IMPL)/units_faults.log
+	@echo "check-units-faults: the report failed on the missing unit"
 
 # ============================================================================
 # Pictures

@@ -1,0 +1,168 @@
+.. ==========================================================================
+.. units_placement.rst   Placed units against their planned regions
+.. ==========================================================================
+
+======================================
+Placed units against planned regions
+======================================
+
+The floorplan of the architecture plan (section 7) sets the units from west
+to east in the order of the data flow, but nothing in the flow holds a unit
+to its region. This run measures where global and detailed placement put
+each unit, on the placed database of commit 70a5333 (the build whose stage
+stamps match that commit, with the layout flow of the signed-off commit
+8680261), and tries one region in global placement.
+
+Units and regions
+=================
+
+The netlist is flat. Synthesis keeps the hierarchy path only in the names of
+registers, macros and a few kept cells (19,119 of 132,495 instances), so
+``scripts/unit_report.tcl`` gives every other cell to a unit through its
+connections. Each gate takes the unit that most of the registers it feeds
+belong to, and cells that feed only ports take the unit of their drivers.
+Scan inputs are left out, because the chains cross units. Only 11 cells stay
+without a unit. The middle region is the span of the transpose banks with
+the 10.8 um channel on each side (x 95.3 to 163.3 um), as the floorplan
+script builds it. The north units are held only to the north half.
+
+The report on the placed DEF gives the following figures for the main units.
+Centroids are in um, and "in plan" is the share of a unit's cells whose
+centre lies in its planned region.
+
+============  ======  =======  ===========  ===============  =======
+Unit          Plan    Cells    Centroid     x span of 90%    In plan
+============  ======  =======  ===========  ===============  =======
+u_array_h     west    45,010   42, 75       4.1 to 84.6      100%
+u_array_v     east    45,167   216, 77      147.4 to 254.6   94%
+u_tbuf_fwd    middle  5,154    107, 133     46.5 to 153.8    68%
+u_tbuf_inv    middle  4,112    122, 36      88.5 to 163.9    82%
+u_seq         middle  3,269    131, 105     81.3 to 177.6    76%
+u_quant       east    8,576    120, 70      83.4 to 171.4    13%
+u_dequant     east    7,240    133, 68      111.9 to 174.5   10%
+u_resid_in    west    977      80, 65       1.4 to 97.0      93%
+u_recon_out   west    1,840    72, 128      1.4 to 92.1      98%
+u_coef_in     east    1,058    173, 88      131.2 to 257.2   65%
+u_coef_out    east    1,147    176, 114     128.7 to 257.2   64%
+============  ======  =======  ===========  ===============  =======
+
+.. image:: ../doc/layout_units.png
+   :width: 600
+
+The arrays and the buffers sit where the plan puts them. The exception is
+the quantizer and the dequantizer. They sit in the middle region between
+the two bank rows, overlapping each other, rather than in the east. That is
+where three of their four 64-bit buses end (quantizer to forward buffer,
+quantizer to dequantizer, dequantizer to inverse buffer), and the plan
+puts only about 2,400 um2 of cells (the buffers and the sequencer) into the
+8,600 um2 of rows of the middle region. The east region already carries 6,600 um2 of ``u_array_v``, so
+adding both units there would fill it to about 70% against a placement
+density of 62%. Two further placements with other seeds (2 and 3) gave the
+same arrangement, with 12% to 21% of either unit in the east.
+
+Known-risk paths
+================
+
+The worst setup paths at placement, timed at SS with the placement
+estimate of parasitics and ideal clocks, are given below. Length is the
+Manhattan distance from the start to the end register and along the path's
+cells. Where a row names both arrays, it gives the worse of the two.
+
+============================================  ========  =========  ========
+Path                                          Slack ps  Start-end  Along um
+============================================  ========  =========  ========
+``u_seq`` select into ``u_array_v`` store     -17.7     95.7       322.7
+``u_array_h`` 4-point stage                   -12.8     38.6       62.9
+quantizer list word to lane scale             -4.5      93.9       101.0
+quantizer rounding multiply                   +3.3      24.9       32.0
+coefficient select to digits, h and v         +48.7     30.2       67.8
+coefficient digits to products, h and v       +22.8     5.9        32.1
+forward column queue into ``u_array_v``       +240.2    98.2       132.9
+inverse row queue into ``u_array_h``          +315.0    59.3       92.5
+``u_array_v`` result into ``u_quant``         +165.7    97.6       203.4
+============================================  ========  =========  ========
+
+Of the 173 failing endpoints (-943.9 ps TNS), 163 are registers of the
+``u_array_v`` line store, fed by the sequencer's column select (-884.2 ps).
+Both ends sit in their planned regions, and the path spends its cycle in
+about twenty gates of select logic, so its length comes from the fan-out of
+the select and not from a misplaced unit. The half-perimeter of each
+register's fan-out, followed through buffers and inverters, gives the
+spread of the select and transpose nets.
+
+::
+
+  group                  registers  mean  90%   max   widest
+  coefficient select           122  10.1  17.6  87.8  u_array_v.sel_row[3][6]$_DFF_P_
+  coefficient digits           415  22.7  39.7  91.2  u_array_v.g_group[0].u_table.digit_neg[11]$_SDFF_PP0_
+  bank read registers          512  17.2  30.7  46.5  u_tbuf_fwd.u_bank0.rdata[25]$_DFFE_PP_
+  transpose read queues        768   4.2   6.9  30.2  u_tbuf_inv.u_column_queue.entry[0][32]$_SDFFE_PP0P_
+  quantizer multiply           140  21.2  42.1  46.7  u_quant.g_lane[1].u_lane.scale[2]$_DFFE_PP_
+
+The placement figures depend more on the seed than on the units' places.
+With the same netlist and flow, seeds 2 and 3 gave -4.1 and -23.4 ps WNS and
+-12.5 and -124.3 ps TNS, and there the quantizer multiply and the 4-point
+stage were the worst paths.
+
+Region trial
+============
+
+A region was tried in global placement that held every cell named
+``u_quant.*`` and ``u_dequant.*`` (1,960 registers and kept cells) to the
+east region, with the unnamed gates left free. The global placer treats
+every region as a fence, whatever its type (inclusive, exclusive or
+suggested): other cells may not enter it. The rest of the design then had
+76% of the remaining free area against 50% without the region, and the
+placer raised the density with GPL-0302, which the flow stops at. With that
+message allowed, placement ran to the end and gave the following figures.
+
+=====================================  ==========  ============
+Figure                                 No region   East region
+=====================================  ==========  ============
+WNS at placement                       -17.7 ps    -26.1 ps
+TNS at placement                       -943.9 ps   -87.8 ps
+``u_array_v`` in the east              94%         0%
+``u_array_h`` in the west              100%        82%
+``u_quant`` in the east                13%         10%
+``u_dequant`` in the east              10%         17%
+quantizer rounding multiply            +3.3 ps     -17.1 ps
+failing endpoints in the quantizers    1           13
+=====================================  ==========  ============
+
+``u_array_v`` was pushed out of the east region into the south-west corner,
+and only the quantizers' registers went east while their gates stayed in
+the middle. The lower TNS is within the spread of the seeds above. The
+region was rejected, and no region or guide is proposed for the flow.
+
+A useful guide would need a fence that holds all of a unit's cells,
+including the unnamed gates and the buffers that timing-driven placement
+inserts, and that is sized to the unit's area. That needs the connection
+rule of the report inside the flow. It was not tried, because the quantizer
+paths at risk are short inside one lane and the units sit next to the
+buffers they write.
+
+Commands
+========
+
+The report and the picture were made on the placed DEF of the build, and
+the trial and the seeds ran ``make place`` on a copy of the checkout with
+its own build folder. Timing by unit came from ``find_timing_paths`` from
+and to the registers of each unit and each group, in the router's shell on
+the database of detailed placement after ``estimate_parasitics -placement``.
+
+::
+
+  DEF=build/impl/layout/placed.def REPORT=units.rpt CELLS=units.cells \
+      openroad -exit scripts/unit_report.tcl
+  $PYTHON_EXE flow/units_picture.py units.cells doc/layout_units.png
+  make place
+
+Not checked
+===========
+
+The trial was judged at placement only. It was neither global-routed nor
+routed, so no overflow was measured, and its timing was not taken through
+repair, the clock tree or sign-off. The assignment of unnamed cells to units
+is a rule of the report, and it was not compared with a netlist that keeps
+the hierarchy. The timing figures rest on the memories' typical view and are
+estimates.
