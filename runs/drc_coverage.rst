@@ -2,9 +2,9 @@
 .. drc_coverage.rst   DRC windows judged over several draws
 .. ==========================================================================
 
-=============================
+==============================
 DRC windows over several draws
-=============================
+==============================
 
 The sign-off DRC runs the kit's deck on a fifth of the die's 442 windows of
 about 10 x 10 um (26 columns by 17 rows), 89 a draw. Further draws were run
