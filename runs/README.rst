@@ -88,3 +88,30 @@ violation count, and area is the standard-cell area in um2.
      - 18
      - 0
      - 20,019
+   * - :doc:`units_placement`
+     - 70a5333
+     - detailed placement, units against regions
+     - -17.7
+     - -943.9
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`worst_paths`
+     - 70a5333
+     - routed block, worst paths by class (router's timer)
+     - +30.8
+     - 0
+     - -6.3 at ``clk_cfg_out``
+     - 
+     - 
+     - 
+   * - :doc:`drc_coverage`
+     - 2d3e745
+     - eleven DRC draws, 361 of 442 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
