@@ -11,9 +11,10 @@
 early: place
 	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out $(IMPL)/signoff/early
 
-# The bench's figures feed the goals, so both run in one call.
+# The goals are left to the full sign-off, because the die-area goal needs
+# the routed block, which CI does not build.
 signoff-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j 6 --out $(IMPL)/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(IMPL)/signoff/bench
 
 # ============================================================================
 # Full sign-off
