@@ -18,22 +18,32 @@ The block is handed over as the following views. ``make views`` builds them
 into build/impl/views after ``make signoff`` has built the routed block.
 None of them is committed, since each is rebuilt from this repository.
 
-=====================  ============================================  ======================================================
+=====================  ============================================  =============================================
 File                   Content                                       Checked against
-=====================  ============================================  ======================================================
-argon_tq.gds           layout, the kit's LVT and RVT cells merged;   sign-off DRC and LVS of the same GDS
+=====================  ============================================  =============================================
+argon_tq.gds           layout, the kit's LVT and RVT cells merged;   sign-off DRC and LVS of the release GDS
                        the memory macros are abstract
-argon_tq.lef           abstract: outline, pins, obstructions,        the die, the plan's pin edges and layers, the M9 feed
-                       supply pins                                   points (section 1.1)
-argon_tq_ss.lib,       timing model at SS, TT and FF, one session    the block's own port timing on the routed layout
-argon_tq_tt.lib,       a corner                                      (section 1.3)
+argon_tq.lef           abstract: outline, pins, obstructions,        not checked in this release
+                       supply pins
+argon_tq_ss.lib,       timing model at SS, TT and FF, one session    not compared in this release
+argon_tq_tt.lib,       a corner
 argon_tq_ff.lib
-argon_tq.v             final netlist with scan flops, clock gates    sign-off equivalence, netlist simulation and scan
-                       and the layout's buffers                      shift
+argon_tq.v             final netlist with scan flops, clock gates    sign-off equivalence and netlist simulation,
+                       and the layout's buffers                      the project's scan shift and reset checks
 argon_tq.spef          parasitics of the routed block                sign-off parasitics check
-argon_tq_func.sdc,     stand-alone constraints of each mode, with    the sign-off worst setup and hold, within 1 ps
-argon_tq_shift.sdc     every port budget as a plain command          (section 1.2)
-=====================  ============================================  ======================================================
+argon_tq_func.sdc,     the block's constraints of each mode          sign-off ``sdc`` and ``slack``
+argon_tq_shift.sdc
+=====================  ============================================  =============================================
+
+``make views`` built these views from the release build of commit 2d3e745.
+The constraints are the block's own, and they still source the sign-off
+command's helper file by an absolute path of the build machine and call its
+procedure for the port budgets, so they do not read in another timer as
+they are. A stand-alone SDC per mode with every budget as a plain command,
+a check of the LEF's outline, pins and supply pins, and a comparison of the
+Liberty models with the block's own port timing are not part of this
+release. Until then the budgets of section 4 and the reference they count
+from are the integrator's input.
 
 Timing views are written in one session per corner, because a session with
 several corners loaded gives the fast view the slow corner's delays. They
@@ -41,6 +51,150 @@ are written from the functional constraints without the input drive, which
 the model would otherwise count into every arc from an input. The
 technology set-up that removes every SLVT cell is described in the
 technology set-up note and is shared with the next blocks of the product.
+
+1.1 Abstract check
+------------------
+
+The abstract is written by the router with every occupied layer blocked
+over the whole die. ``make views`` then holds it to the floorplan settings,
+the final netlist and the feed points of sign-off, and fails on any of the
+following faults:
+
+- a SIZE other than the die, 258.552 x 161.73 um;
+- a port of the netlist without a pin, a pin that is no port, or a pin of
+  the wrong direction;
+- a pin on another edge or layer than section 2 gives, or outside the
+  middle 60% of its edge (the scan ports must be on M7);
+- a layer from M1 to M7 that the obstructions and pins do not cover over
+  the whole die;
+- a missing VDD or VSS pin, one that is not USE POWER or USE GROUND, or a
+  feed point of sign-off that no M9 shape of its net covers out to the die
+  edge.
+
+On the routed block (database SHA-256 0e09dc14) the check passed with all
+500 pins, obstructions on M1 to M9, and the supply pins on all 94 VDD and
+96 VSS feed points. The router writes each supply pin as the full length of
+its M9 straps, with short M8 stubs on the west and east edges, so no pin
+had to be added to the abstract. Note that M8 and M9 are blocked over the
+die as well. The codec core's straps must therefore stop at the block's
+edge, where its mesh meets the ends of the block's M9 straps.
+
+Before the abstract is judged, the check runs on a faulty abstract kept
+with the test cases and must report each of its seven planted faults, for
+example ``check_lef: FAIL pin: coef_in_tvalid on the west edge, the plan
+has east``.
+
+1.2 Hand-off constraints
+------------------------
+
+The block's own constraints count each port budget from the mean clock
+arrival at the port registers (section 4). They take that reference from a
+procedure of the sign-off command, which picks the flop nearest the mean in
+each corner's session and gives it to the budget commands as
+``-reference_pin``. The hand-off SDC of each mode sources no file, defines
+no procedure and names every object, so any SDC reader takes it as it is.
+``make views`` writes it from the constraints as the timer holds them on
+the routed block, with the port lists grouped by bus.
+
+Because sign-off picks the flop afresh at each corner, the hand-off SDC
+names one flop for all corners: the one whose early and late arrival lie
+nearest those of the sign-off flop at every corner. Both modes take the
+same flop, ``u_array_v.u_store.g_slot[8].value[0][6]$_DFFE_PP_``, which
+lies within 0.443 ps of the sign-off flop at each corner. The following
+table gives the flop that sign-off takes at each corner and the early and
+late clock arrival at the hand-off flop.
+
+======  =====================================================  ==========  ==========
+Corner  Flop taken by sign-off                                 Early, ps   Late, ps
+======  =====================================================  ==========  ==========
+SS      ``u_array_v.u_ring.bank[1][3][15]$_DFFE_PP_``          260.179     309.579
+TT      ``u_seq.inverse_kw_last[0]$_SDFFE_PP0P_``              194.606     229.301
+FF      ``u_array_v.u_store.g_slot[8].value[3][4]$_DFFE_PP_``  157.360     184.277
+======  =====================================================  ==========  ==========
+
+For each mode and corner the routed block is timed twice in a fresh
+session, once with the block's own constraints and once with the hand-off
+SDC. ``make views`` fails unless the hand-off SDC is read without a warning
+or error, the constraints that the timer reads back are the same apart from
+the reference flop, and the worst setup and hold slack agree within 1 ps.
+The results of the run on database 0e09dc14 are as follows.
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, own ps   Setup, SDC ps   Hold, own ps    Hold, SDC ps
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      31.199          31.199          29.377          29.820
+func   TT      279.037         278.723         21.218          20.943
+func   FF      349.860         350.108         12.929          12.929
+shift  SS      911.177         911.300         29.377          29.820
+shift  TT      932.456         932.770         21.218          20.943
+shift  FF      943.527         943.279         12.929          12.929
+=====  ======  ==============  ==============  ==============  ==============
+
+Every difference comes from the reference flop. These sessions read the
+router's parasitics, while sign-off extracts its own, so their slacks are
+close to sign-off's but not the same. The comparison is first run on a
+faulty pair of sessions kept with the test cases (a warning while reading,
+a hold slack 2.272 ps apart and a budget left out) and must fail on each.
+
+1.3 Timing models against the block
+-----------------------------------
+
+The Liberty models are written by the router. At SS each port's figure in
+the model was compared with the block's own timing of that port on the
+routed layout, in the sign-off timer and under the constraints that the
+models are written from. The setup of an input is its path to the first
+register less the capture clock's insertion delay, plus the register's
+setup time. The clock-to-output of an output is its delay from ``clk``.
+Both count from the ``clk`` port without uncertainty, at a slew of 0 on
+``clk`` and the inputs and a load of 4 fF. The model's delay arcs are taken with the late derate
+of 1.05, as a timer applies it to them, while its setup arcs already hold
+the derate. The AXI4-Lite figures count from the arrival of ``clk_cfg_out``
+at its pin, through the model's arc from ``clk`` to ``clk_cfg_out`` and the
+block's own arrival there. The table gives each interface's port of the
+largest block figure, and the range of the differences over all its ports.
+
+=============  ======  ======================  ==========  ==========  ==========  ================  ==========
+Interface      Kind    Port                    Model, ps   Block, ps   Diff, ps    Diff range, ps    CRPR, ps
+=============  ======  ======================  ==========  ==========  ==========  ================  ==========
+``resid_in``   input   ``resid_in_tvalid``     214.07      200.97      13.10       0.14 to 16.08     0
+``resid_in``   output  ``resid_in_tready``     551.32      551.36      -0.03       -0.03             0
+``recon_out``  input   ``recon_out_tready``    121.98      121.40      0.58        0.58              0
+``recon_out``  output  ``recon_out_tlast``     676.10      676.55      -0.45       -1.00 to 0.30     0
+``coef_in``    input   ``coef_in_tuser[2]``    130.87      130.34      0.53        -0.04 to 12.63    0
+``coef_in``    output  ``coef_in_tready``      536.62      536.92      -0.30       -0.30             0
+``coef_out``   input   ``coef_out_tready``     12.85       12.85       0.00        0.00              0
+``coef_out``   output  ``coef_out_tdata[4]``   610.38      611.05      -0.67       -1.78 to -0.05    0
+``cfg``        input   ``cfg_awaddr[13]``      280.08      280.57      -0.50       -0.51 to 0.25     30.41
+``cfg``        output  ``cfg_bvalid``          374.71      374.31      0.40        -0.61 to 0.62     34.31
+scan, shift    input   ``scan_in[2]``          -42.94      -42.93      -0.01       -0.03 to 0.06     0
+scan, shift    output  ``scan_out[7]``         525.03      525.12      -0.10       -2.91 to 0.10     0
+=============  ======  ======================  ==========  ==========  ==========  ================  ==========
+
+Every output agrees within 3 ps, and so does every input but 106 of
+``resid_in`` and ``coef_in``. The differences above 5 ps have the following
+causes, and each leaves the model pessimistic.
+
+- On 106 inputs of ``resid_in`` and ``coef_in`` the model asks for up to
+  16.08 ps more setup than the block. The four paths examined, among
+  them the largest gap at ``resid_in_tuser[4]``, pass through AO32x1 cells
+  with two inputs tied to one net (A2 with A3, or B1 with B2). The router
+  adds a delay for inputs that switch together (11.99 ps on ``_183524_``,
+  on the worst path of ``resid_in_tvalid``), and the sign-off timer does
+  not.
+- Sign-off credits the AXI4-Lite paths with the clock reconvergence of the
+  tree that ``clk_cfg_out`` shares with the configuration registers
+  (CRPR column). A model cannot carry that credit, so the codec core sees
+  these paths up to 34.31 ps tighter than sign-off does.
+
+The models are written in the functional mode. The scan rows compare them
+with the block in shift mode, and ``scan_en``, which the functional mode
+holds at 0, has no arc in the model. Its shift timing is given by the
+hand-off SDC of mode ``shift``. Hold was not compared. ``make views`` fails
+when a model figure lies more than 5 ps below the block's, which would let
+the codec core pass a path that the block fails, and lists larger
+pessimistic differences in its report. It first runs the comparison on a
+faulty model kept with the test cases, which must fail for a setup 14 ps
+below the block's, a missing arc and an unreadable line.
 
 2 Placement in the core
 =======================

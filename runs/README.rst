@@ -115,3 +115,12 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 0
      - 
+   * - :doc:`signoff_release`
+     - 2d3e745
+     - clean ``make signoff --release``, SIGNOFF FAIL on ``record`` only
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019

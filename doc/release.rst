@@ -1,0 +1,79 @@
+.. ==========================================================================
+.. release.rst   Release notes of argon_tq 1.0
+.. ==========================================================================
+
+==========================
+Argon-TQ 1.0 release notes
+==========================
+
+Release 1.0 of Argon-TQ is the routed ``argon_tq`` block built from commit
+2d3e745, with the RTL frozen at commit 3e9abc2. It is one transform and
+quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
+with LVT and RVT cells only. Later commits change only documents, run
+records, the hand-off view scripts and make targets outside the sign-off.
+
+1 Sign-off
+==========
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean export of commit
+2d3e745 and rebuilt the block from RTL to GDS, with the ECO stage, which
+found nothing to repair. The sign-off command applied its release bars. It
+passed 29 checks, ``faults`` among them, and failed ``record`` on one item,
+so its verdict is SIGNOFF FAIL and the release is not signed off. The record
+file still holds the figure of a project goal that the locked bound on the
+decode rate replaced. Every measured figure lies within the record. The
+project's own checks all passed in the same run.
+
+2 Results
+=========
+
+The following figures come from that run. Timing is at SS (0.63 V, 100 C)
+with 5% derate and 10% on the memories, and hold also at FF.
+
+==============================  ====================  =======================================
+Target                          Specification         Release 1.0
+==============================  ====================  =======================================
+setup, ``clk`` 1.111 ns         slack >= 0            +42.3 ps
+hold, SS, TT and FF             slack >= 0            +8.0 ps (shift, FF, ``clk_cfg_out``)
+``clk`` insertion delay         <= 350 ps             291.0 to 327.9 ps
+``clk_cfg`` insertion delay     <= 420 ps             305.8 to 313.2 ps
+skew                            <= 80 ps              36.8 ps ``clk``, 7.5 ps ``clk_cfg``
+Vt mix                          no SLVT               0 SLVT in the synthesized, placed and final netlists
+outline                         1.6:1, 54%            258.552 x 161.73 um, 53.96%
+static IR drop                  <= 2% per rail        1.79% VDD, 1.58% VSS
+4x4 encode loop                 <= 34 cycles          34
+32x32 DCT-II array occupancy    <= 700 cycles         677
+decode rate                     about 1.5             1.514 samples per cycle
+DRC                             clean                 0 markers in 371 of 442 windows
+LVS                             clean                 passed
+placed cells                    about 48,000          132,010 (open)
+==============================  ====================  =======================================
+
+3 Views
+=======
+
+``make views`` built the GDS, the LEF abstract, Liberty models at SS, TT and
+FF, the final netlist, SPEF and the constraints of both modes from the
+release build. The integration notes list each view and what it was checked
+against.
+
+4 Open and unchecked
+====================
+
+The following items are open or were not checked. Each open item stands in
+the sign-off pending list with its figure.
+
+- The record file holds a figure of a removed project goal, which fails the
+  sign-off's record check. A full run with ``--record`` renews it.
+- The block has 132,010 placed cells against the specification's estimate
+  of about 48,000. The corrected planned size at 16 multipliers is 118,000
+  synthesized and 132,000 placed cells (plan, section 1.2).
+- Two mutants survive that no test at the ports can catch.
+- 71 of the 442 DRC windows were judged by no draw.
+- The hand-off constraints still source the sign-off command's helper
+  file, and the LEF and Liberty models are not yet checked against the
+  layout.
+- Every figure through the memories rests on their typical-only views and
+  is an estimate, and the GDS holds the memories as abstracts.
+- The smallest hold margin is +8.0 ps at FF, at ``clk_cfg_out`` in shift
+  mode, which the codec core should time flat.

@@ -18,14 +18,26 @@ The routed block, 258.55 x 161.73 um, with the eight transpose banks in two
 rows against the north and south edges and the two scaling-list memories to
 their east (commit 8680261).
 
-## Targets and results
+## Release 1.0
 
-The figures come from `make signoff` run on a clean export of commit
-8680261 (the sign-off command and the project's own checks), except where a
-row names another run. Timing is at SS (0.63 V, 100 C) with 5% derate, 10%
-on the memories, and at FF for hold. The memories have a typical view only,
-so every figure that rests on them is an estimate. The block is one flat
-level, so the sign-off timing is flat.
+Release 1.0 is the layout built from commit 2d3e745. Later commits change
+only documents, run records, the hand-off view scripts and make targets
+that the sign-off does not run. `make signoff SIGNOFF_ARGS=--release` on a
+clean export of commit 2d3e745 rebuilt the block from RTL to GDS, ECO stage
+included. The sign-off command, under its release bars, passed 29 checks
+(`faults` with 8 of 8 planted faults among them) and ended in **SIGNOFF
+FAIL** on one item: the record still holds the figure of a project goal
+that the locked decode-rate bound replaced, so it needs a run with
+`--record`. The block is therefore not signed off at this commit, while
+every check that judges the block passed. Every project check passed in the
+same run: scan shift
+through all eight chains, the four-state reset check, insertion delay,
+skew, the Vt count and report, utilization, the floorplan check and their
+fault cases. The release notes are in [doc/release.rst](doc/release.rst),
+the run record in [runs/signoff_release.rst](runs/signoff_release.rst).
+
+The routed DEF of that build is byte-identical to the one signed off at
+commits 8680261 and 5bc5df7. The ECO stage found nothing to repair on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,41 +46,54 @@ level, so the sign-off timing is flat.
 | `clk` insertion delay | <= 350 ps | 291.0 to 327.9 ps (SS) | project clock check |
 | `clk_cfg` insertion delay | <= 420 ps | 305.8 to 313.2 ps (SS) | project clock check |
 | Skew within each clock | <= 80 ps | 36.8 ps `clk`, 7.5 ps `clk_cfg` (SS) | project clock check |
-| Vt mix | no SLVT | 0 SLVT; 38,853 LVT, 100,757 RVT | project Vt count, sign-off `corners` |
-| Outline | 1.6:1, 54% at floorplan | 258.55 x 161.73 um die, 53.96% | project utilization check |
+| Vt mix | no SLVT | 0 SLVT; 38,853 LVT, 100,757 RVT in the final netlist | project Vt report, sign-off `corners` |
+| Outline | 1.6:1, 54% at floorplan | 258.552 x 161.73 um die (41,816 um2), 53.96% | project utilization check, sign-off goal `die_area_um2` |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | sign-off `routing` |
-| DRC | clean | 0 on the default draw of 89 of 442 windows, and 0 on a second draw | sign-off `drc`, `--seed 2` |
+| DRC | clean | 0 markers on the release draw and 11 further draws, 371 of 442 windows | sign-off `drc`, `--seed 3` to `13` |
+| LVS | clean | 7 of 7 items | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | 1.79% VDD, 1.58% VSS | sign-off `ir` |
-| 4x4 encode loop | <= 34 cycles | 34 | testbench `loop` |
+| 4x4 encode loop | <= 34 cycles | 34 | testbench `loop` on the RTL, bench on both netlists |
 | 32x32 DCT-II array occupancy | <= 700 cycles at 16 multipliers | 677 | testbench `workload` |
-| Decode rate, 32x32 DCT-II | about 1.5 samples/cycle | 1.514 | testbench `workload` |
+| Decode rate, 32x32 DCT-II | about 1.5 samples/cycle | 1.514 | testbench `workload`, locked goal |
 | Coverage, lines and branches | >= 90% | 99.7% lines, 99.5% branches | sign-off `coverage` |
 | Placed cells | about 48,000 | 118,076 synthesized, 132,010 placed (open) | sign-off `size`, `placement` |
-| Power at the workload | (no target) | 115.7 mW, 86.9 mW of it in the memories | sign-off `power` |
+| Power at the workload | (no target) | 115.7 mW, 86.9 mW of it in the memories (estimate) | sign-off `power` |
 
-## State
+Timing is at SS (0.63 V, 100 C) with 5% derate, 10% on the memories, and at
+FF for hold. The memories have a typical view only, so every figure that
+rests on them is an estimate. The block is one flat level, so the sign-off
+timing is flat.
 
-RTL freeze is declared at commit 3e9abc2, with the outline and
-`ARRAY_MULTIPLIERS` = 16 fixed in section 1.1 of the
-[plan](doc/plan.rst).
+## Open and unchecked
 
-The block is **signed off**. `make signoff` on a clean export of commit
-5bc5df7, which has the same RTL, flow and layout as 8680261, ended in
-SIGNOFF PASS (29 checks passed in both modes, none failed, the figures
-within the record) and `signoff: the sign-off command and the project's
-checks passed`, in 78 minutes: scan shift through all eight chains, the
-four-state reset check, insertion delay, skew, Vt count, utilization and
-the floorplan check ([runs/signoff_second.rst](runs/signoff_second.rst)).
+Each open item stands in [signoff/pending](signoff/pending) with its figure.
 
-The open items, each listed in [signoff/pending](signoff/pending), are:
-
-- The size: 132,010 placed cells against the planned 48,000, set by the
-  transform arrays' line store, drain and result ring
-  ([runs/synth_first.rst](runs/synth_first.rst)). The locked size bar of
-  96,000 cells (144,000 synthesized) passes it.
-- The locked decode-rate goal has no bound; the configuration adds one of
-  1.5 samples per cycle, which passes at 1.514.
+- The record: runs/signoff.csv holds the figure `decode_rate_at_least_1_5`
+  of the removed project goal, which fails the sign-off's `record` check.
+  A full run with `--record` renews it.
+- The size: 132,010 placed cells against the specification's estimate of
+  about 48,000. The corrected planned size at 16 multipliers is 118,000
+  synthesized and 132,000 placed cells (section 1.2 of the
+  [plan](doc/plan.rst)). The locked size bar passes it.
 - Two mutants survive that no test at the ports can catch.
+- DRC: 71 of the 442 windows were judged by no draw and are not checked
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- Every figure through the memories (timing into and out of them, power,
+  IR drop, the memory arcs of the Liberty models) rests on their
+  typical-only views and is an estimate. The GDS holds the memories as
+  abstracts.
+- The smallest hold margin is +8.0 ps at FF, at the forwarded clock
+  `clk_cfg_out` in shift mode. The ECO stage does not move it, because its
+  data is the clock itself.
+- Hand-off views: `make views` builds them from the release build, but the
+  constraints still source the sign-off command's helper file, and the
+  LEF and the Liberty models are not yet checked against the layout
+  ([doc/integration.rst](doc/integration.rst), section 1).
+- The SDC sets no clock-path slew limit. The project's clock check reports
+  the slew without judging it.
+
+RTL freeze is at commit 3e9abc2, with the outline and `ARRAY_MULTIPLIERS` =
+16 fixed in section 1.1 of the plan.
 
 ## Use
 
@@ -82,10 +107,26 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the CI test: lock, design and bench checks, synthesis, the flow through global placement, the early sign-off, the floorplan check and equivalence |
 | `make test` | the testbench runs on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS, ECO stage included, then the sign-off command and the project's own checks with their fault cases |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone SDC per mode, with their checks |
+| `make kit KIT=FOLDER` | the SLVT-free technology set-up, written into a folder that another block names |
+| `make vt-report` | instances per Vt class of the synthesized, placed and final netlists |
+| `make units`, `make worst-paths` | units against their planned regions, and the worst paths by class |
 
-`make signoff` took about 70 minutes on 15 cores. Its RTL check alone needs
+The project's own checks are seen to fail on planted faults in two ways.
+The sign-off command's `faults` check plants eight of them in a copy of the
+build, as `[[fault]]` entries of the sign-off configuration: scan chain
+inputs exchanged, scan enable tied low, the `coef_out_tvalid` register
+without reset, an SLVT cell, utilization over target, a cut utilization
+report, a flipped scaling-list macro and a residual pin on the east edge.
+`make signoff` runs the rest as make targets: `check-backend-faults` (clock
+report faults, with the fixed Vt and utilization cases) and
+`check-floorplan-faults` (outline, macro, supply, scan port and pin layer
+faults in a fixed DEF). `check-scan-faults`, `check-reset-faults`,
+`check-units-faults` and `check-worst-paths-faults` remain as make targets
+outside the sign-off.
+
+`make signoff` took about 80 minutes on 15 cores. Its RTL check alone needs
 about 22 GB, so it must run with nothing else on a 48 GB machine.
 
 The specification is in [doc/interface.rst](doc/interface.rst), the plan
