@@ -10,7 +10,7 @@ Release 1.0 of Argon-TQ is the routed ``argon_tq`` block built from commit
 2d3e745, with the RTL frozen at commit 3e9abc2. It is one transform and
 quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
-records, the hand-off view scripts and make targets outside the sign-off.
+records, the pending list and make targets outside the sign-off.
 
 1 Sign-off
 ==========

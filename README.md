@@ -21,8 +21,8 @@ their east (commit 8680261).
 ## Release 1.0
 
 Release 1.0 is the layout built from commit 2d3e745. Later commits change
-only documents, run records, the hand-off view scripts and make targets
-that the sign-off does not run. `make signoff SIGNOFF_ARGS=--release` on a
+only documents, run records, the pending list and make targets that the
+sign-off does not run (the units report and the CI bench run). `make signoff SIGNOFF_ARGS=--release` on a
 clean export of commit 2d3e745 rebuilt the block from RTL to GDS, ECO stage
 included. The sign-off command, under its release bars, passed 29 checks
 (`faults` with 8 of 8 planted faults among them) and ended in **SIGNOFF
@@ -30,8 +30,7 @@ FAIL** on one item: the record still holds the figure of a project goal
 that the locked decode-rate bound replaced, so it needs a run with
 `--record`. The block is therefore not signed off at this commit, while
 every check that judges the block passed. Every project check passed in the
-same run: scan shift
-through all eight chains, the four-state reset check, insertion delay,
+same run: scan shift through all eight chains, the four-state reset check, insertion delay,
 skew, the Vt count and report, utilization, the floorplan check and their
 fault cases. The release notes are in [doc/release.rst](doc/release.rst),
 the run record in [runs/signoff_release.rst](runs/signoff_release.rst).
