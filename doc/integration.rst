@@ -23,27 +23,24 @@ File                   Content                                       Checked aga
 =====================  ============================================  =============================================
 argon_tq.gds           layout, the kit's LVT and RVT cells merged;   sign-off DRC and LVS of the release GDS
                        the memory macros are abstract
-argon_tq.lef           abstract: outline, pins, obstructions,        not checked in this release
-                       supply pins
-argon_tq_ss.lib,       timing model at SS, TT and FF, one session    not compared in this release
+argon_tq.lef           abstract: outline, pins, obstructions,        the die, the plan's pin edges and layers, the
+                       supply pins                                   M9 feed points (section 1.1)
+argon_tq_ss.lib,       timing model at SS, TT and FF, one session    the block's own port timing at SS (section 1.3)
 argon_tq_tt.lib,       a corner
 argon_tq_ff.lib
 argon_tq.v             final netlist with scan flops, clock gates    sign-off equivalence and netlist simulation,
                        and the layout's buffers                      the project's scan shift and reset checks
 argon_tq.spef          parasitics of the routed block                sign-off parasitics check
-argon_tq_func.sdc,     the block's constraints of each mode          sign-off ``sdc`` and ``slack``
-argon_tq_shift.sdc
+argon_tq_func.sdc,     stand-alone constraints of each mode, every   the block's own constraints' worst setup and
+argon_tq_shift.sdc     port budget a plain command                   hold, within 1 ps (section 1.2)
 =====================  ============================================  =============================================
 
-``make views`` built these views from the release build of commit 2d3e745.
-The constraints are the block's own, and they still source the sign-off
-command's helper file by an absolute path of the build machine and call its
-procedure for the port budgets, so they do not read in another timer as
-they are. A stand-alone SDC per mode with every budget as a plain command,
-a check of the LEF's outline, pins and supply pins, and a comparison of the
-Liberty models with the block's own port timing are not part of this
-release. Until then the budgets of section 4 and the reference they count
-from are the integrator's input.
+``make views`` built these views from the release build of commit 2d3e745,
+with the view rules of that commit. The checks of sections 1.1 to 1.3 and
+the stand-alone constraints were added after it, and were run by ``make
+views`` on a copy of the routed database of the same layout, whose routed
+DEF is byte-identical to the release build's. They were not run on the
+release build itself.
 
 Timing views are written in one session per corner, because a session with
 several corners loaded gives the fast view the slow corner's delays. They
@@ -200,8 +197,9 @@ below the block's, a missing arc and an unreadable line.
 =======================
 
 The die is 258.552 x 161.73 um, a 1.6:1 landscape rectangle. Signals use M1
-to M7. M8 and M9 carry the supplies only, and the codec core's M8 and M9
-mesh continues across the block. Pins alternate between two layers along
+to M7. M8 and M9 carry the supplies only. The LEF obstructs every layer
+over the block, so the codec core's M8 and M9 straps stop at the block's
+edge and meet the ends of its M9 straps there (section 7). Pins alternate between two layers along
 each edge, as the following table shows.
 
 =======  ==========  ========================================================================  ======

@@ -10,7 +10,8 @@ Release 1.0 of Argon-TQ is the routed ``argon_tq`` block built from commit
 2d3e745, with the RTL frozen at commit 3e9abc2. It is one transform and
 quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
-records, the pending list and make targets outside the sign-off.
+records, the pending list, the checks of the hand-off views and make
+targets outside the sign-off.
 
 1 Sign-off
 ==========
@@ -70,9 +71,8 @@ the sign-off pending list with its figure.
   synthesized and 132,000 placed cells (plan, section 1.2).
 - Two mutants survive that no test at the ports can catch.
 - 71 of the 442 DRC windows were judged by no draw.
-- The hand-off constraints still source the sign-off command's helper
-  file, and the LEF and Liberty models are not yet checked against the
-  layout.
+- The checks of the hand-off views (stand-alone SDC, LEF, Liberty models)
+  were run on a copy of the same routed layout, not on the release build.
 - Every figure through the memories rests on their typical-only views and
   is an estimate, and the GDS holds the memories as abstracts.
 - The smallest hold margin is +8.0 ps at FF, at ``clk_cfg_out`` in shift
