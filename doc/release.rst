@@ -54,9 +54,13 @@ placed cells                    about 48,000          132,010 (open)
 =======
 
 ``make views`` built the GDS, the LEF abstract, Liberty models at SS, TT and
-FF, the final netlist, SPEF and the constraints of both modes from the
-release build. The integration notes list each view and what it was checked
-against.
+FF, the final netlist, SPEF and one stand-alone SDC per mode from the
+release build, and its checks passed. The SDCs give the worst setup and hold
+of the block's own constraints within 0.44 ps in every mode and corner, the
+LEF has the die's size, every pin on its planned edge and layer and supply
+pins at all 190 feed points, and no Liberty figure is more than 5 ps
+optimistic against the block's port timing. The integration notes list each
+view and what it was checked against.
 
 4 Open and unchecked
 ====================
@@ -71,8 +75,6 @@ the sign-off pending list with its figure.
   synthesized and 132,000 placed cells (plan, section 1.2).
 - Two mutants survive that no test at the ports can catch.
 - 71 of the 442 DRC windows were judged by no draw.
-- The checks of the hand-off views (stand-alone SDC, LEF, Liberty models)
-  were run on a copy of the same routed layout, not on the release build.
 - Every figure through the memories rests on their typical-only views and
   is an estimate, and the GDS holds the memories as abstracts.
 - The smallest hold margin is +8.0 ps at FF, at ``clk_cfg_out`` in shift

@@ -81,7 +81,16 @@ coverage, lines and branches   99.7%, 99.5%
 mutants caught                 93.3%, control 100%
 =============================  ==========================
 
-4 Unchecked
+4 Views
+=======
+
+``make views`` ran on the release build afterwards and passed its checks::
+
+  compare_sdc: PASS, 6 pairs within 1 ps, no message, same constraints
+  check_lef: PASS, size, 500 pins, obstructions on M1,M2,M3,M4,M5,M6,M7 and supply pins at every feed point
+  compare_models: PASS, 485 ports, no model figure below the block's by more than 5 ps, 106 above it by more
+
+5 Unchecked
 ===========
 
 The release run judged the DRC deck on its own draw of 89 windows. With the

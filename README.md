@@ -23,7 +23,10 @@ their east (commit 8680261).
 Release 1.0 is the layout built from commit 2d3e745. Later commits change
 only documents, run records, the pending list and make targets that the
 sign-off does not run (the units report, the CI bench run and the checks
-of the hand-off views). `make signoff SIGNOFF_ARGS=--release` on a
+of the hand-off views). `make views` on the release build wrote every view
+and passed its checks: the stand-alone SDC of each mode within 0.44 ps of
+the block's own constraints, the LEF against the die, pins and feed points,
+and the Liberty models against the block's port timing. `make signoff SIGNOFF_ARGS=--release` on a
 clean export of commit 2d3e745 rebuilt the block from RTL to GDS, ECO stage
 included. The sign-off command, under its release bars, passed 29 checks
 (`faults` with 8 of 8 planted faults among them) and ended in **SIGNOFF
@@ -85,11 +88,6 @@ Each open item stands in [signoff/pending](signoff/pending) with its figure.
 - The smallest hold margin is +8.0 ps at FF, at the forwarded clock
   `clk_cfg_out` in shift mode. The ECO stage does not move it, because its
   data is the clock itself.
-- Hand-off views: the stand-alone SDC per mode, the LEF check and the
-  comparison of the Liberty models with the block's port timing were run by
-  `make views` on a copy of the same routed layout, not on the release
-  build, whose views were made before these checks were added
-  ([doc/integration.rst](doc/integration.rst), section 1).
 - The SDC sets no clock-path slew limit. The project's clock check reports
   the slew without judging it.
 
