@@ -6,7 +6,6 @@ argon_tq,bench_decode_samples_per_cycle,1.514
 argon_tq,bench_recon_loop_cycles,34
 argon_tq,cell_area_um2,20019
 argon_tq,core_area_um2,40912.5
-argon_tq,decode_rate_at_least_1_5,1.514
 argon_tq,die_area_um2,41815.6
 argon_tq,excepted_endpoints,4
 argon_tq,exceptions,4
