@@ -35,10 +35,10 @@ argon_tq_func.sdc,     stand-alone constraints of each mode, every   the block's
 argon_tq_shift.sdc     port budget a plain command                   hold, within 1 ps (section 1.2)
 =====================  ============================================  =============================================
 
-``make views`` built these views from the release build of commit 2d3e745
-and ran the checks of sections 1.1 to 1.3 on them, all of which passed.
-Its view rules were those of the current commit, which did not rebuild the
-layout.
+``make views`` built these views on the release build of commit 556c07d,
+a clean export whose layout was built by ``make signoff`` with
+``--record``, and ran the checks of sections 1.1 to 1.3 on them. All of
+them passed. The views did not rebuild the layout.
 
 Timing views are written in one session per corner, because a session with
 several corners loaded gives the fast view the slow corner's delays. They

@@ -1,56 +1,58 @@
 .. ==========================================================================
-.. signoff_release.rst   Release sign-off run of commit 2d3e745
+.. signoff_release.rst   Release sign-off run of commit 556c07d
 .. ==========================================================================
 
 ======================================
-Release sign-off run of commit 2d3e745
+Release sign-off run of commit 556c07d
 ======================================
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a clean export of commit
-2d3e745, beside the locked limits, on an empty build folder. It rebuilt the
-technology set-up and the block from RTL to GDS with the ECO stage, then ran
-the sign-off command under its release bars at 8 cores (74 minutes) and the
-project's own checks with their fault cases.
+The sign-off command ran once under its release bars, at 8 cores, on a
+clean export of commit 556c07d::
+
+  signoff run signoff/argon_tq.toml --release -j 8 --out build/impl/signoff/release
+
+The build folder was the one that ``make signoff SIGNOFF_ARGS=--record``
+had filled from empty on commit 15d7a95 (the record of that run).
+Commit 556c07d differs from it only in the record that run wrote, so no
+stage was stale. ``make views`` had built and checked the hand-off views
+on the same build just before. The run took 67 minutes.
 
 1 Verdict
 =========
 
 The sign-off command ended in::
 
-  FAIL  record       19 of 20 items passed, 0 s
-          fail measured: 1 recorded figures were not measured: decode_rate_at_least_1_5
-  SIGNOFF FAIL argon_tq (not signed off): 29 passed; failed: record;
-    not applicable: frozen, antenna, rebuilt, levels
+  PASS  slack        48 of 48 items passed, 1764 s
+  PASS  drc          3 of 3 items passed, 2469 s
+  PASS  mutants      2 of 2 items passed, 2602 s
+  PASS  rtl          7 of 7 items passed, 3264 s
+  PASS  ir           2 of 2 items passed, 3322 s
+  PASS  routing      6 of 6 items passed, 3902 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 75 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS argon_tq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every check that judges the block passed, ``faults`` among them (8 of 8
-planted faults caught, 73 s). The one failure is the record: runs/signoff.csv
-was written by the run of commit 8680261 and still holds the figure of the
-project goal ``decode_rate_at_least_1_5``, which was removed when the
-locked limits gained a lower bound of 1.5 on the decode rate. The measured
-figures all lie within the record. A first start with ``--record`` and
-``--release`` together was refused by the command, which compares a release
-with the record and writes the record only in a run of its own. A run with
-``--only bench,goals --record`` renewed the bench figures and left the stale
-row in place. The miss stands in the pending list, and a full run with
-``--record`` on the current configuration is the next step.
+The notes of the run that bear on what is and is not checked::
 
-The project's checks all passed (``checks exit 0``)::
+  drc:     the deck ran on 89 of the die's 442 windows; --seed draws others
+  mutants: survivor 25 (all): rtl/sram_sp_256x64.sv:40: 'ce_q & ~we_q' stuck at 1, in the logic of u_slist_q.read_done
+  mutants: survivor 26 (all): rtl/register_transpose.sv:19: bit 190 of a constant inverted in 'line <= '{default: '0};'
+  rtl:     not a full proof: 1622 of 58550 compare points rest on 20000 random cycles
+  slack:   paths that touch fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+  power:   the power of fakeram_256x64, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything,
+           so power and IR drop are estimates
 
-  check_clocks: PASS
-  check_vt_count: PASS build/impl/layout/final.v, 38853 LVT and 100757 RVT instances, no SLVT
-  check_utilization: PASS
-  scan_tb: chain 0   2374 flops    22 inverters   2377 bits checked  0 mismatches
-  check-scan: PASS
-  reset_tb: 1280 samples from edge 7 to edge 46, 0 unknown
-  check_floorplan: PASS placed targets on build/impl/layout/placed.def
-  vt_report: PASS no SLVT instance in synthesized, placed, final
-  check-floorplan-faults: the check failed on each planted fault
+The project's own checks and their fault cases ran in the record run on the
+same build and all passed (the record of the sign-off run with ``--record`` of commit 15d7a95,
+section 1).
 
 2 Layout
 ========
 
 The routed DEF of this build is byte-identical to the one signed off at
-commits 8680261 and 5bc5df7, and to the one on which the further DRC draws
+commits 8680261 and 5bc5df7, to the one of the first release build of
+commit 2d3e745 (section 6), and to the one on which the further DRC draws
 ran. The ECO stage found nothing to repair at its hold margin of 6 ps and
 wrote the routed database unchanged. Its log::
 
@@ -61,7 +63,8 @@ wrote the routed database unchanged. Its log::
 3 Figures
 =========
 
-The sign-off figures of this run are given in the next table.
+The sign-off figures of this run are given in the next table. They equal
+those of the record run.
 
 =============================  ==========================
 Figure                         Value
@@ -84,7 +87,8 @@ mutants caught                 93.3%, control 100%
 4 Views
 =======
 
-``make views`` ran on the release build afterwards and passed its checks::
+``make views`` ran on the release build just before the release run and
+passed its checks::
 
   compare_sdc: PASS, 6 pairs within 1 ps, no message, same constraints
   check_lef: PASS, size, 500 pins, obstructions on M1,M2,M3,M4,M5,M6,M7 and supply pins at every feed point
@@ -93,7 +97,27 @@ mutants caught                 93.3%, control 100%
 5 Unchecked
 ===========
 
-The release run judged the DRC deck on its own draw of 89 windows. With the
-eleven further draws, 371 of the 442 windows were judged (83.9%), and the
-rest are listed as not checked in the DRC coverage record. The memories'
-figures rest on typical-only views and are estimates.
+The release run judged the DRC deck on its own draw of 89 windows. Further
+draws on the same layout, with their windows counted, are in the DRC
+coverage record, which lists the windows that no draw judged as not
+checked. The memories' figures rest on typical-only views and are
+estimates. The RTL-to-netlist comparison rests for 1,622 of its 58,550
+compare points on 20,000 random cycles rather than a proof.
+
+6 First release run, commit 2d3e745
+===================================
+
+A first release run, on a clean export of commit 2d3e745 with an empty
+build folder, built the same routed DEF and passed 29 checks, ``faults``
+among them, and every project check. It ended in SIGNOFF FAIL on one
+``record`` item::
+
+  FAIL  record       19 of 20 items passed, 0 s
+          fail measured: 1 recorded figures were not measured: decode_rate_at_least_1_5
+
+The record then still held the figure of a project goal that the locked
+lower bound on the decode rate had replaced. The command refuses
+``--record`` together with ``--release``, and a run with
+``--only bench,goals --record`` left the stale row in place. The full run
+with ``--record`` on commit 15d7a95 renewed the record, and the release run
+above passed it.
