@@ -6,29 +6,35 @@
 Argon-TQ 1.0 release notes
 ==========================
 
-Release 1.0 of Argon-TQ is the routed ``argon_tq`` block built from commit
-2d3e745, with the RTL frozen at commit 3e9abc2. It is one transform and
+Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
+556c07d, with the RTL frozen at commit 3e9abc2. It is one transform and
 quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
-records, the pending list, the checks of the hand-off views and make
-targets outside the sign-off.
+records and the DRC coverage record.
 
 1 Sign-off
 ==========
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a clean export of commit
-2d3e745 and rebuilt the block from RTL to GDS, with the ECO stage, which
-found nothing to repair. The sign-off command applied its release bars. It
-passed 29 checks, ``faults`` among them, and failed ``record`` on one item,
-so its verdict is SIGNOFF FAIL and the release is not signed off. The record
-file still holds the figure of a project goal that the locked bound on the
-decode rate replaced. Every measured figure lies within the record. The
-project's own checks all passed in the same run.
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
+15d7a95 and rebuilt the block from RTL to GDS, with the ECO stage, which
+found nothing to repair. The sign-off command ended in SIGNOFF PASS with 29
+checks passed, ``faults`` among them, and wrote the record that commit
+556c07d holds. That commit changes nothing else. The project's own checks
+and their fault cases all passed in the same run. ``make views`` then built
+and checked the hand-off views on that build, and the sign-off command ran
+once with ``--release`` on the tree of commit 556c07d. It ended in
+SIGNOFF PASS with 30 checks passed, ``faults`` and ``record`` among them.
+Release 1.0 is signed off. No tag was made.
+
+A first release run on commit 2d3e745 had built the same layout and failed
+only the record, which still held the figure of a project goal that the
+locked bound on the decode rate replaced. The run with ``--record`` above
+renewed it.
 
 2 Results
 =========
 
-The following figures come from that run. Timing is at SS (0.63 V, 100 C)
+The following figures come from the release run. Timing is at SS (0.63 V, 100 C)
 with 5% derate and 10% on the memories, and hold also at FF.
 
 ==============================  ====================  =======================================
@@ -45,7 +51,7 @@ static IR drop                  <= 2% per rail        1.79% VDD, 1.58% VSS
 4x4 encode loop                 <= 34 cycles          34
 32x32 DCT-II array occupancy    <= 700 cycles         677
 decode rate                     about 1.5             1.514 samples per cycle
-DRC                             clean                 0 markers in 371 of 442 windows
+DRC                             clean                 0 markers in 400 of 442 windows
 LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
@@ -53,9 +59,8 @@ placed cells                    about 48,000          132,010 (open)
 3 Views
 =======
 
-``make views`` built the GDS, the LEF abstract, Liberty models at SS, TT and
-FF, the final netlist, SPEF and one stand-alone SDC per mode from the
-release build, and its checks passed. The SDCs give the worst setup and hold
+``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and
+FF, the final netlist, SPEF and one stand-alone SDC per mode, and its checks passed. The SDCs give the worst setup and hold
 of the block's own constraints within 0.44 ps in every mode and corner, the
 LEF has the die's size, every pin on its planned edge and layer and supply
 pins at all 190 feed points, and no Liberty figure is more than 5 ps
@@ -65,16 +70,17 @@ view and what it was checked against.
 4 Open and unchecked
 ====================
 
-The following items are open or were not checked. Each open item stands in
-the sign-off pending list with its figure.
+The following items are open or were not checked. The two open items, the
+size and the mutant survivors, stand in the sign-off pending list with
+their figures.
 
-- The record file holds a figure of a removed project goal, which fails the
-  sign-off's record check. A full run with ``--record`` renews it.
 - The block has 132,010 placed cells against the specification's estimate
   of about 48,000. The corrected planned size at 16 multipliers is 118,000
   synthesized and 132,000 placed cells (plan, section 1.2).
 - Two mutants survive that no test at the ports can catch.
-- 71 of the 442 DRC windows were judged by no draw.
+- 42 of the 442 DRC windows were judged by no draw and are not checked.
+- The sign-off's RTL-to-netlist comparison is not a full proof: 1,622 of
+  its 58,550 compare points rest on 20,000 random cycles.
 - Every figure through the memories rests on their typical-only views and
   is an estimate, and the GDS holds the memories as abstracts.
 - The smallest hold margin is +8.0 ps at FF, at ``clk_cfg_out`` in shift

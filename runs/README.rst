@@ -107,8 +107,8 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 
    * - :doc:`drc_coverage`
-     - 2d3e745
-     - eleven DRC draws, 361 of 442 windows
+     - 556c07d
+     - further DRC draws on the release layout, 400 of 442 windows
      - 
      - 
      - 
@@ -118,6 +118,24 @@ violation count, and area is the standard-cell area in um2.
    * - :doc:`signoff_release`
      - 2d3e745
      - clean ``make signoff --release``, SIGNOFF FAIL on ``record`` only
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019
+   * - :doc:`signoff_record`
+     - 15d7a95
+     - clean ``make signoff --record``, SIGNOFF PASS, project checks passed
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019
+   * - :doc:`signoff_release`
+     - 556c07d
+     - ``signoff run --release`` on that build, SIGNOFF PASS
      - +42.3
      - 0
      - +8.0

@@ -16,31 +16,32 @@ used anywhere.
 
 The routed block, 258.55 x 161.73 um, with the eight transpose banks in two
 rows against the north and south edges and the two scaling-list memories to
-their east (commit 8680261).
+their east (the release build of commit 556c07d, whose picture equals
+the one of commit 8680261 byte for byte).
 
 ## Release 1.0
 
-Release 1.0 is the layout built from commit 2d3e745. Later commits change
-only documents, run records, the pending list and make targets that the
-sign-off does not run (the units report, the CI bench run and the checks
-of the hand-off views). `make views` on the release build wrote every view
-and passed its checks: the stand-alone SDC of each mode within 0.44 ps of
-the block's own constraints, the LEF against the die, pins and feed points,
-and the Liberty models against the block's port timing. `make signoff SIGNOFF_ARGS=--release` on a
-clean export of commit 2d3e745 rebuilt the block from RTL to GDS, ECO stage
-included. The sign-off command, under its release bars, passed 29 checks
-(`faults` with 8 of 8 planted faults among them) and ended in **SIGNOFF
-FAIL** on one item: the record still holds the figure of a project goal
-that the locked decode-rate bound replaced, so it needs a run with
-`--record`. The block is therefore not signed off at this commit, while
-every check that judges the block passed. Every project check passed in the
-same run: scan shift through all eight chains, the four-state reset check, insertion delay,
-skew, the Vt count and report, utilization, the floorplan check and their
-fault cases. The release notes are in [doc/release.rst](doc/release.rst),
-the run record in [runs/signoff_release.rst](runs/signoff_release.rst).
+Release 1.0 is commit 556c07d. It is signed off: the sign-off command,
+run once under its release bars on that commit's tree, ended in **SIGNOFF
+PASS** with 30 checks passed, `faults` (8 of 8 planted faults caught) and
+`record` among them. The build it judged was made from empty by `make
+signoff SIGNOFF_ARGS=--record` on a clean export of commit 15d7a95, which
+ended in SIGNOFF PASS with every project check passed: scan shift through
+all eight chains, the four-state reset check, insertion delay, skew, the Vt
+count and report, utilization, the floorplan check and their fault cases.
+Commit 556c07d adds only the record that run wrote. `make views` on the
+same build wrote every hand-off view and passed its checks: the
+stand-alone SDC of each mode within 0.44 ps of the block's own
+constraints, the LEF against the die, pins and feed points, and the
+Liberty models against the block's port timing. Later commits change only
+documents and run records. No tag was made. The release notes are in
+[Argon-TQ 1.0 release notes](doc/release.rst), the run records in
+[Sign-off run with --record of commit 15d7a95](runs/signoff_record.rst) and
+[Release sign-off run of commit 556c07d](runs/signoff_release.rst).
 
-The routed DEF of that build is byte-identical to the one signed off at
-commits 8680261 and 5bc5df7. The ECO stage found nothing to repair on it.
+The routed DEF is byte-identical to the one signed off at commits 8680261
+and 5bc5df7. The ECO stage found nothing to repair on it. The figures
+below come from the release run, and equal those of the record run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,7 +53,7 @@ commits 8680261 and 5bc5df7. The ECO stage found nothing to repair on it.
 | Vt mix | no SLVT | 0 SLVT; 38,853 LVT, 100,757 RVT in the final netlist | project Vt report, sign-off `corners` |
 | Outline | 1.6:1, 54% at floorplan | 258.552 x 161.73 um die (41,816 um2), 53.96% | project utilization check, sign-off goal `die_area_um2` |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | sign-off `routing` |
-| DRC | clean | 0 markers on the release draw and 11 further draws, 371 of 442 windows | sign-off `drc`, `--seed 3` to `13` |
+| DRC | clean | 0 markers on the release draw and 17 further draws, 400 of 442 windows (90.5%) | sign-off `drc`, `--seed` draws |
 | LVS | clean | 7 of 7 items | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | 1.79% VDD, 1.58% VSS | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | testbench `loop` on the RTL, bench on both netlists |
@@ -69,18 +70,17 @@ timing is flat.
 
 ## Open and unchecked
 
-Each open item stands in [signoff/pending](signoff/pending) with its figure.
+The two open items, the size and the mutant survivors, stand in
+[the pending list](signoff/pending) with their figures. The others are
+checks not made in full, or figures that rest on estimates.
 
-- The record: runs/signoff.csv holds the figure `decode_rate_at_least_1_5`
-  of the removed project goal, which fails the sign-off's `record` check.
-  A full run with `--record` renews it.
 - The size: 132,010 placed cells against the specification's estimate of
   about 48,000. The corrected planned size at 16 multipliers is 118,000
   synthesized and 132,000 placed cells (section 1.2 of the
-  [plan](doc/plan.rst)). The locked size bar passes it.
+  [Argon-TQ architecture plan](doc/plan.rst)). The locked size bar passes it.
 - Two mutants survive that no test at the ports can catch.
-- DRC: 71 of the 442 windows were judged by no draw and are not checked
-  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- DRC: 42 of the 442 windows were judged by no draw and are not checked
+  ([DRC windows over several draws](runs/drc_coverage.rst)).
 - Every figure through the memories (timing into and out of them, power,
   IR drop, the memory arcs of the Liberty models) rests on their
   typical-only views and is an estimate. The GDS holds the memories as
@@ -88,6 +88,8 @@ Each open item stands in [signoff/pending](signoff/pending) with its figure.
 - The smallest hold margin is +8.0 ps at FF, at the forwarded clock
   `clk_cfg_out` in shift mode. The ECO stage does not move it, because its
   data is the clock itself.
+- The sign-off's RTL-to-netlist comparison is not a full proof: 1,622 of
+  its 58,550 compare points rest on 20,000 random cycles.
 - The SDC sets no clock-path slew limit. The project's clock check reports
   the slew without judging it.
 
@@ -98,7 +100,7 @@ RTL freeze is at commit 3e9abc2, with the outline and `ARRAY_MULTIPLIERS` =
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), with the ASAP7 platform of
+[the tools notes](tools/README.rst), with the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
@@ -125,10 +127,10 @@ faults in a fixed DEF). `check-scan-faults`, `check-reset-faults`,
 `check-units-faults` and `check-worst-paths-faults` remain as make targets
 outside the sign-off.
 
-`make signoff` took about 80 minutes on 15 cores. Its RTL check alone needs
+`make signoff` took 84 minutes on 15 cores in the record run of 15d7a95. Its RTL check alone needs
 about 22 GB, so it must run with nothing else on a 48 GB machine.
 
-The specification is in [doc/interface.rst](doc/interface.rst), the plan
-with floorplan and clocking in [doc/plan.rst](doc/plan.rst), the review
-table in [doc/design_review.rst](doc/design_review.rst), and the runs in
-[runs/](runs/README.rst).
+The specification is the [Argon-TQ interface specification](doc/interface.rst), the plan
+with floorplan and clocking in the [Argon-TQ architecture plan](doc/plan.rst), the review
+table in the [Argon-TQ design review](doc/design_review.rst), and the runs in
+[Argon-TQ runs](runs/README.rst).
