@@ -34,8 +34,10 @@ renewed it.
 2 Results
 =========
 
-The following figures come from the release run. Timing is at SS (0.63 V, 100 C)
-with 5% derate and 10% on the memories, and hold also at FF.
+The sign-off figures come from the release run, and the clock and Vt
+figures from the project's checks in the record run on the same build.
+Timing is at SS (0.63 V, 100 C) with 5% derate and 10% on the memories, and
+hold also at FF.
 
 ==============================  ====================  =======================================
 Target                          Specification         Release 1.0

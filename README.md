@@ -34,14 +34,15 @@ same build wrote every hand-off view and passed its checks: the
 stand-alone SDC of each mode within 0.44 ps of the block's own
 constraints, the LEF against the die, pins and feed points, and the
 Liberty models against the block's port timing. Later commits change only
-documents and run records. No tag was made. The release notes are in
-[Argon-TQ 1.0 release notes](doc/release.rst), the run records in
+documents and run records. No tag was made. The release notes are the
+[Argon-TQ 1.0 release notes](doc/release.rst), and the run records are the
 [Sign-off run with --record of commit 15d7a95](runs/signoff_record.rst) and
 [Release sign-off run of commit 556c07d](runs/signoff_release.rst).
 
 The routed DEF is byte-identical to the one signed off at commits 8680261
 and 5bc5df7. The ECO stage found nothing to repair on it. The figures
-below come from the release run, and equal those of the record run.
+below come from the release run, and equal those of the record run; the
+clock and Vt figures come from the project's checks in the record run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
