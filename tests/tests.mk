@@ -54,6 +54,50 @@ test:
 	exit $$status
 
 # ============================================================================
+# Transform array unit tests
+# ============================================================================
+
+.PHONY: test-array
+
+ARRAY_DIR     := $(IMPL)/test_array
+ARRAY_FILES   ?= tests/unit/array/files.f
+ARRAY_BOUNDS  ?= tests/unit/array/release1_cycles.txt
+ARRAY_SEED    ?= 1
+ARRAY_RUNS    := shapes partial mixed stall reset cycles
+ARRAY_TIMEOUT := 300
+
+# Every run of the array bench on the RTL that ARRAY_FILES lists, one file
+# a line. A run passes on exit 0 with BENCH PASS as its last line. The
+# cycles run writes its table to cycles.txt and holds every shape to
+# ARRAY_BOUNDS; an empty ARRAY_BOUNDS only measures. To renew the bounds,
+# copy cycles.txt over ARRAY_BOUNDS.
+test-array:
+	rm -rf $(ARRAY_DIR)
+	mkdir -p $(ARRAY_DIR)
+	(grep -v -e '^//' -e '^[[:space:]]*$$' $(ARRAY_FILES); \
+	 printf '%s\n' tb/tq_model_pkg.sv tests/unit/array/array_tb.sv) > $(ARRAY_DIR)/files.f
+	@status=0; \
+	for run in $(ARRAY_RUNS); do \
+	    start=$$(date +%s); \
+	    timeout $(ARRAY_TIMEOUT) $(call SIM_RUN,$(ARRAY_DIR)/files.f,array_tb,$(ARRAY_SEED)) +run=$$run \
+	        +cycles_out=$(ARRAY_DIR)/cycles.txt $(if $(ARRAY_BOUNDS),+cycles_bound=$(ARRAY_BOUNDS)) \
+	        < /dev/null > $(ARRAY_DIR)/$$run.log 2>&1; \
+	    code=$$?; \
+	    last=$$(tail -n 1 $(ARRAY_DIR)/$$run.log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    cases=$$(grep -c '^array_tb: PASS' $(ARRAY_DIR)/$$run.log); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf 'PASS  %-8s %4d s  %d cases\n' $$run $$seconds $$cases; \
+	    else \
+	        printf 'FAIL  %-8s %4d s  exit %d, last line: %s\n' $$run $$seconds $$code "$$last"; \
+	        grep '^array_tb: FAIL' $(ARRAY_DIR)/$$run.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "test-array: PASS $(words $(ARRAY_RUNS)) runs"; else echo "test-array: FAIL"; fi; \
+	exit $$status
+
+# ============================================================================
 # Netlist simulation set-up
 # ============================================================================
 

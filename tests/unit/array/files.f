@@ -1,5 +1,5 @@
 // ============================================================================
-// files.f   Source list of the transform array testbench
+// files.f   RTL of the transform array for its unit testbench
 // ============================================================================
 
 rtl/argon_tq_pkg.sv
@@ -15,4 +15,3 @@ rtl/array_control.sv
 rtl/array_drain.sv
 rtl/array_result_ring.sv
 rtl/transform_array.sv
-tests/unit/array/array_tb.sv
