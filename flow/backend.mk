@@ -30,7 +30,8 @@ UTILIZATION_TOL := 0.5
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
-        power-sources check-backend check-backend-faults worst-paths check-worst-paths-faults
+        power-sources check-backend check-backend-faults worst-paths check-worst-paths-faults \
+        buffer-causes
 
 # ============================================================================
 # Stages
@@ -167,3 +168,21 @@ check-worst-paths-faults: $(LAYOUT)/5_2_eco.odb
 	grep -q "no path in setup func_slow, into the macros" $(PATHS)/faults/worst_paths.log
 	rm -f $(PATHS)/faults/cut_macro_inputs.odb
 	@echo "check-worst-paths-faults: the report stopped at the cut macro inputs"
+
+# ============================================================================
+# Layout buffers
+# ============================================================================
+
+# Buffers and inverters of every stage database by cause. The report reads
+# the databases as they are, without remaking or stamping them, so that
+# IMPL can name another build. BUFFER_CAUSES moves the report out of it.
+BUFFER_STAGES := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan_swap 3_1_global_place \
+                 3_2_scan_stitch 3_3_detail_place 4_1_cts 5_route 5_2_eco
+BUFFER_CAUSES ?= $(CHECKS)/buffer_causes.rpt
+
+buffer-causes:
+	@mkdir -p $(dir $(BUFFER_CAUSES))
+	DBS="$(foreach stage,$(BUFFER_STAGES),$(LAYOUT)/$(stage).odb)" OUT=$(BUFFER_CAUSES) \
+	    $(call BACKEND_REPORT_RUN,$(basename $(BUFFER_CAUSES)),scripts/buffer_causes.tcl) \
+	    || (tail -20 $(basename $(BUFFER_CAUSES)).log; exit 1)
+	grep -A 12 "^count by stage" $(BUFFER_CAUSES)
