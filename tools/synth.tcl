@@ -10,7 +10,14 @@ lassign $argv top file_list sdc out
 file mkdir $out
 
 source build/kit/kit.tcl
-set_thread_count 4
+
+# The netlist is the same at any thread count, so a shared machine may set
+# SYNTH_THREADS lower.
+set threads 4
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # ============================================================================
 # Libraries
@@ -39,6 +46,24 @@ close $channel
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -needed_arms
+
+# Trial runs may keep the submodules as levels (SYNTH_LEVELS=all), so that
+# their cells can be counted by part. Logic is still optimised across the
+# levels, and modules without registers are then folded into their parents,
+# so such modules are named after the word all to keep their own borders.
+set levels ""
+if {[info exists ::env(SYNTH_LEVELS)]} {
+    set levels $::env(SYNTH_LEVELS)
+}
+if {[llength $levels]} {
+    if {[lindex $levels 0] ne "all"} {
+        error "synth.tcl: SYNTH_LEVELS must be empty or begin with all, not '$levels'"
+    }
+    set_keep_hierarchy -all -across
+    if {[llength $levels] > 1} {
+        set_keep_hierarchy {*}[lrange $levels 1 end]
+    }
+}
 
 read_rtl -top $top {*}$sources
 link_design $top
