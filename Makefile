@@ -73,6 +73,9 @@ $(SYNTH)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.tcl
 
 synth: $(SYNTH)/synth.v
 
+# One unit alone
+include flow/trial.mk
+
 # ============================================================================
 # Layout stages
 # ============================================================================
