@@ -115,3 +115,175 @@ design as it stood when it was raised.
      - high
      - every buffer keeps its unit in column words, so different columns never share a word and a column is read in full before its results are written; the bank model returns unknown data on a collision, which the scoreboard catches
      - every testbench run (unknown read data reaches the scoreboard); the plan's buffer layout
+
+3 Release 2 plan
+================
+
+The release 2 plan was reviewed before its RTL by working cases on ordinary
+operation, on stalls and limits, and on budgets, by reviewers given only the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R12
+     - an array budget of 27,000 cells left out storage that must stay. The kept parts are 25,532 cells, an inverse 64-point line completes all 64 outputs together (1,024 registers) and the even part must outlast the 32-point odd pass at full precision (864 registers), so an array is at least 29,400 cells and the block about 84,000
+     - high
+     - budgets set part by part, at most 36,000 cells for one array in trial synthesis alone and 100,000 for the block synthesized, checked by a trial synthesis of the changed array
+     - the array's trial synthesis record, by part, release 1.0 beside release 2
+   * - R13
+     - with one operand port a 32-point DCT-II line takes 16 + 8 + 4 = 28 cycles, 896 per 32x32 unit, over 700 and the decode bound
+     - high
+     - four operand ports kept, their selection cut by writing the line store in read order
+     - testbench runs ``workload`` and ``rates``, array unit test run ``shapes``
+   * - R14
+     - stopping on ``out_ready`` low lost results in flight. In 4x4 decode with ``recon_out`` throttled, rows A, B and C entering at t, t + 1 and t + 2, A fills the store at t + 3 and B has nowhere to go. With forward 32-point lines, line n + 1 wrote its first outputs at cycle 29 while line n's beats 5 to 7 left at 30 to 32
+     - high
+     - a line starts only when its room is reserved, with room for at least four 4-point lines, and the pass order keeps every write behind the previous line's last read of that entry
+     - array unit test run ``stall``, testbench run ``stress``
+   * - R15
+     - output in completion order broke the array's fixed interface. The sequencer derives positions from the beat count, so a quantizer group of rows 0, 8, 16 and 24 would be taken as rows 0 to 3, and an E1 row group would need four writes to one bank
+     - medium
+     - results always leave four a beat in index order, and the option is removed
+     - testbench runs ``roundtrip``, ``sizes`` and ``stress``
+   * - R16
+     - a die of 28,000 um2 puts the planned netlist at 59%. 80,000 cells at 0.156 um2 and 3,652 um2 of macros need a 29,880 um2 core at 54%, and a 27,262 um2 core gives 59.2%, which the floorplan check rejects
+     - low
+     - no die figure before the second freeze, and the outline is derived then from the scan netlist
+     - the floorplan's utilization check and the die-area goal set at the second freeze
+   * - R17
+     - a pass of three cycles after a pass of four steps wrote two steps at one edge, because only passes shorter than three cycles waited. Inverse 64-point lines with 32 inputs back to back put the next line's E8 step and C2's step 3 both at edge 51, and inverse 32-point lines with 16 inputs collided at edge 19. Read literally, the same rule also made 8-point lines three cycles
+     - high
+     - a pass's last issue follows the previous pass's by at least that pass's steps, and every filled group gives one step in the order 3, 2, 0, 1. The cycles are corrected to 44 for inverse 64 with 32 inputs (release 1.0 45), 12 for inverse 32 with 16 inputs and 2 for 8-point lines
+     - new case in run ``cycles``: back-to-back inverse 64 (32 inputs), inverse 32 (16 and 8 inputs), forward 32 then inverse 16 (8 inputs), forward 16 then forward 8, with an assertion of at most one step an edge
+   * - R18
+     - an inverse 64-point line with 16 inputs takes 26 cycles, not 22, because the next line reserves all 16 beats and the previous line's beats leave until late
+     - medium
+     - the store bound is part of the plan's section 2.4. With one commit per pass in place of per-beat write counts (the plan's section 4.2.3) it is 21 + max(I/2, 4), so 29 cycles at 16 inputs against release 1.0's 34, and 25 at 8 inputs
+     - new case in run ``cycles``: inverse 64 at 16 and 8 inputs, 12 lines
+   * - R19
+     - inverse lines with fewer inputs read lanes and words never written. At 32 inputs a 64-point line's core lanes x32 and x48 and fold-4 lanes 2 and 3 hold the previous line's values, likewise inverse 32 at 8 and 4 inputs and inverse 16 at 4, and a file with no word of the line still got a phase cycle
+     - high
+     - every operand and core lane with input index n_in or more reads zero by a mask from the phase program, and a phase of a file with no word of the line reads zero and frees none
+     - new case in run ``partial``: inverse 16, 32 and 64 at 4, 8, 16 and 32 inputs straight after a line that filled the same files with extreme values
+   * - R20
+     - the even part was undefined between steps 0 and 1. E16[0..3] = E8[0..3] ± fold-3 sums, and step 1 could read E8 before step 0's write landed
+     - medium
+     - E8 goes into its own register at the end of step 0's read cycle, read by steps 1 and 2 in the next cycles. E16 and E32 go into two rings read in writing order, behind their writes by the spacing rule
+     - new case in run ``mixed``: consecutive inverse 16, 32 and 64 lines with different cores
+   * - R21
+     - a longer line could start ahead of an earlier waiting 4-point line. A (forward 32) issues 0 to 20, P waits until 27, B is ready at 21, which locks the array if reservations stay in order and leaves A, B, P otherwise
+     - high
+     - lines start in line order, so B issues from 28
+     - new case in run ``mixed``: A, P, B and A, P, Q, B back to back, with a watchdog and the tag order checked
+   * - R22
+     - a file filled by one line turned over with no slack. A 32-point DST-VII or DCT-VIII line with 32 inputs fills ``top``, the next line read in reverse order of writing, and a registered free flag gave 33 cycles against release 1.0's 32 (65 against 64), a 32x32 DST-VII encode period of about 2,068 against the bound of 2,036
+     - high
+     - both ends only for the forward DCT-II fold levels. Inverse, DST-VII and DCT-VIII words are written and read in writing order in a ring, so the next line's first beat enters four cycles into the line's pass A, 28 cycles before it is needed
+     - new case in run ``cycles``: DST-VII and DCT-VIII 32 at 32 inputs with 16 and 32 outputs, 12 lines back to back, held to 32 and 64, and testbench run ``rates``
+   * - R23
+     - output-store banks collided when a line did not start at store beat 0. After a 4-point line at beat 0, a forward 32-point line at beats 1 to 8 wrote y5, y13, y21 and y29 to banks 2, 3, 0 and 2, and 48 of the 64 cases of start offset and step group collided
+     - high
+     - store beats by running pointer s = (p + b) mod 16, entry s / 2, half s mod 2, with the lane rotation taken from the line's own beat b
+     - new case in run ``mixed``: 1, 2, 3 and 5 4-point lines ahead of 32- and 64-point forward lines, with an assertion of at most one write a bank an edge
+   * - R24
+     - the line queue of eight overflowed on a run of 4-point lines with ``out_ready`` low, since the ninth started with no queue entry, and the reservation rule did not name the queue
+     - high
+     - a free queue entry is a condition of every reservation and every 4-point start
+     - new case in run ``stall``: 20 or more back-to-back 4-point lines with ``out_ready`` low for 200 cycles, with an assertion that the queue is never written while full
+   * - R25
+     - 4-point beats could fill the two-word core file ahead of an earlier forward line's core word, which forms late. X (forward 32) beats 0 to 7, then P and Q take both words, X cannot start its core and P and Q wait for X, so the array locks
+     - high
+     - a separate beat file of two entries for 4-point lines, and the core file holds only core words
+     - new case in run ``mixed``: an idle array, one forward 16-, 32- or 64-point line, then 2 to 4 4-point lines, with a watchdog
+   * - R26
+     - ``in_ready`` ignored the fold registers. Back-to-back forward 64-point lines paired the second line's beats 8 to 11 one a cycle while the first line's pass B freed a ``fold2`` word only every two cycles, and the single fold 2 register was overwritten
+     - high
+     - a beat that pairs is taken only when the whole chain below can take its sum
+     - new case in run ``mixed``: back-to-back forward 64-point lines and a 64-point line after a 32-point line, with an assertion against a fold register overwrite
+   * - R27
+     - writes beyond ``n_out`` were not masked. A forward 32-point line with 16 outputs reserves 4 beats, but its steps write y17 and y25 into the next line's beats
+     - medium
+     - results at positions of ``n_out`` or more are not written, and commits are cut at ``n_out`` / 4
+     - new case in run ``partial``: random ``n_out`` for every forward size, each followed by other lines
+   * - R28
+     - legal command values and pointer widths were not stated (multiples of 4, ``n_out`` on inverse lines, ``shift`` range, ``ttype`` 3, DST at 64 points), and a 64-point inverse line reserves 16 beats, which 4-bit pointers cannot tell from none
+     - medium
+     - a table of legal ranges, with commands outside it outside the array's contract, and reservation, commit and read pointers of five bits
+     - new case in run ``partial``: ``n_in`` and ``n_out`` of 4 and N, ``shift`` 1 and 15, a 16-beat line after the pointers wrap
+   * - R29
+     - the reset behaviour of ``in_ready`` and of the array's clock gate was not stated
+     - low
+     - ``in_ready`` and ``out_valid`` are 0 during a block reset, and the clock gate is enabled in reset, as in release 1.0
+     - new case in run ``reset``: both outputs at 0 through the reset, and a line in the first cycle after it
+   * - R30
+     - the two-word core file cost cycles in mixes (with A, P, Q, R, B back to back, B issues at 34 where three or four words give about 30), and the claim that the plan is no slower than release 1.0 there was not shown
+     - low
+     - the claim is withdrawn and the mix is measured on both releases. Two more beat-file entries, which would start B at 30, are left out, because they cost 128 registers and the size budget is not met
+     - new case in run ``cycles``: A, P, Q, R, B on release 1.0 and release 2
+   * - R31
+     - it was not said whether 4-point lines flip the end of ``top`` and the fold files
+     - low
+     - 4-point lines use only the beat file, and each file alternates its end only for the forward DCT-II lines that write it
+     - run ``mixed``
+   * - R32
+     - the plan's own estimate missed both budgets (38,100 against 36,000 for the array, 101,600 against 100,000 for the block) with no recovery named, and a trigger of 10% per part could not catch parts that are all 9% over
+     - high
+     - a port-by-port estimate, the trial synthesis of the three stores first, the redesign trigger on the array total and candidate cuts outside the array with rough counts. The estimate is 42,748 cells per array and about 111,500 for the block, so neither budget is closed on paper, and the best figure with what holds it stands in the sign-off pending list
+     - the trial synthesis record of the stores alone, then of the array by part beside release 1.0, with the limit check seen to fail first on 46,314 cells
+   * - R33
+     - selection was undercounted. The line store's 3,370 inputs are about half of a port-by-port count of 7,100 to 7,500, and the output store's 2,760 fall short of 3,200 to 3,750
+     - high
+     - one write bus per file with in-place writes from one source, two rotators feeding fixed bank lanes, and a port-by-port table (line store 4,839 inputs, output store 3,340)
+     - the trial synthesis record of the stores
+   * - R34
+     - the output and even-part stores were priced at the line store's figure although built like the result ring, and the even store had two write sources an entry, 2,592 inputs
+     - medium
+     - the output banks are priced at the ring's 1.43, and the even part is rebuilt as an E8 register and two rings with one write source a word, priced at 0.886 as a word file
+     - the trial synthesis record of the stores
+   * - R35
+     - about 900 cells of control and clock gates sat in no row (16 per-beat write counts, step positions, pointers, line-store control and gates)
+     - medium
+     - the write counts are replaced by one commit per pass, and every part has rows for its control and gates (1,543 cells with the program)
+     - the trial synthesis record, by part
+   * - R36
+     - the line store's figure of 0.82 took release 1.0's 160 adder bits off twice (480 cells, not 960)
+     - low
+     - 0.886 cells an input
+     - the trial synthesis record of the stores
+   * - R37
+     - ``in_ready`` depended on ``in_cmd`` through the files of the first beat, an unbudgeted path of about 700 to 830 ps of 940, with a loop through the sequencer's source select possible
+     - medium
+     - ``in_ready`` from a register, with the worst case over every first beat between lines, and a row in the timing budget with its cost
+     - new case in run ``cycles`` (back-to-back forward 64-point lines held to 43), and the array's trial synthesis and placed timing at SS
+   * - R38
+     - ``out_valid`` went through a 16:1 select of beat counts and a compare into the sequencer's bank arbitration, and a beat leaving in the cycle fed late ``out_ready`` into reservations
+     - low
+     - ``out_valid`` is a register set from the commit and read pointers, and reservations use the registered read pointer
+     - run ``shapes`` (4-point result three edges after the beat), testbench run ``loop`` and the array's trial synthesis timing
+   * - R39
+     - the release 2 outline and utilization were not stated, although the cells removed are mostly small selection cells while the registers stay
+     - medium
+     - the outline is derived at the second freeze from the scan netlist at 54% and 1.6:1, and the expected saving is about 4% of cell area (about 700 um2)
+     - the floorplan's utilization check at the second freeze
+   * - R40
+     - the size figures did not reconcile. The rows add to 127,500 and, with the layout row, to 141,100 against 132,010, the layout adds 13,934 and not 13,600, and the trials overcount the flat synthesis by 9,424 (8%), not slightly
+     - low
+     - the table shows the trial sum, the flat count and the layout growth, and a trial saving counts 0.926 in the flat synthesis
+     - the plan's size table and the synthesis and layout reports of release 2
+   * - R41
+     - the row for cycles 26 to 29 of the mixed table said that no 4-point line starts, but P starts at 27
+     - low
+     - the row says that no 4-point result is written
+     - none needed
+   * - R42
+     - the line-store file table gave inputs by index residue, which is right only for 64 points (for 16 points, x4 and x12 belong to the core)
+     - low
+     - the table gives the files by fold level
+     - run ``partial`` (inverse 16 at every input count)

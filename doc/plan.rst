@@ -72,14 +72,24 @@ array would need another program and the occupancy and rates of sections
 2.4 and 2.5 would change. An assertion in ``transform_array`` stops
 elaboration at any other value.
 
+Release 2 is frozen a second time after the array change of section 4.2,
+and its outline is derived again at that freeze from the scan netlist's
+cell area plus the macro area, at 54% utilization and 1.6:1 landscape. No
+die figure is fixed before then. The cells that release 2 removes are
+mostly selection cells of about 0.11 um2, against 0.156 um2 for the mean
+cell of release 1.0, and the registers stay. The saving of about 6,600
+synthesized cells planned in section 1.2 therefore takes about 700 um2,
+or 4%, off the 18,426 um2 of cells, which gives a core of about 39,500 um2
+(about 251 x 157 um). A block at its budget of 100,000 cells would save
+about 11%.
+
 1.2 Size at 16 multipliers
 --------------------------
 
-The specification estimates about 48,000 placed cells. At 16 multipliers
-the block needs about 2.75 times that, and the corrected planned size is
-118,000 synthesized and 132,000 placed cells. The table gives the measured
-counts of the signed-off layout. Placed cells are the standard cells of the
-routed block, without tap cells, fill and the ten macros.
+The specification estimates about 48,000 placed cells. Release 1.0 was
+signed off at 118,076 synthesized and 132,010 placed cells, as the table
+gives. Placed cells are the standard cells of the routed block, without tap
+cells, fill and the ten macros.
 
 =======================================  ==========  ==========================================
 Count                                    Cells       Measured in
@@ -89,11 +99,13 @@ placed, after scan, tree and repair      132,010     routed block (7,600 tap cel
 specification's estimate                 48,000      requirements
 =======================================  ==========  ==========================================
 
-The next table shows where the cells go. The first rows come from trial
-syntheses of each unit alone at the block's clock and Vt set, which count
-slightly more than the flat synthesis because nothing is shared across unit
-boundaries. The last row is the growth from the synthesized to the final
-netlist. The figures are rounded.
+The next table shows where the cells of release 1.0 go. The unit rows come
+from trial syntheses of each unit alone at the block's clock and Vt set and
+are rounded. Together they count 9,424 cells (8%) more than the flat
+synthesis, because a trial shares and removes nothing across the unit's
+boundary. The layout adds 13,934 cells to the synthesized netlist, 13,572 of
+them buffers and inverters of the clock tree, hold repair and design repair
+(31,753 in the final netlist against 18,181 synthesized).
 
 =======================================  ==========
 Part                                     Cells
@@ -104,24 +116,36 @@ two transpose buffers                    10,000
 sequencer                                3,900
 four stream ports                        4,800
 clocks, resets and register file         500
-layout buffers and inverters             13,600
+sum of the trial syntheses               127,500
+flat synthesis, with clock gates         118,076
+added in the layout                      13,934
+placed                                   132,010
 =======================================  ==========
 
-Each transform array takes 46,300 cells. The 16 multipliers with their Booth
-recoders are 6,600 of them and the four coefficient tables 5,100, while the
-line store (8,500), the result ring (6,100) and the drain (6,100) select
-each multiplier's own operand from up to 64 stored samples and put the
-results back in index order. In the layout, the clock tree, hold repair and
-design repair add 13,600 buffers and inverters (31,753 in the final netlist against 18,181 synthesized).
+Each release 1.0 array takes 46,314 cells in trial synthesis. The line
+store (8,509), the result ring (6,141) and the drain (6,131) select each
+multiplier's own operand from up to 64 stored samples and put the results
+back in index order. Release 2 keeps the arithmetic and replaces these
+three parts by a line store written in read order, one output store and an
+even-part store (section 4.2).
 
-A broadcast-operand schedule with out-of-order result writeback would
-remove most of the drain and result ring and shrink the line store's
-operand selection. It was not made before freeze. By the same trial
-synthesis one array would keep at least about 27,000 cells, so the block
-would still have about 80,000, and the change would reopen the 34-cycle loop,
-which has no spare cycle, and the measured rates. The trial synthesis is
-recorded with the first synthesis under runs/. The size miss against the
-specification's estimate stays open in the sign-off pending list.
+The budgets of release 2 are 36,000 cells for one array in trial synthesis
+alone and 100,000 synthesized cells for the block. A saving measured in a
+trial synthesis is counted at 0.926 of its size in the flat synthesis, the
+ratio of the flat count to the sum of the trial counts, because part of
+each trial count is boundary logic that the flat synthesis removes anyway.
+An array of A cells then gives a block of about
+118,076 − 2 × 0.926 × (46,314 − A) cells. The block budget thus needs
+A ≤ 36,550, and an array at its own budget leaves the block about 1,000
+cells of margin.
+
+Section 4.2.7 estimates the planned array at 42,750 cells, 6,750 over its
+budget, and the block at about 111,500 cells. Neither budget is closed on
+paper. The candidate cuts outside the array named there come to about
+1,300 cells. The trial synthesis of the three stores decides the array
+figure before the rest of the array RTL is written, and the sign-off
+pending list carries the best figure and what holds it until both budgets
+are met.
 
 2 Data flow
 ===========
@@ -209,12 +233,125 @@ it.
 2.4 Array occupancy
 -------------------
 
-Each array computes a DCT-II by partial butterfly. The odd parts of the 8-,
-16-, 32- and 64-point stages are matrix products on the general multipliers,
-and the 4-point core (64, 83, 36) is a separate shift-and-add stage, as are
-the 4-point DST-VII and DCT-VIII (29, 55, 74, 84). A 32-point DCT-II line then
-takes 256 + 64 + 16 = 336 products, 21 cycles at 16 multipliers, and a 32x32
-unit occupies an array for 32 × 21 = 672 cycles plus fill.
+Each array computes a DCT-II by partial butterfly. An N-point line is folded
+into odd parts of N, N/2, ... 8 points and a 4-point core. Fold level f
+(f = 1 for the N-point odd part) takes the samples whose pre-butterfly
+differences or, in the inverse direction, whose inputs k have exactly
+f − 1 trailing zero bits, and the core takes k = 0, N/4, N/2 and 3N/4. The
+odd parts are matrix products on the 16 general multipliers, and the core
+(64, 83, 36) is the separate shift-and-add stage, as are the 4-point DST-VII
+and DCT-VIII (29, 55, 74, 84). DST-VII and DCT-VIII of 8 to 32 points are
+full matrix products. The 16 multipliers form four groups of four, one
+accumulator group each, and a phase reads one, two or four operands a
+cycle, as the following table gives.
+
+==========  ========  ================  ==================================================
+Mode        Outputs   Operands a cycle  Accumulators
+==========  ========  ================  ==================================================
+MODE_16     16        1                 0 to 15, one product each
+MODE_8      8         2                 0 to 7, two products each
+MODE_4      4         4                 8 to 11, four products each
+MODE_4L     4         4                 0 to 3, four products each
+==========  ========  ================  ==================================================
+
+A pass is the set of phases whose sums are captured together by the output
+store. The core result enters accumulators 12 to 15 in the first cycle of
+the pass that holds it. Each accumulator group that a pass fills gives one
+step of the output store (section 4.2.1), so a pass has one to four steps.
+A phase of P products takes P / 16 cycles, and a phase whose inputs are all
+removed by zero-out still takes one cycle, so that its even part is paired.
+
+The phases of each shape are given in issue order in the following table,
+with the steps of each pass. In the forward direction the top fold runs
+first, because its differences are formed first on the way in. In the
+inverse direction the even part runs first, so that it is complete before
+the odd part that pairs with it. I is ``n_in`` and K is ``n_out``.
+
+=========================  ====================================================================================  ============================  ==================
+Line                       Passes and phases                                                                     Issue cycles                  Steps
+=========================  ====================================================================================  ============================  ==================
+4-point, any type          4-point stage only                                                                    1                             none
+DCT-II 8 forward           A: fold 1 (MODE_4, 1) and core                                                        1                             A 2
+DCT-II 16 forward          A: fold 1 (MODE_8, 4), fold 2 (MODE_4, 1), core                                       5                             A 4
+DCT-II 32 forward          A: fold 1 (MODE_16, 16). B: fold 2 (MODE_8, 4), fold 3 (MODE_4, 1), core              21                            A 4, B 4
+DCT-II 64 forward, K ≤ 32  A: fold 1, 16 kept outputs (MODE_16, 32). B: fold 2, 8 kept (MODE_8, 8).              43                            A 4, B 2, C 3
+                           C: fold 3, 4 kept (MODE_4L, 2), fold 4, 2 kept (MODE_4, 1), core, 2 kept
+DCT-II 64 forward, K > 32  A1, A2: fold 1 in two halves (MODE_16, 32 each). B: fold 2 (MODE_16, 16).             85                            4 in every pass
+                           C: fold 3 (MODE_8, 4), fold 4 (MODE_4, 1), core
+DCT-II 8 inverse           A: core, fold 1 (MODE_4, 1)                                                           1                             A 1
+DCT-II 16 inverse          A: core, fold 2 (MODE_4, 1), fold 1 (MODE_8, ⌈I/4⌉)                                   1 + ⌈I/4⌉                     A 3
+DCT-II 32 inverse          A: core, fold 3 (MODE_4, 1), fold 2 (MODE_8, ⌈I/8⌉). B: fold 1 (MODE_16, I/2)         1 + ⌈I/8⌉ + I/2               A 3, B 4
+DCT-II 64 inverse          A: core, fold 4 (MODE_4, 1), fold 3 (MODE_8, ⌈I/16⌉). B: fold 2 (MODE_16, I/4).       1 + ⌈I/16⌉ + I/4 + I          A 3, B 4, C1 4, C2 4
+                           C1, C2: fold 1, two halves of 16 outputs (MODE_16, I/2 each)
+DST-VII, DCT-VIII 8        A: full matrix (MODE_8, ⌈I/2⌉)                                                        ⌈I/2⌉                         A 2
+DST-VII, DCT-VIII 16       A: full matrix (MODE_16, I)                                                           I                             A 4
+DST-VII, DCT-VIII 32       A: outputs 0 to 15 (MODE_16, I). A2: outputs 16 to 31 (MODE_16, I) if K > 16          I or 2I                       4 in every pass
+=========================  ====================================================================================  ============================  ==================
+
+Forward lines keep their phase lengths for any ``n_out`` except the 64-point
+DCT-II, and inputs beyond ``n_in`` are zero beats that the line store
+inserts, so a forward fold always sees N samples. In the inverse direction
+the phases of a fold read only its inputs below ``n_in``.
+
+The cycles per line in steady state are the largest of three bounds.
+
+* The issue cycles, where every pass is stretched to at least the number of
+  steps of the pass before it, because its last issue must follow that
+  pass's last issue by that many cycles (section 4.2.1).
+* The line's own beats, ``n_in`` / 4 input beats and ``n_out`` / 4 output
+  beats, one a cycle.
+* For a 64-point inverse DCT-II, 21 + max(I/2, 4) cycles. The line reserves
+  all 16 beats of the output store at the last issue of C1, and the
+  previous line's beats 4 to 15 leave in the 12 cycles that start 10 cycles
+  after the last issue of its C2 (section 4.2.3).
+
+The products check as follows. A 32-point DCT-II takes 256 + 64 + 16 = 336
+products, 21 cycles at 16 multipliers, and a 32x32 unit occupies an array
+for 32 × 21 = 672 cycles plus fill, within 700. The forward 64-point line
+with 32 kept outputs takes 16 × 32 + 8 × 16 + 4 × 8 + 2 × 4 = 680 products,
+or 42.5 cycles, and runs in 43. The inverse 64-point line with 32 inputs
+takes 1 + 2 + 8 + 2 × 16 = 43 issue cycles for 2 × 4 + 8 × 4 + 16 × 8 +
+32 × 16 = 680 products, and 44 cycles per line, because its pass A of three
+cycles is stretched to the four steps of the previous line's C2. Fold 1 of a
+32-point line reads one operand a cycle, fold 2 two, fold 3 four, and the
+core four, which the line store provides (section 4.2.2).
+
+The cycles per line in steady state, with back-to-back lines of one shape
+and ``out_ready`` held at 1, are compared with release 1.0 below. Release
+1.0's figures were measured on its RTL in a simulation of the array alone
+(12 lines of each shape, the interval between the last beats of lines 4
+and 12). Release 2's figures follow from the bounds above and stand until
+the array's unit test measures them.
+
+==============================  =====  =====  ============  ===========
+Line                            I      K      Release 1.0   Release 2
+==============================  =====  =====  ============  ===========
+4-point, every type             4      4      1             1
+DCT-II 8, forward or inverse    8      8      3             2
+DST-VII, DCT-VIII 8, both       8      8      4             4
+DCT-II 16 forward               16     16     6             5
+DCT-II 16 inverse               16     16     5             5
+DCT-II 16 inverse               4      16     5             4
+DST-VII, DCT-VIII 16, both      16     16     16            16
+DCT-II 32, forward or inverse   32     32     21            21
+DCT-II 32 inverse               16     32     not measured  12
+DCT-II 32 inverse               8      32     9             8
+DCT-II 32 inverse               4      32     9             8
+DST-VII, DCT-VIII 32 forward    32     16     32            32
+DST-VII, DCT-VIII 32 forward    32     32     64            64
+DST-VII, DCT-VIII 32 inverse    16     32     32            32
+DST-VII 32 inverse              8      32     16            16
+DST-VII, DCT-VIII 32 inverse    32     32     64            64
+DCT-II 64 forward               64     32     52            43
+DCT-II 64 forward               64     64     94            85
+DCT-II 64 inverse               32     64     45            44
+DCT-II 64 inverse               16     64     34            29
+DCT-II 64 inverse               8      64     not measured  25
+DCT-II 64 inverse               64     64     102           85
+==============================  =====  =====  ============  ===========
+
+The sequencer sends 64-point inverse lines with 32 inputs only, so the rows
+with 16 and 8 inputs bind only the unit test.
 
 The odd-part products divide evenly over the multipliers only at powers of
 two, so 16 is the only legal value of ``ARRAY_MULTIPLIERS`` in the accepted
@@ -353,11 +490,524 @@ Port               Dir    Meaning
 =================  =====  =====================================================
 
 A 4-point line whose beat transfers at edge t has its result valid after
-edge t + 3, and the array takes one 4-point line per cycle. Lines of 8 points
-and more stream back to back, one 32-point DCT-II line every 21 cycles at 16
-multipliers. Multiplier operands and coefficients are registered, the
-coefficient table output and the direction select are registered one stage
-ahead of each multiplier, and multipliers use Booth recoding.
+edge t + 3, and the array takes one 4-point line per cycle. Longer lines
+stream back to back at the cycles per line of section 2.4. Lines leave in
+the order in which they entered. Multiplier operands and coefficients are
+registered, the coefficient table output and the direction select are
+registered one stage ahead of each multiplier, and multipliers use Booth
+recoding. The 4-point stage and its path are those of release 1.0, so the
+loop of section 2.3 is unchanged.
+
+The array takes the commands in the following table. A command outside
+these ranges is outside the array's contract, and the sequencer sends none.
+
+===========  ==================================================================
+Field        Legal values
+===========  ==================================================================
+``log2n``    2 to 6 (N = 4 to 64 points)
+``ttype``    DCT-II (0) at every size, DST-VII (1) and DCT-VIII (2) at 4 to 32 points
+``inverse``  0 or 1
+``n_in``     a multiple of 4 from 4 to N
+``n_out``    a multiple of 4 from 4 to N on a forward line, N on an inverse line
+``shift``    1 to 15
+``tag``      any value
+===========  ==================================================================
+
+4.2.1 Pipeline
+~~~~~~~~~~~~~~
+
+Each issue cycle L reads the operands of one cycle of a phase. The
+operands and table rows are registered at edge L + 2, the products at
+L + 3, and the accumulators hold the sum at edge L + 4. The core is started
+at the first issue cycle of the pass that holds it and reaches accumulators
+12 to 15 three edges later.
+
+When L is the last issue cycle of a pass, its steps follow one a cycle. A
+step takes the four sums of one accumulator group, and a group that the pass
+does not fill takes no step. The groups are taken in the order 3, 2, 0, 1.
+Step 0 reads its group straight from the accumulators in cycle L + 4, and
+the capture register takes the twelve sums of groups 0 to 2 at 29 bits
+(348 registers) at edge L + 5. Step s reads in cycle L + 4 + s, its results are registered after
+rounding at edge L + 5 + s and written into the output store at edge
+L + 6 + s. A value for the even-part store is written at the end of the
+step's own read cycle, at edge L + 5 + s. In the first pass of an inverse
+DCT-II, step 0 pairs the core (group 3) with the lowest fold (group 2). That
+pass has three steps at 16 points or more, and one at 8 points, where step
+0 writes both output beats.
+
+Every step uses the one step path, so the last issue cycle of a pass must
+follow the last issue cycle of the previous pass, of the same line or an
+earlier one, by at least the number of steps of that previous pass:
+
+  L_new ≥ L_prev + S_prev
+
+A pass that would end earlier waits at its last issue. The capture
+register is then free in time too, because the last step of the previous
+pass reads it in cycle L_prev + 3 + S_prev, before the capture at edge
+L_new + 5. For example, an inverse 64-point line with 32 inputs ends C2 at
+cycle 42, and the next line's pass A of three cycles, issued from 43, ends
+at 46 and not at 45, so its first step writes at edge 52, after C2's last
+step at edge 51.
+
+4.2.2 Line store
+~~~~~~~~~~~~~~~~
+
+The line store holds each line's operands in the order in which its phases
+read them. It consists of one word file per fold level, a core file and a
+beat file, each word holding four samples. A forward DCT-II beat is folded
+on the way in, and every other beat is sorted into the files by fold level.
+Each file has one write bus, and a slot loads from it under its own enable,
+so raw words, differences in place and inverse lanes share the bus and no
+slot selects among sources.
+
+=========  =====  ===========  ======================================================================
+File       Words  Sample bits  Content
+=========  =====  ===========  ======================================================================
+``top``    8      17           fold 1, forward first-half raw samples and then their differences in place, inverse inputs of fold 1, DST-VII and DCT-VIII inputs
+``fold2``  4      18           fold 2, forward first-half sums of fold 1 and then their differences in place, inverse inputs of fold 2
+``fold3``  2      19           fold 3 of lines of 32 points or more, likewise
+``fold4``  1      20           fold 4 of 64-point lines, likewise
+``core``   2      20           the core word of a line of 8 points or more
+beat file  2      16           the beat of a 4-point line
+=========  =====  ===========  ======================================================================
+
+A forward N-point line writes its first N / 8 beats into ``top`` as raw
+words. Each later beat b pairs lane i with lane 3 − i of the raw word of beat
+N / 4 − 1 − b, which is the last raw word not yet paired, so the raw words
+are taken in reverse order. The differences replace that raw word in place
+and the sums go on as a word to the fold 2 register. The same rule applies
+at each lower level. The first half of the words reaching a level are kept
+in its file, each later word pairs with the last unpaired one, the
+differences stay in place and the sums go down. The last sum word of the
+last level is the core word. The pairs of fold 1 are formed in the cycle of
+the beat, as in release 1.0. Folds 2 to 4 share one adder set of four sums
+and four differences, which takes one word a cycle from a fold register,
+the deepest level first. A line of N points makes N / 8 − 1 pairs below
+fold 1 (seven for 64 points), which fit in its cycles.
+
+A beat that pairs is taken only when the whole chain below it can take its
+sum, which means that each fold register on the way down is empty or is
+written into its file in that cycle. Back-to-back forward 64-point lines
+therefore pair the second line's beats 8 to 15 only as fast as the first
+line's pass B frees ``fold2`` words, and no fold register is overwritten.
+
+The forward DCT-II files are used from both ends. Successive forward DCT-II
+lines that write a file alternate between its low end (slots upward from 0)
+and its high end (slots downward from the top), and other lines do not
+change the end. Each line reads its differences from the inside outwards,
+so the first slot that it frees is the first that the next line writes at
+the other end. A 32-point line uses four words of ``top``, so two lines are
+fully double-buffered. A 64-point line uses all eight, and the next line's
+words enter one by one as its fold 1 reads them.
+
+Inverse DCT-II, DST-VII and DCT-VIII words are written and read in writing
+order, with each file used as a ring from a running pointer. A beat writes
+its lanes of each fold level into the tail word of that level's file. A
+32-point DST-VII line with 32 inputs fills all eight words of ``top``, and
+its successor's first beat enters slot 0 as soon as the line has read that
+word, four cycles into its pass A, which is 28 cycles before the successor
+needs it. Every slot has a valid bit, and a write waits until its slot is
+free. A write waits only for older lines, which never wait for younger
+ones, so a change between the two kinds of line can cost cycles but cannot
+lock.
+
+A 4-point line's beat enters the beat file and starts from there, and the
+core file holds only the core words of longer lines. An earlier longer
+line's core word, which forms late in the fold cascade, therefore always
+finds its slot. When both beat-file entries hold waiting lines, the next
+beat waits. The array cannot lock there either, because every line before
+those two has all its beats in the array.
+
+``in_ready`` comes from a register and is 0 during a block reset. Within a
+line it is 1 when every file that the line's next beat writes has a free
+slot after the edge and the fold chain can take its sum. Between lines the
+next command is not known before its beat, so ``in_ready`` is 1 only when
+every file that any first beat can write (``top``, ``fold2``, ``core`` and
+the beat file) has a free slot. ``in_cmd`` thus reaches only the input
+registers and the sorting of the beat. Section 6 gives the cost.
+
+Every fold is read by the operand select, which takes the head word of the
+file of the current phase and gives each multiplier group its operand from
+a fixed lane of it. In MODE_16 all groups take lane c mod 4 in cycle c of
+the word, in MODE_8 groups 0 and 1 take lane 2c and groups 2 and 3 lane
+2c + 1, and in MODE_4 group g takes lane g. A word is therefore read for
+four, two or one cycles and then freed, except in the first half of a
+two-half phase, which reads the words again. No port selects among more
+than the eight words of ``top``. The coefficient table rows of each phase
+are ordered to match this read order, so that the table's row map changes
+and its size does not.
+
+Every operand lane and core lane whose input index k is ``n_in`` or more
+reads zero, by a mask that the phase program gives with each read. A lane
+that an inverse beat never wrote, such as lanes 2 and 3 of the core word of
+a 64-point line with 32 inputs (x32 and x48), thus reads zero whatever the
+previous line left there. A phase of a file that holds no word of the line
+still takes its cycle, but reads zero and frees no word.
+
+The line store has 1,568 data registers: 544 in ``top``, 288 in ``fold2``,
+152 in ``fold3``, 80 in ``fold4``, 160 in ``core``, 128 in the beat file and
+216 in the fold registers.
+
+4.2.3 Output store
+~~~~~~~~~~~~~~~~~~
+
+The output store replaces the result ring and the drain. It holds 16 beats
+of four 16-bit results, 1,024 registers in eight banks of eight entries, and
+is addressed by a running beat pointer. A line whose first beat is store
+beat p puts its own beat b at store beat s = (p + b) mod 16, in entry s / 2
+of the banks of half s mod 2. Lane i of that beat lies in bank
+4 × (s mod 2) + ((i + r) mod 4), where r is the rotation of the line's own
+beat. It is r = b for lines of up to 16 points and r = b / 2 + b / 8 for 32
+and 64 points. The read side takes b from the line queue's beat counter.
+
+The rotation depends on the line's own beat and not on the store beat, so a
+line writes the same bank of each half wherever it starts. The results of
+a forward step have four different values of (i + r) mod 4, because the
+coefficient rows of each forward pass put into one group results that
+differ in that value, which is possible since every forward pass has as
+many results of each value. The two beats that an inverse DCT-II step
+writes (positions n to n + 3 and N − 4 − n to N − 1 − n) differ in parity,
+because N / 4 − 1 is odd, so they lie in different halves. Every step
+therefore writes at most one result per bank, and each bank has one write
+port.
+
+A step takes four sums from its group, adds the even part where the pass is
+an inverse DCT-II pass, and rounds the results in the eight rounding lanes
+of release 1.0. In a forward step, the result of value k sits on rounding
+lane k, and in an inverse step the four sums sit on lanes 0 to 3 and the
+four differences on lanes 4 to 7 in reverse order. Two rotators turn lanes
+0 to 3 and 4 to 7 by the rotations of the two beats (zero in a forward
+step), and bank 4h + k takes lane k of one of the rotators. The 4-point
+stage writes through the first rotator. The core enters accumulators 12 to
+15 with its lanes 1 and 2 swapped for 8- and 64-point lines, because its
+results there have the values 0, 2, 1 and 3. A result at a position of
+``n_out`` or more is not written.
+
+Each line reserves ``n_out`` / 4 beats and one entry of the line queue, in
+line order, at the last issue cycle of its first pass that writes the
+store. Issue waits there until both are free. A 4-point line reserves one
+beat and one entry when it starts. A beat is freed when it leaves on
+``out_ready``. The reservation, commit and read pointers have five bits
+over the 16 beats, so that a full store (an inverse 64-point line reserves
+all 16 beats) is told from an empty one, and reservations compare with the
+registered read pointer. Because every write of a line follows its
+reservation, and the reservation follows the departure of every beat that
+the entries held before, no write reaches an entry before the previous
+line's beat there has left. The first pass that writes the store is fold 1
+(pass A) of a forward DCT-II, pass B of a 32-point and pass C1 of a
+64-point inverse DCT-II, pass A of an 8- or 16-point inverse DCT-II, and
+pass A of a DST-VII or DCT-VIII. Passes that only fill the even-part store
+run ahead of the reservation.
+
+The store reads in line order, and a beat leaves only when the commit
+pointer has passed it. The pass program gives for every pass the number of
+the line's beats, counted from its first, that are complete after the pass,
+cut at ``n_out`` / 4, and the commit pointer moves on by that number at the
+edge of the pass's last step. Pass C1 of an inverse 64-point line commits
+beats 0 to 3, and every other line commits all its beats with its last
+pass. A 4-point line commits its beat at the edge that writes it.
+``out_valid`` is a register, set when the commit pointer is ahead of the
+read pointer after the edge, so no select over beats lies in its path. A
+line's tag, beat count and size sit in a queue of eight lines.
+
+Lines start in line order. A longer line starts with its first issue and a
+4-point line when it enters the 4-point stage, and no line starts before
+every earlier line has started. A longer line that is ready therefore waits
+behind an earlier 4-point line that waits for the store. With a 32-point
+forward line A, a 4-point line P and a 32-point forward line B back to back,
+A issues in cycles 0 to 20, P starts at 27 and B issues from 28.
+
+A 4-point line starts at cycle t only when every earlier line has started
+and issued its last cycle, the core is not started in that cycle, a beat
+and a queue entry are free, and the output store writes no step at edge
+t + 3 or later. The last condition holds from S + 3 cycles after the last
+issue of the previous pass, seven cycles after a pass of four steps. The
+result is written as one beat at edge t + 3 and committed there, so
+``out_valid`` rises after edge t + 3 as in release 1.0.
+
+When ``out_ready`` is low, the store keeps its beats, and reservations stop
+when the store or the line queue is full. Lines already reserved complete
+into their own beats, so no result in flight is lost. Issue then stops at
+the next reservation, the line store fills and ``in_ready`` falls. A run of
+4-point lines stops at the ninth line, which finds no queue entry.
+
+A block reset clears every valid bit, pointer and queue entry of the array
+in one edge. ``in_ready`` and ``out_valid`` are 0 from the first edge of the
+reset to the first edge after it, the line in flight is abandoned, and the
+first line after the reset starts in empty files and an empty store. The
+array's clock gate is enabled during reset, as in release 1.0, so that
+every register takes the reset, and outside reset while ``in_valid`` is 1
+or any part of the array holds a line.
+
+4.2.4 Even-part store
+~~~~~~~~~~~~~~~~~~~~~
+
+The even part of an inverse DCT-II stays at full precision until the odd
+part that pairs with it is done. It is kept in an E8 register of eight
+values and two rings of four words, one for sums and one for differences,
+each word holding four values of 27 bits (1,080 registers). Every word has
+one write source, the sum lanes or the difference lanes of the step, and is
+read only at the head of its ring.
+
+In the first pass of an inverse DCT-II of 16 points or more, step 0 forms
+E8 from the core and the lowest fold and writes it into the E8 register at
+the end of its read cycle, edge L + 5. Steps 1 and 2 read it in cycles
+L + 5 and L + 6, after it is written, so no bypass is needed. Later steps
+write E16 and E32 into the rings and read them in the order in which they
+were written. The coefficient rows of each inverse pass put into the group
+of step k the odd outputs that pair with the ring head that step k reads,
+with the difference words in reverse lane order.
+
+=================  ===============================================  =================================================
+Line               Written                                          Read
+=================  ===============================================  =================================================
+8-point inverse    not used, the core pairs directly in step 0
+16-point inverse   E8 register, step 0 of pass A                    steps 1 and 2 of pass A
+32-point inverse   E8 register, then E16 in steps 1 and 2 of A      E16, steps 0 to 3 of pass B
+64-point inverse   E8, E16 in pass A, E32 in pass B                 E16 in pass B, E32 in passes C1 (sums), C2 (differences)
+=================  ===============================================  =================================================
+
+A pass B step of a 64-point line reads an E16 word at the head of a ring and
+writes two E32 words to the tails, so each ring holds at most four words.
+The spacing rule of section 4.2.1 puts every read in a cycle after the edge
+of the write that it needs. Steps run strictly in order, so the next line's
+pass A writes the E8 register and the rings only after the last step of the
+previous line has read them.
+
+4.2.5 Cycle tables
+~~~~~~~~~~~~~~~~~~
+
+The following table gives a 32-point forward DCT-II line n that starts
+issuing at cycle 0 behind line n − 1, with line n + 1 arriving.
+
+=========  ==================================================  ==================================  ===================================================
+Cycle      Issue                                               Output store                        Line store input
+=========  ==================================================  ==================================  ===================================================
+0 to 3     fold 1, MODE_16, word of O[12..15]                  line n − 1, pass A at edges 0 to 3  line n + 1, beats 0 to 3 kept raw in ``top``
+4 to 15    fold 1, words of O[8..11], O[4..7], O[0..3]         line n − 1, pass B at edges 5 to 8  line n + 1, beats 4 to 7 paired, then folds 2 and 3
+8                                                              line n − 1, 8 beats committed
+9 to 16                                                        line n − 1, beats 0 to 7 leave
+15         last issue of pass A                                8 beats and a queue entry reserved
+16         fold 2, MODE_8, first ``fold2`` word; core started
+17 to 19   fold 2, MODE_8
+20         fold 3, MODE_4, ``fold3`` word, end of pass B
+21         line n + 1, fold 1                                  pass A at edges 21 to 24
+26 to 29                                                       pass B at edges 26 to 29
+29                                                             line n, 8 beats committed
+30 to 37                                                       line n, beats 0 to 7 leave
+=========  ==================================================  ==================================  ===================================================
+
+The next table gives a 64-point inverse DCT-II line with 32 inputs, starting
+at cycle 0 behind a line of the same shape.
+
+=========  =========================================================  ==================================================
+Cycle      Issue                                                      Output and even-part stores
+=========  =========================================================  ==================================================
+0          pass A: fold 4 (x8, x24), MODE_4; core (x0, x16) started
+1 to 2     pass A: fold 3 (x4 to x28), MODE_8
+3 to 10    pass B: fold 2 (x2 to x30), MODE_16                        E8 at edge 7, E16 into the rings at edges 8 and 9
+11 to 26   pass C1: fold 1 (x1 to x31), odd outputs 0 to 15, MODE_16  E32 into the rings at edges 15 to 18
+26         16 beats and a queue entry reserved
+27 to 42   pass C2: fold 1, odd outputs 16 to 31, MODE_16             y0 to y15 and y48 to y63 written at edges 32 to 35, beats 0 to 3 committed at 35
+36 to 39                                                              beats 0 to 3 leave
+43 to 46   next line, pass A, held at its last issue until 46
+48 to 51                                                              y16 to y47 written, beats 4 to 15 committed at 51
+52 to 63                                                              beats 4 to 15 leave
+70         next line reserves its 16 beats
+=========  =========================================================  ==================================================
+
+The last table gives 32-point forward line A, three 4-point lines P, Q and
+R, and 32-point line B, sent back to back with ``out_ready`` at 1.
+
+=========  ==========================================================================
+Cycle      Event
+=========  ==========================================================================
+0 to 20    line A issues, and the beats of P and Q enter the beat file at 0 and 1
+2 to 27    R's beat waits, because both beat-file entries are taken
+26 to 29   line A's pass B is written, and no 4-point result is written
+27, 28     P and Q start, and are written at edges 30 and 31
+28, 29     R's beat enters the beat file at 28, and R starts at 29, written at 32
+29 to 36   line B's beats enter and are folded
+30 to 37   line A's beats leave
+34         line B's fold 1 starts
+38 to 40   P, Q and R leave
+=========  ==========================================================================
+
+Line B starts 13 cycles later than it would behind line A alone. Two more
+beat-file entries would let B's beats enter behind Q and start B at 30, for
+128 more registers, which the size budget does not allow. The unit test
+measures this mix on release 1.0 and release 2.
+
+4.2.6 Modules
+~~~~~~~~~~~~~
+
+The array is split as follows, one module per file.
+
+========================  ==================================================================  =======================================
+Module                    Content                                                             Release 1.0
+========================  ==================================================================  =======================================
+``transform_array``       top, clock gate, multiplier groups, accumulators, pipeline          changed
+``array_control``         phase and step program, issue, step spacing, start order,           changed
+                          reservation, 4-point start
+``array_line_files``      input sort, word files with valid bits, beat file, operand select   replaces ``array_line_store``
+                          and zero masks
+``array_fold``            fold registers, the shared adder set of folds 2 to 4, chain         new
+                          back-pressure
+``array_output_store``    capture, step path, rotators, banks, commit, line queue, read       replaces ``array_result_ring``, ``array_drain``
+``array_even_store``      E8 register and the two even-part rings                             new
+``array_coef_table``      coefficient rows in the new read and step order                     changed row map
+``array_point4``          4-point stage                                                       unchanged
+``array_round``           rounding lane                                                       unchanged
+``booth_multiplier``      multiplier                                                          unchanged
+``booth_recoder``         recoder                                                             unchanged
+========================  ==================================================================  =======================================
+
+4.2.7 Size
+~~~~~~~~~~
+
+Every figure below rests on the trial synthesis of release 1.0's array. Kept
+parts take their own counts. In the changed parts a register counts one
+cell, because enables of four bits or more get clock gates, and a clock
+gate counts one cell. An adder bit counts three cells. A k:1 select on w
+bits counts k × w selection inputs, priced as follows.
+
+* 0.886 cells an input in word files with one write bus and word-select
+  reads, the release 1.0 line store's figure: 8,509 cells less 1,240
+  registers and 480 cells for its 160 adder bits, over about 7,660
+  selection inputs.
+* 1.43 cells an input in entry-addressed banks written through a crossbar,
+  the release 1.0 result ring's figure: 6,141 cells less 1,219 registers and
+  about 160 cells of pointer logic, over 3,328 selection inputs (two write
+  ports into 1,024 bits, a 16:1 entry read and a 4:1 lane rotation on 64
+  bits).
+
+The estimate port by port is given in the following table.
+
+============  =========================================================================================================  ============  ======
+Part          Item                                                                                                       Amount        Cells
+============  =========================================================================================================  ============  ======
+line store    registers: files 1,224, beat file 128, fold registers 216, valid bits, pointers and two line commands 127  1,695         1,695
+line store    write bus of ``top``, 68 bits with 2 or 3 sources a lane                                                   187 inputs    166
+line store    write buses of ``fold2``, ``fold3``, ``fold4`` and ``core``, 3 sources on 72, 76, 80 and 80 bits           924 inputs    819
+line store    zero beats on 64 bits                                                                                      64 inputs     57
+line store    fold-1 pairing read, 8:1 on 64 bits                                                                        512 inputs    454
+line store    shared adder reads: fold register 3:1 on 80, paired word 4:1 on 72 and 2:1 on 76, level 3:1 on 80          920 inputs    815
+line store    operand read: ``top`` 8:1 on 68, ``fold2`` 4:1 on 72, ``fold3`` 2:1 on 76, file 4:1 on 80,                 1,704 inputs  1,510
+              group lanes 4 × 4:1 on 20, zero mask on 80
+line store    core and 4-point read: core 2:1 on 80, beat file 2:1 on 64, stage input 2:1 on 80, zero mask on 80         528 inputs    468
+line store    adders of fold 1 (136 bits) and of the shared set (160 bits)                                               296 bits      888
+line store    clock gates of slot halves, lanes, beat file and fold registers                                            57 gates      57
+line store    control: sorting, pairing, zero beats, valid bits, ``in_ready``, back-pressure                                           460
+output store  registers: banks 1,024, capture 348, step register and bank addresses 160, line queue 192, pointers 32     1,756         1,756
+output store  step source: group 3 or 0 2:1, capture 3:1, accumulators or capture 2:1 on 4 × 29 bits, zero even part     920 inputs    815
+              of forward steps on 108 bits
+output store  core lane swap for 8- and 64-point lines, 2:1 on 58 bits                                                   116 inputs    103
+output store  bank write at 1.43: two rotators 4:1 on 64 bits, 4-point input 2:1 on 64, bank steer 2:1 on 128            896 inputs    1,281
+output store  bank read at 1.43: entry 8:1 on 128 bits, half 2:1 on 64, rotation 4:1 on 64                               1,408 inputs  2,013
+output store  pairing adders, eight lanes of 29 bits                                                                     232 bits      696
+output store  clock gates of 64 entries, capture, step register and queue                                                76 gates      76
+output store  control: step positions and bank addresses, reservation, commit, queue, masking, 4-point start                           500
+even store    registers: E8 216, two rings of four words 864, pointers 10                                                1,090         1,090
+even store    writes, one source a word                                                                                  0 inputs      0
+even store    ring reads 2 × 4:1 on 108 bits                                                                             864 inputs    766
+even store    even-part input 4:1 on 108 bits (ring heads, E8 register, core group)                                      432 inputs    383
+even store    clock gates and control                                                                                                  50
+kept parts    multipliers 6,556, 4-point stage 5,122, coefficient tables 5,101, rounding 1,639, accumulators and                       25,430
+              pipeline 6,290 (less the store addresses of stage 1), control 722
+program       phase and step program, step spacing, start order                                                                        400
+============  =========================================================================================================  ============  ======
+
+The parts add up as the following table gives, beside release 1.0.
+
+===============================  ===========  ===========
+Part                             Release 1.0  Release 2
+===============================  ===========  ===========
+line store                       8,509        7,389
+result ring and drain            12,272
+output store                                  7,240
+even-part store                               2,289
+kept parts and program           25,532       25,830
+array                            46,314       42,748
+budget of one array                           36,000
+margin                                        −6,748
+block, synthesized               118,076      111,500
+budget of the block                           100,000
+===============================  ===========  ===========
+
+The budget is not closed on paper. The array is 6,748 cells over 36,000, and
+the block comes to about 118,076 − 2 × 0.926 × (46,314 − 42,748), or 111,500
+synthesized cells. What holds it is the storage that must stay (4,541
+registers in the three stores), the adders of the folds and of the
+even-part pairing (1,584 cells) and about 9,480 selection inputs (9,650
+cells). The largest of these are the output store's bank write and read
+(3,294 cells) and the line store's operand, pairing and fold reads (2,779
+cells). Priced at 0.886 like the line store, the banks would take 1,253
+cells less, for an array of 41,495.
+
+Four choices of structure keep the selection down. Each file has one write
+bus and takes its in-place writes from one source. The output banks take
+fixed lanes from two rotators instead of a crossbar of twelve sources. The even part lives in an E8 register and two rings with one
+write source a word. A commit per pass replaces 16 write counts. Reading
+the operands from a fixed head position of a shift file was not taken,
+because the forward fold pairs raw words in reverse order and writes their
+differences in place, which a shift file cannot do without a second copy,
+and because a shift file gives every word two write sources (1,088 inputs
+for ``top`` against 731 now).
+
+Candidate cuts outside the array serve no arithmetic and add no pipeline
+stage on the 4x4 loop. The counts in the following table are rough, and
+each cut is made only after a trial synthesis of its unit confirms it.
+
+===========================================================================  ========================  ============
+Cut                                                                          Unit                      Rough saving
+===========================================================================  ========================  ============
+list buffer of four words cut to two, where the column spacing allows        quantizer, dequantizer    600
+descriptor held once per unit instead of in each skid slot                   two input stream ports    200
+column and row read queues of four words cut to three, where rates allow     transpose buffers         500
+===========================================================================  ========================  ============
+
+These come to about 1,300 cells, far short of the 11,500 that the block
+needs, so the block budget is not closed on paper either.
+
+The trial synthesis of the three stores alone comes first, each beside its
+release 1.0 counterpart, before the rest of the array RTL is written, and
+its measured cells per input replace the two figures above. The trial
+synthesis of the whole array follows, by part beside release 1.0, and its
+limit check must first be seen to fail on release 1.0's 46,314 cells. The
+redesign trigger is the array total. An array over 36,000 cells is
+redesigned before the second RTL freeze whatever its single parts show, and
+an overrun of one part does not by itself trigger a redesign. Where the
+redesign cannot close the budget, the best figure and what holds it stand
+in the sign-off pending list.
+
+4.2.8 Unit tests
+~~~~~~~~~~~~~~~~
+
+The array's unit test compares every beat, tag and ``out_last`` with the
+plain matrix product of section 5.2 of the interface specification and
+must pass the following runs.
+
+* Every size from 4 to 64 points, every type the size allows and both
+  directions, at the sequencer's lengths, at full length and at random
+  ``n_in`` and ``n_out``, including ``n_in`` and ``n_out`` of 4 and N,
+  shifts of 1 and 15, and a 16-beat line after the pointers wrap.
+* Extreme inputs (alternating −32768 and 32767) at every shape.
+* The cycles per line of every row of section 2.4, held to the release 2
+  column, with DST-VII and DCT-VIII 32 at 32 inputs and 16 or 32 outputs
+  held to 32 and 64 over 12 lines.
+* 4-point lines one a cycle, with the result three edges after each beat.
+* Back-to-back lines of mixed sizes, including 4-point lines between long
+  lines and inverse 64-point lines after 4-point lines.
+* ``out_ready`` held low for 200 cycles in mid-line and at random rates,
+  with every line mix.
+* A block reset in mid-line, at every phase of a 32-point and a 64-point
+  line, and a new line in the first cycle after it, with ``in_ready`` and
+  ``out_valid`` at 0 through the reset.
+
+Assertions in the test hold that no edge takes more than one step, no bank
+more than one write, no fold register a second word before it is taken, and
+that the line queue is never written while full. A watchdog fails a run in
+which no beat moves for 1,000 cycles while a line is in the array.
 
 4.3 Quantizer and dequantizer
 -----------------------------
@@ -634,6 +1284,8 @@ quantizer rounding multiply                    scale QS × w and magnitude in th
 port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only. The stream ports drive them straight from registers that the block reset flag clears an edge ahead of the core flag
 array line inputs                              the sequencer drives valid, data and command from registers through one source select and its fan-out, about 300 ps, because the array forms its input butterflies in the same cycle
 stream input fan-out                           TDATA and TUSER enter a free slot whose select is a register, so TVALID reaches only a few framing and count registers
+array ``in_ready``                             a register, set from the free flags of the files that the line's next beat writes and, between lines, from the worst case over every first beat, so ``in_cmd`` has no path to it and no loop through the sequencer's source select can form. A first beat enters later than with an exact flag only after a forward 64-point line, which holds all of ``fold2`` until its pass B. A following forward 64-point line then forms its first fold-1 word in the cycle in which its issue starts, and the unit test holds it to 43 cycles
+array ``out_valid`` and reservations           ``out_valid`` a register set from the commit and read pointers, with no select over beats. Reservations compare with the registered read pointer, so a beat that leaves is free from the next cycle, and ``out_ready`` reaches only the read pointer, the ``out_valid`` register and the read select
 =============================================  ===================================================================
 
 The list weight w of a group can reach the quantizer at the edge that takes
