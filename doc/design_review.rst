@@ -287,3 +287,51 @@ requirements and the plan.
      - low
      - the table gives the files by fold level
      - run ``partial`` (inverse 16 at every input count)
+
+The revised plan was reviewed a second time, and the findings of that round
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R43
+     - the core and the previous pass's last sum reached accumulators 12 to 15 at the same edge. A forward 32-point line's pass A ends at cycle 15 and its group 3 sum lands at edge 19, where pass B's core, started at 16, also lands, so a value was lost on every forward 32-point line. Back-to-back forward 16-point and inverse 16-, 32- and 64-point lines collided the same way
+     - high
+     - the core is started in the cycle after the first issue F of its pass and reaches group 3 at edge F + 4 with the pass's first products, after the previous pass's step 0 has read it. 4-point lines still go straight to the output store, so the loop is unchanged
+     - new case in run ``mixed``: back-to-back forward 16 and 32 and inverse 16, 32 and 64 lines, with an assertion that group 3 is never loaded at the edge before a step 0 reads it
+   * - R44
+     - ``in_ready`` asked for a free slot in a file, but a beat must go into one particular slot. With forward and inverse 32-point columns in turn on ``u_array_v`` in encode, the second forward line's raw beat 0 went to the high end of ``top`` while the inverse line's word there was still unread, with the flag at 1. The ring pointer after a forward line was not defined, and the cost of such mixes to the encode rates was not worked out
+     - high
+     - one allocation rule for every file. Each line takes its words at the file's pointer in order, forward DCT-II lines flip the end and ring lines keep it, and ``in_ready`` is formed from the exact slot of the next beat in each file. A beat that is taken is written at once and never waits. The cost of the mixes is measured, not worked out
+     - new case in run ``mixed``: forward and inverse DCT-II 32 and 64 lines in turn, and forward, DST-VII 32, forward, with assertions against a write into a slot that its line has not taken and against a taken beat that is not written at its edge; testbench run ``rates`` for the 32x32 encode periods of 1,381 and 2,036 cycles
+   * - R45
+     - a DST-VII or DCT-VIII 32-point line's passes A and A2 read the same words, but the turnover rule freed them after A. With 32 outputs, and on every inverse line, A2 read in cycles 32 to 63 words that the successor had overwritten from cycle 4, so outputs 16 to 31 were wrong
+     - high
+     - A and A2 are the two halves of one phase, so A2 frees the words from cycle 36, and the early turnover is limited to 16 outputs or fewer. The successor's pass A still starts at 64
+     - run ``cycles``: DST-VII and DCT-VIII 32 with 32 inputs and 32 outputs in both directions, 12 lines, with every result compared
+   * - R46
+     - the worst-case ``in_ready`` between lines was said to cost cycles only after a forward 64-point line. With forward 32-point line A, 4-point lines P and Q and forward 32-point line B, P and Q hold both beat-file entries until P starts at 27, so B's beats enter at 28 to 35 and B's fold 1 starts at 33, where a flag knowing the command gives 29
+     - medium
+     - the case and its cost of 4 cycles are stated in the plan's sections 4.2.2 and 6. It arises on ``u_array_h`` when 4x4 E5 rows fall among longer E1 rows
+     - new case in run ``cycles``: A, P, Q, B, held to B issuing at 33
+   * - R47
+     - 85 cycles for an inverse 64-point line with 64 inputs ignored the turnover of ``top``. C2 frees word w after edge 57 + 4w, so the next line's beats 14 and 15 enter at 86 and 87, and its pass A, which needs x56 from beat 14, cannot issue before 86
+     - medium
+     - a fourth bound on the cycles per line, by which a line's first pass waits for the last beat that it needs and that beat for the previous line's last read of its slot. The row reads 86 or more until measured, against release 1.0's 102
+     - run ``cycles``: inverse 64 at 64 inputs, 12 lines
+   * - R48
+     - the closing and freeing of partly filled words was not stated. At 32 inputs a 64-point inverse line's core word gets only lanes 0 and 1, so the next line's x0 could land in lane 2. An inverse 16-point line with 4 inputs reads its fold-1 word for one cycle, not two, and an inverse 32-point line with 12 inputs its second fold-1 word for two cycles, not four, so these words were never freed and the array locked
+     - medium
+     - every file that a line writes closes its last word at the line's last beat, and a word is freed at its last read within the phase or at the end of the phase
+     - new case in run ``partial``: 12 or more consecutive lines each of inverse 16 with 4 inputs, inverse 32 with 12 and inverse 64 with 32, with the watchdog and an assertion that every file is empty when the array is idle
+   * - R49
+     - the size budgets are still missed on paper. The estimate gives 7,389 cells for the line store, 7,240 for the output store and 2,289 for the even store, 42,748 for the array against 36,000 and about 111,500 for the block against 100,000. Banks priced like the line store save 1,253 cells an array, and the cuts measured outside the array saved at most 70 cells each and were not kept, so about 9,000 cells stay open. An array at exactly 36,000 cells leaves the block about 1,026 cells of margin
+     - high
+     - none that closes it. The plan states that neither budget is closed on paper, and the trial synthesis of the three stores, now being made, decides the replanning before further array RTL. Stores that come out near the estimate are replanned
+     - the trial synthesis record of the three stores, then of the array by part beside release 1.0

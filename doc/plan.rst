@@ -141,11 +141,13 @@ cells of margin.
 
 Section 4.2.7 estimates the planned array at 42,750 cells, 6,750 over its
 budget, and the block at about 111,500 cells. Neither budget is closed on
-paper. The candidate cuts outside the array named there come to about
-1,300 cells. The trial synthesis of the three stores decides the array
-figure before the rest of the array RTL is written, and the sign-off
-pending list carries the best figure and what holds it until both budgets
-are met.
+paper. The candidate cuts outside the array named there come to about 1,300
+cells, and the smaller cuts measured so far outside the array saved at most
+70 cells each and were not kept. The trial synthesis of the three stores,
+which is now being made, decides the replanning before the rest of the array
+RTL is written, and stores that come out near the estimate are replanned.
+The sign-off pending list carries the best figure and what holds it until
+both budgets are met.
 
 2 Data flow
 ===========
@@ -255,11 +257,12 @@ MODE_4L     4         4                 0 to 3, four products each
 ==========  ========  ================  ==================================================
 
 A pass is the set of phases whose sums are captured together by the output
-store. The core result enters accumulators 12 to 15 in the first cycle of
-the pass that holds it. Each accumulator group that a pass fills gives one
-step of the output store (section 4.2.1), so a pass has one to four steps.
-A phase of P products takes P / 16 cycles, and a phase whose inputs are all
-removed by zero-out still takes one cycle, so that its even part is paired.
+store. The core result enters accumulators 12 to 15 at the same edge as the
+first products of the pass that holds it (section 4.2.1). Each accumulator
+group that a pass fills gives one step of the output store (section 4.2.1),
+so a pass has one to four steps. A phase of P products takes P / 16 cycles,
+and a phase whose inputs are all removed by zero-out still takes one cycle,
+so that its even part is paired.
 
 The phases of each shape are given in issue order in the following table,
 with the steps of each pass. In the forward direction the top fold runs
@@ -286,6 +289,7 @@ DCT-II 64 inverse          A: core, fold 4 (MODE_4, 1), fold 3 (MODE_8, ⌈I/16�
 DST-VII, DCT-VIII 8        A: full matrix (MODE_8, ⌈I/2⌉)                                                        ⌈I/2⌉                         A 2
 DST-VII, DCT-VIII 16       A: full matrix (MODE_16, I)                                                           I                             A 4
 DST-VII, DCT-VIII 32       A: outputs 0 to 15 (MODE_16, I). A2: outputs 16 to 31 (MODE_16, I) if K > 16          I or 2I                       4 in every pass
+                           A and A2 are the two halves of one phase
 =========================  ====================================================================================  ============================  ==================
 
 Forward lines keep their phase lengths for any ``n_out`` except the 64-point
@@ -293,7 +297,7 @@ DCT-II, and inputs beyond ``n_in`` are zero beats that the line store
 inserts, so a forward fold always sees N samples. In the inverse direction
 the phases of a fold read only its inputs below ``n_in``.
 
-The cycles per line in steady state are the largest of three bounds.
+The cycles per line in steady state are the largest of four bounds.
 
 * The issue cycles, where every pass is stretched to at least the number of
   steps of the pass before it, because its last issue must follow that
@@ -304,6 +308,14 @@ The cycles per line in steady state are the largest of three bounds.
   all 16 beats of the output store at the last issue of C1, and the
   previous line's beats 4 to 15 leave in the 12 cycles that start 10 cycles
   after the last issue of its C2 (section 4.2.3).
+* The turnover of the line store. A line's first pass cannot issue before
+  the last beat that it needs has entered, and that beat waits for the
+  previous line's last read of its slot. In an inverse 64-point line with
+  64 inputs, C1 reads ``top`` without freeing it, and C2 runs in cycles 53
+  to 84 and frees word w after edge 57 + 4w. The next line's beats 14 and
+  15 write word 7, which is free after edge 85, so they transfer at 86 and
+  87. That line's pass A needs x56 from beat 14 and issues first at 86 or
+  later.
 
 The products check as follows. A 32-point DCT-II takes 256 + 64 + 16 = 336
 products, 21 cycles at 16 multipliers, and a 32x32 unit occupies an array
@@ -319,9 +331,9 @@ core four, which the line store provides (section 4.2.2).
 The cycles per line in steady state, with back-to-back lines of one shape
 and ``out_ready`` held at 1, are compared with release 1.0 below. Release
 1.0's figures were measured on its RTL in a simulation of the array alone
-(12 lines of each shape, the interval between the last beats of lines 4
-and 12). Release 2's figures follow from the bounds above and stand until
-the array's unit test measures them.
+(24 lines of each shape, the mean interval between the last result beats
+of lines 8 to 23). Release 2's figures follow from the bounds above and
+stand until the array's unit test measures them.
 
 ==============================  =====  =====  ============  ===========
 Line                            I      K      Release 1.0   Release 2
@@ -334,9 +346,9 @@ DCT-II 16 inverse               16     16     5             5
 DCT-II 16 inverse               4      16     5             4
 DST-VII, DCT-VIII 16, both      16     16     16            16
 DCT-II 32, forward or inverse   32     32     21            21
-DCT-II 32 inverse               16     32     not measured  12
+DCT-II 32 inverse               16     32     13            12
 DCT-II 32 inverse               8      32     9             8
-DCT-II 32 inverse               4      32     9             8
+DCT-II 32 inverse               4      32     8.93          8
 DST-VII, DCT-VIII 32 forward    32     16     32            32
 DST-VII, DCT-VIII 32 forward    32     32     64            64
 DST-VII, DCT-VIII 32 inverse    16     32     32            32
@@ -346,8 +358,8 @@ DCT-II 64 forward               64     32     52            43
 DCT-II 64 forward               64     64     94            85
 DCT-II 64 inverse               32     64     45            44
 DCT-II 64 inverse               16     64     34            29
-DCT-II 64 inverse               8      64     not measured  25
-DCT-II 64 inverse               64     64     102           85
+DCT-II 64 inverse               8      64     30            25
+DCT-II 64 inverse               64     64     102           86 or more
 ==============================  =====  =====  ============  ===========
 
 The sequencer sends 64-point inverse lines with 32 inputs only, so the rows
@@ -519,8 +531,13 @@ Field        Legal values
 Each issue cycle L reads the operands of one cycle of a phase. The
 operands and table rows are registered at edge L + 2, the products at
 L + 3, and the accumulators hold the sum at edge L + 4. The core is started
-at the first issue cycle of the pass that holds it and reaches accumulators
-12 to 15 three edges later.
+in the cycle after the first issue cycle F of the pass that holds it and
+reaches accumulators 12 to 15 at edge F + 4, with the pass's first
+products. A pass issues first at least one cycle after the previous pass's
+last issue L, so its core lands at edge L + 5 or later, after step 0 of
+that pass has read group 3 in cycle L + 4. The later start adds no
+register. 4-point lines still go from the 4-point stage straight to the
+output store, so the loop of section 2.3 is unchanged.
 
 When L is the last issue cycle of a pass, its steps follow one a cycle. A
 step takes the four sums of one accumulator group, and a group that the pass
@@ -591,25 +608,47 @@ written into its file in that cycle. Back-to-back forward 64-point lines
 therefore pair the second line's beats 8 to 15 only as fast as the first
 line's pass B frees ``fold2`` words, and no fold register is overwritten.
 
-The forward DCT-II files are used from both ends. Successive forward DCT-II
-lines that write a file alternate between its low end (slots upward from 0)
-and its high end (slots downward from the top), and other lines do not
-change the end. Each line reads its differences from the inside outwards,
-so the first slot that it frees is the first that the next line writes at
-the other end. A 32-point line uses four words of ``top``, so two lines are
-fully double-buffered. A 64-point line uses all eight, and the next line's
-words enter one by one as its fold 1 reads them.
+Every file follows one allocation rule for every kind of line. A file has
+a current end and a take pointer, which runs upward from slot 0 at the low
+end and downward from the top slot at the high end, wrapping round the
+file. Each line takes its words of a file at the pointer, one slot after
+another, as many as the pass program gives for its command (a forward
+32-point line takes four words of ``top``, two of ``fold2``, one of
+``fold3`` and one of ``core``). A slot is taken only when it is free, and
+only after every older line has taken all its words of that file. Its
+valid bit is set when it is taken and cleared when it is freed, and only
+the line that took a slot writes into it. Once a forward DCT-II line has
+taken its words, the end flips and the pointer goes to the first slot of
+the new end. Inverse DCT-II, DST-VII and DCT-VIII lines (ring lines) keep
+the end, so successive ring lines follow one another round the file. A
+line's last word in each file is closed at its last beat even when partly
+filled, so the next line's first lane goes into lane 0 of a new word.
 
-Inverse DCT-II, DST-VII and DCT-VIII words are written and read in writing
-order, with each file used as a ring from a running pointer. A beat writes
-its lanes of each fold level into the tail word of that level's file. A
-32-point DST-VII line with 32 inputs fills all eight words of ``top``, and
-its successor's first beat enters slot 0 as soon as the line has read that
-word, four cycles into its pass A, which is 28 cycles before the successor
-needs it. Every slot has a valid bit, and a write waits until its slot is
-free. A write waits only for older lines, which never wait for younger
-ones, so a change between the two kinds of line can cost cycles but cannot
-lock.
+A forward DCT-II line reads its differences from the inside outwards, in
+reverse order of writing, and a ring line reads its words in writing order.
+With forward lines alone the ends alternate. A 32-point line uses four
+words of ``top``, so two lines are fully double-buffered, and a 64-point
+line uses all eight, so the next line's words enter one by one as its fold
+1 reads them, from the first slot that it frees. A 32-point DST-VII or
+DCT-VIII line with 32 inputs and at most 16 outputs fills all eight words
+of ``top``, and its successor's first beat enters the same first slot as
+soon as the line has read that word, four cycles into its pass A, which is
+28 cycles before the successor needs it. With more than 16 outputs, and on
+every inverse line, passes A and A2 are the two halves of one phase. A
+word is then kept through A and freed at its read in A2, so the
+successor's first beat enters at cycle 36 of the line, and the successor's
+pass A at cycle 64 needs word w at 64 + 4w, which is written at about
+37 + 4w. The line still takes 64 cycles.
+
+A write waits only for older lines, which never wait for younger ones, so
+a change between the kinds of line can cost cycles but cannot lock. On
+``u_array_v`` in encode, forward E2 and inverse E4 columns alternate. A
+forward 32-point line at the low end of ``top`` takes slots 0 to 3 and
+flips the end, the next inverse line with 32 inputs takes slots 7 to 4,
+and the forward line after it takes slots 3 to 0 as the first line's fold
+1 frees them. The cycles that such mixes cost are not worked out on paper,
+and the testbench run ``rates`` holds the block's 32x32 encode periods to
+the 1,381 cycles of DCT-II and 2,036 of DST-VII (section 2.5).
 
 A 4-point line's beat enters the beat file and starts from there, and the
 core file holds only the core words of longer lines. An earlier longer
@@ -618,24 +657,45 @@ finds its slot. When both beat-file entries hold waiting lines, the next
 beat waits. The array cannot lock there either, because every line before
 those two has all its beats in the array.
 
-``in_ready`` comes from a register and is 0 during a block reset. Within a
-line it is 1 when every file that the line's next beat writes has a free
-slot after the edge and the fold chain can take its sum. Between lines the
-next command is not known before its beat, so ``in_ready`` is 1 only when
-every file that any first beat can write (``top``, ``fold2``, ``core`` and
-the beat file) has a free slot. ``in_cmd`` thus reaches only the input
-registers and the sorting of the beat. Section 6 gives the cost.
+``in_ready`` comes from a register and is 0 during a block reset. It is
+formed from the exact slot that the next beat writes in each file, which
+the allocation rule fixes before the beat's command is known. Within a
+line it is 1 when, in every file that the line's next beat writes, the
+beat's slot is taken by the line or can be taken after the edge, and the
+fold chain can take its sum. Between lines it is 1 only when the slot at
+the pointer of ``top``, ``fold2`` and ``core`` and the next entry of the
+beat file are all free, because a first beat can write any of them. The
+flag for the cycle after a first beat is set before that beat's command is
+registered, so it also asks for the slot after each pointer. ``in_cmd``
+thus reaches only the input registers and the sorting of the beat. A beat
+that is taken is written at the edge that takes it, so no beat waits in a
+holding register.
+
+Between lines the flag can wait for a file that the next line does not
+write. After a forward 64-point line, ``fold2`` is full until its pass B
+(section 6). Two 4-point lines waiting in the beat file hold off a longer
+line's first beat as well. With a forward 32-point line A, 4-point lines P
+and Q and a forward 32-point line B back to back, P starts at 27, B's
+beats enter at 28 to 35 and B's fold 1 starts at 33, four cycles after the
+29 that a flag knowing the command would give. This arises on
+``u_array_h`` when 4x4 E5 rows fall among longer E1 rows.
 
 Every fold is read by the operand select, which takes the head word of the
-file of the current phase and gives each multiplier group its operand from
-a fixed lane of it. In MODE_16 all groups take lane c mod 4 in cycle c of
-the word, in MODE_8 groups 0 and 1 take lane 2c and groups 2 and 3 lane
-2c + 1, and in MODE_4 group g takes lane g. A word is therefore read for
-four, two or one cycles and then freed, except in the first half of a
-two-half phase, which reads the words again. No port selects among more
-than the eight words of ``top``. The coefficient table rows of each phase
-are ordered to match this read order, so that the table's row map changes
-and its size does not.
+file of the current phase and gives each multiplier group its operand from a
+fixed lane of it. In MODE_16 all groups take lane c mod 4 in cycle c of the
+word, in MODE_8 groups 0 and 1 take lane 2c and groups 2 and 3 lane 2c + 1,
+and in MODE_4 group g takes lane g. A word is freed at its last read within
+the phase, or at the end of the phase when the phase ends before the word's
+last lane, as for the fold-1 word of an inverse 16-point line with 4 inputs,
+which is read for one cycle in MODE_8, and the second fold-1 word of an
+inverse 32-point line with 12 inputs, read for two cycles in MODE_16. The
+first half of a two-half phase (A1 of a forward 64-point line with more than
+32 outputs, C1 of an inverse 64-point line, and A of a 32-point DST-VII or
+DCT-VIII line with more than 16 outputs) reads its words without freeing
+them, and the second half frees them. No port selects among more than the
+eight words of ``top``. The coefficient table rows of each phase are ordered
+to match this read order, so that the table's row map changes and its size
+does not.
 
 Every operand lane and core lane whose input index k is ``n_in`` or more
 reads zero, by a mask that the phase program gives with each read. A lane
@@ -788,8 +848,8 @@ Cycle      Issue                                               Output store     
 8                                                              line n − 1, 8 beats committed
 9 to 16                                                        line n − 1, beats 0 to 7 leave
 15         last issue of pass A                                8 beats and a queue entry reserved
-16         fold 2, MODE_8, first ``fold2`` word; core started
-17 to 19   fold 2, MODE_8
+16         fold 2, MODE_8, first ``fold2`` word
+17 to 19   fold 2, MODE_8; core started at 17
 20         fold 3, MODE_4, ``fold3`` word, end of pass B
 21         line n + 1, fold 1                                  pass A at edges 21 to 24
 26 to 29                                                       pass B at edges 26 to 29
@@ -803,8 +863,8 @@ at cycle 0 behind a line of the same shape.
 =========  =========================================================  ==================================================
 Cycle      Issue                                                      Output and even-part stores
 =========  =========================================================  ==================================================
-0          pass A: fold 4 (x8, x24), MODE_4; core (x0, x16) started
-1 to 2     pass A: fold 3 (x4 to x28), MODE_8
+0          pass A: fold 4 (x8, x24), MODE_4
+1 to 2     pass A: fold 3 (x4 to x28), MODE_8; core (x0, x16) at 1
 3 to 10    pass B: fold 2 (x2 to x30), MODE_16                        E8 at edge 7, E16 into the rings at edges 8 and 9
 11 to 26   pass C1: fold 1 (x1 to x31), odd outputs 0 to 15, MODE_16  E32 into the rings at edges 15 to 18
 26         16 beats and a queue entry reserved
@@ -815,6 +875,9 @@ Cycle      Issue                                                      Output and
 52 to 63                                                              beats 4 to 15 leave
 70         next line reserves its 16 beats
 =========  =========================================================  ==================================================
+
+C2's step 0 reads group 3 in cycle 46, and the next line's core, started
+at 44, reaches it at edge 47.
 
 The last table gives 32-point forward line A, three 4-point lines P, Q and
 R, and 32-point line B, sent back to back with ``out_ready`` at 1.
@@ -836,7 +899,8 @@ Cycle      Event
 Line B starts 13 cycles later than it would behind line A alone. Two more
 beat-file entries would let B's beats enter behind Q and start B at 30, for
 128 more registers, which the size budget does not allow. The unit test
-measures this mix on release 1.0 and release 2.
+measures this mix on release 1.0 and release 2. Without R, B's beats enter
+at 28 to 35 and its fold 1 starts at 33 (section 4.2.2).
 
 4.2.6 Modules
 ~~~~~~~~~~~~~
@@ -978,7 +1042,9 @@ redesign trigger is the array total. An array over 36,000 cells is
 redesigned before the second RTL freeze whatever its single parts show, and
 an overrun of one part does not by itself trigger a redesign. Where the
 redesign cannot close the budget, the best figure and what holds it stand
-in the sign-off pending list.
+in the sign-off pending list. The trial synthesis of the stores is now
+being made and decides the replanning, and stores that come out near the
+estimate above are replanned before further array RTL is written.
 
 4.2.8 Unit tests
 ~~~~~~~~~~~~~~~~
@@ -994,10 +1060,17 @@ must pass the following runs.
 * Extreme inputs (alternating −32768 and 32767) at every shape.
 * The cycles per line of every row of section 2.4, held to the release 2
   column, with DST-VII and DCT-VIII 32 at 32 inputs and 16 or 32 outputs
-  held to 32 and 64 over 12 lines.
+  held to 32 and 64 over 12 lines. A row given as a lower bound is
+  measured over 12 lines and then entered with its figure. The mix A, P,
+  Q, B of section 4.2.2 is held to B issuing at 33.
 * 4-point lines one a cycle, with the result three edges after each beat.
 * Back-to-back lines of mixed sizes, including 4-point lines between long
-  lines and inverse 64-point lines after 4-point lines.
+  lines and inverse 64-point lines after 4-point lines, back-to-back
+  forward 16- and 32-point and inverse 16-, 32- and 64-point lines,
+  forward and inverse DCT-II 32 and 64 lines in turn, and a forward line,
+  a DST-VII 32 line and a forward line.
+* 12 or more consecutive lines each of inverse 16 with 4 inputs, inverse
+  32 with 12 inputs and inverse 64 with 32 inputs.
 * ``out_ready`` held low for 200 cycles in mid-line and at random rates,
   with every line mix.
 * A block reset in mid-line, at every phase of a 32-point and a 64-point
@@ -1006,8 +1079,12 @@ must pass the following runs.
 
 Assertions in the test hold that no edge takes more than one step, no bank
 more than one write, no fold register a second word before it is taken, and
-that the line queue is never written while full. A watchdog fails a run in
-which no beat moves for 1,000 cycles while a line is in the array.
+that the line queue is never written while full. Further assertions hold
+that group 3 is never loaded at the edge before a step 0 reads it, that no
+line writes a slot that it has not taken, that every beat taken is written
+at the edge that takes it, and that every file is empty when the array is
+idle. A watchdog fails a run in which no beat moves for 1,000 cycles while a
+line is in the array.
 
 4.3 Quantizer and dequantizer
 -----------------------------
@@ -1284,7 +1361,7 @@ quantizer rounding multiply                    scale QS × w and magnitude in th
 port paths                                     every stream and AXI4-Lite port registered at the edge, ready and valid outputs from a register and the reset gate only. The stream ports drive them straight from registers that the block reset flag clears an edge ahead of the core flag
 array line inputs                              the sequencer drives valid, data and command from registers through one source select and its fan-out, about 300 ps, because the array forms its input butterflies in the same cycle
 stream input fan-out                           TDATA and TUSER enter a free slot whose select is a register, so TVALID reaches only a few framing and count registers
-array ``in_ready``                             a register, set from the free flags of the files that the line's next beat writes and, between lines, from the worst case over every first beat, so ``in_cmd`` has no path to it and no loop through the sequencer's source select can form. A first beat enters later than with an exact flag only after a forward 64-point line, which holds all of ``fold2`` until its pass B. A following forward 64-point line then forms its first fold-1 word in the cycle in which its issue starts, and the unit test holds it to 43 cycles
+array ``in_ready``                             a register, set from the valid bits of the exact slots that the next beat writes, within a line in the files of that beat and between lines in ``top``, ``fold2``, ``core`` and the beat file, so ``in_cmd`` has no path to it and no loop through the sequencer's source select can form. A first beat can then enter later than with a flag that knew its command. After a forward 64-point line, which holds all of ``fold2`` until its pass B, a following forward 64-point line forms its first fold-1 word in the cycle in which its issue starts, and the unit test holds it to 43 cycles. Two 4-point lines waiting in the beat file between forward 32-point lines delay the second of these by 4 cycles (section 4.2.2)
 array ``out_valid`` and reservations           ``out_valid`` a register set from the commit and read pointers, with no select over beats. Reservations compare with the registered read pointer, so a beat that leaves is free from the next cycle, and ``out_ready`` reaches only the read pointer, the ``out_valid`` register and the read select
 =============================================  ===================================================================
 
