@@ -394,10 +394,27 @@ module array_tb;
     endcase
   endfunction
 
+  function automatic int sample_width(shape_t shape, int shift);
+    int width;
+    width = shift + 16 - (shape.log2n + 7) + $urandom_range(0, 2);
+    if (width < 2) width = 2;
+    if (width > 16) width = 16;
+    return width;
+  endfunction
+
   task automatic add_line(shape_t shape, int shift, int pattern);
+    samples_t x;
+    int       width;
+    width = sample_width(shape, shift);
+    x = '{default: 16'h0000};
+    for (int i = 0; i < shape.n_in; i++) x[i] = sample(pattern, i, width);
+    add_samples(shape, shift, x);
+  endtask
+
+  // inputs at n_in and above are dropped, as the line carries none
+  task automatic add_samples(shape_t shape, int shift, samples_t x);
     line_t    line;
     samples_t y;
-    int       width;
     line.cmd.log2n = 3'(shape.log2n);
     line.cmd.ttype = 2'(shape.ttype);
     line.cmd.inverse = shape.inverse;
@@ -407,11 +424,8 @@ module array_tb;
     line.cmd.tag = LINE_TAG_W'(tag_count);
     tag_count++;
 
-    width = shift + 16 - (shape.log2n + 7) + $urandom_range(0, 2);
-    if (width < 2) width = 2;
-    if (width > 16) width = 16;
     line.x = '{default: 16'h0000};
-    for (int i = 0; i < shape.n_in; i++) line.x[i] = sample(pattern, i, width);
+    for (int i = 0; i < shape.n_in; i++) line.x[i] = x[i];
 
     y = reference::line_result(line.cmd, line.x);
     for (int b = 0; b < shape.n_out / 4; b++) begin
@@ -455,6 +469,12 @@ module array_tb;
   int  stall_cycles = 0;
   int  last_in_edge = 0;
   int  last_out_edge = 0;
+  bit  offer_in_reset = 1'b0;
+  int    reset_edges = 0;
+  int    reset_edges_checked = 0;
+  int    reset_port_errors = 0;
+  string first_reset_port_error = "";
+  int  idle_cycles = 0;
 
   // edges per tag of the first input beat, the first valid result and the last result
   int  start_edge [int];
@@ -524,11 +544,21 @@ module array_tb;
     end
   end
 
+  function automatic void offer_first_beat();
+    in_valid = 1'b1;
+    in_cmd = send_queue[0].cmd;
+    in_data = {send_queue[0].x[3], send_queue[0].x[2], send_queue[0].x[1], send_queue[0].x[0]};
+    in_last = (int'(send_queue[0].cmd.n_in) == 4);
+    beat_index = 0;
+  endfunction
+
   // Valid never waits for ready, and a beat holds until it transfers. The
   // command is sampled with the first beat only, so the other beats and
   // idle cycles carry random commands and data.
   always @(negedge clk) begin
-    if (rst) begin
+    if (rst && offer_in_reset && send_queue.size() > 0) begin
+      offer_first_beat();
+    end else if (rst) begin
       in_valid = 1'b0;
       in_data = 64'($urandom()) << 32 | 64'($urandom());
       in_cmd = line_cmd_t'({$urandom(), $urandom()});
@@ -623,6 +653,50 @@ module array_tb;
   endtask
 
   // ==========================================================================
+  // Watchdog and ports in reset
+  // ==========================================================================
+
+  localparam int WATCHDOG_CYCLES = 1000;
+
+  // A cycle counts as idle when a line is owed, no beat moves and the bench
+  // holds back neither stream, so long out_ready stalls never trip it.
+  always @(posedge clk) begin
+    bit moved;
+    bit bench_holds;
+    moved = (in_valid && in_ready) || (out_valid && out_ready);
+    bench_holds = (out_valid && !out_ready) || (in_ready && !in_valid && send_queue.size() > 0);
+    if (rst || moved || bench_holds || expect_queue.size() == 0) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    if (idle_cycles == WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no beat moved for %0d cycles with %0d lines unsent and %0d beats owed",
+                     WATCHDOG_CYCLES, send_queue.size(), expect_queue.size()));
+      end_case();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // From the second reset edge on, the values seen were set by a reset edge.
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_edges++;
+      if (reset_edges >= 2) reset_edges_checked++;
+      if (reset_edges >= 2 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+        if (reset_port_errors == 0) begin
+          first_reset_port_error = $sformatf("first at cycle %0d: in_ready %b, out_valid %b", edge_count, in_ready,
+                                             out_valid);
+        end
+        reset_port_errors++;
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // ==========================================================================
   // Protocol assertions
   // ==========================================================================
 
@@ -705,6 +779,150 @@ module array_tb;
         end
       end
     end
+
+    partial_stale_lanes();
+    partial_short_outputs();
+    partial_limits();
+    partial_pointer_wrap();
+  endtask
+
+  function automatic shape_t line_shape(int log2n, int ttype, bit inverse, int n_in, int n_out);
+    shape_t shape;
+    shape = full_shape(log2n, ttype, inverse);
+    shape.n_in = n_in;
+    shape.n_out = n_out;
+    return shape;
+  endfunction
+
+  // Each short inverse line follows a line that filled the same storage with
+  // extreme values, so any lane read at or above n_in shows in its result.
+  task automatic partial_stale_lanes();
+    int counts [] = '{4, 8, 16, 32};
+    int fills [] = '{PATTERN_MAX, PATTERN_MIN, PATTERN_ALT, PATTERN_ALT_NEG};
+
+    for (int log2n = 4; log2n <= 6; log2n++) begin
+      int size;
+      size = 1 << log2n;
+      begin_case($sformatf("partial stale lanes: inverse %0d at 4 to %0d inputs after extreme lines", size,
+                           size < 32 ? size : 32));
+      set_traffic(100, 100);
+      foreach (counts[c]) begin
+        if (counts[c] > size) continue;
+        foreach (fills[f]) begin
+          shape_t short_line;
+          short_line = line_shape(log2n, DCT2, 1'b1, counts[c], size);
+          add_line(line_shape(log2n, DCT2, 1'b1, size, size), 10, fills[f]);
+          add_random_line(short_line);
+          add_line(kept_shape(log2n, DCT2, 1'b1), 7, fills[f]);
+          add_random_line(short_line);
+          add_line(full_shape(log2n, DCT2, 1'b0), log2n + 1, fills[f]);
+          add_random_line(short_line);
+          if (log2n < 6) begin
+            add_line(full_shape(log2n, DST7, 1'b1), 10, fills[f]);
+            add_random_line(short_line);
+            add_line(full_shape(log2n, DCT8, 1'b1), 10, fills[f]);
+            add_line(short_line, 7, PATTERN_SCALED);
+          end
+        end
+      end
+      wait_drained(40000);
+      end_case();
+    end
+
+    begin_case("partial stale lanes: inverse DST-VII and DCT-VIII 32 at 4 to 16 inputs after extreme lines");
+    set_traffic(100, 100);
+    for (int ttype = DST7; ttype <= DCT8; ttype++) begin
+      foreach (counts[c]) begin
+        if (counts[c] > 16) continue;
+        foreach (fills[f]) begin
+          add_line(full_shape(5, ttype, 1'b1), 10, fills[f]);
+          add_random_line(line_shape(5, ttype, 1'b1, counts[c], 32));
+        end
+      end
+    end
+    wait_drained(40000);
+    end_case();
+  endtask
+
+  // A forward line with fewer outputs must leave the store beats of other
+  // lines alone. At out_ready 30% the beats past its own still hold results
+  // of earlier lines that have not left.
+  task automatic partial_short_outputs();
+    int rates [] = '{100, 30};
+    foreach (rates[r]) for (int log2n = 3; log2n <= 6; log2n++) begin
+      int size;
+      size = 1 << log2n;
+      begin_case($sformatf("partial random n_out of forward %0d-point lines, each followed by other lines, %s %0d%%",
+                           size, "out_ready", rates[r]));
+      set_traffic(100, rates[r]);
+      for (int ttype = 0; ttype < 3; ttype++) begin
+        if (log2n == 6 && ttype != DCT2) continue;
+        repeat (12) begin
+          shape_t shape;
+          shape = line_shape(log2n, ttype, 1'b0, size, 4 * $urandom_range(1, size / 4));
+          add_line(shape, log2n + 1, $urandom_range(PATTERN_MAX, PATTERNS - 1));
+          case ($urandom_range(0, 3))
+            0: add_random_line(sized_shape(4));
+            1: add_random_line(random_shape());
+            2: add_random_line(full_shape(log2n, ttype, 1'b0));
+            default: begin
+              add_random_line(sized_shape(4));
+              add_random_line(sized_shape(size));
+            end
+          endcase
+        end
+      end
+      wait_drained(80000);
+      end_case();
+    end
+  endtask
+
+  // n_in and n_out of 4 and N, the inverse lines with all N outputs
+  task automatic partial_limits();
+    int shifts [] = '{1, 15};
+    begin_case("partial n_in and n_out of 4 and N at shifts 1 and 15, every shape");
+    set_traffic(100, 100);
+    for (int log2n = 2; log2n <= 6; log2n++) begin
+      for (int ttype = 0; ttype < 3; ttype++) begin
+        if (log2n == 6 && ttype != DCT2) continue;
+        for (int inverse = 0; inverse < 2; inverse++) begin
+          int size;
+          size = 1 << log2n;
+          foreach (shifts[h]) begin
+            for (int in_pick = 0; in_pick < 2; in_pick++) begin
+              for (int out_pick = 0; out_pick < 2; out_pick++) begin
+                shape_t shape;
+                if (inverse && out_pick == 0) continue;
+                shape = line_shape(log2n, ttype, 1'(inverse), in_pick ? size : 4, out_pick ? size : 4);
+                add_line(shape, shifts[h], PATTERN_SCALED);
+                add_line(shape, shifts[h], PATTERN_ALT);
+              end
+            end
+          end
+        end
+      end
+    end
+    wait_drained(60000);
+    end_case();
+  endtask
+
+  // 0 to 33 4-point lines move the store pointers through every offset,
+  // past the wrap, before a line of 16 beats.
+  task automatic partial_pointer_wrap();
+    int rates [] = '{100, 50};
+    foreach (rates[r]) begin
+      begin_case($sformatf("partial 16-beat lines after 0 to 33 other lines, out_ready %0d%%", rates[r]));
+      set_traffic(100, rates[r]);
+      for (int lines = 0; lines <= 33; lines++) begin
+        repeat (lines) add_random_line(sized_shape(4));
+        add_random_line(kept_shape(6, DCT2, 1'b1));
+        add_random_line(full_shape(6, DCT2, 1'b0));
+        add_random_line(sized_shape(4));
+        add_random_line(line_shape(6, DCT2, 1'b1, 64, 64));
+      end
+      wait_drained(200000);
+      end_case();
+    end
   endtask
 
   // ==========================================================================
@@ -750,6 +968,150 @@ module array_tb;
 
     run_lines("mixed random 3000 lines, valid and ready always high", 3000, 100, 100);
     run_lines("mixed random 1000 lines, valid 60%", 1000, 60, 100);
+
+    mixed_even_parts();
+    mixed_start_order();
+    mixed_store_offsets();
+    mixed_after_idle();
+    mixed_fold_chain();
+  endtask
+
+  localparam int EVEN_ONLY = 0;
+  localparam int CORE_ONLY = 1;
+  localparam int LOW_ONLY  = 2;
+  localparam int ALL_INPUTS = 3;
+
+  // An inverse line whose inputs are limited to one group of indices, so
+  // that an even part taken from a neighbouring line shows at once.
+  task automatic add_inverse_line(int log2n, int content);
+    shape_t   shape;
+    samples_t x;
+    int       size;
+    int       width;
+    shape = kept_shape(log2n, DCT2, 1'b1);
+    size = 1 << log2n;
+    width = sample_width(shape, 7);
+    x = '{default: 16'h0000};
+    for (int k = 0; k < shape.n_in; k++) begin
+      bit used;
+      case (content)
+        EVEN_ONLY: used = (k % 2 == 0);
+        CORE_ONLY: used = (k % (size / 4) == 0);
+        LOW_ONLY:  used = (k < 8);
+        default:   used = 1'b1;
+      endcase
+      if (used) x[k] = sample(PATTERN_SCALED, k, width);
+    end
+    add_samples(shape, 7, x);
+  endtask
+
+  task automatic mixed_even_parts();
+    for (int log2n = 4; log2n <= 6; log2n++) begin
+      begin_case($sformatf("mixed consecutive inverse %0d-point lines with different low-index inputs", 1 << log2n));
+      set_traffic(100, 100);
+      for (int i = 0; i < 40; i++) add_inverse_line(log2n, (i % 7 == 6) ? ALL_INPUTS : i % 3);
+      wait_drained(20000);
+      end_case();
+    end
+
+    begin_case("mixed inverse 16, 32 and 64 lines in turn with different low-index inputs");
+    set_traffic(100, 100);
+    for (int i = 0; i < 90; i++) add_inverse_line(4 + i % 3, $urandom_range(EVEN_ONLY, ALL_INPUTS));
+    for (int i = 0; i < 60; i++) add_inverse_line($urandom_range(4, 6), $urandom_range(EVEN_ONLY, ALL_INPUTS));
+    wait_drained(40000);
+    end_case();
+  endtask
+
+  // A long line behind waiting 4-point lines, as A, P, B and A, P, Q, B.
+  // The scoreboard holds the tag order and the watchdog a lock.
+  task automatic mixed_start_order();
+    begin_case("mixed A, P, B and A, P, Q, B back to back (A and B forward 32, P and Q 4-point)");
+    for (int points = 1; points <= 2; points++) begin
+      repeat (8) begin
+        set_traffic(100, 100);
+        add_random_line(kept_shape(5, DCT2, 1'b0));
+        repeat (points) add_random_line(sized_shape(4));
+        add_random_line(kept_shape(5, DCT2, 1'b0));
+        wait_drained(2000);
+      end
+      set_traffic(100, 100);
+      repeat (10) begin
+        add_random_line(kept_shape(5, DCT2, 1'b0));
+        repeat (points) add_random_line(sized_shape(4));
+      end
+      add_random_line(kept_shape(5, DCT2, 1'b0));
+      wait_drained(5000);
+      set_traffic(100, 50);
+      repeat (10) begin
+        add_random_line(kept_shape(5, DCT2, 1'b0));
+        repeat (points) add_random_line(sized_shape(4));
+      end
+      add_random_line(kept_shape(5, DCT2, 1'b0));
+      wait_drained(10000);
+    end
+    end_case();
+  endtask
+
+  // 1, 2, 3 and 5 4-point lines put a long line's first beat at other
+  // store offsets.
+  task automatic mixed_store_offsets();
+    int counts [] = '{1, 2, 3, 5};
+    shape_t longs [3];
+    longs[0] = kept_shape(5, DCT2, 1'b0);
+    longs[1] = kept_shape(6, DCT2, 1'b0);
+    longs[2] = full_shape(6, DCT2, 1'b0);
+    foreach (counts[c]) begin
+      begin_case($sformatf("mixed %0d 4-point lines ahead of forward 32- and 64-point lines", counts[c]));
+      set_traffic(100, 100);
+      foreach (longs[l]) begin
+        repeat (6) begin
+          repeat (counts[c]) add_random_line(sized_shape(4));
+          add_line(longs[l], longs[l].log2n + 1, $urandom_range(0, 1) ? PATTERN_SCALED : PATTERN_ALT);
+        end
+      end
+      wait_drained(20000);
+      end_case();
+    end
+  endtask
+
+  task automatic mixed_after_idle();
+    begin_case("mixed idle array, then one forward 16-, 32- or 64-point line and 2 to 4 4-point lines");
+    for (int log2n = 4; log2n <= 6; log2n++) begin
+      for (int points = 2; points <= 4; points++) begin
+        repeat (2) begin
+          check_quiet(20);
+          add_random_line(kept_shape(log2n, DCT2, 1'b0));
+          repeat (points) add_random_line(sized_shape(4));
+          wait_drained(2000);
+        end
+      end
+    end
+    end_case();
+  endtask
+
+  task automatic mixed_fold_chain();
+    begin_case("mixed back-to-back forward 64-point lines, and 64-point lines after 32-point lines");
+    set_traffic(100, 100);
+    repeat (12) add_random_line(kept_shape(6, DCT2, 1'b0));
+    repeat (12) add_random_line(full_shape(6, DCT2, 1'b0));
+    repeat (12) add_random_line($urandom_range(0, 1) ? kept_shape(6, DCT2, 1'b0) : full_shape(6, DCT2, 1'b0));
+    repeat (12) begin
+      add_random_line(kept_shape(5, DCT2, 1'b0));
+      add_random_line($urandom_range(0, 1) ? kept_shape(6, DCT2, 1'b0) : full_shape(6, DCT2, 1'b0));
+    end
+    repeat (6) begin
+      add_random_line(kept_shape(5, DCT2, 1'b0));
+      add_random_line(kept_shape(5, DCT2, 1'b0));
+      add_random_line(kept_shape(6, DCT2, 1'b0));
+      add_random_line(kept_shape(6, DCT2, 1'b1));
+      add_random_line(kept_shape(5, DCT2, 1'b1));
+      add_random_line(kept_shape(6, DCT2, 1'b1));
+    end
+    wait_drained(40000);
+    set_traffic(70, 100);
+    repeat (16) add_random_line($urandom_range(0, 1) ? kept_shape(6, DCT2, 1'b0) : full_shape(6, DCT2, 1'b0));
+    wait_drained(40000);
+    end_case();
   endtask
 
   // ==========================================================================
@@ -811,8 +1173,61 @@ module array_tb;
     if (backpressure_cycles == 0) fail("in_ready never held a beat back");
     end_case();
 
+    stall_point4_runs();
+
     set_traffic(100, 100);
     check_quiet(50);
+  endtask
+
+  // A run of 4-point lines against out_ready held low for 200 cycles, from
+  // the first line or from the middle of the run. in_ready must fall and
+  // every line must leave in order once out_ready returns.
+  task automatic stall_point4_runs();
+    int lengths [] = '{20, 24, 40};
+    foreach (lengths[n]) begin
+      for (int late = 0; late < 2; late++) begin
+        int  first_tag;
+        int  start;
+        int  held_out;
+        bit  timed_out;
+        begin_case($sformatf("stall %0d back-to-back 4-point lines, out_ready low for 200 cycles %s", lengths[n],
+                             late ? "after 6 lines left" : "from the first line"));
+        set_traffic(100, 100);
+        clear_timing();
+        backpressure_cycles = 0;
+        first_tag = tag_count;
+        ready_hold_low = !late;
+        repeat (lengths[n]) add_random_line(sized_shape(4));
+        start = edge_count;
+        timed_out = 1'b0;
+        if (late) begin
+          while (!end_edge.exists(first_tag + 5) && !timed_out) wait_limit(start, "six lines did not leave", timed_out);
+          @(negedge clk);
+          ready_hold_low = 1'b1;
+        end else begin
+          while (!start_edge.exists(first_tag) && !timed_out) begin
+            wait_limit(start, "the first line was not taken", timed_out);
+          end
+        end
+        held_out = lines_out;
+        repeat (200) @(posedge clk);
+        if (lines_out != held_out) fail("a line left while out_ready was low");
+        if (backpressure_cycles == 0) fail("in_ready never held a beat back");
+        if (send_queue.size() == 0) fail("every line was taken with out_ready low");
+        @(negedge clk);
+        ready_hold_low = 1'b0;
+        wait_drained(2000);
+        for (int i = 0; i < lengths[n]; i++) begin
+          if (!end_edge.exists(first_tag + i)) begin
+            fail($sformatf("line %0d of the run never ended", i));
+          end else if (i > 0 && end_edge.exists(first_tag + i - 1)
+                       && end_edge[first_tag + i] <= end_edge[first_tag + i - 1]) begin
+            fail($sformatf("line %0d of the run left before line %0d", i, i - 1));
+          end
+        end
+        end_case();
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -917,6 +1332,83 @@ module array_tb;
     check_quiet(30);
     fresh_lines();
     end_case();
+
+    reset_offered_line();
+  endtask
+
+  // A line offered all through a reset must not be taken before it ends,
+  // and must be taken in the first cycle after it. in_ready and out_valid
+  // stay 0 from the second reset edge on.
+  task automatic reset_offered_line();
+    shape_t offered [4];
+    int     lengths [] = '{1, 2, 4, 9};
+    offered[0] = sized_shape(4);
+    offered[1] = kept_shape(5, DCT2, 1'b0);
+    offered[2] = kept_shape(6, DCT2, 1'b1);
+    offered[3] = kept_shape(4, DST7, 1'b0);
+
+    begin_case("reset with a line offered through it, taken in the first cycle after");
+    foreach (lengths[r]) begin
+      for (int busy = 0; busy < 3; busy++) begin
+        foreach (offered[o]) begin
+          int  tag;
+          int  release_edge;
+          int  start;
+          bit  timed_out;
+
+          // nothing, results held back by out_ready, or lines still coming in
+          set_traffic(100, 100);
+          if (busy == 1) begin
+            ready_hold_low = 1'b1;
+            repeat (3) add_random_line(kept_shape(6, DCT2, 1'b1));
+            start = edge_count;
+            timed_out = 1'b0;
+            while (!out_valid && !timed_out) wait_limit(start, "no result became valid", timed_out);
+          end else if (busy == 2) begin
+            repeat (6) add_random_line(random_shape());
+            start = edge_count;
+            timed_out = 1'b0;
+            while (send_queue.size() > 3 && !timed_out) wait_limit(start, "three lines were not taken", timed_out);
+          end
+
+          @(negedge clk);
+          rst = 1'b1;
+          send_queue.delete();
+          expect_queue.delete();
+          beat_index = 0;
+          out_beat_index = 0;
+          set_traffic(100, 100);
+          clear_timing();
+          tag = tag_count;
+          add_random_line(offered[o]);
+          offer_in_reset = 1'b1;
+          offer_first_beat();
+          repeat (lengths[r]) @(negedge clk);
+          rst = 1'b0;
+          release_edge = edge_count + 1;
+          @(posedge clk);
+          offer_in_reset = 1'b0;
+          wait_drained(2000);
+          if (!start_edge.exists(tag)) begin
+            fail($sformatf("%s line offered in a reset of %0d cycles was never taken", shape_name(offered[o]),
+                           lengths[r]));
+          end else if (start_edge[tag] < release_edge || start_edge[tag] > release_edge + 1) begin
+            fail($sformatf("%s line offered in a reset of %0d cycles taken %0d edges after the first edge out of it",
+                           shape_name(offered[o]), lengths[r], start_edge[tag] - release_edge));
+          end
+          check_quiet(10);
+        end
+      end
+    end
+    end_case();
+
+    begin_case("in_ready and out_valid at 0 from the second edge of every reset of the run");
+    if (reset_edges_checked == 0) fail("no reset edge was checked");
+    if (reset_port_errors > 0) begin
+      fail($sformatf("%0d of %0d reset edges saw in_ready or out_valid at 1, %s", reset_port_errors,
+                     reset_edges_checked, first_reset_port_error));
+    end
+    end_case();
   endtask
 
   // ==========================================================================
@@ -924,11 +1416,13 @@ module array_tb;
   // ==========================================================================
 
   localparam int RATE_LINES = 24;
+  localparam int KEY_WIDTH  = 46;
   localparam int RATE_SKIP  = 8;
 
   string measured_key [$];
   real   measured_value [$];
   string table_lines [$];
+  string mix_lines [$];
 
   function automatic string pad(string text, int width);
     string padded;
@@ -968,8 +1462,77 @@ module array_tb;
     if (!end_edge.exists(tag + RATE_LINES - 1)) return;
     cycles = period(end_edge, tag);
     start_cycles = period(start_edge, tag);
-    record(shape_name(shape), cycles, $sformatf("%s %8.2f %8.2f %8d", pad(shape_name(shape), 28), cycles,
+    record(shape_name(shape), cycles, $sformatf("%s %8.2f %8.2f %8d", pad(shape_name(shape), KEY_WIDTH), cycles,
                                                 start_cycles, latency));
+  endtask
+
+  // Two shapes in turn. The period is per pair, from the second line's last
+  // beats and the first line's first beats.
+  task automatic measure_pair(shape_t first, shape_t second);
+    int    tag;
+    int    last_pair;
+    real   cycles;
+    real   start_cycles;
+    string key;
+
+    set_traffic(100, 100);
+    clear_timing();
+    tag = tag_count;
+    repeat (RATE_LINES) begin
+      add_random_line(first);
+      add_random_line(second);
+    end
+    wait_drained(RATE_LINES * 400);
+    last_pair = tag + 2 * (RATE_LINES - 1);
+    if (!end_edge.exists(last_pair + 1)) return;
+    cycles = real'(end_edge[last_pair + 1] - end_edge[tag + 2 * RATE_SKIP + 1]) / real'(RATE_LINES - 1 - RATE_SKIP);
+    start_cycles = real'(start_edge[last_pair] - start_edge[tag + 2 * RATE_SKIP]) / real'(RATE_LINES - 1 - RATE_SKIP);
+    key = {shape_name(first), "+", shape_name(second)};
+    record(key, cycles, $sformatf("%s %8.2f %8.2f %8s", pad(key, KEY_WIDTH), cycles, start_cycles, "-"));
+  endtask
+
+  // Twelve lines back to back, timed from the last beat of line 4 to that of
+  // line 12, as the plan's release 1.0 figures were taken.
+  task automatic measure_twelve(shape_t shape, output real cycles);
+    int    tag;
+    string key;
+    set_traffic(100, 100);
+    clear_timing();
+    tag = tag_count;
+    repeat (12) add_random_line(shape);
+    wait_drained(12 * 200);
+    cycles = -1.0;
+    if (!end_edge.exists(tag + 11) || !end_edge.exists(tag + 3)) return;
+    cycles = real'(end_edge[tag + 11] - end_edge[tag + 3]) / 8.0;
+    key = {shape_name(shape), ".x12"};
+    record(key, cycles, $sformatf("%s %8.2f %8s %8s", pad(key, KEY_WIDTH), cycles, "-", "-"));
+  endtask
+
+  // Forward 32-point line A, 4-point lines, then forward 32-point line B.
+  // Edges count from A's first beat.
+  task automatic measure_mix(int points, output int b_first, output int b_last, output string text);
+    int tag;
+    set_traffic(100, 100);
+    clear_timing();
+    tag = tag_count;
+    add_random_line(kept_shape(5, DCT2, 1'b0));
+    repeat (points) add_random_line(sized_shape(4));
+    add_random_line(kept_shape(5, DCT2, 1'b0));
+    wait_drained(2000);
+    b_first = -1;
+    b_last = -1;
+    text = "";
+    for (int i = 0; i <= points + 1; i++) begin
+      if (!start_edge.exists(tag + i) || !end_edge.exists(tag + i)) return;
+    end
+    b_first = start_edge[tag + points + 1] - start_edge[tag];
+    b_last = end_edge[tag + points + 1] - start_edge[tag];
+    text = $sformatf("first beat of A at 0, last result of A at %0d", end_edge[tag] - start_edge[tag]);
+    for (int i = 1; i <= points; i++) begin
+      text = {text, $sformatf(", 4-point line %0d in at %0d and out at %0d", i, start_edge[tag + i] - start_edge[tag],
+                              end_edge[tag + i] - start_edge[tag])};
+    end
+    text = {text, $sformatf(", B in at %0d and out at %0d", b_first, b_last)};
   endtask
 
   // Occupancy of a 32x32 DCT-II unit counts the edges after the one that
@@ -985,7 +1548,7 @@ module array_tb;
     wait_drained(5000);
     cycles = end_edge[first_tag + 31] - start_edge[first_tag];
     key = $sformatf("occupancy.dct2.32x32.%s", inverse ? "inv" : "fwd");
-    record(key, real'(cycles), $sformatf("%s %8d %8s %8s", pad(key, 28), cycles, "-", "-"));
+    record(key, real'(cycles), $sformatf("%s %8d %8s %8s", pad(key, KEY_WIDTH), cycles, "-", "-"));
   endtask
 
   task automatic check_bounds(string file_name);
@@ -1077,7 +1640,75 @@ module array_tb;
     if (measured_key.size() != shapes.size() + 2) fail("a shape could not be measured");
     end_case();
 
-    $display("array_tb: %s %8s %8s %8s", pad("shape", 28), "cycles", "start", "latency");
+    begin_case("cycles per line of inverse lines with fewer inputs: 16 at 4, 32 at 4, 64 at 16 and 8, DST-VII 32 at 8");
+    measure_shape(line_shape(4, DCT2, 1'b1, 4, 16));
+    measure_shape(line_shape(5, DCT2, 1'b1, 4, 32));
+    measure_shape(line_shape(6, DCT2, 1'b1, 16, 64));
+    measure_shape(line_shape(6, DCT2, 1'b1, 8, 64));
+    measure_shape(line_shape(5, DST7, 1'b1, 8, 32));
+    if (measured_key.size() != shapes.size() + 7) fail("a shape could not be measured");
+    end_case();
+
+    begin_case({"step spacing: back-to-back inverse 64 at 32 inputs, inverse 32 at 16 and 8, ",
+                "forward 32 then inverse 16 at 8, forward 16 then forward 8"});
+    set_traffic(100, 100);
+    repeat (RATE_LINES) add_random_line(kept_shape(6, DCT2, 1'b1));
+    wait_drained(RATE_LINES * 200);
+    measure_shape(line_shape(5, DCT2, 1'b1, 16, 32));
+    measure_shape(line_shape(5, DCT2, 1'b1, 8, 32));
+    measure_pair(kept_shape(5, DCT2, 1'b0), line_shape(4, DCT2, 1'b1, 8, 16));
+    measure_pair(kept_shape(4, DCT2, 1'b0), kept_shape(3, DCT2, 1'b0));
+    if (measured_key.size() != shapes.size() + 11) fail("a sequence could not be measured");
+    end_case();
+
+    begin_case({"DST-VII and DCT-VIII 32 at 32 inputs, 16 and 32 outputs, ",
+                "12 lines back to back within 32 and 64 cycles"});
+    for (int ttype = DST7; ttype <= DCT8; ttype++) begin
+      shape_t twelve [3];
+      real    limits [3];
+      twelve[0] = line_shape(5, ttype, 1'b0, 32, 16);
+      twelve[1] = line_shape(5, ttype, 1'b0, 32, 32);
+      twelve[2] = line_shape(5, ttype, 1'b1, 32, 32);
+      limits = '{32.0, 64.0, 64.0};
+      foreach (twelve[t]) begin
+        real cycles;
+        measure_twelve(twelve[t], cycles);
+        if (cycles < 0.0) fail($sformatf("%s could not be measured", shape_name(twelve[t])));
+        else if (cycles > limits[t] + 0.005) fail($sformatf("%s takes %0.2f cycles a line, limit %0.0f",
+                                                           shape_name(twelve[t]), cycles, limits[t]));
+      end
+    end
+    end_case();
+
+    begin_case("back-to-back forward 64-point lines with 32 kept outputs, 12 lines");
+    begin
+      real cycles;
+      measure_twelve(kept_shape(6, DCT2, 1'b0), cycles);
+      if (cycles < 0.0) fail("the lines could not be measured");
+    end
+    end_case();
+
+    begin_case("mix A (forward 32), P, Q, R (4-point), B (forward 32), measured beside A, B");
+    begin
+      int    alone_first;
+      int    alone_last;
+      int    mix_first;
+      int    mix_last;
+      string alone_text;
+      string mix_text;
+      measure_mix(0, alone_first, alone_last, alone_text);
+      measure_mix(3, mix_first, mix_last, mix_text);
+      if (alone_last < 0 || mix_last < 0) fail("the mix could not be measured");
+      mix_lines.delete();
+      mix_lines.push_back({"A, B: ", alone_text});
+      mix_lines.push_back({"A, P, Q, R, B: ", mix_text});
+      mix_lines.push_back($sformatf("B out %0d cycles later behind P, Q and R than behind A alone",
+                                    mix_last - alone_last));
+      foreach (mix_lines[i]) $display("array_tb: mix %s", mix_lines[i]);
+    end
+    end_case();
+
+    $display("array_tb: %s %8s %8s %8s", pad("shape", KEY_WIDTH), "cycles", "start", "latency");
     foreach (table_lines[i]) $display("array_tb: %s", table_lines[i]);
 
     if ($value$plusargs("cycles_out=%s", table_file)) begin
@@ -1090,8 +1721,11 @@ module array_tb;
         $fdisplay(file, "# cycles and start: mean period between last result beats and between first input");
         $fdisplay(file, "# beats of back-to-back lines, valid and ready always high. latency: edges from the");
         $fdisplay(file, "# first input beat to the last result of a line alone. occupancy: the same for 32 lines.");
-        $fdisplay(file, "# %s %8s %8s %8s", pad("shape", 26), "cycles", "start", "latency");
+        $fdisplay(file, "# A + B: the two shapes in turn, cycles per pair. x12: 12 lines back to back, from the");
+        $fdisplay(file, "# last beat of line 4 to that of line 12, over 8.");
+        $fdisplay(file, "# %s %8s %8s %8s", pad("shape", KEY_WIDTH - 2), "cycles", "start", "latency");
         foreach (table_lines[i]) $fdisplay(file, "%s", table_lines[i]);
+        foreach (mix_lines[i]) $fdisplay(file, "# mix %s", mix_lines[i]);
         $fclose(file);
       end
       end_case();
