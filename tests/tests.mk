@@ -98,6 +98,52 @@ test-array:
 	exit $$status
 
 # ============================================================================
+# Array store unit tests
+# ============================================================================
+
+.PHONY: test-array-stores
+
+STORES_DIR     := $(IMPL)/test_array_stores
+STORES_BENCHES := even_store output_store line_files
+STORES_SEED    ?= 1
+STORES_TIMEOUT := 300
+
+STORES_FILES_even_store   := rtl/array_even_store.sv
+STORES_FILES_output_store := rtl/argon_tq_pkg.sv rtl/array_round.sv rtl/array_output_store.sv
+STORES_FILES_line_files   := rtl/argon_tq_pkg.sv rtl/array_fold.sv rtl/array_line_files.sv
+
+# Each store of the release 2 array on its own bench, as the plan's step and
+# read order drive it. A bench passes on exit 0 with BENCH PASS as its last
+# line.
+test-array-stores:
+	rm -rf $(STORES_DIR)
+	mkdir -p $(STORES_DIR)
+	@status=0; \
+	for bench in $(STORES_BENCHES); do \
+	    case $$bench in \
+	        even_store)   files="$(STORES_FILES_even_store)" ;; \
+	        output_store) files="$(STORES_FILES_output_store)" ;; \
+	        line_files)   files="$(STORES_FILES_line_files)" ;; \
+	    esac; \
+	    printf '%s\n' $$files tests/unit/array_stores/$${bench}_tb.sv > $(STORES_DIR)/$$bench.f; \
+	    start=$$(date +%s); \
+	    timeout $(STORES_TIMEOUT) $(call SIM_RUN,$(STORES_DIR)/$$bench.f,$${bench}_tb,$(STORES_SEED)) \
+	        < /dev/null > $(STORES_DIR)/$$bench.log 2>&1; \
+	    code=$$?; \
+	    last=$$(tail -n 1 $(STORES_DIR)/$$bench.log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf 'PASS  %-14s %4d s  %s\n' $$bench $$seconds "$$(grep -m 1 ' checks, ' $(STORES_DIR)/$$bench.log)"; \
+	    else \
+	        printf 'FAIL  %-14s %4d s  exit %d, last line: %s\n' $$bench $$seconds $$code "$$last"; \
+	        grep -m 10 -i 'error' $(STORES_DIR)/$$bench.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "test-array-stores: PASS $(words $(STORES_BENCHES)) benches"; else echo "test-array-stores: FAIL"; fi; \
+	exit $$status
+
+# ============================================================================
 # Netlist simulation set-up
 # ============================================================================
 
