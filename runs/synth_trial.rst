@@ -107,6 +107,36 @@ clock gate                                    12           not yet built
 total                                         45,704       not yet built
 ============================================  ===========  ==============
 
+3.1 Release 2 stores alone
+--------------------------
+
+The three stores of the release 2 array were synthesized alone, before the
+rest of its RTL, with ``make trial-synth`` at two threads. Each is set
+beside its release 1.0 counterpart, synthesized alone in the same flow,
+and beside its row in the plan's size estimate (section 4.2.7 of the
+plan). Cells per selection input follow the plan's definition: cells less
+registers and three cells per adder bit, over the selection inputs of the
+RTL as written.
+
+=====================================  =========  ======  ===========  ==========  ==============================
+Store                                  Registers  Cells   Cells/input  Plan row    Release 1.0 alone
+=====================================  =========  ======  ===========  ==========  ==============================
+line files with fold chain             1,721      6,326   0.79         7,389       line store 7,596
+output store, less 8 rounding lanes    1,752      6,477   1.29         7,240       result ring 5,539, drain 5,869
+even-part store                        1,088      2,085   0.69         2,289       part of the drain
+total                                  4,561      14,888               16,918      19,004
+=====================================  =========  ======  ===========  ==========  ==============================
+
+The stores come out 2,030 cells under their paper rows, so the estimate of
+one array falls from 42,748 to about 40,700 cells, still about 4,700 over
+the budget of 36,000. Synthesis puts a clock gate on about every six
+registers (765 gates in the three stores, against about 180 in the plan).
+Moving the E8 register into the two rings of the even-part store gave
+1,729 cells (356 fewer) in a scratch run and is not yet in the plan. The
+release 1.0 counterparts alone differ from the plan's older figures by
+−11%, −10% and +8%.
+
+
 4 Cuts outside the array
 ========================
 
