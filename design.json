@@ -2,13 +2,15 @@
   "top": "argon_tq",
   "files": [
     "rtl/argon_tq_pkg.sv",
+    "rtl/array_program_pkg.sv",
     "rtl/argon_tq.sv",
     "rtl/array_coef_table.sv",
     "rtl/array_control.sv",
-    "rtl/array_drain.sv",
-    "rtl/array_line_store.sv",
+    "rtl/array_even_store.sv",
+    "rtl/array_fold.sv",
+    "rtl/array_line_files.sv",
+    "rtl/array_output_store.sv",
     "rtl/array_point4.sv",
-    "rtl/array_result_ring.sv",
     "rtl/array_round.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/booth_multiplier.sv",

@@ -332,34 +332,40 @@ The cycles per line in steady state, with back-to-back lines of one shape
 and ``out_ready`` held at 1, are compared with release 1.0 below. Release
 1.0's figures were measured on its RTL in a simulation of the array alone
 (24 lines of each shape, the mean interval between the last result beats
-of lines 8 to 23). Release 2's figures follow from the bounds above and
-stand until the array's unit test measures them.
+of lines 8 to 23). Release 2's figures were measured in the same way by the
+array's unit test (run ``cycles``), which still holds every shape to release
+1.0's figures. Four rows miss the figure that the bounds above give, and
+each stays within release 1.0's. An 8-point DCT-II line takes 3 cycles,
+because the flag after a first beat also asks for the next core entry, which
+the line before frees only at its core read. The forward 16-point line (6),
+the forward 64-point line with 32 outputs (45) and the inverse 32-point line
+with 8 or 4 inputs (8.47) are not yet traced.
 
 ==============================  =====  =====  ============  ===========
 Line                            I      K      Release 1.0   Release 2
 ==============================  =====  =====  ============  ===========
 4-point, every type             4      4      1             1
-DCT-II 8, forward or inverse    8      8      3             2
+DCT-II 8, forward or inverse    8      8      3             3
 DST-VII, DCT-VIII 8, both       8      8      4             4
-DCT-II 16 forward               16     16     6             5
+DCT-II 16 forward               16     16     6             6
 DCT-II 16 inverse               16     16     5             5
 DCT-II 16 inverse               4      16     5             4
 DST-VII, DCT-VIII 16, both      16     16     16            16
 DCT-II 32, forward or inverse   32     32     21            21
 DCT-II 32 inverse               16     32     13            12
-DCT-II 32 inverse               8      32     9             8
-DCT-II 32 inverse               4      32     8.93          8
+DCT-II 32 inverse               8      32     9             8.47
+DCT-II 32 inverse               4      32     8.93          8.47
 DST-VII, DCT-VIII 32 forward    32     16     32            32
 DST-VII, DCT-VIII 32 forward    32     32     64            64
 DST-VII, DCT-VIII 32 inverse    16     32     32            32
 DST-VII 32 inverse              8      32     16            16
 DST-VII, DCT-VIII 32 inverse    32     32     64            64
-DCT-II 64 forward               64     32     52            43
+DCT-II 64 forward               64     32     52            45
 DCT-II 64 forward               64     64     94            85
 DCT-II 64 inverse               32     64     45            44
 DCT-II 64 inverse               16     64     34            29
 DCT-II 64 inverse               8      64     30            25
-DCT-II 64 inverse               64     64     102           86 or more
+DCT-II 64 inverse               64     64     102           89
 ==============================  =====  =====  ============  ===========
 
 The sequencer sends 64-point inverse lines with 32 inputs only, so the rows
@@ -548,9 +554,14 @@ the capture register takes the twelve sums of groups 0 to 2 at 29 bits
 rounding at edge L + 5 + s and written into the output store at edge
 L + 6 + s. A value for the even-part store is written at the end of the
 step's own read cycle, at edge L + 5 + s. In the first pass of an inverse
-DCT-II, step 0 pairs the core (group 3) with the lowest fold (group 2). That
-pass has three steps at 16 points or more, and one at 8 points, where step
-0 writes both output beats.
+DCT-II, step 0 pairs the core (group 3) with the lowest fold (group 2), and
+it reads both straight from the accumulators, the core as the even part and
+group 2 as the odd part. That pass has three steps at 16 points or more,
+and one at 8 points, where step 0 writes both output beats. The controls of
+each step are decoded in the cycle before it and registered, so the step
+path starts from registers. The decode takes the pass's record, which
+leaves the issue stage at the last issue and reaches the step sequencer
+four cycles later.
 
 Every step uses the one step path, so the last issue cycle of a pass must
 follow the last issue cycle of the previous pass, of the same line or an
@@ -608,6 +619,16 @@ written into its file in that cycle. Back-to-back forward 64-point lines
 therefore pair the second line's beats 8 to 15 only as fast as the first
 line's pass B frees ``fold2`` words, and no fold register is overwritten.
 
+Each fold pairs lane i with lane 3 − i, so the core word of a forward 16-
+or 64-point line comes out of the chain in reverse lane order. The line
+store writes it back in natural order, so every core word reaches the
+4-point stage with the input of index j × N / 4 on lane j. The chain works on
+the stored command's line, because a next line waits for an empty chain.
+The core file's write bus has four sources: the fold-1 sums of an 8-point
+line, the chain's core word, lane 0 of an inverse beat, and lane 2 of an
+8-point inverse beat on lanes 1 and 3. The select between the core and a
+4-point line at the stage's input is the 4-point stage's own.
+
 Every file follows one allocation rule for every kind of line. A file has
 a current end and a take pointer, which runs upward from slot 0 at the low
 end and downward from the top slot at the high end, wrapping round the
@@ -618,11 +639,24 @@ another, as many as the pass program gives for its command (a forward
 only after every older line has taken all its words of that file. Its
 valid bit is set when it is taken and cleared when it is freed, and only
 the line that took a slot writes into it. Once a forward DCT-II line has
-taken its words, the end flips and the pointer goes to the first slot of
-the new end. Inverse DCT-II, DST-VII and DCT-VIII lines (ring lines) keep
-the end, so successive ring lines follow one another round the file. A
-line's last word in each file is closed at its last beat even when partly
+taken its words of a file, the end of that file flips and the pointer goes
+to the slot just past the line's first word in the new direction. After
+forward lines alone this is the first slot of the new end. After a ring
+line has moved the pointer, it keeps the flip off the forward line's own
+words. With the first slot of the new end, a forward 32-point column after
+an inverse one flipped onto its own ``fold2`` word and waited for its own
+pass B, and 32-point columns of the two directions in turn lost 9 cycles a
+pair. Inverse DCT-II, DST-VII and DCT-VIII lines (ring
+lines) keep the end, so successive ring lines follow one another round the
+file. The end flips only in the files that a forward line takes words of.
+A line's last word in each file is closed at its last beat even when partly
 filled, so the next line's first lane goes into lane 0 of a new word.
+
+The core file and the beat file are plain rings of two entries. A DCT-II
+line of 8 points or more takes its core entry with its first beat, a
+4-point line its beat entry, and both are read at the head in line order.
+The control replays the take pointers of ``top``, ``fold2`` and ``fold3``
+in line order, at each line's start, and gives every read its slot.
 
 A forward DCT-II line reads its differences from the inside outwards, in
 reverse order of writing, and a ring line reads its words in writing order.
@@ -671,6 +705,15 @@ thus reaches only the input registers and the sorting of the beat. A beat
 that is taken is written at the edge that takes it, so no beat waits in a
 holding register.
 
+Between lines the flag also waits for an empty fold chain, so that every
+older forward line has taken its words of ``fold2`` to ``fold4`` before a
+younger line takes any. The flag after a first beat does not see the
+``fold3`` word that the second beat of an inverse 32- or 64-point line
+takes, so that beat is held while the ``fold3`` slot at the pointer is
+taken. ``in_ready`` is the flag with three more terms, all registers: it is
+0 during the zero beats of a forward line, during that ``fold3`` hold, and
+for a first beat while the control's line queue is full (section 4.2.3).
+
 Between lines the flag can wait for a file that the next line does not
 write. After a forward 64-point line, ``fold2`` is full until its pass B
 (section 6). Two 4-point lines waiting in the beat file hold off a longer
@@ -694,8 +737,11 @@ first half of a two-half phase (A1 of a forward 64-point line with more than
 DCT-VIII line with more than 16 outputs) reads its words without freeing
 them, and the second half frees them. No port selects among more than the
 eight words of ``top``. The coefficient table rows of each phase are ordered
-to match this read order, so that the table's row map changes and its size
-does not.
+to match this read order. The rows are built from the pass program and number
+407 against release 1.0's 263, because a forward DCT-II pass and an inverse
+one no longer read their shared odd-part matrix in the same operand and
+output order. DCT-VIII lines read the DST-VII rows, except forward
+8-point lines (section 4.2.3).
 
 Every operand lane and core lane whose input index k is ``n_in`` or more
 reads zero, by a mask that the phase program gives with each read. A lane
@@ -738,10 +784,23 @@ lane k, and in an inverse step the four sums sit on lanes 0 to 3 and the
 four differences on lanes 4 to 7 in reverse order. Two rotators turn lanes
 0 to 3 and 4 to 7 by the rotations of the two beats (zero in a forward
 step), and bank 4h + k takes lane k of one of the rotators. The 4-point
-stage writes through the first rotator. The core enters accumulators 12 to
-15 with its lanes 1 and 2 swapped for 8- and 64-point lines, because its
-results there have the values 0, 2, 1 and 3. A result at a position of
-``n_out`` or more is not written.
+stage writes through the first rotator. The core of a forward 8- or
+64-point line enters accumulators 12 to 15 with its lanes 1 and 2 swapped,
+because its results there have the values 0, 2, 1 and 3, and the step
+undoes the swap only in the pass that holds that core. An inverse core is
+the even part of its line and enters in natural order. A result at a
+position of ``n_out`` or more is not written.
+
+Inverse DST-VII and DCT-VIII steps use the pairing path with a zero even
+part. Each group holds one beat in natural order, which the step writes
+on its sum side through the first rotator, with the difference side
+masked. A DCT-VIII inverse line reads the DST-VII inverse rows negated at
+even inputs and starts from the negative rounding offset, so its
+accumulators hold the negated sums of the reversed line. The step then
+writes them on the difference side, which negates and reverses them, with
+the sum side masked. Forward DCT-VIII lines of 16 and 32 points read the
+DST-VII forward rows from the far end and negate their odd outputs through
+the sign inputs of each group's table.
 
 Each line reserves ``n_out`` / 4 beats and one entry of the line queue, in
 line order, at the last issue cycle of its first pass that writes the
@@ -768,7 +827,8 @@ beats 0 to 3, and every other line commits all its beats with its last
 pass. A 4-point line commits its beat at the edge that writes it.
 ``out_valid`` is a register, set when the commit pointer is ahead of the
 read pointer after the edge, so no select over beats lies in its path. A
-line's tag, beat count and size sit in a queue of eight lines.
+line's tag, beat count and one size bit (32 points or more) sit in a queue
+of eight lines.
 
 Lines start in line order. A longer line starts with its first issue and a
 4-point line when it enters the 4-point stage, and no line starts before
@@ -776,6 +836,21 @@ every earlier line has started. A longer line that is ready therefore waits
 behind an earlier 4-point line that waits for the store. With a 32-point
 forward line A, a 4-point line P and a 32-point forward line B back to back,
 A issues in cycles 0 to 20, P starts at 27 and B issues from 28.
+
+The control takes each line's command from the input port at its first
+beat into a queue of eight lines, and the line store reports each line
+loaded at its last beat and each forward line folded when its core word is
+written. A line starts when it is loaded, and a forward line's lower folds
+and core are read only once it is folded. Two kinds of line may start while
+they are still entering: a DST-VII or DCT-VIII line, and a forward 32- or
+64-point line with N inputs. Each read of such a line waits until the beat
+that writes its word has entered, beat w for word w of a matrix line and the
+pairing beat N / 8 + k for the k-th fold-1 word that a forward line reads.
+A forward 64-point line with 32 kept outputs takes 45 cycles with this
+start and took 55 when it waited for its last beat. The queue of eight
+lines holds only behind a 4-point line that waits for the store, with
+eight lines of one ``top`` word each after it. A full queue then holds off
+the next first beat.
 
 A 4-point line starts at cycle t only when every earlier line has started
 and issued its last cycle, the core is not started in that cycle, a beat
@@ -803,36 +878,45 @@ or any part of the array holds a line.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The even part of an inverse DCT-II stays at full precision until the odd
-part that pairs with it is done. It is kept in an E8 register of eight
-values and two rings of four words, one for sums and one for differences,
-each word holding four values of 27 bits (1,080 registers). Every word has
-one write source, the sum lanes or the difference lanes of the step, and is
-read only at the head of its ring.
+part that pairs with it is done. It is kept in two rings of four words, one
+for sums and one for differences, each word holding four values of 27 bits
+(864 registers). Every word has one write source, the sum lanes or the
+difference lanes of the step, and is read only at the head of its ring.
 
 In the first pass of an inverse DCT-II of 16 points or more, step 0 forms
-E8 from the core and the lowest fold and writes it into the E8 register at
-the end of its read cycle, edge L + 5. Steps 1 and 2 read it in cycles
-L + 5 and L + 6, after it is written, so no bypass is needed. Later steps
-write E16 and E32 into the rings and read them in the order in which they
-were written. The coefficient rows of each inverse pass put into the group
-of step k the odd outputs that pair with the ring head that step k reads,
-with the difference words in reverse lane order.
+E8 from the core and the lowest fold and writes it into the rings at the
+end of its read cycle, edge L + 5, its sums as the first word of the sum
+ring and its differences as the first word of the difference ring. Steps 1
+and 2 read these two words at the heads in cycles L + 5 and L + 6, after
+they are written, so no bypass is needed, and write E16 behind them. Later
+steps read the rings in the order in which they were written. This takes
+the place of a separate E8 register, which a trial synthesis measured at
+356 cells more, and keeps every cycle figure of the unit test.
+
+A sum word holds four even values in natural order and a difference word
+four in reverse order. A step that writes the rings pairs its even word
+with the odd part in the same order, so its sums go on in the word's order
+and its differences reversed. A step that writes outputs negates the odd
+part of a reversed word, so that its sums land in one beat in natural
+order and its differences in the mirror beat. The coefficient rows of each
+inverse pass put these odd values into the group of the step that reads
+the matching word.
 
 =================  ===============================================  =================================================
 Line               Written                                          Read
 =================  ===============================================  =================================================
 8-point inverse    not used, the core pairs directly in step 0
-16-point inverse   E8 register, step 0 of pass A                    steps 1 and 2 of pass A
-32-point inverse   E8 register, then E16 in steps 1 and 2 of A      E16, steps 0 to 3 of pass B
-64-point inverse   E8, E16 in pass A, E32 in pass B                 E16 in pass B, E32 in passes C1 (sums), C2 (differences)
+16-point inverse   E8, step 0 of pass A                             E8, steps 1 and 2 of pass A
+32-point inverse   E8, then E16 in steps 1 and 2 of A               E8 in A, E16 in steps 0 to 3 of pass B
+64-point inverse   E8, E16 in pass A, E32 in pass B                 E8 in A, E16 in B, E32 in C1 (sums), C2 (differences)
 =================  ===============================================  =================================================
 
-A pass B step of a 64-point line reads an E16 word at the head of a ring and
-writes two E32 words to the tails, so each ring holds at most four words.
-The spacing rule of section 4.2.1 puts every read in a cycle after the edge
-of the write that it needs. Steps run strictly in order, so the next line's
-pass A writes the E8 register and the rings only after the last step of the
-previous line has read them.
+Each ring holds at most three words in pass A. A pass B step of a 64-point
+line reads an E16 word at the head of a ring and writes two E32 words to the
+tails, so each ring holds at most four words. The spacing rule of section
+4.2.1 puts every read in a cycle after the edge of the write that it needs.
+Steps run strictly in order, so the next line's pass A writes the rings
+only after the last step of the previous line has read them.
 
 4.2.5 Cycle tables
 ~~~~~~~~~~~~~~~~~~
@@ -905,21 +989,24 @@ at 28 to 35 and its fold 1 starts at 33 (section 4.2.2).
 4.2.6 Modules
 ~~~~~~~~~~~~~
 
-The array is split as follows, one module per file.
+The array is split as follows, one module per file. The pass program, its
+phases, steps, row numbers and output positions, is a package that the
+control and the coefficient table both build their constants from.
 
 ========================  ==================================================================  =======================================
 Module                    Content                                                             Release 1.0
 ========================  ==================================================================  =======================================
 ``transform_array``       top, clock gate, multiplier groups, accumulators, pipeline          changed
-``array_control``         phase and step program, issue, step spacing, start order,           changed
-                          reservation, 4-point start
+``array_program_pkg``     pass program shared by the control and the coefficient table         new
+``array_control``         line queue, issue, file pointers, step spacing, start order,        changed
+                          reservation, 4-point start, step decode
 ``array_line_files``      input sort, word files with valid bits, beat file, operand select   replaces ``array_line_store``
                           and zero masks
 ``array_fold``            fold registers, the shared adder set of folds 2 to 4, chain         new
                           back-pressure
 ``array_output_store``    capture, step path, rotators, banks, commit, line queue, read       replaces ``array_result_ring``, ``array_drain``
-``array_even_store``      E8 register and the two even-part rings                             new
-``array_coef_table``      coefficient rows in the new read and step order                     changed row map
+``array_even_store``      the two even-part rings                                             new
+``array_coef_table``      coefficient rows in the new read and step order                     changed row map, 407 rows
 ``array_point4``          4-point stage                                                       unchanged
 ``array_round``           rounding lane                                                       unchanged
 ``booth_multiplier``      multiplier                                                          unchanged
@@ -1045,6 +1132,18 @@ redesign cannot close the budget, the best figure and what holds it stand
 in the sign-off pending list. The trial synthesis of the stores is now
 being made and decides the replanning, and stores that come out near the
 estimate above are replanned before further array RTL is written.
+
+The whole array came to 44,617 cells in trial synthesis by levels (the
+trial synthesis record, section 3), against 45,704 for release 1.0 in the
+same flow, so it is 8,617 cells over its budget and is redesigned under the
+rule above. The stores and their rounding take 5,191 cells fewer than
+release 1.0's line store, result ring and drain, and the array's own logic
+1,930 fewer. The coefficient tables take 2,777 more, because forward and
+inverse DCT-II passes no longer share rows (407 against 263). The 4-point
+stage takes 1,294 more with its RTL unchanged, which is not yet explained,
+and the control 2,036 more, for its line queue, file pointers and step
+decode. The estimate of the layout misses the clock by 43 ps on the output
+store's read path to ``out_data``, where release 1.0 misses it by 67 ps.
 
 4.2.8 Unit tests
 ~~~~~~~~~~~~~~~~

@@ -2,7 +2,9 @@
 // array_coef_table.sv   Coefficient table of one multiplier group
 // ============================================================================
 
-module array_coef_table #(
+module array_coef_table
+  import array_program_pkg::*;
+#(
   parameter int GROUP = 0
 ) (
   input  logic       clk,
@@ -86,11 +88,6 @@ module array_coef_table #(
     return dct2_magnitude(p, (4 * quarter - u - 1) / 2);
   endfunction
 
-  // odd row 2j+1 of the size-point DCT-II
-  function automatic int dct2_odd(input int size, input int j, input int n);
-    return dct2_entry((2 * j + 1) * (64 / size), n);
-  endfunction
-
   // c[k][n] of the size-point DST-VII
   function automatic int dst7_entry(input int size, input int k, input int n);
     int period;
@@ -108,56 +105,105 @@ module array_coef_table #(
   endfunction
 
   // ==========================================================================
-  // Rows: one per launch cycle, one coefficient per multiplier
+  // Rows in read and step order
   // ==========================================================================
 
-  function automatic int row_entry(input int table_row, input int m);
-    if (table_row < 64) begin
-      return dct2_odd(64, m + 16 * (table_row / 32), table_row % 32);
+  // c[k][n] of the size-point DCT-II, DST-VII and DCT-VIII
+  function automatic int dct2_coef(int log2n, int k, int n);
+    return dct2_entry(k << (6 - log2n), n);
+  endfunction
+
+  function automatic int dct8_coef(int size, int k, int n);
+    return ((k % 2 != 0) ? -1 : 1) * dst7_entry(size, k, size - 1 - n);
+  endfunction
+
+  // Forward differences of level f sit in the files as +D1[4j + c],
+  // -D2[4j + 3 - c], -D3[4j + c] and -D4[3 - c] for word j in writing
+  // order, because each lower level pairs its words in reverse lane order.
+  function automatic int forward_operand(int log2n, int level, int index);
+    int words;
+    int word;
+    int lane;
+    words = level_words(log2n, level, 1'b0, 1'b0, 0);
+    word = words - 1 - index / 4;
+    lane = index % 4;
+    case (level)
+      1, 3:    return 4 * word + lane;
+      2:       return 4 * word + 3 - lane;
+      default: return 3 - lane;
+    endcase
+  endfunction
+
+  // operand index of group g in cycle t of a phase, as the line store reads it
+  function automatic int read_index(int mode, int cycle, int group);
+    case (mode)
+      MODE_16: return cycle;
+      MODE_8:  return 2 * cycle + group / 2;
+      default: return 4 * cycle + group;
+    endcase
+  endfunction
+
+  function automatic int row_entry(int set, int pass, int phase, int cycle, int m);
+    int prog;
+    int log2n;
+    int size;
+    int mode;
+    int accumulator;
+    int index;
+    int position;
+    int input_index;
+    prog = set_prog(set);
+    log2n = prog_log2n(prog);
+    size = 1 << log2n;
+    mode = phase_mode(prog, pass, phase);
+    case (mode)
+      MODE_16: accumulator = m;
+      MODE_8:  accumulator = m % 8;
+      MODE_4:  accumulator = 8 + m % 4;
+      default: accumulator = m % 4;
+    endcase
+    index = read_index(mode, cycle, m / 4);
+
+    if (prog_inverse(prog)) begin
+      input_index = (1 << (phase_level(prog, pass, phase) - 1)) * (2 * index + 1);
+      position = inverse_index(prog, pass, accumulator);
+      if (position < 0) return 0;
+      return inverse_sign(prog, pass, accumulator) * dct2_coef(log2n, input_index, position);
     end
-    if (table_row < 80) begin
-      return dct2_odd(32, m, table_row - 64);
+
+    if (set >= SET_DST7_INVERSE && set < SET_DCT8_FORWARD_8) begin
+      return dst7_entry(size, index, matrix_inverse_position(prog, pass, accumulator));
     end
-    if (table_row < 84) begin
-      return dct2_odd(16, m % 8, 4 * (m / 8) + table_row - 80);
+
+    position = acc_position(prog, pass, accumulator);
+    if (position < 0) return 0;
+    if (prog_forward(prog)) begin
+      input_index = forward_operand(log2n, phase_level(prog, pass, phase), index);
+      return ((phase_level(prog, pass, phase) == 1) ? 1 : -1) * dct2_coef(log2n, position, input_index);
     end
-    if (table_row == 84) begin
-      return dct2_odd(8, m % 4, m / 4);
-    end
-    if (table_row < 149) begin
-      return dst7_entry(32, m + 16 * ((table_row - 85) / 32), (table_row - 85) % 32);
-    end
-    if (table_row < 165) begin
-      return dst7_entry(16, m, table_row - 149);
-    end
-    if (table_row < 169) begin
-      return dst7_entry(8, m % 8, 4 * (m / 8) + table_row - 165);
-    end
-    if (table_row < 233) begin
-      return dst7_entry(32, (table_row - 169) % 32, m + 16 * ((table_row - 169) / 32));
-    end
-    if (table_row < 249) begin
-      return dst7_entry(16, table_row - 233, m);
-    end
-    if (table_row < 253) begin
-      return dst7_entry(8, 4 * (m / 8) + table_row - 249, m % 8);
-    end
-    if (table_row < 261) begin
-      return dct2_odd(32, m % 8, 8 * (m / 8) + table_row - 253);
-    end
-    if (table_row < 263) begin
-      return dct2_odd(16, m % 4, 4 * (table_row - 261) + m / 4);
-    end
-    return 0;
+    if (set == SET_DCT8_FORWARD_8) return dct8_coef(size, position, index);
+    return dst7_entry(size, position, index);
   endfunction
 
   function automatic logic [512*32-1:0] build_table();
     logic [512*32-1:0] table_bits;
     int value;
-    for (int table_row = 0; table_row < 512; table_row++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        value = row_entry(table_row, 4 * GROUP + lane);
-        table_bits[table_row*32+lane*8 +: 8] = value[7:0];
+    int table_row;
+    for (int r = 0; r < 512; r++) begin
+      table_bits[r*32 +: 32] = '0;
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int pass = 0; pass < PASSES; pass++) begin
+        for (int phase = 0; phase < PHASES; phase++) begin
+          if (set == PROG_F64F && pass == 0) continue;
+          for (int cycle = 0; cycle < phase_rows(set_prog(set), pass, phase); cycle++) begin
+            table_row = row_base(set, pass, phase) + cycle;
+            for (int lane = 0; lane < 4; lane++) begin
+              value = row_entry(set, pass, phase, cycle, 4 * GROUP + lane);
+              table_bits[table_row*32+lane*8 +: 8] = value[7:0];
+            end
+          end
+        end
       end
     end
     return table_bits;
@@ -180,7 +226,7 @@ module array_coef_table #(
 
     booth_recoder u_recoder (
       .coef      (word[8*lane +: 8]),
-      .negate    (negate_all || (negate_odd && (lane % 2 == 1))),
+      .negate    (negate_all ^ (negate_odd && (lane % 2 == 1))),
       .digit_neg (neg),
       .digit_one (one),
       .digit_two (two)

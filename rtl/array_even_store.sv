@@ -7,7 +7,6 @@ module array_even_store (
   input  logic               rst,
 
   // step results at full precision
-  input  logic               write_e8,
   input  logic               write_rings,
   input  logic signed [26:0] sum_lanes [4],
   input  logic signed [26:0] difference_lanes [4],
@@ -15,8 +14,6 @@ module array_even_store (
   // even part of the step, one-hot, none for a forward step
   input  logic               select_sums,
   input  logic               select_differences,
-  input  logic               select_e8_low,
-  input  logic               select_e8_high,
   input  logic               select_core,
   input  logic signed [28:0] core_group [4],
   output logic signed [28:0] even [4]
@@ -25,8 +22,6 @@ module array_even_store (
   localparam int EVEN_W = 27;
   localparam int VALUE_W = 29;
 
-  logic signed [EVEN_W-1:0] e8_low [4];
-  logic signed [EVEN_W-1:0] e8_high [4];
   logic signed [EVEN_W-1:0] sum_ring [4][4];
   logic signed [EVEN_W-1:0] difference_ring [4][4];
   logic [1:0]               sum_head;
@@ -35,19 +30,11 @@ module array_even_store (
   logic [1:0]               difference_tail;
 
   // ==========================================================================
-  // E8 register
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (write_e8) begin
-      e8_low <= sum_lanes;
-      e8_high <= difference_lanes;
-    end
-  end
-
-  // ==========================================================================
   // Rings, one write source a word
   // ==========================================================================
+
+  // E8 enters the rings like E16 and E32, ahead of the words that the
+  // steps reading it write, so each ring holds at most four words.
 
   for (genvar w = 0; w < 4; w++) begin : g_word
     always_ff @(posedge clk) begin
@@ -91,8 +78,6 @@ module array_even_store (
     for (int l = 0; l < 4; l++) begin
       even[l] = ({VALUE_W{select_sums}} & VALUE_W'(sum_ring[sum_head][l]))
               | ({VALUE_W{select_differences}} & VALUE_W'(difference_ring[difference_head][l]))
-              | ({VALUE_W{select_e8_low}} & VALUE_W'(e8_low[l]))
-              | ({VALUE_W{select_e8_high}} & VALUE_W'(e8_high[l]))
               | ({VALUE_W{select_core}} & core_group[l]);
     end
   end

@@ -32,6 +32,7 @@ module array_fold (
   output logic [1:0]         file_slot,
   output logic               file_raw,
   output logic               file_flip,
+  output logic [1:0]         file_first,
   output logic signed [19:0] raw_word [4],
   output logic signed [19:0] difference [4],
   output logic               core_write,
@@ -157,6 +158,7 @@ module array_fold (
     file_slot = slot;
     file_raw = raw;
     file_flip = raw && count[level] == kept - 3'd1;
+    file_first = (count[level] == 3'd0) ? slot : base[level[0]];
     core_write = move && !raw && last_level;
   end
 

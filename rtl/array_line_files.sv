@@ -14,6 +14,9 @@ module array_line_files
   input  logic               in_last,
   input  line_cmd_t          in_cmd,
 
+  // the control's line queue is full, so no first beat is taken
+  input  logic               hold,
+
   // a line whose fold-1 words are all written, in line order, and a
   // forward DCT-II line whose lower folds and core are written too
   output logic               loaded,
@@ -67,6 +70,7 @@ module array_line_files
   logic               top_high;
   logic [2:0]         top_take;
   logic [2:0]         top_last;
+  logic [2:0]         top_first;
   logic [2:0]         pair_slot;
   logic               pair_high;
   logic               fold2_high;
@@ -155,6 +159,7 @@ module array_line_files
   logic [1:0]         chain_slot;
   logic               chain_raw;
   logic               chain_flip;
+  logic [1:0]         chain_first;
   logic signed [19:0] chain_word [4];
   logic signed [19:0] chain_difference [4];
   logic               chain_core;
@@ -191,6 +196,7 @@ module array_line_files
     .file_slot        (chain_slot),
     .file_raw         (chain_raw),
     .file_flip        (chain_flip),
+    .file_first       (chain_first),
     .raw_word         (chain_word),
     .difference       (chain_difference),
     .core_write       (chain_core),
@@ -355,7 +361,11 @@ module array_line_files
     end
   end
 
-  // core word: fold-1 sums of an 8-point line, chain sums, or inverse lanes
+  // Core word: fold-1 sums of an 8-point line, chain sums, or inverse lanes.
+  // The chain pairs lane i with lane 3 - i at every level, so the core word
+  // of a forward 16- or 64-point line comes out reversed and is written
+  // back in natural order. The chain works on the stored command's line,
+  // because a next line waits for an empty chain.
   logic               core_write;
   logic [3:0]         core_lanes;
   logic signed [19:0] core_bus [4];
@@ -377,7 +387,9 @@ module array_line_files
       end
     end
     for (int j = 0; j < 4; j++) begin
-      if (chain_core) begin
+      if (chain_core && (cmd.log2n == 3'd4 || cmd.log2n == 3'd6)) begin
+        core_bus[j] = chain_core_word[3-j];
+      end else if (chain_core) begin
         core_bus[j] = chain_core_word[j];
       end else if (core8) begin
         core_bus[j] = 20'(fold1_sum[j]);
@@ -489,7 +501,9 @@ module array_line_files
 
   // A pointer runs upward at the low end and downward at the high end. A
   // forward line flips the end after its last take, and the pointer goes to
-  // the first slot of the new end.
+  // the slot just past the line's first word in the new direction. After
+  // forward lines alone that is the first slot of the new end. After a ring
+  // line has moved the pointer, it keeps the flip off the line's own words.
   logic       top_flip;
   logic       fold2_flip;
   logic       fold3_flip;
@@ -505,8 +519,10 @@ module array_line_files
 
   always_comb begin
     top_high_next = top_high ^ top_flip;
-    if (top_flip) begin
-      top_take_next = top_high ? 3'd0 : 3'd7;
+    if (top_flip && first) begin
+      top_take_next = top_high ? top_take + 3'd1 : top_take - 3'd1;
+    end else if (top_flip) begin
+      top_take_next = top_high ? top_first + 3'd1 : top_first - 3'd1;
     end else if (top_claim) begin
       top_take_next = top_high ? top_take - 3'd1 : top_take + 3'd1;
     end else begin
@@ -515,7 +531,7 @@ module array_line_files
 
     fold2_high_next = fold2_high ^ fold2_flip;
     if (fold2_flip) begin
-      fold2_take_next = fold2_high ? 2'd0 : 2'd3;
+      fold2_take_next = fold2_high ? chain_first + 2'd1 : chain_first - 2'd1;
     end else if (fold2_claim || (chain_write[0] && chain_raw)) begin
       fold2_take_next = fold2_high ? fold2_take - 2'd1 : fold2_take + 2'd1;
     end else begin
@@ -524,7 +540,7 @@ module array_line_files
 
     fold3_high_next = fold3_high ^ fold3_flip;
     if (fold3_flip) begin
-      fold3_take_next = !fold3_high;
+      fold3_take_next = !chain_first[0];
     end else if (fold3_claim || (chain_write[1] && chain_raw)) begin
       fold3_take_next = !fold3_take;
     end else begin
@@ -571,6 +587,9 @@ module array_line_files
   always_ff @(posedge clk) begin
     if (top_claim) begin
       top_last <= top_take;
+    end
+    if (top_claim && forward && first) begin
+      top_first <= top_take;
     end
     if (top_claim && forward) begin
       pair_slot <= top_take;
@@ -702,21 +721,21 @@ module array_line_files
     end
 
     if (known_top_flip) begin
-      known_top_take = top_high ? 3'd0 : 3'd7;
+      known_top_take = top_high ? top_first + 3'd1 : top_first - 3'd1;
     end else if (known_top_claim) begin
       known_top_take = top_high ? top_take - 3'd1 : top_take + 3'd1;
     end else begin
       known_top_take = top_take;
     end
     if (fold2_flip) begin
-      known_fold2_take = fold2_high ? 2'd0 : 2'd3;
+      known_fold2_take = fold2_high ? chain_first + 2'd1 : chain_first - 2'd1;
     end else if (known_fold2_claim || (chain_write[0] && chain_raw)) begin
       known_fold2_take = fold2_high ? fold2_take - 2'd1 : fold2_take + 2'd1;
     end else begin
       known_fold2_take = fold2_take;
     end
     if (fold3_flip) begin
-      known_fold3_take = !fold3_high;
+      known_fold3_take = !chain_first[0];
     end else if (known_fold3_claim || (chain_write[1] && chain_raw)) begin
       known_fold3_take = !fold3_take;
     end else begin
@@ -787,7 +806,7 @@ module array_line_files
   end
 
   assign fold3_hold = second_beat && active && cmd.ttype == TR_DCT2 && cmd.inverse && cmd.log2n >= 3'd5 && fold3_valid[fold3_take];
-  assign in_ready = beat_ok && !zero_fill && !fold3_hold;
+  assign in_ready = beat_ok && !zero_fill && !fold3_hold && !(hold && !active);
 
   // ==========================================================================
   // Loaded lines

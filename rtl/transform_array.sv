@@ -31,42 +31,35 @@ module transform_array
 
   localparam int OPERAND_W = 20;
   localparam int PRODUCT_W = 28;
-    localparam int ACC_W     = 32;
+  localparam int ACC_W     = 32;
+  localparam int VALUE_W   = 29;
+  localparam int EVEN_W    = 27;
 
   localparam logic [1:0] MODE_16 = 2'd0;
   localparam logic [1:0] MODE_8  = 2'd1;
   localparam logic [1:0] MODE_4  = 2'd2;
   localparam logic [1:0] MODE_4L = 2'd3;
 
-  localparam logic [1:0] PASS_MERGED = 2'd0;
-
-  // pass descriptor carried down the multiplier pipeline
-  typedef struct packed {
-    logic [1:0] kind;
-    logic       half;
-    logic       line_end;
-    logic [2:0] log2n;
-    logic       inverse;
-    logic [1:0] ttype;
-    logic [6:0] n_out;
-    logic [3:0] shift;
-    logic [3:0] base;
-  } pass_desc_t;
-
   // ==========================================================================
   // Unit clock gate
   // ==========================================================================
 
+  // The gate stays open one cycle after a reset and after the array falls
+  // idle, so that the line store's registered in_ready is set before the
+  // next first beat arrives.
   logic gclk;
   logic gate_enable;
-  logic input_busy;
   logic control_busy;
   logic pipe_busy;
   logic point4_busy;
-  logic drain_busy;
-  logic ring_busy;
+  logic store_busy;
+  logic busy_hold;
 
-  assign gate_enable = rst || in_valid || input_busy || control_busy || pipe_busy || point4_busy || drain_busy || ring_busy;
+  assign gate_enable = rst || in_valid || control_busy || pipe_busy || point4_busy || store_busy || busy_hold;
+
+  always_ff @(posedge gclk) begin
+    busy_hold <= rst || control_busy || pipe_busy || point4_busy || store_busy;
+  end
 
   clock_gate u_cg (
     .clk         (clk),
@@ -79,167 +72,153 @@ module transform_array
   // Line store
   // ==========================================================================
 
-  logic                        x_full;
-  line_cmd_t                   x_cmd;
-  logic                        x_half;
-  logic                        x_wide;
-  logic [6:0]                  x_count;
-  logic                        take_long;
-  logic                        take_line4;
-  logic                        compute_active;
-  logic                        compute_half;
-  logic                        compute_wide;
-  logic                        read_half;
-  logic [5:0]                  read_entry [4];
+  logic                        loaded;
+  logic                        folded;
+  logic                        queue_hold;
+  logic                        read_valid;
+  logic [1:0]                  read_file;
+  logic [2:0]                  read_slot;
+  logic [1:0]                  read_mode;
+  logic [1:0]                  read_cycle;
+  logic                        read_free;
   logic [3:0]                  read_mask;
-  logic [5:0]                  core_entry [4];
+  logic signed [OPERAND_W-1:0] operand [4];
+  logic                        core_read;
   logic [3:0]                  core_mask;
-  logic signed [OPERAND_W-1:0] store_operand [4];
-  logic signed [OPERAND_W-1:0] store_core [4];
-  logic signed [OPERAND_W-1:0] store_line4 [4];
+  logic signed [OPERAND_W-1:0] core_x [4];
+  logic                        line4_take;
+  line_cmd_t                   line4_cmd;
+  logic signed [OPERAND_W-1:0] line4_x [4];
 
-  // select stage, read by the store
-  logic                        sel_valid;
-  logic [8:0]                  sel_row [4];
-  logic [3:0]                  sel_negate_odd;
-  logic [3:0]                  sel_negate_all;
-  logic [1:0]                  sel_mode;
-  logic                        sel_core;
-  logic                        sel_inverse;
-  logic                        sel_half;
-  logic [5:0]                  sel_entry [4];
-  logic [3:0]                  sel_mask;
-  logic [5:0]                  sel_core_entry [4];
-  logic [3:0]                  sel_core_mask;
-
-  array_line_store u_store (
-    .clk            (gclk),
-    .rst            (rst),
-    .in_valid       (in_valid),
-    .in_ready       (in_ready),
-    .in_data        (in_data),
-    .in_last        (in_last),
-    .in_cmd         (in_cmd),
-    .take           (take_long || take_line4),
-    .take_line4     (take_line4),
-    .loaded         (x_full),
-    .cmd            (x_cmd),
-    .half           (x_half),
-    .wide           (x_wide),
-    .count          (x_count),
-    .compute_active (compute_active),
-    .compute_half   (compute_half),
-    .compute_wide   (compute_wide),
-    .read_half      (sel_half),
-    .read_entry     (sel_entry),
-    .read_mask      (sel_mask),
-    .core_entry     (sel_core_entry),
-    .core_mask      (sel_core_mask),
-    .operand        (store_operand),
-    .core           (store_core),
-    .line4          (store_line4),
-    .busy           (input_busy)
+  // The control queues each command from the port at the line's first
+  // beat, so the loaded command is left open.
+  array_line_files u_files (
+    .clk        (gclk),
+    .rst        (rst),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_last    (in_last),
+    .in_cmd     (in_cmd),
+    .hold       (queue_hold),
+    .loaded     (loaded),
+    .loaded_cmd (),
+    .folded     (folded),
+    .read_valid (read_valid),
+    .read_file  (read_file),
+    .read_slot  (read_slot),
+    .read_mode  (read_mode),
+    .read_cycle (read_cycle),
+    .read_free  (read_free),
+    .read_mask  (read_mask),
+    .operand    (operand),
+    .core_read  (core_read),
+    .core_mask  (core_mask),
+    .core       (core_x),
+    .line4_take (line4_take),
+    .line4      (line4_x)
   );
 
   // ==========================================================================
-  // Pass sequencer
+  // Control
   // ==========================================================================
 
-  logic [4:0]            ring_free;
-  logic [3:0]            ring_next;
-  logic                  lines_full;
+  logic                  sel_valid;
+  logic [8:0]            sel_row;
+  logic [3:0]            sel_negate_odd;
+  logic [3:0]            sel_negate_all;
+  logic [1:0]            sel_mode;
+  logic                  sel_first;
+  logic                  sel_core;
+  logic                  sel_inverse;
+  logic                  sel_offset;
+  logic                  sel_offset_core;
+  logic                  sel_offset_negative;
+  logic [3:0]            sel_shift;
+  logic                  capture;
+  logic                  step_valid;
+  logic [5:0]            step_source;
+  logic                  step_swap;
+  logic                  step_paired;
+  logic                  step_write;
+  logic                  step_wide;
+  logic [3:0]            step_shift;
+  logic [3:0]            step_base;
+  logic [3:0]            step_beat [4];
+  logic [4:0]            step_beats_out;
+  logic [4:0]            step_commit;
+  logic                  write_rings;
+  logic                  select_sums;
+  logic                  select_differences;
+  logic                  select_core;
+  logic [4:0]            store_free;
+  logic [3:0]            store_next;
+  logic                  queue_full;
   logic                  reserve;
   logic [4:0]            reserve_beats;
+  logic                  reserve_wide;
   logic [LINE_TAG_W-1:0] reserve_tag;
-  logic                  launch;
-  logic [8:0]            launch_row;
-  logic                  launch_negate_odd;
-  logic                  launch_negate_all;
-  logic                  launch_core;
-  logic [1:0]            launch_mode;
-  logic                  launch_inverse;
-  logic                  op_valid;
-  logic                  op_first;
-  logic                  op_last;
-  logic [1:0]            op_mode;
-  pass_desc_t            op_desc;
+  logic [3:0]            line4_entry;
 
   array_control u_control (
-    .clk              (gclk),
-    .rst              (rst),
-    .x_full           (x_full),
-    .x_cmd            (x_cmd),
-    .x_half           (x_half),
-    .x_wide           (x_wide),
-    .x_count          (x_count),
-    .take_long        (take_long),
-    .take_line4       (take_line4),
-    .compute_active   (compute_active),
-    .compute_half     (compute_half),
-    .compute_wide     (compute_wide),
-    .ring_free        (ring_free),
-    .ring_next        (ring_next),
-    .lines_full       (lines_full),
-    .reserve          (reserve),
-    .reserve_beats    (reserve_beats),
-    .reserve_tag      (reserve_tag),
-    .launch            (launch),
-    .launch_row        (launch_row),
-    .launch_negate_odd (launch_negate_odd),
-    .launch_negate_all (launch_negate_all),
-    .launch_core       (launch_core),
-    .launch_mode       (launch_mode),
-    .launch_inverse    (launch_inverse),
-    .read_half        (read_half),
-    .read_entry       (read_entry),
-    .read_mask        (read_mask),
-    .core_entry       (core_entry),
-    .core_mask        (core_mask),
-    .op_valid         (op_valid),
-    .op_first         (op_first),
-    .op_last          (op_last),
-    .op_mode          (op_mode),
-    .op_kind          (op_desc.kind),
-    .op_half          (op_desc.half),
-    .op_line_end      (op_desc.line_end),
-    .op_log2n         (op_desc.log2n),
-    .op_inverse       (op_desc.inverse),
-    .op_ttype         (op_desc.ttype),
-    .op_n_out         (op_desc.n_out),
-    .op_shift         (op_desc.shift),
-    .op_base          (op_desc.base),
-    .busy             (control_busy)
+    .clk                (gclk),
+    .rst                (rst),
+    .in_valid           (in_valid),
+    .in_ready           (in_ready),
+    .in_last            (in_last),
+    .in_cmd             (in_cmd),
+    .loaded             (loaded),
+    .folded             (folded),
+    .queue_hold         (queue_hold),
+    .read_valid         (read_valid),
+    .read_file          (read_file),
+    .read_slot          (read_slot),
+    .read_mode          (read_mode),
+    .read_cycle         (read_cycle),
+    .read_free          (read_free),
+    .read_mask          (read_mask),
+    .core_read          (core_read),
+    .core_mask          (core_mask),
+    .line4_take         (line4_take),
+    .line4_cmd          (line4_cmd),
+    .sel_valid          (sel_valid),
+    .sel_row            (sel_row),
+    .sel_negate_odd     (sel_negate_odd),
+    .sel_negate_all     (sel_negate_all),
+    .sel_mode           (sel_mode),
+    .sel_first          (sel_first),
+    .sel_core           (sel_core),
+    .sel_inverse        (sel_inverse),
+    .sel_offset         (sel_offset),
+    .sel_offset_core    (sel_offset_core),
+    .sel_offset_negative (sel_offset_negative),
+    .sel_shift          (sel_shift),
+    .capture            (capture),
+    .step_valid         (step_valid),
+    .step_source        (step_source),
+    .step_swap          (step_swap),
+    .step_paired        (step_paired),
+    .step_write         (step_write),
+    .step_wide          (step_wide),
+    .step_shift         (step_shift),
+    .step_base          (step_base),
+    .step_beat          (step_beat),
+    .step_beats_out     (step_beats_out),
+    .step_commit        (step_commit),
+    .write_rings        (write_rings),
+    .select_sums        (select_sums),
+    .select_differences (select_differences),
+    .select_core        (select_core),
+    .free               (store_free),
+    .next               (store_next),
+    .queue_full         (queue_full),
+    .reserve            (reserve),
+    .reserve_beats      (reserve_beats),
+    .reserve_wide       (reserve_wide),
+    .reserve_tag        (reserve_tag),
+    .line4_entry        (line4_entry),
+    .busy               (control_busy)
   );
-
-  // ==========================================================================
-  // Stage 1: table rows and store addresses
-  // ==========================================================================
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      sel_valid <= 1'b0;
-    end else begin
-      sel_valid <= launch;
-    end
-  end
-
-  // the row and the sign controls fan out to every product term, so each
-  // multiplier group has its own copy
-  always_ff @(posedge gclk) begin
-    for (int g = 0; g < 4; g++) begin
-      sel_row[g] <= launch_row;
-      sel_negate_odd[g] <= launch_negate_odd;
-      sel_negate_all[g] <= launch_negate_all;
-    end
-    sel_mode <= launch_mode;
-    sel_core <= launch_core;
-    sel_inverse <= launch_inverse;
-    sel_half <= read_half;
-    sel_entry <= read_entry;
-    sel_mask <= read_mask;
-    sel_core_entry <= core_entry;
-    sel_core_mask <= core_mask;
-  end
 
   // ==========================================================================
   // Stage 2: Booth digits and one operand per multiplier group
@@ -256,7 +235,7 @@ module transform_array
     ) u_table (
       .clk        (gclk),
       .enable     (sel_valid),
-      .row        (sel_row[g]),
+      .row        (sel_row),
       .negate_odd (sel_negate_odd[g]),
       .negate_all (sel_negate_all[g]),
       .digit_neg  (digit_neg[4*g +: 4]),
@@ -264,45 +243,34 @@ module transform_array
       .digit_two  (digit_two[4*g +: 4])
     );
 
-    // all four multipliers of a group take the same operand in every mode
     always_ff @(posedge gclk) begin
-      if (sel_mode == MODE_16) begin
-        group_operand[g] <= store_operand[0];
-      end else if (sel_mode == MODE_8) begin
-        group_operand[g] <= store_operand[g/2];
-      end else begin
-        group_operand[g] <= store_operand[g];
-      end
+      group_operand[g] <= operand[g];
     end
   end
 
-  logic       mid_valid;
-  logic       mid_first;
-  logic       mid_last;
-  logic [1:0] mid_mode;
-  pass_desc_t mid_desc;
+  logic        mid_valid;
+  logic        mid_first;
+  logic [1:0]  mid_mode;
+  logic        mid_offset;
+  logic        mid_offset_core;
+  logic        mid_offset_negative;
+  logic [3:0]  mid_shift;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       mid_valid <= 1'b0;
     end else begin
-      mid_valid <= op_valid;
+      mid_valid <= sel_valid;
     end
   end
 
-  // accumulators start from the rounding offset, except that the inverse
-  // DCT-II gets it once, through the core
-  logic [14:0] mid_offset;
-  logic        mid_even_from_core;
-
-  assign mid_offset = 15'd1 << (mid_desc.shift - 4'd1);
-  assign mid_even_from_core = (mid_desc.ttype == TR_DCT2) && mid_desc.inverse;
-
   always_ff @(posedge gclk) begin
-    mid_first <= op_first;
-    mid_last <= op_last;
-    mid_mode <= op_mode;
-    mid_desc <= op_desc;
+    mid_first <= sel_valid && sel_first;
+    mid_mode <= sel_mode;
+    mid_offset <= sel_offset;
+    mid_offset_core <= sel_offset_core;
+    mid_offset_negative <= sel_offset_negative;
+    mid_shift <= sel_shift;
   end
 
   // ==========================================================================
@@ -311,15 +279,16 @@ module transform_array
 
   logic                        prod_valid;
   logic                        prod_first;
-  logic                        prod_last;
   logic                        prod_16;
   logic                        prod_8;
   logic                        prod_4;
   logic                        prod_4l;
-  pass_desc_t                  prod_desc;
-  logic [14:0]                 prod_start;
-  logic [14:0]                 prod_start_core;
+  logic signed [15:0]          prod_start;
+  logic signed [15:0]          prod_start_core;
   logic signed [PRODUCT_W-1:0] product [MULTIPLIERS];
+  logic [14:0]                 mid_rounding;
+
+  assign mid_rounding = 15'd1 << (mid_shift - 4'd1);
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     logic signed [PRODUCT_W-1:0] result;
@@ -348,40 +317,41 @@ module transform_array
     end
   end
 
+  // The inverse DCT-II takes its rounding offset once, through the core. A
+  // DCT-VIII inverse line starts from the negative offset, because its
+  // sums are negated on the way out.
   always_ff @(posedge gclk) begin
     prod_first <= mid_first;
-    prod_last <= mid_last;
     prod_16 <= (mid_mode == MODE_16);
     prod_8 <= (mid_mode == MODE_8);
     prod_4 <= (mid_mode == MODE_4);
     prod_4l <= (mid_mode == MODE_4L);
-    prod_desc <= mid_desc;
-    prod_start <= mid_even_from_core ? '0 : mid_offset;
-    prod_start_core <= (mid_even_from_core && mid_desc.kind != PASS_MERGED) ? '0 : mid_offset;
+    prod_start <= !mid_offset ? '0 : mid_offset_negative ? -16'(mid_rounding) : 16'(mid_rounding);
+    prod_start_core <= !mid_offset_core ? '0 : mid_offset_negative ? -16'(mid_rounding) : 16'(mid_rounding);
   end
 
   logic               core_valid;
   logic signed [28:0] core_y [4];
   logic               line4_write;
-  logic [3:0]         line4_entry;
+  logic [3:0]         line4_write_entry;
   logic [15:0]        line4_data [4];
 
   array_point4 u_point4 (
     .clk          (gclk),
     .rst          (rst),
-    .line_start   (take_line4),
-    .line_x       (store_line4),
-    .line_ttype   (x_cmd.ttype),
-    .line_inverse (x_cmd.inverse),
-    .line_shift   (x_cmd.shift),
-    .line_entry   (ring_next),
+    .line_start   (line4_take),
+    .line_x       (line4_x),
+    .line_ttype   (line4_cmd.ttype),
+    .line_inverse (line4_cmd.inverse),
+    .line_shift   (line4_cmd.shift),
+    .line_entry   (line4_entry),
     .core_start   (sel_valid && sel_core),
-    .core_x       (store_core),
+    .core_x       (core_x),
     .core_inverse (sel_inverse),
     .core_valid   (core_valid),
     .core_y       (core_y),
     .write_en     (line4_write),
-    .write_entry  (line4_entry),
+    .write_entry  (line4_write_entry),
     .write_data   (line4_data),
     .busy         (point4_busy)
   );
@@ -391,12 +361,11 @@ module transform_array
   // ==========================================================================
 
   logic                    acc_valid;
-  logic                    acc_last;
-  pass_desc_t              acc_desc;
   logic signed [ACC_W-1:0] acc [16];
 
   // 16 outputs take one product each, 8 outputs two, 4 outputs four (in
-  // accumulators 8 to 11, or 0 to 3 beside a second 4-output level)
+  // accumulators 8 to 11, or 0 to 3 beside a second 4-output level), and
+  // the core enters accumulators 12 to 15 with the pass's first products
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 16; j++) begin
       logic signed [ACC_W-1:0] start;
@@ -435,87 +404,75 @@ module transform_array
     end
   end
 
-  always_ff @(posedge gclk) begin
-    acc_last <= prod_last;
-    acc_desc <= prod_desc;
-  end
-
-  assign pipe_busy = sel_valid || op_valid || mid_valid || prod_valid || acc_valid;
+  assign pipe_busy = sel_valid || mid_valid || prod_valid || acc_valid;
 
   // ==========================================================================
-  // Drain and result ring
+  // Output store and even-part store
   // ==========================================================================
 
-  logic [3:0]  drain_a_en;
-  logic [3:0]  drain_a_entry [4];
-  logic [15:0] drain_a_data [4];
-  logic [3:0]  b_en;
-  logic [3:0]  b_entry [4];
-  logic [15:0] b_data [4];
-  logic        commit;
-  logic [4:0]  commit_beats;
-  logic [3:0]  a_en;
-  logic [3:0]  a_entry [4];
-  logic [15:0] a_data [4];
+  logic signed [VALUE_W-1:0] even [4];
+  logic signed [VALUE_W-1:0] core_group [4];
+  logic signed [VALUE_W-1:0] pair_sum [4];
+  logic signed [VALUE_W-1:0] pair_difference [4];
+  logic signed [EVEN_W-1:0]  sum_lanes [4];
+  logic signed [EVEN_W-1:0]  difference_lanes [4];
 
-  array_drain u_drain (
-    .clk          (gclk),
-    .rst          (rst),
-    .capture      (acc_valid && acc_last),
-    .acc          (acc),
-    .kind         (acc_desc.kind),
-    .half         (acc_desc.half),
-    .line_end     (acc_desc.line_end),
-    .log2n        (acc_desc.log2n),
-    .inverse      (acc_desc.inverse),
-    .ttype        (acc_desc.ttype),
-    .n_out        (acc_desc.n_out),
-    .shift        (acc_desc.shift),
-    .base         (acc_desc.base),
-    .a_en         (drain_a_en),
-    .a_entry      (drain_a_entry),
-    .a_data       (drain_a_data),
-    .b_en         (b_en),
-    .b_entry      (b_entry),
-    .b_data       (b_data),
-    .commit       (commit),
-    .commit_beats (commit_beats),
-    .busy         (drain_busy)
+  array_output_store u_output (
+    .clk             (gclk),
+    .rst             (rst),
+    .acc             (acc),
+    .capture         (capture),
+    .step_valid      (step_valid),
+    .step_source     (step_source),
+    .step_swap       (step_swap),
+    .step_paired     (step_paired),
+    .step_write      (step_write),
+    .step_wide       (step_wide),
+    .step_shift      (step_shift),
+    .step_base       (step_base),
+    .step_beat       (step_beat),
+    .step_beats_out  (step_beats_out),
+    .step_commit     (step_commit),
+    .even            (even),
+    .core_group      (core_group),
+    .pair_sum        (pair_sum),
+    .pair_difference (pair_difference),
+    .line4_write     (line4_write),
+    .line4_entry     (line4_write_entry),
+    .line4_data      (line4_data),
+    .reserve         (reserve),
+    .reserve_beats   (reserve_beats),
+    .reserve_wide    (reserve_wide),
+    .reserve_tag     (reserve_tag),
+    .free            (store_free),
+    .next            (store_next),
+    .queue_full      (queue_full),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_data        (out_data),
+    .out_last        (out_last),
+    .out_tag         (out_tag),
+    .busy            (store_busy)
   );
 
-  // a 4-point line never meets a drain write, and its beat 0 keeps lane i in bank i
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      a_en[k] = drain_a_en[k] || line4_write;
-      a_entry[k] = line4_write ? line4_entry : drain_a_entry[k];
-      a_data[k] = line4_write ? line4_data[k] : drain_a_data[k];
+    for (int l = 0; l < 4; l++) begin
+      sum_lanes[l] = pair_sum[l][EVEN_W-1:0];
+      difference_lanes[l] = pair_difference[l][EVEN_W-1:0];
     end
   end
 
-  array_result_ring u_ring (
-    .clk           (gclk),
-    .rst           (rst),
-    .a_en          (a_en),
-    .a_entry       (a_entry),
-    .a_data        (a_data),
-    .b_en          (b_en),
-    .b_entry       (b_entry),
-    .b_data        (b_data),
-    .commit        (commit),
-    .commit_beats  (commit_beats),
-    .commit_line4  (line4_write),
-    .reserve       (reserve),
-    .reserve_beats (reserve_beats),
-    .reserve_tag   (reserve_tag),
-    .free          (ring_free),
-    .next          (ring_next),
-    .lines_full    (lines_full),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (out_data),
-    .out_last      (out_last),
-    .out_tag       (out_tag),
-    .busy          (ring_busy)
+  array_even_store u_even (
+    .clk                (gclk),
+    .rst                (rst),
+    .write_rings        (write_rings),
+    .sum_lanes          (sum_lanes),
+    .difference_lanes   (difference_lanes),
+    .select_sums        (select_sums),
+    .select_differences (select_differences),
+    .select_core        (select_core),
+    .core_group         (core_group),
+    .even               (even)
   );
 
 endmodule

@@ -56,7 +56,7 @@ functional constraints, and it reproduces release 1.0's figure.
 Unit                                     Release 1.0    Registers   Release 2
 =======================================  =============  ==========  ================
 ``transform_array``, flat                44,931         5,873       not yet built
-``transform_array``, by levels           45,704         5,873       not yet built
+``transform_array``, by levels           45,704         5,873       44,617
 ``quantizer``                            6,349          799         6,349, unchanged
 ``dequantizer``                          6,757          1,250       6,757, unchanged
 ``transpose_buffer`` (and 4 macros)      3,752          1,387       3,752, unchanged
@@ -89,23 +89,57 @@ Stream port        Release 1.0     Release 2
 
 The array by levels is shared out as follows. The own logic of
 ``transform_array`` holds the accumulators, the pipeline registers and the
-operand selection in front of the multiplier groups.
+operand selection in front of the multiplier groups. Release 2 has 6,423
+registers against 5,873.
 
 ============================================  ===========  ==============
 Part of one array                             Release 1.0  Release 2
 ============================================  ===========  ==============
-own logic (accumulators, pipeline, operands)  12,706       not yet built
-drain (``array_drain``)                       5,811        not yet built
-16 multipliers with Booth recoders            5,838        not yet built
-4-point stage (``array_point4``)              5,442        not yet built
-line store (``array_line_store``)             5,236        not yet built
-four coefficient tables                       5,007        not yet built
-result ring (``array_result_ring``)           3,611        not yet built
-rounding, 12 instances                        1,756        not yet built
-control (``array_control``)                   285          not yet built
-clock gate                                    12           not yet built
-total                                         45,704       not yet built
+own logic (accumulators, pipeline, operands)  12,706       10,776
+drain (``array_drain``)                       5,811
+result ring (``array_result_ring``)           3,611
+line store (``array_line_store``)             5,236
+line files (``array_line_files``)                          4,602
+fold chain (``array_fold``)                                304
+output store (``array_output_store``)                      3,540
+even-part store (``array_even_store``)                     1,203
+16 multipliers with Booth recoders            5,838        5,774
+4-point stage (``array_point4``)              5,442        6,736
+four coefficient tables                       5,007        7,784
+rounding, 12 instances                        1,756        1,574
+control (``array_control``)                   285          2,321
+clock gate                                    12           3
+total                                         45,704       44,617
 ============================================  ===========  ==============
+
+The release 2 array stays 8,617 cells over its budget, and its limit check
+failed as release 1.0's did::
+
+  trial_counts: transform_array 44,617 standard cells, 6,423 of them registers, and 0 macros
+  trial_counts: FAIL transform_array has 44,617 standard cells, over the limit of 36,000
+
+The stores with their rounding come to 5,191 cells fewer than the line
+store, result ring and drain, and the own logic to 1,930 fewer, but three
+parts grew. The coefficient tables hold 407 rows against 263, because
+forward and inverse DCT-II passes no longer read the odd-part rows in the
+same order. The control holds a queue of eight line commands, the replayed
+file pointers and the step decode. The 4-point stage grew by 1,294 cells
+with its RTL unchanged, and the cause is not yet known. A first build
+without the shared DCT-VIII inverse rows, the shorter line queue and the
+even part in the rings gave 47,600 cells. The build before the last, whose
+RTL differed only in names, widths and one unused register, gave 45,347,
+so single figures move by about 700 cells from run to run.
+
+Synthesis estimates the layout of each array as follows::
+
+  release 1.0  [FLOW-040] 45704 cells ... the clock of 1111 ps is missed by 67 ps
+  release 2    [FLOW-040] 44617 cells ... the clock of 1111 ps is missed by 43 ps
+
+In both the latest path runs from the read pointer of the output beats to
+``out_data``. By ideal clocks before any repair, the worst release 2 path
+runs from the core start into the 4-point stage's pre-adds (−331 ps),
+against −238 ps for release 1.0's drain. In the build before the last it
+was ``in_cmd`` into the line store's take pointer (−158 ps).
 
 3.1 Release 2 stores alone
 --------------------------
@@ -132,7 +166,8 @@ one array falls from 42,748 to about 40,700 cells, still about 4,700 over
 the budget of 36,000. Synthesis puts a clock gate on about every six
 registers (765 gates in the three stores, against about 180 in the plan).
 Moving the E8 register into the two rings of the even-part store gave
-1,729 cells (356 fewer) in a scratch run and is not yet in the plan. The
+1,729 cells (356 fewer) in a scratch run. It kept every cycle figure of the
+array's unit test and is now part of the array. The
 release 1.0 counterparts alone differ from the plan's older figures by
 −11%, −10% and +8%.
 
@@ -202,6 +237,8 @@ The runs used a build folder of their own at two threads::
   make trial-synth IMPL=build/trial/release1 THREADS=2 TRIAL_TOP=quantizer
   make trial-synth IMPL=build/trial/release1 THREADS=2 TRIAL_TOP=transform_array \
       TRIAL_LEVELS='all booth_multiplier booth_recoder array_round' TRIAL_LIMIT=36000
+  make trial-synth IMPL=build/array/impl THREADS=2 TRIAL_TOP=transform_array \
+      TRIAL_LEVELS='all booth_multiplier booth_recoder array_round' TRIAL_LIMIT=36000
   SYNTH_THREADS=2 make synth IMPL=build/trial/block THREADS=2
   make test IMPL=build/trial/test_c1 THREADS=2
 
@@ -217,6 +254,7 @@ The following were not run:
 * equivalence of the reverted ``stream_out`` cut with release 1.0 (it
   differs in the empty-queue case above), or of the block netlist
 * layout, sign-off and the netlist simulations on release 2
+* the release 2 array flat, and its equivalence with its RTL
 * trial syntheses of ``stream_in`` and ``stream_out`` alone with the
   parameters of ``u_coef_in`` and ``u_coef_out``, which the script cannot
   set (they are counted in place only)

@@ -10,14 +10,11 @@ module even_store_tb;
 
   logic               clk;
   logic               rst;
-  logic               write_e8;
   logic               write_rings;
   logic signed [26:0] sum_lanes [4];
   logic signed [26:0] difference_lanes [4];
   logic               select_sums;
   logic               select_differences;
-  logic               select_e8_low;
-  logic               select_e8_high;
   logic               select_core;
   logic signed [28:0] core_group [4];
   logic signed [28:0] even [4];
@@ -25,14 +22,11 @@ module even_store_tb;
   array_even_store dut (
     .clk                (clk),
     .rst                (rst),
-    .write_e8           (write_e8),
     .write_rings        (write_rings),
     .sum_lanes          (sum_lanes),
     .difference_lanes   (difference_lanes),
     .select_sums        (select_sums),
     .select_differences (select_differences),
-    .select_e8_low      (select_e8_low),
-    .select_e8_high     (select_e8_high),
     .select_core        (select_core),
     .core_group         (core_group),
     .even               (even)
@@ -52,8 +46,6 @@ module even_store_tb;
   int errors = 0;
   int checks = 0;
 
-  word_t e8_low;
-  word_t e8_high;
   word_t sum_queue [$];
   word_t difference_queue [$];
 
@@ -71,12 +63,9 @@ module even_store_tb;
   endfunction
 
   function automatic void idle_inputs();
-    write_e8 = 1'b0;
     write_rings = 1'b0;
     select_sums = 1'b0;
     select_differences = 1'b0;
-    select_e8_low = 1'b0;
-    select_e8_high = 1'b0;
     select_core = 1'b0;
     for (int l = 0; l < 4; l++) begin
       sum_lanes[l] = 27'($urandom);
@@ -85,8 +74,8 @@ module even_store_tb;
     end
   endfunction
 
-  // source: 0 none, 1 sum ring, 2 difference ring, 3 E8 low, 4 E8 high, 5 core
-  task automatic step(int source, bit to_e8, bit to_rings, string label);
+  // source: 0 none, 1 sum ring, 2 difference ring, 5 core
+  task automatic step(int source, bit to_rings, string label);
     word_t              sums;
     word_t              differences;
     logic signed [28:0] expected [4];
@@ -97,13 +86,10 @@ module even_store_tb;
     differences = random_word();
     sum_lanes = sums;
     difference_lanes = differences;
-    write_e8 = to_e8;
     write_rings = to_rings;
     case (source)
       1: select_sums = 1'b1;
       2: select_differences = 1'b1;
-      3: select_e8_low = 1'b1;
-      4: select_e8_high = 1'b1;
       5: select_core = 1'b1;
       default: begin
       end
@@ -113,8 +99,6 @@ module even_store_tb;
       case (source)
         1: expected[l] = 29'(sum_queue[0][l]);
         2: expected[l] = 29'(difference_queue[0][l]);
-        3: expected[l] = 29'(e8_low[l]);
-        4: expected[l] = 29'(e8_high[l]);
         5: expected[l] = core_group[l];
         default: expected[l] = '0;
       endcase
@@ -129,10 +113,6 @@ module even_store_tb;
 
     if (source == 1) void'(sum_queue.pop_front());
     if (source == 2) void'(difference_queue.pop_front());
-    if (to_e8) begin
-      e8_low = sums;
-      e8_high = differences;
-    end
     if (to_rings) begin
       sum_queue.push_back(sums);
       difference_queue.push_back(differences);
@@ -144,38 +124,39 @@ module even_store_tb;
   // Inverse DCT-II lines as the step program runs them
   // ==========================================================================
 
+  // step 0 puts E8 into the rings, and steps 1 and 2 read its two words
   task automatic line_16();
-    step(5, 1'b1, 1'b0, "16-point step 0");
-    step(3, 1'b0, 1'b0, "16-point step 1");
-    step(4, 1'b0, 1'b0, "16-point step 2");
+    step(5, 1'b1, "16-point step 0");
+    step(1, 1'b0, "16-point step 1");
+    step(2, 1'b0, "16-point step 2");
   endtask
 
   task automatic line_32();
-    step(5, 1'b1, 1'b0, "32-point A step 0");
-    step(3, 1'b0, 1'b1, "32-point A step 1");
-    step(4, 1'b0, 1'b1, "32-point A step 2");
-    if ($urandom_range(0, 1)) step(0, 1'b0, 1'b0, "gap");
-    step(1, 1'b0, 1'b0, "32-point B step 0");
-    step(1, 1'b0, 1'b0, "32-point B step 1");
-    step(2, 1'b0, 1'b0, "32-point B step 2");
-    step(2, 1'b0, 1'b0, "32-point B step 3");
+    step(5, 1'b1, "32-point A step 0");
+    step(1, 1'b1, "32-point A step 1");
+    step(2, 1'b1, "32-point A step 2");
+    if ($urandom_range(0, 1)) step(0, 1'b0, "gap");
+    step(1, 1'b0, "32-point B step 0");
+    step(1, 1'b0, "32-point B step 1");
+    step(2, 1'b0, "32-point B step 2");
+    step(2, 1'b0, "32-point B step 3");
   endtask
 
   task automatic line_64();
-    step(5, 1'b1, 1'b0, "64-point A step 0");
-    step(3, 1'b0, 1'b1, "64-point A step 1");
-    step(4, 1'b0, 1'b1, "64-point A step 2");
-    step(1, 1'b0, 1'b1, "64-point B step 0");
-    step(1, 1'b0, 1'b1, "64-point B step 1");
-    step(2, 1'b0, 1'b1, "64-point B step 2");
-    step(2, 1'b0, 1'b1, "64-point B step 3");
-    repeat ($urandom_range(0, 3)) step(0, 1'b0, 1'b0, "gap");
-    for (int s = 0; s < 4; s++) step(1, 1'b0, 1'b0, $sformatf("64-point C1 step %0d", s));
-    for (int s = 0; s < 4; s++) step(2, 1'b0, 1'b0, $sformatf("64-point C2 step %0d", s));
+    step(5, 1'b1, "64-point A step 0");
+    step(1, 1'b1, "64-point A step 1");
+    step(2, 1'b1, "64-point A step 2");
+    step(1, 1'b1, "64-point B step 0");
+    step(1, 1'b1, "64-point B step 1");
+    step(2, 1'b1, "64-point B step 2");
+    step(2, 1'b1, "64-point B step 3");
+    repeat ($urandom_range(0, 3)) step(0, 1'b0, "gap");
+    for (int s = 0; s < 4; s++) step(1, 1'b0, $sformatf("64-point C1 step %0d", s));
+    for (int s = 0; s < 4; s++) step(2, 1'b0, $sformatf("64-point C2 step %0d", s));
   endtask
 
   task automatic forward_pass();
-    repeat ($urandom_range(1, 4)) step(0, 1'b0, 1'b0, "forward step");
+    repeat ($urandom_range(1, 4)) step(0, 1'b0, "forward step");
   endtask
 
   initial begin
@@ -209,8 +190,8 @@ module even_store_tb;
     end
 
     // a reset in the middle of a line clears the ring pointers
-    step(5, 1'b1, 1'b0, "cut line A step 0");
-    step(3, 1'b0, 1'b1, "cut line A step 1");
+    step(5, 1'b1, "cut line A step 0");
+    step(1, 1'b1, "cut line A step 1");
     @(negedge clk);
     idle_inputs();
     rst = 1'b1;

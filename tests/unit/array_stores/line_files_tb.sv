@@ -52,6 +52,7 @@ module line_files_tb;
     .in_data    (in_data),
     .in_last    (in_last),
     .in_cmd     (in_cmd),
+    .hold       (1'b0),
     .loaded     (loaded),
     .loaded_cmd (loaded_cmd),
     .folded     (folded),
@@ -155,7 +156,14 @@ module line_files_tb;
       sums.push_back(sum);
     end
     if (sums.size() == 1) begin
-      line.core_word = full_entry(sums[0]);
+      // the core word of 16 and 64 points is written back in natural order
+      if (level % 2 == 1) begin
+        word_t natural;
+        for (int i = 0; i < 4; i++) natural[i] = sums[0][3 - i];
+        line.core_word = full_entry(natural);
+      end else begin
+        line.core_word = full_entry(sums[0]);
+      end
       line.has_core = 1'b1;
     end else begin
       fold(line, sums, level + 1);
@@ -378,7 +386,8 @@ module line_files_tb;
   localparam int FILE_SLOTS [4] = '{8, 4, 2, 1};
 
   // a line takes its words one after another at the pointer, a forward line
-  // reads them back from the inside out and then flips the end
+  // reads them back from the inside out and then flips the end, with the
+  // pointer just past its first word in the new direction
   task automatic read_file_words(line_t line, int f, bit forward);
     int words;
     words = line.files[f].size();
@@ -391,8 +400,9 @@ module line_files_tb;
       read_word(line, f, slot, line.files[f][c], $sformatf("fold %0d word %0d (slot %0d)", f + 1, c, slot));
     end
     if (forward && words > 0) begin
+      file_take[f] = file_high[f] ? file_take[f] + 1 : file_take[f] - 1;
+      file_take[f] = (file_take[f] + FILE_SLOTS[f]) % FILE_SLOTS[f];
       file_high[f] = !file_high[f];
-      file_take[f] = file_high[f] ? FILE_SLOTS[f] - 1 : 0;
     end else begin
       file_take[f] = file_high[f] ? file_take[f] - words : file_take[f] + words;
       file_take[f] = (file_take[f] + 4 * FILE_SLOTS[f]) % FILE_SLOTS[f];
