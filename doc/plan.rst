@@ -542,7 +542,10 @@ reaches accumulators 12 to 15 at edge F + 4, with the pass's first
 products. A pass issues first at least one cycle after the previous pass's
 last issue L, so its core lands at edge L + 5 or later, after step 0 of
 that pass has read group 3 in cycle L + 4. The later start adds no
-register. 4-point lines still go from the 4-point stage straight to the
+register. The start reaches the 4-point stage from a register of its own,
+and four copies of it select each lane of the one operand word that both
+operand ports of the stage take, so no gate and no wide fan-out lie
+between the start and the pre-adds. 4-point lines still go from the 4-point stage straight to the
 output store, so the loop of section 2.3 is unchanged.
 
 When L is the last issue cycle of a pass, its steps follow one a cycle. A
@@ -737,10 +740,41 @@ first half of a two-half phase (A1 of a forward 64-point line with more than
 DCT-VIII line with more than 16 outputs) reads its words without freeing
 them, and the second half frees them. No port selects among more than the
 eight words of ``top``. The coefficient table rows of each phase are ordered
-to match this read order. The rows are built from the pass program and number
-407 against release 1.0's 263, because a forward DCT-II pass and an inverse
-one no longer read their shared odd-part matrix in the same operand and
-output order. DCT-VIII lines read the DST-VII rows, except forward
+to match this read order, and the rows are built from the pass program.
+A forward DCT-II pass and an inverse one read their shared odd-part matrix
+in different operand and output orders, so the phases share rows as
+follows. The odd-part matrix is symmetric, so the fold-1 passes of an
+inverse 32- or 64-point line read the forward rows of the same outputs
+transposed. Input k of the inverse pass is the forward row of sample k,
+which is the forward row number with its word bits inverted, and each
+multiplier takes the coefficient of the forward lane that holds its own
+output. Fold 2 of a forward 64-point line reads the fold-1 rows of the
+32-point line in the same way. The remaining shared phases have equal rows
+up to the sign of whole multiplier groups, which the recoders' negate
+inputs give.
+
+===================================  =====================================  ======  ======  ===========
+Phase                                Rows of                                Row     Lanes   Negated
+                                                                            order           groups
+===================================  =====================================  ======  ======  ===========
+inverse 32, pass B                   forward 32, pass A                     k ^ 12  T       0 and 2
+inverse 64, pass B                   forward 32, pass A                     k ^ 12  T       none
+inverse 64, pass C1                  forward 64 (K ≤ 32), pass A            k ^ 28  T       0 and 2
+inverse 64, pass C2                  forward 64 (K > 32), pass A2           k ^ 28  U       1 and 3
+forward 64 (K > 32), pass B          forward 32, pass A                     k ^ 3   F       all
+forward 64 (K > 32), pass A1         forward 64 (K ≤ 32), pass A            k       direct  none
+forward 64 (K > 32), fold 4          forward 64 (K ≤ 32), fold 4            k       direct  none
+inverse 16, 32 and 64, first phase   inverse 8, pass A                      k       direct  none
+inverse 32 and 64, second phase      inverse 16, second phase               k       direct  1 and 3
+===================================  =====================================  ======  ======  ===========
+
+The control registers the lane order (direct, T, U or F) with the row, and
+the table selects each multiplier's coefficient from a fixed lane of the
+row under it, a 4:1 select on 8 bits a multiplier. The table holds 283 rows
+against release 1.0's 263, of which 111 are DCT-II rows and 172 DST-VII
+and DCT-VIII rows. A check at the start of every simulation rebuilds each
+phase's coefficients through its row order, lane order and signs and fails
+on any difference. DCT-VIII lines read the DST-VII rows, except forward
 8-point lines (section 4.2.3).
 
 Every operand lane and core lane whose input index k is ``n_in`` or more
@@ -784,7 +818,9 @@ lane k, and in an inverse step the four sums sit on lanes 0 to 3 and the
 four differences on lanes 4 to 7 in reverse order. Two rotators turn lanes
 0 to 3 and 4 to 7 by the rotations of the two beats (zero in a forward
 step), and bank 4h + k takes lane k of one of the rotators. The 4-point
-stage writes through the first rotator. The core of a forward 8- or
+beat has rotation zero and joins at the last select in front of the banks,
+whose select is formed from registers, so the path from the 4-point
+rounding meets one select before the banks. The core of a forward 8- or
 64-point line enters accumulators 12 to 15 with its lanes 1 and 2 swapped,
 because its results there have the values 0, 2, 1 and 3, and the step
 undoes the swap only in the pass that holds that core. An inverse core is
@@ -826,7 +862,10 @@ edge of the pass's last step. Pass C1 of an inverse 64-point line commits
 beats 0 to 3, and every other line commits all its beats with its last
 pass. A 4-point line commits its beat at the edge that writes it.
 ``out_valid`` is a register, set when the commit pointer is ahead of the
-read pointer after the edge, so no select over beats lies in its path. A
+read pointer after the edge, so no select over beats lies in its path. The
+read beat is also kept as a one-hot register of 16 bits beside the read
+pointer, so that no pointer decode lies between a register and
+``out_data``. A
 line's tag, beat count and one size bit (32 points or more) sit in a queue
 of eight lines.
 
@@ -1006,7 +1045,8 @@ Module                    Content                                               
                           back-pressure
 ``array_output_store``    capture, step path, rotators, banks, commit, line queue, read       replaces ``array_result_ring``, ``array_drain``
 ``array_even_store``      the two even-part rings                                             new
-``array_coef_table``      coefficient rows in the new read and step order                     changed row map, 407 rows
+``array_coef_table``      coefficient rows of the 16 multipliers, shared rows in four lane    one table, 283 rows
+                          orders
 ``array_point4``          4-point stage                                                       unchanged
 ``array_round``           rounding lane                                                       unchanged
 ``booth_multiplier``      multiplier                                                          unchanged
@@ -1133,17 +1173,35 @@ in the sign-off pending list. The trial synthesis of the stores is now
 being made and decides the replanning, and stores that come out near the
 estimate above are replanned before further array RTL is written.
 
-The whole array came to 44,617 cells in trial synthesis by levels (the
-trial synthesis record, section 3), against 45,704 for release 1.0 in the
-same flow, so it is 8,617 cells over its budget and is redesigned under the
-rule above. The stores and their rounding take 5,191 cells fewer than
-release 1.0's line store, result ring and drain, and the array's own logic
-1,930 fewer. The coefficient tables take 2,777 more, because forward and
-inverse DCT-II passes no longer share rows (407 against 263). The 4-point
-stage takes 1,294 more with its RTL unchanged, which is not yet explained,
-and the control 2,036 more, for its line queue, file pointers and step
-decode. The estimate of the layout misses the clock by 43 ps on the output
-store's read path to ``out_data``, where release 1.0 misses it by 67 ps.
+The whole array came to 44,617 cells in trial synthesis by levels in its
+first round (the trial synthesis record, section 3), against 45,704 for
+release 1.0 in the same flow. The coefficient tables then took 2,777 cells
+more than release 1.0's, because forward and inverse DCT-II passes no
+longer shared rows (407 against 263), the control 2,036 more, and the
+4-point stage 1,294 more with its RTL unchanged.
+
+A second round (the trial synthesis record, section 3.2) brought the array
+to 42,024 cells with the same function, ports and cycle figures, so it is
+6,024 cells over its budget. The mean of three synthesis seeds fell from
+44,891 to 42,030. The coefficient table came to 5,544 cells with 283 shared
+rows (section 4.2.2). The control came to 2,236, with each phase's length
+found by a compare of the next operand with ``n_in``. Its line queue of
+eight commands (about 460 cells) stays, because its depth sets when
+``in_ready`` falls. The core start reaches the 4-point stage from registers
+of its own (section 4.2.1), which took its path into the pre-adds from
+−331 ps to about −74 ps, but the stage still takes 6,620 cells against
+release 1.0's 5,442. Part of that growth follows from the path of its
+rounding into the output banks, which the t + 3 write fixes, and the rest
+is not explained. The estimate of the layout now meets the clock with
+21 ps to spare, with the read beat kept one-hot (section 4.2.3).
+
+The same RTL synthesized at a clock of 2,000 ps takes 36,871 cells, so
+about 5,150 cells are spent on the clock of 1,111 ps, most of them in the
+4-point stage (2,031), the accumulators and pipeline (1,340), the
+multipliers (626) and the line files (517). Even without that cost the
+array is 871 cells over the budget, which the storage that must stay
+(6,445 registers), the 172 DST-VII and DCT-VIII rows of the table, the
+multipliers and the accumulators' adders hold.
 
 4.2.8 Unit tests
 ~~~~~~~~~~~~~~~~

@@ -1,20 +1,19 @@
 // ============================================================================
-// array_coef_table.sv   Coefficient table of one multiplier group
+// array_coef_table.sv   Coefficient rows of the 16 multipliers
 // ============================================================================
 
 module array_coef_table
   import array_program_pkg::*;
-#(
-  parameter int GROUP = 0
-) (
+(
   input  logic       clk,
   input  logic       enable,
   input  logic [8:0] row,
-  input  logic       negate_odd,
-  input  logic       negate_all,
-  output logic [3:0] digit_neg [4],
-  output logic [3:0] digit_one [4],
-  output logic [3:0] digit_two [4]
+  input  logic [1:0] lanes,
+  input  logic [3:0] negate_odd,
+  input  logic [3:0] negate_all,
+  output logic [3:0] digit_neg [16],
+  output logic [3:0] digit_one [16],
+  output logic [3:0] digit_two [16]
 );
 
   // ==========================================================================
@@ -185,22 +184,23 @@ module array_coef_table
     return dst7_entry(size, position, index);
   endfunction
 
-  function automatic logic [512*32-1:0] build_table();
-    logic [512*32-1:0] table_bits;
+  localparam int ROWS = 512;
+
+  // rows of the phases that own them, one coefficient per multiplier
+  function automatic logic [ROWS*128-1:0] build_table();
+    logic [ROWS*128-1:0] table_bits;
     int value;
     int table_row;
-    for (int r = 0; r < 512; r++) begin
-      table_bits[r*32 +: 32] = '0;
-    end
+    table_bits = '0;
     for (int set = 0; set < SETS; set++) begin
       for (int pass = 0; pass < PASSES; pass++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
-          if (set == PROG_F64F && pass == 0) continue;
+          if (row_owner(set, pass, phase) != phase_id(set, pass, phase)) continue;
           for (int cycle = 0; cycle < phase_rows(set_prog(set), pass, phase); cycle++) begin
             table_row = row_base(set, pass, phase) + cycle;
-            for (int lane = 0; lane < 4; lane++) begin
-              value = row_entry(set, pass, phase, cycle, 4 * GROUP + lane);
-              table_bits[table_row*32+lane*8 +: 8] = value[7:0];
+            for (int m = 0; m < 16; m++) begin
+              value = row_entry(set, pass, phase, cycle, m);
+              table_bits[table_row*128+m*8 +: 8] = value[7:0];
             end
           end
         end
@@ -209,24 +209,81 @@ module array_coef_table
     return table_bits;
   endfunction
 
-  localparam logic [512*32-1:0] TABLE = build_table();
+  localparam logic [ROWS*128-1:0] TABLE = build_table();
+
+  // Every phase, shared or not, must read its own coefficients through its
+  // row order, lane order and group signs.
+  function automatic int count_faults();
+    int faults;
+    int table_row;
+    int value;
+    int wanted;
+    logic [3:0] negate;
+    faults = 0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int pass = 0; pass < PASSES; pass++) begin
+        for (int phase = 0; phase < PHASES; phase++) begin
+          negate = row_negate(set, pass, phase);
+          for (int cycle = 0; cycle < phase_rows(set_prog(set), pass, phase); cycle++) begin
+            table_row = row_base(set, pass, phase) + (cycle ^ row_order(set, pass));
+            for (int m = 0; m < 16; m++) begin
+              value = $signed(TABLE[table_row*128+owner_lane(row_lanes(set, pass), m)*8 +: 8]);
+              wanted = row_entry(set, pass, phase, cycle, m);
+              if ((negate[m/4] ? -value : value) != wanted) faults++;
+            end
+          end
+        end
+      end
+    end
+    return faults;
+  endfunction
+
+  localparam int FAULTS = count_faults();
+
+  initial assert (FAULTS == 0);
+
+  function automatic logic [16*4*3-1:0] build_lane_sources();
+    logic [16*4*3-1:0] sources;
+    for (int lanes = 0; lanes < 3; lanes++) begin
+      for (int m = 0; m < 16; m++) begin
+        sources[(lanes * 16 + m) * 4 +: 4] = 4'(owner_lane(lanes + 1, m));
+      end
+    end
+    return sources;
+  endfunction
+
+  localparam logic [16*4*3-1:0] LANE_SOURCES = build_lane_sources();
 
   // ==========================================================================
-  // Lookup and Booth digits, registered for the group's four multipliers
+  // Lookup, lane order and Booth digits, registered for the multipliers
   // ==========================================================================
 
-  logic [31:0] word;
+  logic [127:0] word;
 
-  assign word = TABLE[row*32 +: 32];
+  assign word = TABLE[row*128 +: 128];
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar m = 0; m < 16; m++) begin : g_lane
+    localparam int TRANSPOSED = LANE_SOURCES[m*4 +: 4];
+    localparam int UPPER      = LANE_SOURCES[(16 + m)*4 +: 4];
+    localparam int FOLD2      = LANE_SOURCES[(32 + m)*4 +: 4];
+
+    logic [7:0] coef;
     logic [3:0] neg;
     logic [3:0] one;
     logic [3:0] two;
 
+    always_comb begin
+      case (lanes)
+        2'(LANES_TRANSPOSED): coef = word[8*TRANSPOSED +: 8];
+        2'(LANES_UPPER):      coef = word[8*UPPER +: 8];
+        2'(LANES_FOLD2):      coef = word[8*FOLD2 +: 8];
+        default:              coef = word[8*m +: 8];
+      endcase
+    end
+
     booth_recoder u_recoder (
-      .coef      (word[8*lane +: 8]),
-      .negate    (negate_all ^ (negate_odd && (lane % 2 == 1))),
+      .coef      (coef),
+      .negate    (negate_all[m/4] ^ (negate_odd[m/4] && (m % 2 == 1))),
       .digit_neg (neg),
       .digit_one (one),
       .digit_two (two)
@@ -234,9 +291,9 @@ module array_coef_table
 
     // without an operation the digits are zero, so the accumulators add nothing
     always_ff @(posedge clk) begin
-      digit_neg[lane] <= enable ? neg : 4'b0000;
-      digit_one[lane] <= enable ? one : 4'b0000;
-      digit_two[lane] <= enable ? two : 4'b0000;
+      digit_neg[m] <= enable ? neg : 4'b0000;
+      digit_one[m] <= enable ? one : 4'b0000;
+      digit_two[m] <= enable ? two : 4'b0000;
     end
   end
 

@@ -34,11 +34,13 @@ module array_control
   // multiplier pipeline, one cycle after issue
   output logic                  sel_valid,
   output logic [8:0]            sel_row,
+  output logic [1:0]            sel_lanes,
   output logic [3:0]            sel_negate_odd,
   output logic [3:0]            sel_negate_all,
   output logic [1:0]            sel_mode,
   output logic                  sel_first,
   output logic                  sel_core,
+  output logic [3:0]            sel_core_lane,
   output logic                  sel_inverse,
   output logic                  sel_offset,
   output logic                  sel_offset_core,
@@ -80,17 +82,19 @@ module array_control
   // Constant tables of the program
   // ==========================================================================
 
-  function automatic logic [SETS*PASSES*PHASES*9-1:0] build_row_bases();
-    logic [SETS*PASSES*PHASES*9-1:0] bases;
-    bases = '0;
+  // first row, row order, lane order and negated groups of each phase
+  function automatic logic [SETS*PASSES*PHASES*20-1:0] build_rows();
+    logic [SETS*PASSES*PHASES*20-1:0] rows;
+    rows = '0;
     for (int set = 0; set < SETS; set++) begin
       for (int pass = 0; pass < PASSES; pass++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
-          bases[((set * PASSES + pass) * PHASES + phase) * 9 +: 9] = 9'(row_base(set, pass, phase));
+          rows[phase_id(set, pass, phase) * 20 +: 20] = {9'(row_base(set, pass, phase)), 5'(row_order(set, pass)),
+                                                        2'(row_lanes(set, pass)), row_negate(set, pass, phase)};
         end
       end
     end
-    return bases;
+    return rows;
   endfunction
 
   // beat of each step lane of a forward or matrix pass, group 3 after the core swap
@@ -114,15 +118,17 @@ module array_control
     return beats;
   endfunction
 
-  // phase modes and levels, and the groups that each pass fills
-  function automatic logic [PROGS*PASSES*PHASES*4-1:0] build_phases();
-    logic [PROGS*PASSES*PHASES*4-1:0] phases;
+  // phase modes, levels and last cycles at full length, and the groups
+  // that each pass fills
+  function automatic logic [PROGS*PASSES*PHASES*9-1:0] build_phases();
+    logic [PROGS*PASSES*PHASES*9-1:0] phases;
     phases = '0;
     for (int prog = 0; prog < PROGS; prog++) begin
       for (int pass = 0; pass < pass_count(prog); pass++) begin
         for (int phase = 0; phase < phase_count(prog, pass); phase++) begin
-          phases[((prog * PASSES + pass) * PHASES + phase) * 4 +: 4] =
-            {2'(phase_mode(prog, pass, phase)), 2'(phase_level(prog, pass, phase) - 1)};
+          phases[((prog * PASSES + pass) * PHASES + phase) * 9 +: 9] =
+            {2'(phase_mode(prog, pass, phase)), 2'(phase_level(prog, pass, phase) - 1),
+             5'(phase_rows(prog, pass, phase) - 1)};
         end
       end
     end
@@ -170,11 +176,11 @@ module array_control
     return last;
   endfunction
 
-  localparam logic [SETS*PASSES*PHASES*9-1:0]  ROW_BASES  = build_row_bases();
+  localparam logic [SETS*PASSES*PHASES*20-1:0] ROWS       = build_rows();
   localparam logic [PROGS*PASSES*5-1:0]        PASS_INFO  = build_passes();
   localparam logic [PROGS*2-1:0]               LAST_PASS  = build_last_passes();
   localparam logic [PROGS*PASSES*4*16-1:0]     STEP_BEATS = build_step_beats();
-  localparam logic [PROGS*PASSES*PHASES*4-1:0] PHASE_INFO = build_phases();
+  localparam logic [PROGS*PASSES*PHASES*9-1:0] PHASE_INFO = build_phases();
   localparam logic [PROGS*PASSES*4-1:0]        GROUPS     = build_groups();
 
   localparam int QUEUE_LINES = 8;
@@ -346,14 +352,15 @@ module array_control
   logic       line_fold3_base;
 
   // phase of this cycle
-  logic [3:0] phase_info;
+  logic [8:0] phase_info;
   logic [4:0] pass_info;
   logic [1:0] mode;
   logic [1:0] level;
   logic [1:0] pass_last;
   logic       phase_last;
-  logic [6:0] inputs;
-  logic [6:0] cycles;
+  logic [4:0] last_row;
+  logic [6:0] next_index;
+  logic       cycle_late;
   logic       cycle_last;
   logic       pass_end;
   logic       line_end;
@@ -363,9 +370,10 @@ module array_control
   logic       frees;
   logic       reserving;
 
-  assign phase_info = PHASE_INFO[((int'(prog) * PASSES + int'(pass)) * PHASES + int'(phase)) * 4 +: 4];
-  assign mode = phase_info[3:2];
-  assign level = phase_info[1:0];
+  assign phase_info = PHASE_INFO[((int'(prog) * PASSES + int'(pass)) * PHASES + int'(phase)) * 9 +: 9];
+  assign mode = phase_info[8:7];
+  assign level = phase_info[6:5];
+  assign last_row = phase_info[4:0];
   assign groups = GROUPS[(int'(prog) * PASSES + int'(pass)) * 4 +: 4];
   assign pass_info = PASS_INFO[(int'(prog) * PASSES + int'(pass)) * 5 +: 5];
 
@@ -377,22 +385,21 @@ module array_control
     reserving = pass_info[3];
     frees = two_halves ? pass_info[1] : pass_info[2];
 
-    // a phase reads the inputs of its level below n_in, at least one cycle
-    if (matrix) begin
-      inputs = line.n_in;
-    end else if (inverse) begin
-      inputs = ((line.n_in + (7'd1 << level) - 7'd1) >> level) >> 1;
-    end else begin
-      inputs = size >> (3'(level) + 3'd1);
-    end
+    // A phase ends at its full length, or before a cycle whose first
+    // operand would lie at n_in or beyond, so it takes at least one cycle.
     case (mode)
-      2'(MODE_16): cycles = inputs;
-      2'(MODE_8):  cycles = (inputs + 7'd1) >> 1;
-      default:     cycles = (inputs + 7'd3) >> 2;
+      2'(MODE_16): next_index = 7'(cycle) + 7'd1;
+      2'(MODE_8):  next_index = (7'(cycle) + 7'd1) << 1;
+      default:     next_index = (7'(cycle) + 7'd1) << 2;
     endcase
-    if (cycles == 7'd0) cycles = 7'd1;
-
-    cycle_last = (7'(cycle) == cycles - 7'd1);
+    if (matrix) begin
+      cycle_late = next_index >= line.n_in;
+    end else if (inverse) begin
+      cycle_late = (((10'(next_index) << 1) + 10'd1) << level) >= 10'(line.n_in);
+    end else begin
+      cycle_late = 1'b0;
+    end
+    cycle_last = (cycle == {1'b0, last_row}) || cycle_late;
     pass_end = cycle_last && phase_last;
     line_end = pass_end && (pass == pass_last);
 
@@ -659,44 +666,58 @@ module array_control
   // odd outputs sit on lanes 1 and 3 or on lanes 0 and 2 by the beat's
   // rotation. DCT-VIII inverse lines read the DST-VII rows negated at even
   // inputs, from a negative offset, and the step writes the negated sums
-  // reversed as differences.
-  logic [8:0] row;
-  logic [3:0] negate_all;
+  // reversed as differences. A phase that shares its owner's rows reads
+  // them in its own row order, with whole groups negated.
+  logic [19:0] row_info;
+  logic [8:0]  row;
+  logic [3:0]  negate_all;
+
+  assign row_info = ROWS[((int'(set) * PASSES + int'(pass)) * PHASES + int'(phase)) * 20 +: 20];
 
   always_comb begin
-    row = ROW_BASES[((int'(set) * PASSES + int'(pass)) * PHASES + int'(phase)) * 9 +: 9]
-        + (mirror ? 9'(size) - 9'd1 - 9'(cycle) : 9'(cycle));
+    row = row_info[19:11] + (mirror ? 9'(size) - 9'd1 - 9'(cycle) : 9'(cycle ^ row_info[10:6]));
     for (int g = 0; g < 4; g++) begin
       if (mirror) begin
         negate_all[g] = wide ? 1'(g / 2) : 1'(g);
       end else if (reverse) begin
         negate_all[g] = (mode == 2'(MODE_8)) ? (g < 2) : !cycle[0];
       end else begin
-        negate_all[g] = 1'b0;
+        negate_all[g] = row_info[g];
       end
     end
   end
 
+  // The core start goes to the 4-point stage from a register of its own,
+  // with a copy for each lane of its operand select, because the select
+  // lies on the path into the pre-adds.
+  logic core_start;
+
+  assign core_start = launch && core_pass && phase == 1'b0 && cycle == '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sel_valid <= 1'b0;
+      sel_core <= 1'b0;
+      sel_core_lane <= '0;
       read_valid <= 1'b0;
       core_read <= 1'b0;
     end else begin
       sel_valid <= launch;
+      sel_core <= core_start;
+      sel_core_lane <= {4{core_start}};
       read_valid <= launch && word_exists;
-      core_read <= launch && core_pass && phase == 1'b0 && cycle == '0;
+      core_read <= core_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (launch) begin
       sel_row <= row;
+      sel_lanes <= row_info[5:4];
       sel_negate_odd <= {4{mirror}};
       sel_negate_all <= negate_all;
       sel_mode <= mode;
       sel_first <= phase == 1'b0 && cycle == '0;
-      sel_core <= core_pass && phase == 1'b0 && cycle == '0;
       sel_inverse <= inverse;
       sel_offset <= !inverse;
       sel_offset_core <= !inverse || core_pass;

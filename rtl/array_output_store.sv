@@ -196,24 +196,26 @@ module array_output_store
   // Rotators and banks
   // ==========================================================================
 
-  logic [15:0] front_input [4];
   logic [15:0] front [4];
   logic [15:0] back [4];
   logic [15:0] bank_data [8];
   logic [15:0] bank [8][8];
 
-  // the 4-point stage writes its beat with rotation zero through the front rotator
+  // The 4-point beat has rotation zero and joins at the last select, so
+  // that the path from the 4-point rounding meets one select before the
+  // banks. Its select is formed from registers alone.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      front_input[k] = line4_write ? line4_data[k] : write_lane[k];
-    end
-    for (int k = 0; k < 4; k++) begin
-      front[k] = front_input[2'(k) - (line4_write ? 2'd0 : front_rotation)];
+      front[k] = write_lane[2'(2'(k) - front_rotation)];
       back[k] = write_lane[4 + 2'(2'(k) - back_rotation)];
     end
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 4; k++) begin
-        bank_data[4*h+k] = bank_back[4*h+k] ? back[k] : front[k];
+        if (line4_write && !bank_back[4*h+k]) begin
+          bank_data[4*h+k] = line4_data[k];
+        end else begin
+          bank_data[4*h+k] = bank_back[4*h+k] ? back[k] : front[k];
+        end
       end
     end
   end
@@ -297,6 +299,7 @@ module array_output_store
   // ==========================================================================
 
   logic [1:0]  read_rotation;
+  logic [15:0] read_select;
   logic [15:0] half_word [4];
 
   // The rotation of the next beat is registered to keep the queue out of
@@ -309,9 +312,22 @@ module array_output_store
     end
   end
 
+  // The read beat is also kept one-hot, so that no pointer decode lies
+  // between the register and out_data.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= 16'd1;
+    end else if (transfer) begin
+      read_select <= {read_select[14:0], read_select[15]};
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      half_word[k] = read_ptr[0] ? bank[4+k][read_ptr[3:1]] : bank[k][read_ptr[3:1]];
+      half_word[k] = '0;
+      for (int s = 0; s < 16; s++) begin
+        half_word[k] = half_word[k] | ({16{read_select[s]}} & bank[4*(s%2)+k][s/2]);
+      end
     end
     for (int i = 0; i < 4; i++) begin
       out_data[16*i +: 16] = half_word[2'(i) + read_rotation];

@@ -216,28 +216,6 @@ package array_program_pkg;
   endfunction
 
   // ==========================================================================
-  // Coefficient rows
-  // ==========================================================================
-
-  // Forward 64-point lines share the rows of fold 1 below 32 outputs, so
-  // that pass A1 of a line with more outputs reads the rows of pass A.
-  function automatic int row_base(int set, int pass, int phase);
-    int base;
-    int shared_set;
-    shared_set = (set == PROG_F64F && pass == 0) ? PROG_F64K : set;
-    base = 0;
-    for (int s = 0; s < SETS; s++) begin
-      for (int p = 0; p < PASSES; p++) begin
-        for (int f = 0; f < PHASES; f++) begin
-          if (s == shared_set && p == pass && f == phase) return base;
-          if (!(s == PROG_F64F && p == 0)) base += phase_rows(set_prog(s), p, f);
-        end
-      end
-    end
-    return base;
-  endfunction
-
-  // ==========================================================================
   // Output positions
   // ==========================================================================
 
@@ -347,6 +325,139 @@ package array_program_pkg;
     if (prog == PROG_I64 && pass == 1) return 1;
     if ((prog == PROG_I32 && pass == 1) || (prog == PROG_I64 && pass == 2)) return (group == 2 || group == 0) ? -1 : 1;
     return (group == 3 || group == 1) ? -1 : 1;
+  endfunction
+
+  // ==========================================================================
+  // Coefficient rows
+  // ==========================================================================
+
+  // Lane orders of a row as its multipliers read it
+  localparam int LANES_DIRECT     = 0;
+  localparam int LANES_TRANSPOSED = 1;
+  localparam int LANES_UPPER      = 2;
+  localparam int LANES_FOLD2      = 3;
+
+  function automatic int phase_id(int set, int pass, int phase);
+    return (set * PASSES + pass) * PHASES + phase;
+  endfunction
+
+  // Phase whose rows a phase reads. The odd part of the DCT-II is
+  // symmetric, so passes B, C1 and C2 of an inverse 32- or 64-point line
+  // read the forward fold-1 rows of the same outputs, transposed, and fold 2
+  // of a forward 64-point line reads the 32-point fold-1 rows. Other phases
+  // share rows that are equal up to the sign of whole groups.
+  function automatic int row_owner(int set, int pass, int phase);
+    if (set == PROG_F64F && pass == 0) return phase_id(PROG_F64K, 0, 0);
+    if (set == PROG_F64F && pass == 3 && phase == 1) return phase_id(PROG_F64K, 2, 1);
+    if (set >= PROG_I16 && set <= PROG_I64 && pass == 0 && phase == 0) return phase_id(PROG_I8, 0, 0);
+    if (set >= PROG_I32 && set <= PROG_I64 && pass == 0 && phase == 1) return phase_id(PROG_I16, 0, 1);
+    if (set == PROG_I32 && pass == 1) return phase_id(PROG_F32, 0, 0);
+    if (set == PROG_I64 && pass == 1) return phase_id(PROG_F32, 0, 0);
+    if (set == PROG_I64 && pass == 2) return phase_id(PROG_F64K, 0, 0);
+    if (set == PROG_I64 && pass == 3) return phase_id(PROG_F64F, 1, 0);
+    if (set == PROG_F64F && pass == 2) return phase_id(PROG_F32, 0, 0);
+    return phase_id(set, pass, phase);
+  endfunction
+
+  function automatic int row_lanes(int set, int pass);
+    if (set == PROG_I64 && pass == 3) return LANES_UPPER;
+    if (set == PROG_F64F && pass == 2) return LANES_FOLD2;
+    if ((set == PROG_I32 || set == PROG_I64) && pass >= 1) return LANES_TRANSPOSED;
+    return LANES_DIRECT;
+  endfunction
+
+  // A transposed phase reads input k from the forward row of sample k,
+  // which is the row of fold-1 word order reversed. Fold 2 of a 64-point
+  // line reads its differences in reverse lane order.
+  function automatic int row_order(int set, int pass);
+    int owner_set;
+    if (row_lanes(set, pass) == LANES_DIRECT) return 0;
+    if (row_lanes(set, pass) == LANES_FOLD2) return 3;
+    owner_set = row_owner(set, pass, 0) / (PASSES * PHASES);
+    return ((1 << prog_log2n(owner_set)) / 8 - 1) << 2;
+  endfunction
+
+  // lane of the owner's row that multiplier m reads
+  function automatic int owner_lane(int lanes, int m);
+    int inverse_prog;
+    int inverse_pass;
+    int forward_prog;
+    int forward_pass;
+    int wanted;
+    inverse_prog = (lanes == LANES_UPPER) ? PROG_I64 : PROG_I32;
+    inverse_pass = (lanes == LANES_UPPER) ? 3 : 1;
+    forward_prog = (lanes == LANES_UPPER) ? PROG_F64F : PROG_F32;
+    forward_pass = (lanes == LANES_UPPER) ? 1 : 0;
+    if (lanes == LANES_DIRECT) return m;
+    if (lanes == LANES_FOLD2) begin
+      wanted = acc_position(PROG_F64F, 2, m) / 2;
+    end else begin
+      wanted = 2 * inverse_index(inverse_prog, inverse_pass, m) + 1;
+    end
+    for (int source = 0; source < 16; source++) begin
+      if (acc_position(forward_prog, forward_pass, source) == wanted) return source;
+    end
+    return -1;
+  endfunction
+
+  // accumulator group that multiplier group g adds into
+  function automatic int mode_acc_group(int mode, int group);
+    case (mode)
+      MODE_16: return group;
+      MODE_8:  return group % 2;
+      MODE_4:  return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // sign that a phase puts on the coefficients of an accumulator group
+  function automatic int phase_sign(int set, int pass, int phase, int acc_group);
+    int prog;
+    prog = set_prog(set);
+    if (prog_inverse(prog)) return inverse_sign(prog, pass, 4 * acc_group);
+    if (prog_forward(prog) && phase_level(prog, pass, phase) != 1) return -1;
+    return 1;
+  endfunction
+
+  // multiplier groups negated against the owner's rows
+  function automatic logic [3:0] row_negate(int set, int pass, int phase);
+    int owner;
+    int owner_set;
+    int owner_pass;
+    int owner_phase;
+    int mode;
+    logic [3:0] negate;
+    owner = row_owner(set, pass, phase);
+    owner_set = owner / (PASSES * PHASES);
+    owner_pass = (owner / PHASES) % PASSES;
+    owner_phase = owner % PHASES;
+    mode = phase_mode(set_prog(set), pass, phase);
+    for (int g = 0; g < 4; g++) begin
+      int acc_group;
+      int owner_acc_group;
+      acc_group = mode_acc_group(mode, g);
+      owner_acc_group = mode_acc_group(phase_mode(set_prog(owner_set), owner_pass, owner_phase), g);
+      negate[g] = phase_sign(set, pass, phase, acc_group)
+               != phase_sign(owner_set, owner_pass, owner_phase, owner_acc_group);
+    end
+    return negate;
+  endfunction
+
+  // first row of each phase, counting only the phases that own their rows
+  function automatic int row_base(int set, int pass, int phase);
+    int owner;
+    int base;
+    owner = row_owner(set, pass, phase);
+    base = 0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int p = 0; p < PASSES; p++) begin
+        for (int f = 0; f < PHASES; f++) begin
+          if (phase_id(s, p, f) == owner) return base;
+          if (row_owner(s, p, f) == phase_id(s, p, f)) base += phase_rows(set_prog(s), p, f);
+        end
+      end
+    end
+    return base;
   endfunction
 
 endpackage

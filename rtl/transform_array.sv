@@ -125,11 +125,13 @@ module transform_array
 
   logic                  sel_valid;
   logic [8:0]            sel_row;
+  logic [1:0]            sel_lanes;
   logic [3:0]            sel_negate_odd;
   logic [3:0]            sel_negate_all;
   logic [1:0]            sel_mode;
   logic                  sel_first;
   logic                  sel_core;
+  logic [3:0]            sel_core_lane;
   logic                  sel_inverse;
   logic                  sel_offset;
   logic                  sel_offset_core;
@@ -183,11 +185,13 @@ module transform_array
     .line4_cmd          (line4_cmd),
     .sel_valid          (sel_valid),
     .sel_row            (sel_row),
+    .sel_lanes          (sel_lanes),
     .sel_negate_odd     (sel_negate_odd),
     .sel_negate_all     (sel_negate_all),
     .sel_mode           (sel_mode),
     .sel_first          (sel_first),
     .sel_core           (sel_core),
+    .sel_core_lane      (sel_core_lane),
     .sel_inverse        (sel_inverse),
     .sel_offset         (sel_offset),
     .sel_offset_core    (sel_offset_core),
@@ -229,20 +233,19 @@ module transform_array
   logic [3:0]                  digit_two [MULTIPLIERS];
   logic signed [OPERAND_W-1:0] group_operand [4];
 
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    array_coef_table #(
-      .GROUP (g)
-    ) u_table (
-      .clk        (gclk),
-      .enable     (sel_valid),
-      .row        (sel_row),
-      .negate_odd (sel_negate_odd[g]),
-      .negate_all (sel_negate_all[g]),
-      .digit_neg  (digit_neg[4*g +: 4]),
-      .digit_one  (digit_one[4*g +: 4]),
-      .digit_two  (digit_two[4*g +: 4])
-    );
+  array_coef_table u_table (
+    .clk        (gclk),
+    .enable     (sel_valid),
+    .row        (sel_row),
+    .lanes      (sel_lanes),
+    .negate_odd (sel_negate_odd),
+    .negate_all (sel_negate_all),
+    .digit_neg  (digit_neg),
+    .digit_one  (digit_one),
+    .digit_two  (digit_two)
+  );
 
+  for (genvar g = 0; g < 4; g++) begin : g_group
     always_ff @(posedge gclk) begin
       group_operand[g] <= operand[g];
     end
@@ -336,17 +339,27 @@ module transform_array
   logic [3:0]         line4_write_entry;
   logic [15:0]        line4_data [4];
 
+  // Both operand ports of the 4-point stage take the one selected word, so
+  // that its own select falls away.
+  logic signed [OPERAND_W-1:0] point4_x [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      point4_x[j] = sel_core_lane[j] ? core_x[j] : line4_x[j];
+    end
+  end
+
   array_point4 u_point4 (
     .clk          (gclk),
     .rst          (rst),
     .line_start   (line4_take),
-    .line_x       (line4_x),
+    .line_x       (point4_x),
     .line_ttype   (line4_cmd.ttype),
     .line_inverse (line4_cmd.inverse),
     .line_shift   (line4_cmd.shift),
     .line_entry   (line4_entry),
-    .core_start   (sel_valid && sel_core),
-    .core_x       (core_x),
+    .core_start   (sel_core),
+    .core_x       (point4_x),
     .core_inverse (sel_inverse),
     .core_valid   (core_valid),
     .core_y       (core_y),

@@ -87,7 +87,8 @@ Stream port        Release 1.0     Release 2
 3 Array by part
 ===============
 
-The array by levels is shared out as follows. The own logic of
+The array by levels is shared out as follows in round 1, and section 3.2
+gives round 2. The own logic of
 ``transform_array`` holds the accumulators, the pipeline registers and the
 operand selection in front of the multiplier groups. Release 2 has 6,423
 registers against 5,873.
@@ -124,7 +125,7 @@ parts grew. The coefficient tables hold 407 rows against 263, because
 forward and inverse DCT-II passes no longer read the odd-part rows in the
 same order. The control holds a queue of eight line commands, the replayed
 file pointers and the step decode. The 4-point stage grew by 1,294 cells
-with its RTL unchanged, and the cause is not yet known. A first build
+with its RTL unchanged (section 3.2.1). A first build
 without the shared DCT-VIII inverse rows, the shorter line queue and the
 even part in the rings gave 47,600 cells. The build before the last, whose
 RTL differed only in names, widths and one unused register, gave 45,347,
@@ -171,6 +172,178 @@ array's unit test and is now part of the array. The
 release 1.0 counterparts alone differ from the plan's older figures by
 −11%, −10% and +8%.
 
+
+3.2 Release 2, round 2
+----------------------
+
+The second round cut the release 2 array without changing its function,
+its ports or any cycle figure. Each part's growth over release 1.0 was
+first traced in the netlist and reports of the round 1 build. The
+following table gives the array by part after round 2, beside round 1.
+
+============================================  ===========  ========  ========  ======
+Part of one array                             Release 1.0  Round 1   Round 2   Change
+============================================  ===========  ========  ========  ======
+own logic (accumulators, pipeline, operands)  12,706       10,776    10,133    −643
+line files (``array_line_files``)                          4,602     4,815     +213
+fold chain (``array_fold``)                                304       301       −3
+output store (``array_output_store``)                      3,540     3,646     +106
+even-part store (``array_even_store``)                     1,203     1,256     +53
+16 multipliers with Booth recoders            5,838        5,774     5,848     +74
+4-point stage (``array_point4``)              5,442        6,736     6,620     −116
+coefficient table                             5,007        7,784     5,544     −2,240
+rounding, 12 instances                        1,756        1,574     1,622     +48
+control (``array_control``)                   285          2,321     2,236     −85
+clock gate                                    12           3         3         0
+total                                         45,704       44,617    42,024    −2,593
+============================================  ===========  ========  ========  ======
+
+The array has 6,445 registers. It stays 6,024 cells over its budget, and
+its limit check still fails::
+
+  trial_counts: transform_array 42,024 standard cells, 6,445 of them registers, and 0 macros
+  trial_counts: FAIL transform_array has 42,024 standard cells, over the limit of 36,000
+
+Synthesis draws its cells anew after any change of the text, so the parts
+other than the one changed move by a few hundred cells from build to
+build, while a build of one text at one seed is repeatable (round 1 gave
+44,617 again). Every change was therefore also built at two further seeds
+of the synthesis, outside the make target, and judged by the mean of the
+three builds. Round 1 gave 44,617, 44,805 and 45,252 cells (mean 44,891).
+
+3.2.1 Causes
+~~~~~~~~~~~~
+
+The coefficient tables held 407 rows against 263. The inverse passes B,
+C1 and C2 of 32 and 64 points (96 rows) read the same odd-part matrices as
+forward fold-1 passes, transposed and with other lanes, and the small
+inverse phases repeated one another up to the sign of whole groups.
+Fold 2 of a forward 64-point line with all outputs repeats the fold-1
+rows of the 32-point line with other lanes (16 rows). The 172 DST-VII and
+DCT-VIII rows have no such symmetry.
+
+In the control, trial runs of the control alone with single pieces cut out
+put the line queue of eight commands at about 460 cells, the arithmetic
+that gave each phase its length from ``n_in`` at about 330, the step decode
+at about 270 and the masks of operands at ``n_in`` and beyond at about 100.
+The queue depth sets when ``in_ready`` falls, so it was left as it is.
+
+The worst path of round 1 ran from the control's ``sel_core`` through a
+gate with ``sel_valid`` and one small inverter driving 36 loads (a slew of
+320 ps) into the select of all 84 operand bits of the 4-point stage. The
+4-point stage's count did not follow its timing, however. Built with its
+border kept, so that no logic crosses it, it took 5,398 cells in release
+1.0, 6,985 in round 1 and 7,104 in round 2. Relaxing only its path from
+stage 1 to stage 2 by one cycle moved about 1,600 cells from the stage
+into the output store's count and left the total as it was. With the
+4-point result registered in the output store, which breaks the t + 3
+rule and was only a trial, the stage with its border kept fell by about
+750 cells. The path from its rounding into the banks is thus one cause.
+The rest of its growth is not explained.
+
+The estimate of the layout missed the clock on the output store's read
+path, where the read pointer was decoded into an 8:1 entry select, a 2:1
+half select and the lane rotation on the way to ``out_data``.
+
+3.2.2 Changes
+~~~~~~~~~~~~~
+
+Every change below passed the array's unit test (6 runs), the store
+benches and, at the end, all 12 testbench runs. The cycles run wrote a
+table equal line by line to that of round 1, latencies included. The
+following table gives the total after each change at seed 0 and the
+mean of three seeds.
+
+===  ===================================================================  ======  ======  ======  ======
+No.  Change                                                               Seed 0  Change  Mean    Change
+===  ===================================================================  ======  ======  ======  ======
+0    round 1                                                              44,617          44,891
+1    phases share rows, 299 rows, lane order registered with the row      43,312  −1,305
+2    core start to the 4-point stage from a register of its own           43,482  +170    43,066  −1,825
+3    4-point beat joins after the front rotator                           43,118  −364    42,911  −155
+4    phase end by a compare of the next operand with ``n_in``             42,772  −346    42,907  −4
+5    read beat kept one-hot for ``out_data``                              43,184  +412    42,642  −265
+6    fold 2 of 64 points on the 32-point rows, 283 rows                   42,858  −326    42,432  −210
+7    4-point beat joins at the last select before the banks               42,483  −375    42,406  −26
+8    four copies of the core start, one operand word for both ports       42,024  −459    42,030  −376
+===  ===================================================================  ======  ======  ======  ======
+
+Changes 1 and 2 were measured at further seeds only together. In change 1
+the table fell from 7,784 to 5,804 cells. The shared phases read their
+owner's rows with the row number's word bits inverted, a fixed lane
+order for each multiplier and whole groups negated (section 4.2.2 of the
+plan). A check at the start of every simulation rebuilds each phase's
+coefficients through the shared rows and fails on any difference. It
+failed as intended, once when the 64-point pass B read its rows in the
+64-point word order (253 wrong coefficients), and once on a copy in
+which fold 2 of 64 points read its owner's lanes directly. Both times
+every run of the unit test failed at the check.
+
+Change 2 took the core start path from −331 ps to about −74 ps and out
+of the worst paths. Alone it gave 170 cells more at seed 0, and it is
+kept because change 8 builds on it. Change 4 replaced the phase length
+arithmetic by a compare of the next cycle's first operand with ``n_in`` and
+a table of full lengths. It was checked against the former length for
+every program, phase and ``n_in`` before it was built. The control fell by
+110 to 170 cells at every seed (mean 2,312 to 2,182), while the total moved
+within the noise. Change 5 adds 16 registers and makes the estimate of the
+layout meet the clock at all three seeds. Change 6 took the table from
+5,861 to 5,549 cells on the mean. Change 7 took the 4-point stage built
+with its border kept from 7,457 and 7,631 to 7,131 and 7,136 cells. In
+change 8 both operand ports of the 4-point stage take one word, selected
+in ``transform_array`` by four registered copies of the core start, so the
+stage's own select falls away.
+
+Two further changes were built and not kept, because their means lay
+within the noise of change 8's 42,030. Copies of the accumulators' mode
+and first-product flags for each accumulator group gave 41,989, and copies
+of the core and beat file head pointers for each lane gave 41,990.
+
+3.2.3 Timing
+~~~~~~~~~~~~
+
+The estimate of the layout now meets the clock of 1,111 ps with 21 ps to
+spare at seed 0, and with 14 and 19 ps at the others, where round 1
+missed it by 43, 42 and 35 ps. The latest path runs inside the 4-point
+stage, from stage 1 to stage 2. By ideal clocks the worst path is now
+``in_cmd`` into the line files' take pointer (−228 ps), and the worst into
+the 4-point stage comes from the core file's head pointer (−124 ps).
+
+3.2.4 What holds the rest
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same RTL synthesized at a clock of 2,000 ps gave 36,871 cells, against
+38,745 for round 1. About 5,150 cells of round 2 are thus spent on the
+clock of 1,111 ps, as the following table gives for the parts that move
+most.
+
+============================================  ==========  ==========
+Part                                          1,111 ps    2,000 ps
+============================================  ==========  ==========
+own logic (accumulators, pipeline, operands)  10,133      8,793
+4-point stage                                 6,620       4,589
+16 multipliers with Booth recoders            5,848       5,222
+line files                                    4,815       4,298
+rounding, 12 instances                        1,622       1,395
+all other parts                               12,986      12,574
+total                                         42,024      36,871
+============================================  ==========  ==========
+
+Even without that cost the array is 871 cells over its budget. What holds
+it is storage that must stay (6,445 registers, about 4,560 of them in the
+three stores as built alone), the 172 DST-VII and DCT-VIII rows of the
+coefficient table, the 16 multipliers and the accumulators' adders. The timing cost lies mostly
+in the 4-point stage and its path to the banks, whose RTL and cycle of
+the write are fixed, and in the accumulators and multipliers, whose paths
+run from register to register.
+
+3.2.5 Not run
+~~~~~~~~~~~~~
+
+Equivalence of round 2 with round 1, the flat synthesis, layout and
+sign-off were not run. The figures at 2,000 ps, with the 4-point stage's
+border kept and with single paths relaxed are diagnostic builds outside
+the make target and are not counts of the array.
 
 4 Cuts outside the array
 ========================
