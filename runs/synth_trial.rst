@@ -56,14 +56,14 @@ functional constraints, and it reproduces release 1.0's figure.
 Unit                                     Release 1.0    Registers   Release 2
 =======================================  =============  ==========  ================
 ``transform_array``, flat                44,931         5,873       not yet built
-``transform_array``, by levels           45,704         5,873       44,617
+``transform_array``, by levels           45,704         5,873       42,024
 ``quantizer``                            6,349          799         6,349, unchanged
 ``dequantizer``                          6,757          1,250       6,757, unchanged
 ``transpose_buffer`` (and 4 macros)      3,752          1,387       3,752, unchanged
 ``stream_in``                            690            240         690, unchanged
 ``stream_out``                           932            325         932, unchanged
 ``sequencer``                            4,813          1,054       4,813, unchanged
-``argon_tq``, ``make synth``             118,076        19,000      see section 4
+``argon_tq``, ``make synth``             118,076        19,000      114,060
 =======================================  =============  ==========  ================
 
 These counts are lower than the earlier trial figures of the plan's size
@@ -337,11 +337,24 @@ in the 4-point stage and its path to the banks, whose RTL and cycle of
 the write are fixed, and in the accumulators and multipliers, whose paths
 run from register to register.
 
-3.2.5 Not run
+3.2.5 Block
+~~~~~~~~~~~
+
+``make synth`` of the block with the round 2 array (commit c7ff015, two
+threads) gave the following figures, beside release 1.0's::
+
+  Note: [FLOW-040] 114070 cells, 20058 of them registers, area 20205.3; the clock of 1111 ps is met with 18 ps to spare, by an estimate of the layout
+  check_vt: PASS 1 files, 114060 LVT and RVT names, no SLVT
+
+The block falls from 118,076 to 114,060 synthesized cells (3.4%) and from
+20,619 to 20,205 um2, against the budget of 100,000 cells. Its registers
+rise from 19,000 to 20,058, because the new stores hold more than the
+parts they replace. The block budget is missed by 14,060 cells.
+
+3.2.6 Not run
 ~~~~~~~~~~~~~
 
-Equivalence of round 2 with round 1, the flat synthesis, layout and
-sign-off were not run. The figures at 2,000 ps, with the 4-point stage's
+Equivalence of round 2 with round 1, layout and sign-off were not run. The figures at 2,000 ps, with the 4-point stage's
 border kept and with single paths relaxed are diagnostic builds outside
 the make target and are not counts of the array.
 
