@@ -5,6 +5,14 @@
 include = "signoff/argon_tq.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is tripled. In a full run at -j 8 on 15 cores the
+# slowest runs took 638 s in the RTL reader of the rtl check (limit 900 s)
+# and 492 s in a gate-level rates run (limit 1,200 s), and a machine of the
+# same kind ran the same gate-level run 2.1 times slower. Three times the
+# limits gives every tool at least twice its time there too (run record:
+# Tool run times in a full sign-off).
+patience = 3
+
 [files]
 synth = "build/impl/synth/synth.v"
 def   = "build/impl/layout/routed.def"
