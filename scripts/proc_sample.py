@@ -123,7 +123,10 @@ def main():
             row["end"] = now
             row["rss"] = max(row["rss"], rss)
             row["cpu"] = max(row["cpu"], cpu)
-            row["cmd"] = line          # the last one, after any exec
+            # Keep the last command line, after any exec, but not the
+            # bracketed name that an exiting process shows.
+            if not line.startswith("["):
+                row["cmd"] = line
         if status is not None:
             break
         time.sleep(args.interval)
