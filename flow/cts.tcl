@@ -140,15 +140,20 @@ clock_tree_synthesis \
 # ============================================================================
 
 # A macro's clock pins load 25 fF each, as much as a full leaf of
-# registers, so a buffer of its own beside the pins takes that load. It is
-# fed from the branch above the leaf of the macro's input registers, or
-# from the one above that, whichever clocks the macro nearer to 10 ps ahead
-# of those registers at the slow corner. Fed always a level higher, the
-# macros came up to 80 ps ahead of the latest registers, which used up the
-# skew limit; fed always at the leaf level, the far ones came last of all.
+# registers, so a buffer of its own beside the pins takes that load. A
+# second buffer beside the driver of a branch above the leaf of the
+# macro's input registers feeds it. Of the four branches above the leaf,
+# the one that clocks the macro nearest to 50 ps ahead of those registers
+# at the slow corner is taken, provided that the sinks then stay within
+# 70 ps of each other, which keeps 10 ps of the skew limit for routing.
+# Every macro input needs 50 ps of hold, and a lead of 10 ps left about
+# 1,000 hold buffers in front of the macros. Hung on a branch by one
+# buffer beside the macro, the macro's wire slowed the registers of that
+# branch by up to 16 ps.
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$master eq "NULL" || [$master getName] ni $tree_buffers} { error "cts: no BUFx12f among the tree buffers" }
-set macro_lead 10.0
+set macro_lead 50.0
+set macro_skew 70.0
 
 proc feeding_net {net} {
     set driver [$net getFirstOutput]
@@ -156,12 +161,35 @@ proc feeding_net {net} {
     [[$driver getInst] findITerm A] getNet
 }
 
-proc macro_lead {buffer net macro_pin register_pin} {
-    set input [$buffer findITerm A]
+# Earliest and latest clock arrival at the sinks
+proc sink_window {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $::clock_sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} { lappend arrivals $arrival }
+    }
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# A macro's lead on its register and the sinks' window, with the feed
+# buffer on the given net
+proc macro_lead {feed net macro_pin register_pin} {
+    set input [$feed findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
-    estimate_parasitics -placement
-    expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}
+    $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    set window [sink_window]
+    set lead [expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}]
+    list $lead {*}$window
+}
+
+# Register clock pins, and each macro's once it hangs on the tree
+set clock_sinks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend clock_sinks [sta::find_pin [$inst getName]/CLK]
+    }
 }
 
 set macro_buffers {}
@@ -169,12 +197,20 @@ foreach entry $macro_clocks {
     lassign $entry name clock_pins sibling
     set inst     [$block findInst $name]
     set leaf_net [[[$block findInst $sibling] findITerm CLK] getNet]
+    set suffix   [string map {. _} $name]
 
-    set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _} $name]]
-    set output [odb::dbNet_create $block clknet_macro_[string map {. _} $name]]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$suffix]
+    set output [odb::dbNet_create $block clknet_macro_$suffix]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     foreach mterm $clock_pins { [$inst findITerm [$mterm getName]] connect $output }
+
+    set feed [odb::dbInst_create $block $master clkbuf_macro_feed_$suffix]
+    set feed_net [odb::dbNet_create $block clknet_macro_feed_$suffix]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    $feed setPlacementStatus PLACED
 
     # The buffer stands just outside the macro, level with its first clock pin.
     set pin_box [[$inst findITerm [[lindex $clock_pins 0] getName]] getBBox]
@@ -191,21 +227,22 @@ foreach entry $macro_clocks {
     # Feed
     set macro_pin    [sta::find_pin $name/[[lindex $clock_pins 0] getName]]
     set register_pin [sta::find_pin $sibling/CLK]
+    lappend clock_sinks $macro_pin
     set best ""
     set net  [feeding_net $leaf_net]
-    foreach level {1 2} {
-        set lead [macro_lead $buffer $net $macro_pin $register_pin]
-        if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} {
-            set best [list $net $lead]
-        }
+    foreach level {1 2 3 4} {
+        lassign [macro_lead $feed $net $macro_pin $register_pin] lead early late
+        set cost [expr {abs($lead - $macro_lead) + ($late - $early > $macro_skew ? 1000.0 : 0.0)}]
+        if {$best eq "" || $cost < [lindex $best end]} { set best [list $net $lead $early $late $cost] }
         set upper [feeding_net $net]
         if {$upper eq $net} break
         set net $upper
     }
-    lassign $best net lead
-    macro_lead $buffer $net $macro_pin $register_pin
-    lappend macro_buffers [$buffer getName]
-    puts [format "cts: %s on %s from %s, %.1f ps ahead of %s" $name [$buffer getName] [$net getName] $lead $sibling]
+    lassign $best net lead early late
+    macro_lead $feed $net $macro_pin $register_pin
+    lappend macro_buffers [$buffer getName] [$feed getName]
+    puts [format "cts: %s on %s from %s, %.1f ps ahead of %s, sinks from %.1f to %.1f ps" \
+        $name [$buffer getName] [$net getName] $lead $sibling $early $late]
 }
 detailed_placement
 set_dont_touch [get_cells $macro_buffers]

@@ -107,10 +107,11 @@ The report ends with these lines::
 ===================================
 
 The following table summarizes each cause as a change against the
-synthesized netlist. The sections below explain each row.
+synthesized netlist. The sections below explain each row, and section 4
+gives the reductions that were run.
 
 ================================  ========  ====================================================
-Cause                             Change    Reduction, none of it tried
+Cause                             Change    Reduction
 ================================  ========  ====================================================
 repair in global placement        +4,988    keep the placer's repair out of the netlist
 hold at the scan inputs           +3,943    stitch the chains in clock order after the tree
@@ -175,9 +176,9 @@ it meets the input budget of ``scan_en`` in shift mode.
 Every macro input needs 50 ps of hold at every corner. Section 8 of the
 plan hangs each macro on its own clock buffer, fed where it clocks the
 macro nearer to 10 ps ahead of its input registers, and ``flow/cts.tcl``
-does that today (``macro_lead`` of 10 ps). So the flow clocks the macros
-early, but by far less than their hold time. The tree stage printed the
-leads that it chose::
+did that in release 1.0 (``macro_lead`` of 10 ps). So the flow clocked the
+macros early, but by far less than their hold time. The tree stage printed
+the leads that it chose::
 
   cts: u_tbuf_fwd.u_bank1.u_ram on clkbuf_macro_u_tbuf_fwd_u_bank1_u_ram from clknet_6_0__f_clk, -7.2 ps ahead of u_tbuf_fwd.u_bank1.wdata_q\[49\]$_DFF_P_
   cts: u_tbuf_inv.u_bank3.u_ram on clkbuf_macro_u_tbuf_inv_u_bank3_u_ram from clknet_4_1__f_clk, 26.5 ps ahead of u_tbuf_inv.u_bank3.wdata_q\[41\]$_DFF_P_
@@ -225,16 +226,300 @@ routing.
 Design repair also added 100 tie cells, which are not counted here, and
 the scan swap and stitch removed tie cells only.
 
-4 Release 2
+4 Reductions tried on the release 1.0 design
+============================================
+
+The RTL of this branch is that of release 1.0. The flow rebuilt it at 4
+threads from an empty build folder, and the baseline matched the release
+build exactly. Synthesis gave 118,076 cells, the layout added the 13,626
+buffers and inverters of section 2 cause by cause, and the ECO stage read
+30.75 ps of setup at SS and 11.11 ps of hold at FF in ``func`` with no
+router violation. Each reduction was then run alone from the baseline's
+own databases up to the stage where it acts, and the three together
+through the ECO stage.
+
+4.1 Method
+----------
+
+Counts come from ``scripts/buffer_causes.tcl``, through ``make
+buffer-causes`` where a run reached the ECO stage and directly on the
+databases that existed where it stopped earlier. A run judged at global
+route had its global-route database written by a scratch copy of
+``flow/route.tcl`` cut before the detailed route. On the baseline that
+database gave the same 31,807 cells as the ECO database.
+
+Timing is the worst slack in each of the four scenes after the repair of
+the stage, on placement estimates after the tree and on global-route
+estimates at global route. Routed figures are the ECO stage's own, on
+extracted wires. Setup is read at SS in ``func`` and hold at FF in
+``func``. Shift-mode hold is given apart, because its worst end in every
+run was the forwarded clock port ``clk_cfg_out``. The clock figures of
+routed runs come from ``make check-clocks``. After the tree they come from
+the same reports on placement estimates, which read the baseline's SS skew
+0.6 ps lower and its latest sink 10 ps later than the routed block.
+
+4.2 Settings changed
+--------------------
+
+The macro lead changes ``flow/cts.tcl`` and is kept. ``macro_lead`` goes
+from 10 to 50 ps, the feed may come from four branches above the leaf of
+the macro's input registers in place of two, and a branch is taken only
+while the clock sinks stay within 70 ps (``macro_skew``). A second
+BUFx12f beside the branch's driver feeds the macro's own buffer, which
+adds ten tree cells. The lead then came to between 36.5 and 56.7 ps,
+against -8.8 to 26.5 ps before. Three earlier forms were dropped at the
+tree stage. With one buffer beside the macro and no skew bound, 161 hold
+cells were left at the macros, but the SS skew came to 82.6 ps and failed
+the clock check. With one buffer and a bound of 65 or 70 ps, the macro's
+wire on a higher branch slowed the registers of that branch by up to
+16 ps, so five macros stayed near their old lead and 365 hold cells were
+left. With the one buffer beside the branch's driver, its long wire to
+the macro ate the lead, and the tree stage added 4,984 hold cells.
+
+The scan enable tree changes ``flow/global_place.tcl`` and
+``flow/detail_place.tcl`` and is dropped. Global placement holds
+``scan_en`` at 0 by case analysis and sets it dont_touch, so that the
+placer's repair leaves it. After the port buffers, the detailed placement
+splits the 21,292 loads into groups across their longer side and builds
+a tree of BUFx12f RVT buffers at the centre of each group, 64 loads to a
+leaf and 12 to a buffer above, 364 cells in three levels. The tree is
+then set dont_touch, because in the first run of all three together the
+setup repair behind the clock tree took it apart and rebuilt it from
+1,056 small buffers. The run of the tree alone came before that and kept
+its 364 cells by chance, with 4 cells of design repair. Case analysis alone still
+let the placer string 946 cells in up to 17 levels. With 64 loads to
+every buffer, design repair added 91 buffers against the slew limit on
+the upper nets. In shift mode ``scan_en`` kept 5,180 ps of setup and
+120 ps of hold at FF after the tree.
+
+Global placement without its own repair
+(``-keep_resize_below_overflow 0``) changes ``flow/global_place.tcl`` and
+is dropped. The netlist leaves global placement as synthesized, and
+design repair after the stitch (1,913 cells) and setup repair after the
+tree (2,160 cells) buffer where a limit or a path asks for it.
+
+4.3 Count by cause
+------------------
+
+The following table gives each cause before and after. The baseline, the
+macro lead and the three together are counted after the ECO stage, and
+the two placement changes alone at global route, which held the same
+count as the ECO stage in the baseline.
+
+================================  ========  ======  =========  ==========  ===========
+Cause                             Baseline  Macro   Scan       No placer   All three
+                                            lead    enable     repair
+                                                    tree
+================================  ========  ======  =========  ==========  ===========
+synthesized netlist               17,136    17,341  17,076     17,683      17,598
+repair in global placement        4,988     5,565   5,340      0           0
+scan enable tree                  1,386     1,386   368        995         364
+port buffers                      369       369     371        491         491
+design repair                     16        11      17         1,723       1,572
+setup repair                      793       132     660        2,160       2,097
+clock tree                        1,555     1,565   1,527      1,488       1,685
+hold at the macro inputs          1,049     314     919        1,312       415
+hold at the scan inputs           3,943     4,067   3,935      3,544       3,669
+other hold                        572       609     680        545         373
+total                             31,807    31,359  30,893     29,941      28,264
+change against the baseline       \-        -448    -914       -1,866      -3,543
+================================  ========  ======  =========  ==========  ===========
+
+The macro lead takes 735 cells off the macro inputs. Its net gain is only
+448, because the route stage's setup repair found nothing to do and left
+577 more of the placer's cells and 205 more synthesized ones in place, and
+because hold at the scan inputs rose by 124 with the wider skew. The
+following table gives each macro's lead and hold cells before and after.
+
+============================  ==========  ==========  ==========  ==========
+Macro                         Lead, ps    Lead, ps    Hold cells  Hold cells
+                              before      after       before      after
+============================  ==========  ==========  ==========  ==========
+``u_tbuf_fwd.u_bank0.u_ram``  25.9        40.0        90          79
+``u_tbuf_fwd.u_bank1.u_ram``  -7.2        44.7        193         75
+``u_tbuf_fwd.u_bank2.u_ram``  -8.8        45.4        191         63
+``u_tbuf_fwd.u_bank3.u_ram``  23.2        48.6        64          15
+``u_tbuf_inv.u_bank0.u_ram``  22.5        46.0        60          0
+``u_tbuf_inv.u_bank1.u_ram``  24.8        41.5        103         8
+``u_tbuf_inv.u_bank2.u_ram``  23.3        37.7        95          21
+``u_tbuf_inv.u_bank3.u_ram``  26.5        36.5        64          36
+``u_slist_q.u_ram``           -6.0        56.7        176         17
+``u_slist_dq.u_ram``          -2.3        47.5        13          0
+total                         \-          \-          1,049       314
+============================  ==========  ==========  ==========  ==========
+
+4.4 Timing by stage
+-------------------
+
+The following table gives the worst slack in ps after each stage. The
+placement rows are the stage scripts' own figures, in ``func`` at SS with
+ideal clocks. A dash marks a stage that the run did not reach or that was
+not measured.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Stage and check                 Baseline    Macro       Scan        No placer   All three
+                                            lead        enable      repair
+                                                        tree
+==============================  ==========  ==========  ==========  ==========  ==========
+global placement, setup SS      -1.09       -1.09       -28.72      -115,580    -532.51
+detailed placement, setup SS    -17.73      -17.73      -45.60      -172.12     -192.21
+tree, setup SS                  11.35       24.31       18.73       20.53       27.82
+tree, hold FF                   15.00       14.24       11.82       15.00       14.96
+tree, shift hold SS             -7.07       5.78        -14.96      -12.86      -22.30
+tree, shift hold FF             -6.60       1.15        -14.61      -17.64      -25.24
+global route, setup SS          24.66       16.47       13.30       17.55       26.00
+global route, hold FF           15.00       \-          15.01       15.00       15.03
+global route, shift hold SS     -10.20      \-          -18.62      -12.40      -25.70
+global route, shift hold FF     -8.38       \-          -18.29      -17.09      -28.48
+ECO, setup SS                   30.75       17.20       \-          \-          30.99
+ECO, hold FF                    11.11       11.46       \-          \-          12.22
+ECO, shift hold SS              -6.21       5.14        \-          \-          -26.39
+ECO, shift hold FF              -6.25       0.62        \-          \-          -25.80
+router violations               0           0           \-          \-          0
+==============================  ==========  ==========  ==========  ==========  ==========
+
+The setup at global route and after the ECO stage depends on whether the
+global-route repair runs at all. In the baseline it started at -3.9 ps,
+resized 28,585 cells and ended at +24.1 ps. Every other run reached global
+route with positive setup slack, and ``repair_timing -setup`` then changes
+nothing. That is why the macro lead, better by 13 ps after the tree, ends
+13.5 ps worse after the ECO stage, and why the placement changes read 7 to
+11 ps worse at global route. The macro lead's figure at global route is
+the route stage's own, from the start of its setup repair, and its other
+global-route figures were not taken. The global placement without repair reports
+setup slacks of up to -115 ns, from nets such as ``scan_en`` that stay
+unbuffered until the detailed placement.
+
+Every run moves the shift-mode hold at ``clk_cfg_out``. Its data is the
+clock itself, which reaches the port through an early branch of the tree,
+and its minimum output delay counts from the register nearest the mean
+clock arrival. The ECO stage cannot repair it. In the baseline it missed
+by 6.25 ps in this timer and passed by 7.98 ps in sign-off (Worst paths
+by class on the routed block, section 4). The macro lead brought it to
++0.6 ps, while the placement changes took it 8 to 20 ps further down.
+
+4.5 Clock figures
+-----------------
+
+The following table gives ``clk`` at SS, in ps. Limits are 350 ps of
+insertion delay and 80 ps of skew.
+
+===========================  ======================  ======================
+Run                          Tree, estimated         Routed
+                             (first, last, skew)     (first, last, skew)
+===========================  ======================  ======================
+baseline                     301.7, 337.9, 36.2      291.0, 327.9, 36.8
+macro lead                   272.5, 333.6, 61.1      261.7, 325.6, 63.9
+scan enable tree             292.4, 360.4, 67.9      \-
+no placer repair             311.8, 344.3, 32.6      \-
+all three                    277.4, 346.3, 68.9      267.2, 341.1, 73.9
+===========================  ======================  ======================
+
+The routed skew of the macro lead is 47.9 ps at TT and 40.0 ps at FF, and
+``make check-clocks`` passed for it and for the three together. The scan
+enable tree alone went over the insertion limit in the estimate, at the
+bank ``u_tbuf_fwd.u_bank1.u_ram``, which the old 10 ps lead clocked last
+of all on that placement. It was not routed.
+
+4.6 Run time
+------------
+
+Each stage ran at 4 threads while other work shared the machine. The
+following table gives the wall time of each stage in seconds.
+
+=================  ==============  ===================  =====  ====
+Run                Placement       Tree                 Route  ECO
+=================  ==============  ===================  =====  ====
+baseline           41 (from 2_1)   217                  143    49
+macro lead         \-              193                  101    53
+scan enable tree   25 (from 3_1)   160                  \-     \-
+no placer repair   \-              166 (from 3_1 on)    \-     \-
+all three          29 (from 3_1)   189                  100    43
+=================  ==============  ===================  =====  ====
+
+The 166 s of the run without placer repair cover its placement and tree
+together. Its setup repair after the tree took 86 s, against 151 s in the
+baseline.
+
+4.7 What is kept
+----------------
+
+Only the macro lead is kept. After the tree, where it acts, it gains
+13 ps of setup, loses 0.8 ps of FF hold and passes the clock check with
+63.9 ps of routed skew. After the ECO stage it takes 448 buffers off the
+block, and 735 off the macro inputs. The sign-off command's slack check
+(``--only slack -j 2``, 1,081 s) passed its routed layout::
+
+  PASS  slack        48 of 48 items passed, 1081 s
+  figures: period_ns=1.111 setup_slack_ns=0.029862 hold_slack_ns=0.011996
+
+That is 29.9 ps of setup and 12.0 ps of hold, against 42.3 ps and 8.0 ps
+for the release 1.0 layout.
+
+The scan enable tree and the placement without repair are dropped.
+Alone, each reads worse at global route than the baseline by more than a
+few picoseconds, and each takes the shift-mode hold at ``clk_cfg_out``
+2 to 10 ps lower. Together with the macro lead they take 3,543 buffers
+off the block, meet setup (30.99 ps) and FF hold (12.22 ps) after the
+ECO stage and pass the clock check, but the forwarded clock port then
+misses shift-mode hold by 26 ps in this timer. They can follow once that
+port has its own delay, for example a buffer ahead of its port buffer as
+Worst paths by class on the routed block, section 4, proposes, checked
+against the AXI4-Lite budgets that count from the same pin.
+
+4.8 Hold at the scan inputs
+---------------------------
+
+This cause was analysed and not changed. On the baseline's tree, 15,014
+of the 18,985 hops from flop to flop join flops on different leaf clock
+nets, and they carry 2,762 of the 2,782 hold cells on those hops after
+the tree. The 3,971 hops within one leaf carry 20. The cells follow the
+clock difference only loosely. Hops whose capture flop is clocked 0 to
+5 ps after the launch flop at FF carry 1,568 cells in 7,084 hops, and
+those clocked earlier still carry 775 in 7,478, since the derate on the
+unshared branches and the 15 ps margin count there too.
+
+Restitching after the tree would therefore pay for itself. It would need
+a step in ``flow/cts.tcl`` between the tree and hold repair that keeps
+each chain's flops and length, orders them so that flops of one leaf net
+stand together, in the order that ``flow/scan_stitch.tcl`` gave them, and
+moves the scan output's port buffer to the new last flop. The chains must
+then pass ``make check-scan`` again on ``final.v``. The step and a scan
+simulation of its chains were left for lack of time, so it is not
+implemented.
+
+4.9 Not tried
+-------------
+
+Larger clock-gate groups, fewer port buffers and the other hold cells
+were not tried. The sign-off command ran only its slack check, and only
+on the kept layout, so its reading of ``clk_cfg_out`` after all three
+changes is unknown. The typical corner is not in the flow's timing. Each
+setting ran once, on the placer's default seed, so the spread between
+draws is unknown. At global route only the route stage's own setup
+figure was read for the macro lead. The scan shift and reset simulations
+and the equivalence check were not rerun, because the kept change adds
+only clock buffers.
+
+Two runs failed the clock check on placement estimates, the first macro
+lead (82.6 ps of skew) and the scan enable tree alone (360.4 ps of
+insertion delay), and neither was routed. Every scratch timing session
+ended with the layout tool's own verdict of fail, for the hold at
+``clk_cfg_out`` and, after the tree, for 8 pins over the slew limit on
+placement estimates, which the routed ECO stage of the same runs did not
+show.
+
+5 Release 2
 ===========
 
 Release 2 is not yet measured. Its figures go into the last column of the
 table in section 2, from ``make buffer-causes`` on the release 2 build.
 
-5 Unchecked
+6 Unchecked
 ===========
 
-The reductions of section 3 are estimates, and none was run. The script
+Section 4 gives what was run and left unchecked there, and the other
+reductions of section 3 remain estimates. The script
 judges each cell by its name prefix and stage, so a repair of a later
 stage that reused a prefix in another sense would be misjudged. Its stop on
 a missing database was seen with ``4_1_cts.odb`` left out::
@@ -242,6 +527,4 @@ a missing database was seen with ``4_1_cts.odb`` left out::
   buffer_causes: FAIL 1 missing stage databases: <scratch>/no_cts/layout/4_1_cts.odb
 
 Its stop on unclassified cells was seen with the global placement left
-out of the list, where it named all 7,027 placer cells and failed. The
-target was not run on a build of the current branch, which has no build
-yet.
+out of the list, where it named all 7,027 placer cells and failed.
