@@ -107,9 +107,24 @@ module array_coef_table
   // Rows in read and step order
   // ==========================================================================
 
+  // 64-point DCT-II matrix
+  function automatic logic [64*64*8-1:0] build_dct2();
+    logic [64*64*8-1:0] matrix;
+    logic [64*8-1:0] row;
+    for (int k = 0; k < 64; k++) begin
+      for (int n = 0; n < 64; n++) begin
+        row[n * 8 +: 8] = 8'(dct2_entry(k, n));
+      end
+      matrix[k * 64 * 8 +: 64 * 8] = row;
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [64*64*8-1:0] DCT2 = build_dct2();
+
   // c[k][n] of the size-point DCT-II, DST-VII and DCT-VIII
   function automatic int dct2_coef(int log2n, int k, int n);
-    return dct2_entry(k << (6 - log2n), n);
+    return $signed(DCT2[((k << (6 - log2n)) * 64 + n) * 8 +: 8]);
   endfunction
 
   function automatic int dct8_coef(int size, int k, int n);
@@ -119,11 +134,9 @@ module array_coef_table
   // Forward differences of level f sit in the files as +D1[4j + c],
   // -D2[4j + 3 - c], -D3[4j + c] and -D4[3 - c] for word j in writing
   // order, because each lower level pairs its words in reverse lane order.
-  function automatic int forward_operand(int log2n, int level, int index);
-    int words;
+  function automatic int forward_operand(int words, int level, int index);
     int word;
     int lane;
-    words = level_words(log2n, level, 1'b0, 1'b0, 0);
     word = words - 1 - index / 4;
     lane = index % 4;
     case (level)
@@ -142,46 +155,92 @@ module array_coef_table
     endcase
   endfunction
 
-  function automatic int row_entry(int set, int pass, int phase, int cycle, int m);
+  // Coefficients of a phase, one 32-bit value per multiplier and cycle.
+  // Whatever holds for the whole phase or for one multiplier is found once,
+  // to keep the tables within the step limit of constant evaluation in some
+  // front ends.
+  localparam int CYCLES = 32;
+
+  // coefficient rules
+  localparam int KIND_INVERSE      = 0;
+  localparam int KIND_DST7_INVERSE = 1;
+  localparam int KIND_FORWARD      = 2;
+  localparam int KIND_DCT8_8       = 3;
+  localparam int KIND_DST7         = 4;
+
+  function automatic logic [CYCLES*16*32-1:0] phase_entries(logic [ACC_TABLE_W-1:0] acc_table, int set, int pass, int phase);
+    logic [CYCLES*16*32-1:0] entries;
+    logic [16*32-1:0] row;
     int prog;
     int log2n;
     int size;
     int mode;
+    int level;
+    int words;
+    int cycles;
+    int kind;
     int accumulator;
-    int index;
+    logic [16*8-1:0] positions;
+    logic [16*8-1:0] signs;
     int position;
-    int input_index;
+    int sign;
+    int index;
+    int value;
+    entries = '0;
     prog = set_prog(set);
     log2n = prog_log2n(prog);
     size = 1 << log2n;
     mode = phase_mode(prog, pass, phase);
-    case (mode)
-      MODE_16: accumulator = m;
-      MODE_8:  accumulator = m % 8;
-      MODE_4:  accumulator = 8 + m % 4;
-      default: accumulator = m % 4;
-    endcase
-    index = read_index(mode, cycle, m / 4);
+    level = phase_level(prog, pass, phase);
+    words = level_words(log2n, level, 1'b0, 1'b0, 0);
+    cycles = phase_rows(prog, pass, phase);
+    if (prog_inverse(prog)) kind = KIND_INVERSE;
+    else if (set >= SET_DST7_INVERSE && set < SET_DCT8_FORWARD_8) kind = KIND_DST7_INVERSE;
+    else if (prog_forward(prog)) kind = KIND_FORWARD;
+    else if (set == SET_DCT8_FORWARD_8) kind = KIND_DCT8_8;
+    else kind = KIND_DST7;
 
-    if (prog_inverse(prog)) begin
-      input_index = (1 << (phase_level(prog, pass, phase) - 1)) * (2 * index + 1);
-      position = inverse_index(prog, pass, accumulator);
-      if (position < 0) return 0;
-      return inverse_sign(prog, pass, accumulator) * dct2_coef(log2n, input_index, position);
+    // output position and sign of each multiplier
+    for (int m = 0; m < 16; m++) begin
+      case (mode)
+        MODE_16: accumulator = m;
+        MODE_8:  accumulator = m % 8;
+        MODE_4:  accumulator = 8 + m % 4;
+        default: accumulator = m % 4;
+      endcase
+      sign = (level == 1) ? 1 : -1;
+      case (kind)
+        KIND_INVERSE: begin
+          position = inverse_index(prog, pass, accumulator);
+          sign = inverse_sign(prog, pass, accumulator);
+        end
+        KIND_DST7_INVERSE: position = matrix_inverse_position(prog, pass, accumulator);
+        default:           position = acc_position(acc_table, prog, pass, accumulator);
+      endcase
+      positions[m * 8 +: 8] = 8'(position);
+      signs[m * 8 +: 8] = 8'(sign);
     end
 
-    if (set >= SET_DST7_INVERSE && set < SET_DCT8_FORWARD_8) begin
-      return dst7_entry(size, index, matrix_inverse_position(prog, pass, accumulator));
+    // coefficients of each cycle
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      row = '0;
+      for (int m = 0; m < 16; m++) begin
+        position = $signed(positions[m * 8 +: 8]);
+        sign = $signed(signs[m * 8 +: 8]);
+        if (position < 0 && kind != KIND_DST7_INVERSE) continue;
+        index = read_index(mode, cycle, m / 4);
+        case (kind)
+          KIND_INVERSE:      value = sign * dct2_coef(log2n, (1 << (level - 1)) * (2 * index + 1), position);
+          KIND_DST7_INVERSE: value = dst7_entry(size, index, position);
+          KIND_FORWARD:      value = sign * dct2_coef(log2n, position, forward_operand(words, level, index));
+          KIND_DCT8_8:       value = dct8_coef(size, position, index);
+          default:           value = dst7_entry(size, position, index);
+        endcase
+        row[m * 32 +: 32] = value;
+      end
+      entries[cycle * 16 * 32 +: 16 * 32] = row;
     end
-
-    position = acc_position(prog, pass, accumulator);
-    if (position < 0) return 0;
-    if (prog_forward(prog)) begin
-      input_index = forward_operand(log2n, phase_level(prog, pass, phase), index);
-      return ((phase_level(prog, pass, phase) == 1) ? 1 : -1) * dct2_coef(log2n, position, input_index);
-    end
-    if (set == SET_DCT8_FORWARD_8) return dct8_coef(size, position, index);
-    return dst7_entry(size, position, index);
+    return entries;
   endfunction
 
   localparam int ROWS = 512;
@@ -189,19 +248,27 @@ module array_coef_table
   // rows of the phases that own them, one coefficient per multiplier
   function automatic logic [ROWS*128-1:0] build_table();
     logic [ROWS*128-1:0] table_bits;
-    int value;
-    int table_row;
+    logic [ACC_TABLE_W-1:0] acc_table;
+    logic [BASE_TABLE_W-1:0] bases;
+    logic [CYCLES*16*32-1:0] entries;
+    logic [127:0] row;
+    int first;
+    int cycles;
     table_bits = '0;
+    acc_table = build_acc_positions();
+    bases = build_row_bases();
     for (int set = 0; set < SETS; set++) begin
       for (int pass = 0; pass < PASSES; pass++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
           if (row_owner(set, pass, phase) != phase_id(set, pass, phase)) continue;
-          for (int cycle = 0; cycle < phase_rows(set_prog(set), pass, phase); cycle++) begin
-            table_row = row_base(set, pass, phase) + cycle;
+          entries = phase_entries(acc_table, set, pass, phase);
+          first = row_base(bases, set, pass, phase);
+          cycles = phase_rows(set_prog(set), pass, phase);
+          for (int cycle = 0; cycle < cycles; cycle++) begin
             for (int m = 0; m < 16; m++) begin
-              value = row_entry(set, pass, phase, cycle, m);
-              table_bits[table_row*128+m*8 +: 8] = value[7:0];
+              row[m * 8 +: 8] = entries[(cycle * 16 + m) * 32 +: 8];
             end
+            table_bits[(first + cycle) * 128 +: 128] = row;
           end
         end
       end
@@ -215,20 +282,42 @@ module array_coef_table
   // row order, lane order and group signs.
   function automatic int count_faults();
     int faults;
+    logic [4*16*8-1:0] sources;
+    logic [ACC_TABLE_W-1:0] acc_table;
+    logic [BASE_TABLE_W-1:0] bases;
+    logic [CYCLES*16*32-1:0] entries;
+    logic [3:0] negate;
+    int first;
+    int cycles;
+    int order;
+    int lanes;
     int table_row;
     int value;
     int wanted;
-    logic [3:0] negate;
     faults = 0;
+    acc_table = build_acc_positions();
+    bases = build_row_bases();
+    for (int lane_order = 0; lane_order < 4; lane_order++) begin
+      for (int m = 0; m < 16; m++) begin
+        sources[(lane_order * 16 + m) * 8 +: 8] = 8'(owner_lane(acc_table, lane_order, m));
+      end
+    end
+
     for (int set = 0; set < SETS; set++) begin
       for (int pass = 0; pass < PASSES; pass++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
+          cycles = phase_rows(set_prog(set), pass, phase);
+          if (cycles == 0) continue;
+          entries = phase_entries(acc_table, set, pass, phase);
           negate = row_negate(set, pass, phase);
-          for (int cycle = 0; cycle < phase_rows(set_prog(set), pass, phase); cycle++) begin
-            table_row = row_base(set, pass, phase) + (cycle ^ row_order(set, pass));
+          first = row_base(bases, set, pass, phase);
+          order = row_order(set, pass);
+          lanes = row_lanes(set, pass);
+          for (int cycle = 0; cycle < cycles; cycle++) begin
+            table_row = first + (cycle ^ order);
             for (int m = 0; m < 16; m++) begin
-              value = $signed(TABLE[table_row*128+owner_lane(row_lanes(set, pass), m)*8 +: 8]);
-              wanted = row_entry(set, pass, phase, cycle, m);
+              value = $signed(TABLE[table_row*128+$signed(sources[(lanes * 16 + m) * 8 +: 8])*8 +: 8]);
+              wanted = entries[(cycle * 16 + m) * 32 +: 32];
               if ((negate[m/4] ? -value : value) != wanted) faults++;
             end
           end
@@ -244,9 +333,11 @@ module array_coef_table
 
   function automatic logic [16*4*3-1:0] build_lane_sources();
     logic [16*4*3-1:0] sources;
+    logic [ACC_TABLE_W-1:0] acc_table;
+    acc_table = build_acc_positions();
     for (int lanes = 0; lanes < 3; lanes++) begin
       for (int m = 0; m < 16; m++) begin
-        sources[(lanes * 16 + m) * 4 +: 4] = 4'(owner_lane(lanes + 1, m));
+        sources[(lanes * 16 + m) * 4 +: 4] = 4'(owner_lane(acc_table, lanes + 1, m));
       end
     end
     return sources;

@@ -85,11 +85,13 @@ module array_control
   // first row, row order, lane order and negated groups of each phase
   function automatic logic [SETS*PASSES*PHASES*20-1:0] build_rows();
     logic [SETS*PASSES*PHASES*20-1:0] rows;
+    logic [BASE_TABLE_W-1:0] bases;
     rows = '0;
+    bases = build_row_bases();
     for (int set = 0; set < SETS; set++) begin
       for (int pass = 0; pass < PASSES; pass++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
-          rows[phase_id(set, pass, phase) * 20 +: 20] = {9'(row_base(set, pass, phase)), 5'(row_order(set, pass)),
+          rows[phase_id(set, pass, phase) * 20 +: 20] = {9'(row_base(bases, set, pass, phase)), 5'(row_order(set, pass)),
                                                         2'(row_lanes(set, pass)), row_negate(set, pass, phase)};
         end
       end
@@ -100,8 +102,10 @@ module array_control
   // beat of each step lane of a forward or matrix pass, group 3 after the core swap
   function automatic logic [PROGS*PASSES*4*16-1:0] build_step_beats();
     logic [PROGS*PASSES*4*16-1:0] beats;
+    logic [ACC_TABLE_W-1:0] acc_table;
     int position;
     beats = '0;
+    acc_table = build_acc_positions();
     for (int prog = 0; prog < PROGS; prog++) begin
       for (int pass = 0; pass < pass_count(prog); pass++) begin
         for (int group = 0; group < 4; group++) begin
@@ -109,7 +113,7 @@ module array_control
             int source;
             source = lane;
             if (group == 3 && core_swap(prog) && pass_core(prog, pass) && (lane == 1 || lane == 2)) source = 3 - lane;
-            position = acc_position(prog, pass, 4 * group + source);
+            position = acc_position(acc_table, prog, pass, 4 * group + source);
             if (position >= 0) beats[((prog * PASSES + pass) * 4 + group) * 16 + 4 * lane +: 4] = 4'(position / 4);
           end
         end

@@ -252,32 +252,62 @@ package array_program_pkg;
     return ((prog == PROG_M32) ? 16 * pass : 0) + acc;
   endfunction
 
-  // position of the result in accumulator acc, or -1 (a core group gives
-  // position j * N / 4 in accumulator 12 + j)
-  function automatic int acc_position(int prog, int pass, int acc);
-    int log2n;
-    int group;
-    int lane;
-    int count;
-    log2n = prog_log2n(prog);
-    group = acc / 4;
-    lane = acc % 4;
-    for (int phase = 0; phase < phase_count(prog, pass); phase++) begin
-      int mode;
-      mode = phase_mode(prog, pass, phase);
-      if (mode_group(mode, group)) begin
-        count = 0;
-        for (int position = 0; position < (1 << log2n); position++) begin
-          if (phase_output(prog, pass, phase, position) && position_value(log2n, position) == lane) begin
-            if (count == mode_rank(mode, group)) return position;
-            count++;
+  // Position of the result in each accumulator of each pass, or -1 (a core
+  // group gives position j * N / 4 in accumulator 12 + j). The positions are
+  // found in one walk over the outputs of each pass, because a search per
+  // accumulator overruns the step limit of constant evaluation in some front
+  // ends. Builders pass the table on as an argument and never keep it in a
+  // package parameter, which some simulators evaluate again at every use.
+  localparam int ACC_TABLE_W = PROGS * PASSES * 16 * 7;
+
+  function automatic logic [ACC_TABLE_W-1:0] build_acc_positions();
+    logic [ACC_TABLE_W-1:0] positions;
+    positions = '1;
+    for (int prog = 0; prog < PROGS; prog++) begin
+      for (int pass = 0; pass < PASSES; pass++) begin
+        int log2n;
+        int first;
+        logic [3:0] claimed;
+        log2n = prog_log2n(prog);
+        first = (prog * PASSES + pass) * 16;
+        claimed = 4'b0000;
+
+        // the first phase that fills a group places it
+        for (int phase = 0; phase < phase_count(prog, pass); phase++) begin
+          int mode;
+          logic [3:0][6:0] seen;
+          mode = phase_mode(prog, pass, phase);
+          seen = '0;
+          for (int position = 0; position < (1 << log2n); position++) begin
+            if (phase_output(prog, pass, phase, position)) begin
+              int lane;
+              lane = position_value(log2n, position);
+              for (int group = 0; group < 4; group++) begin
+                if (!claimed[group] && mode_group(mode, group) && seen[lane] == mode_rank(mode, group)) begin
+                  positions[(first + 4 * group + lane) * 7 +: 7] = 7'(position);
+                end
+              end
+              seen[lane] = seen[lane] + 7'd1;
+            end
+          end
+          for (int group = 0; group < 4; group++) begin
+            if (mode_group(mode, group)) claimed[group] = 1'b1;
           end
         end
-        return -1;
+
+        // core group
+        if (!claimed[3] && pass_core(prog, pass)) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            positions[(first + 12 + lane) * 7 +: 7] = 7'(lane << (log2n - 2));
+          end
+        end
       end
     end
-    if (group == 3 && pass_core(prog, pass)) return lane << (log2n - 2);
-    return -1;
+    return positions;
+  endfunction
+
+  function automatic int acc_position(logic [ACC_TABLE_W-1:0] positions, int prog, int pass, int acc);
+    return int'($signed(positions[((prog * PASSES + pass) * 16 + acc) * 7 +: 7]));
   endfunction
 
   // a forward core reaches group 3 with lanes 1 and 2 exchanged at 8 and 64 points
@@ -378,7 +408,7 @@ package array_program_pkg;
   endfunction
 
   // lane of the owner's row that multiplier m reads
-  function automatic int owner_lane(int lanes, int m);
+  function automatic int owner_lane(logic [ACC_TABLE_W-1:0] positions, int lanes, int m);
     int inverse_prog;
     int inverse_pass;
     int forward_prog;
@@ -390,12 +420,12 @@ package array_program_pkg;
     forward_pass = (lanes == LANES_UPPER) ? 1 : 0;
     if (lanes == LANES_DIRECT) return m;
     if (lanes == LANES_FOLD2) begin
-      wanted = acc_position(PROG_F64F, 2, m) / 2;
+      wanted = acc_position(positions, PROG_F64F, 2, m) / 2;
     end else begin
       wanted = 2 * inverse_index(inverse_prog, inverse_pass, m) + 1;
     end
     for (int source = 0; source < 16; source++) begin
-      if (acc_position(forward_prog, forward_pass, source) == wanted) return source;
+      if (acc_position(positions, forward_prog, forward_pass, source) == wanted) return source;
     end
     return -1;
   endfunction
@@ -444,20 +474,25 @@ package array_program_pkg;
   endfunction
 
   // first row of each phase, counting only the phases that own their rows
-  function automatic int row_base(int set, int pass, int phase);
-    int owner;
+  localparam int BASE_TABLE_W = SETS * PASSES * PHASES * 10;
+
+  function automatic logic [BASE_TABLE_W-1:0] build_row_bases();
+    logic [BASE_TABLE_W-1:0] bases;
     int base;
-    owner = row_owner(set, pass, phase);
     base = 0;
     for (int s = 0; s < SETS; s++) begin
       for (int p = 0; p < PASSES; p++) begin
         for (int f = 0; f < PHASES; f++) begin
-          if (phase_id(s, p, f) == owner) return base;
+          bases[phase_id(s, p, f) * 10 +: 10] = 10'(base);
           if (row_owner(s, p, f) == phase_id(s, p, f)) base += phase_rows(set_prog(s), p, f);
         end
       end
     end
-    return base;
+    return bases;
+  endfunction
+
+  function automatic int row_base(logic [BASE_TABLE_W-1:0] bases, int set, int pass, int phase);
+    return int'(bases[row_owner(set, pass, phase) * 10 +: 10]);
   endfunction
 
 endpackage
