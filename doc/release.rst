@@ -1,10 +1,54 @@
 .. ==========================================================================
-.. release.rst   Release notes of argon_tq 1.0
+.. release.rst   Release notes of argon_tq
 .. ==========================================================================
 
-==========================
-Argon-TQ 1.0 release notes
-==========================
+======================
+Argon-TQ release notes
+======================
+
+1 Release 1.0.1
+===============
+
+Release 1.0.1 of Argon-TQ is commit 99484aa. It is release 1.0 with the
+sign-off command's time limits set from measured run times, so that its
+sign-off reproduces on another machine of the same kind. The design, its
+layout and every figure are unchanged: the routed DEF is byte-identical to
+release 1.0's.
+
+1.1 Change against 1.0
+----------------------
+
+A clean ``make signoff`` of release 1.0 on a second machine of the same
+kind failed on two time-outs, in the RTL reader of the ``rtl`` check and in
+three gate-level ``rates`` runs, because that machine runs them about 2.1
+times slower. A full sign-off on this machine, sampled every five seconds,
+measured the slowest runs at 8 jobs: the RTL reader took 638 s against its
+900 s limit and the slowest gate-level run 492 s against 1,200 s. The
+sign-off configuration now sets ``patience = 3``, which triples every
+tool's time limit, so every tool has at least twice its time on either
+machine. The run record is Tool run times in a full sign-off. The scripts
+``scripts/proc_sample.py`` and ``scripts/tool_times.py`` make that
+measurement.
+
+1.2 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+99484aa with an empty build folder and ended in SIGNOFF PASS with 29
+checks passed and every project check and fault case passed. It took 82
+minutes on 15 cores and 47 GB, and the memory in use on the machine peaked
+at 45.8 GB with other work beside it. The record it wrote equals the
+committed one. The sign-off command, run once with ``--release`` on the
+tree of commit 99484aa and that build, ended in SIGNOFF PASS with 30
+checks passed, ``faults`` and ``record`` among them. A first start of that
+run was stopped after the kernel killed its RTL reader for lack of memory,
+with a layout run of other work beside it; the second start ran alone
+through its first 20 minutes. Release 1.0.1 is signed off. The figures
+of section 2.2 hold for release 1.0.1 unchanged. The hand-off views of
+release 1.0 (section 2.3) apply unchanged, because the layout is the same.
+
+2 Release 1.0
+=============
 
 Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
 556c07d, with the RTL frozen at commit 3e9abc2. It is one transform and
@@ -12,8 +56,8 @@ quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
 records and the DRC coverage record.
 
-1 Sign-off
-==========
+2.1 Sign-off
+------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
 15d7a95 and rebuilt the block from RTL to GDS, with the ECO stage, which
@@ -31,8 +75,8 @@ only the record, which still held the figure of a project goal that the
 locked bound on the decode rate replaced. The run with ``--record`` above
 renewed it.
 
-2 Results
-=========
+2.2 Results
+-----------
 
 The sign-off figures come from the release run, and the clock and Vt
 figures from the project's checks in the record run on the same build.
@@ -58,8 +102,8 @@ LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
 
-3 Views
-=======
+2.3 Views
+---------
 
 ``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and
 FF, the final netlist, SPEF and one stand-alone SDC per mode, and its checks passed. The SDCs give the worst setup and hold
@@ -69,7 +113,7 @@ pins at all 190 feed points, and no Liberty figure is more than 5 ps
 optimistic against the block's port timing. The integration notes list each
 view and what it was checked against.
 
-4 Open and unchecked
+3 Open and unchecked
 ====================
 
 The following items are open or were not checked. The two open items, the

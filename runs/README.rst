@@ -142,3 +142,30 @@ violation count, and area is the standard-cell area in um2.
      - 18
      - 0
      - 20,019
+   * - :doc:`tool_times`
+     - 556c07d
+     - sign-off run times at 8 jobs on the release 1.0 build
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019
+   * - :doc:`signoff_record_1_0_1`
+     - 99484aa
+     - clean ``make signoff --record`` at ``patience = 3``, SIGNOFF PASS, project checks passed
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019
+   * - :doc:`signoff_release_1_0_1`
+     - 99484aa
+     - ``signoff run --release`` on that build, SIGNOFF PASS
+     - +42.3
+     - 0
+     - +8.0
+     - 18
+     - 0
+     - 20,019

@@ -16,33 +16,54 @@ used anywhere.
 
 The routed block, 258.55 x 161.73 um, with the eight transpose banks in two
 rows against the north and south edges and the two scaling-list memories to
-their east (the release build of commit 556c07d, whose picture equals
-the one of commit 8680261 byte for byte).
+their east (the release build of commit 99484aa, whose picture equals
+those of commits 556c07d and 8680261 byte for byte).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 99484aa, and it is signed off. It is release 1.0
+with the sign-off command's time limits set from measured run times, so
+that the sign-off reproduces on another machine of the same kind; the
+design is unchanged. A clean `make signoff` of release 1.0 on a second
+machine had failed on two time-outs, the RTL reader of the `rtl` check
+and three gate-level `rates` runs, because that machine runs them about
+2.1 times slower. The sign-off configuration now sets `patience = 3`,
+which triples every tool's time limit; the measured times, what runs side
+by side and the reason for the factor are in
+[Tool run times in a full sign-off](runs/tool_times.rst).
+
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of commit
+99484aa with an empty build folder and ended in **SIGNOFF PASS**, with
+every project check and fault case passed, and the record it wrote equals
+the committed one. It took 82 minutes on this machine (15 cores, 47 GB).
+The sign-off command, run once under its release bars on that commit's
+tree and build, ended in **SIGNOFF PASS** with 30 checks passed, `faults`
+(8 of 8) and `record` (20 of 20) among them. A first start of that run
+was stopped after its RTL reader was killed for lack of memory, with a
+layout run of other work beside it; the second start ran alone through its
+first 20 minutes. The routed DEF is byte-identical to release 1.0's, and
+every figure below is unchanged. The records are
+[Sign-off run with --record of commit 99484aa](runs/signoff_record_1_0_1.rst)
+and [Release sign-off run of commit 99484aa](runs/signoff_release_1_0_1.rst),
+and the release notes are the [Argon-TQ release notes](doc/release.rst).
+No tag was made.
 
 ## Release 1.0
 
-Release 1.0 is commit 556c07d. It is signed off: the sign-off command,
-run once under its release bars on that commit's tree, ended in **SIGNOFF
-PASS** with 30 checks passed, `faults` (8 of 8 planted faults caught) and
-`record` among them. The build it judged was made from empty by `make
-signoff SIGNOFF_ARGS=--record` on a clean export of commit 15d7a95, which
-ended in SIGNOFF PASS with every project check passed: scan shift through
-all eight chains, the four-state reset check, insertion delay, skew, the Vt
-count and report, utilization, the floorplan check and their fault cases.
-Commit 556c07d adds only the record that run wrote. `make views` on the
-same build wrote every hand-off view and passed its checks: the
-stand-alone SDC of each mode within 0.44 ps of the block's own
-constraints, the LEF against the die, pins and feed points, and the
-Liberty models against the block's port timing. Later commits change only
-documents and run records. No tag was made. The release notes are the
-[Argon-TQ 1.0 release notes](doc/release.rst), and the run records are the
-[Sign-off run with --record of commit 15d7a95](runs/signoff_record.rst) and
-[Release sign-off run of commit 556c07d](runs/signoff_release.rst).
+Release 1.0 is commit 556c07d, and it rebuilds from that commit with `make
+signoff`. Its sign-off passed on this machine with the command's default
+time limits. `make views` on the same build wrote every hand-off view and
+passed its checks: the stand-alone SDC of each mode within 0.44 ps of the
+block's own constraints, the LEF against the die, pins and feed points,
+and the Liberty models against the block's port timing.
 
-The routed DEF is byte-identical to the one signed off at commits 8680261
-and 5bc5df7. The ECO stage found nothing to repair on it. The figures
-below come from the release run, and equal those of the record run; the
-clock and Vt figures come from the project's checks in the record run.
+## Targets and results
+
+The figures below are those of release 1.0.1 (commit 99484aa) and come
+from its release run; the clock and Vt figures come from the project's
+checks in its record run. The routed DEF is byte-identical to the ones
+signed off at commits 8680261, 5bc5df7 and 556c07d, so release 1.0 has the
+same figures. The ECO stage found nothing to repair on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -128,8 +149,13 @@ faults in a fixed DEF). `check-scan-faults`, `check-reset-faults`,
 `check-units-faults` and `check-worst-paths-faults` remain as make targets
 outside the sign-off.
 
-`make signoff` took 84 minutes on 15 cores in the record run of 15d7a95. Its RTL check alone needs
-about 22 GB, so it must run with nothing else on a 48 GB machine.
+`make signoff` took 82 minutes on 15 cores and 47 GB in the record run of
+commit 99484aa: 9 minutes for the back end, 72 for the sign-off command
+and two for the project's checks. The memory in use peaked at 45.8 GB,
+with about 6 GB of other work beside it, so the sign-off needs about
+40 GB. Its RTL reader alone holds 22 GB, so it must run with nothing else
+of size on a 48 GB machine: a layout run beside it got the reader killed
+once.
 
 The specification is the [Argon-TQ interface specification](doc/interface.rst), the plan
 with floorplan and clocking in the [Argon-TQ architecture plan](doc/plan.rst), the review
