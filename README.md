@@ -57,6 +57,37 @@ passed its checks: the stand-alone SDC of each mode within 0.44 ps of the
 block's own constraints, the LEF against the die, pins and feed points,
 and the Liberty models against the block's port timing.
 
+## Release 2, in progress
+
+The commits after release 1.0.1 carry release 2, an area recovery of the
+same block with the same function, ports, registers, clocks, modes,
+memories and targets. The block at the head of this branch is therefore
+not the signed-off one: it passes the testbench, the unit tests and the
+CI test, and it is synthesized, but it is not yet routed or signed off. Release 1.0.1
+rebuilds from its own commit (`git checkout 99484aa`, then `make
+signoff`).
+
+- The transform array is rebuilt to the reviewed plan (sections 2.4 and
+  4.2 of the [Argon-TQ architecture plan](doc/plan.rst), review findings
+  R12 to R49 in section 3 of the [Argon-TQ design review](doc/design_review.rst)):
+  line files written in read order, an output store with reservation in
+  line order, and even-part rings replace the line store, result ring and
+  drain. `make test-array` (six unit-test runs), `make test-array-stores`
+  and all 12 testbench runs pass: loop 34 cycles, 32x32 array occupancy
+  672, decode rate 1.524, and no shape slower than release 1.0.
+- Size, from [Trial synthesis by unit and by part](runs/synth_trial.rst):
+  one array 42,024 cells in trial synthesis (release 1.0: 45,704; budget
+  36,000), and the block 114,060 synthesized cells (release 1.0: 118,076;
+  budget 100,000). Both budgets are missed, and the pending list gives
+  what holds them.
+- Layout buffers, from [Layout buffers and inverters by cause](runs/layout_buffers.rst):
+  release 1.0's layout adds 13,626 buffers and inverters. Clocking the
+  macros 36 to 57 ps early cut the hold cells at the macro inputs from
+  1,049 to 314 on the release 1.0 design and is now in the clock tree
+  script.
+- Open: the second RTL freeze, the new outline, layout, sign-off, views
+  and the release run of release 2.
+
 ## Targets and results
 
 The figures below are those of release 1.0.1 (commit 99484aa) and come
@@ -135,6 +166,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make kit KIT=FOLDER` | the SLVT-free technology set-up, written into a folder that another block names |
 | `make vt-report` | instances per Vt class of the synthesized, placed and final netlists |
 | `make units`, `make worst-paths` | units against their planned regions, and the worst paths by class |
+| `make test-array`, `make test-array-stores` | the transform array's unit tests and its store benches |
+| `make trial-synth TRIAL_TOP=MODULE` | one unit synthesized alone, with its count by part (`TRIAL_LEVELS`) and a limit (`TRIAL_LIMIT`) |
+| `make buffer-causes` | the layout's buffers and inverters of every stage, by cause |
 
 The project's own checks are seen to fail on planted faults in two ways.
 The sign-off command's `faults` check plants eight of them in a copy of the
