@@ -169,3 +169,21 @@ violation count, and area is the standard-cell area in um2.
      - 18
      - 0
      - 20,019
+   * - :doc:`layout_buffers`
+     - f8d2451
+     - buffers and inverters by cause, release 1.0 design; earlier macro clocks routed
+     - +29.9
+     - 
+     - +12.0
+     - 
+     - 0
+     - 
+   * - :doc:`synth_trial`
+     - 45e6656
+     - trial synthesis by part; block with the release 2 array, 114,060 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,205
