@@ -82,9 +82,16 @@ module array_control
   // Constant tables of the program
   // ==========================================================================
 
+  // The tables are padded with zeros to every code of the 4-bit program
+  // and 5-bit set registers, because these have no reset and can power up
+  // past the last program or set. A read past the end gives x in simulation
+  // and an arbitrary value in the netlist, and the two cannot be proved equal.
+  localparam int PROG_CODES = 16;
+  localparam int SET_CODES  = 32;
+
   // first row, row order, lane order and negated groups of each phase
-  function automatic logic [SETS*PASSES*PHASES*20-1:0] build_rows();
-    logic [SETS*PASSES*PHASES*20-1:0] rows;
+  function automatic logic [SET_CODES*PASSES*PHASES*20-1:0] build_rows();
+    logic [SET_CODES*PASSES*PHASES*20-1:0] rows;
     logic [BASE_TABLE_W-1:0] bases;
     rows = '0;
     bases = build_row_bases();
@@ -100,8 +107,8 @@ module array_control
   endfunction
 
   // beat of each step lane of a forward or matrix pass, group 3 after the core swap
-  function automatic logic [PROGS*PASSES*4*16-1:0] build_step_beats();
-    logic [PROGS*PASSES*4*16-1:0] beats;
+  function automatic logic [PROG_CODES*PASSES*4*16-1:0] build_step_beats();
+    logic [PROG_CODES*PASSES*4*16-1:0] beats;
     logic [ACC_TABLE_W-1:0] acc_table;
     int position;
     beats = '0;
@@ -124,8 +131,8 @@ module array_control
 
   // phase modes, levels and last cycles at full length, and the groups
   // that each pass fills
-  function automatic logic [PROGS*PASSES*PHASES*9-1:0] build_phases();
-    logic [PROGS*PASSES*PHASES*9-1:0] phases;
+  function automatic logic [PROG_CODES*PASSES*PHASES*9-1:0] build_phases();
+    logic [PROG_CODES*PASSES*PHASES*9-1:0] phases;
     phases = '0;
     for (int prog = 0; prog < PROGS; prog++) begin
       for (int pass = 0; pass < pass_count(prog); pass++) begin
@@ -139,8 +146,8 @@ module array_control
     return phases;
   endfunction
 
-  function automatic logic [PROGS*PASSES*4-1:0] build_groups();
-    logic [PROGS*PASSES*4-1:0] groups;
+  function automatic logic [PROG_CODES*PASSES*4-1:0] build_groups();
+    logic [PROG_CODES*PASSES*4-1:0] groups;
     groups = '0;
     for (int prog = 0; prog < PROGS; prog++) begin
       for (int pass = 0; pass < pass_count(prog); pass++) begin
@@ -159,8 +166,8 @@ module array_control
 
   // core, reservation, frees alone and as a second half, and last phase of
   // each pass, and the last pass of each program
-  function automatic logic [PROGS*PASSES*5-1:0] build_passes();
-    logic [PROGS*PASSES*5-1:0] passes;
+  function automatic logic [PROG_CODES*PASSES*5-1:0] build_passes();
+    logic [PROG_CODES*PASSES*5-1:0] passes;
     passes = '0;
     for (int prog = 0; prog < PROGS; prog++) begin
       for (int pass = 0; pass < pass_count(prog); pass++) begin
@@ -172,20 +179,21 @@ module array_control
     return passes;
   endfunction
 
-  function automatic logic [PROGS*2-1:0] build_last_passes();
-    logic [PROGS*2-1:0] last;
+  function automatic logic [PROG_CODES*2-1:0] build_last_passes();
+    logic [PROG_CODES*2-1:0] last;
+    last = '0;
     for (int prog = 0; prog < PROGS; prog++) begin
       last[prog * 2 +: 2] = 2'(pass_count(prog) - 1);
     end
     return last;
   endfunction
 
-  localparam logic [SETS*PASSES*PHASES*20-1:0] ROWS       = build_rows();
-  localparam logic [PROGS*PASSES*5-1:0]        PASS_INFO  = build_passes();
-  localparam logic [PROGS*2-1:0]               LAST_PASS  = build_last_passes();
-  localparam logic [PROGS*PASSES*4*16-1:0]     STEP_BEATS = build_step_beats();
-  localparam logic [PROGS*PASSES*PHASES*9-1:0] PHASE_INFO = build_phases();
-  localparam logic [PROGS*PASSES*4-1:0]        GROUPS     = build_groups();
+  localparam logic [SET_CODES*PASSES*PHASES*20-1:0] ROWS       = build_rows();
+  localparam logic [PROG_CODES*PASSES*5-1:0]        PASS_INFO  = build_passes();
+  localparam logic [PROG_CODES*2-1:0]               LAST_PASS  = build_last_passes();
+  localparam logic [PROG_CODES*PASSES*4*16-1:0]     STEP_BEATS = build_step_beats();
+  localparam logic [PROG_CODES*PASSES*PHASES*9-1:0] PHASE_INFO = build_phases();
+  localparam logic [PROG_CODES*PASSES*4-1:0]        GROUPS     = build_groups();
 
   localparam int QUEUE_LINES = 8;
 
