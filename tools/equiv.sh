@@ -52,7 +52,7 @@ clock: ['clk']
 hints: ['in/stages']
 control_rule: off
 budget_wall_s: 1200
-threads: 4
+threads: ${THREADS:-4}
 report_json: 'report.json'
 YAML
 
