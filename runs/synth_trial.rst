@@ -63,7 +63,7 @@ Unit                                     Release 1.0    Registers   Release 2
 ``stream_in``                            690            240         690, unchanged
 ``stream_out``                           932            325         932, unchanged
 ``sequencer``                            4,813          1,054       4,813, unchanged
-``argon_tq``, ``make synth``             118,076        19,000      114,060
+``argon_tq``, ``make synth``             118,076        19,000      114,169
 =======================================  =============  ==========  ================
 
 These counts are lower than the earlier trial figures of the plan's size
@@ -349,7 +349,10 @@ threads) gave the following figures, beside release 1.0's::
 The block falls from 118,076 to 114,060 synthesized cells (3.4%) and from
 20,619 to 20,205 um2, against the budget of 100,000 cells. Its registers
 rise from 19,000 to 20,058, because the new stores hold more than the
-parts they replace. The block budget is missed by 14,060 cells.
+parts they replace. The block budget is missed by 14,060 cells. Sizing
+the control's program tables to every code of their index registers, so
+that the netlist proves equivalent to the RTL, later added 99 cells
+(114,169 at commit fe2ff99).
 
 3.2.6 Not run
 ~~~~~~~~~~~~~

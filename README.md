@@ -77,7 +77,7 @@ signoff`).
   672, decode rate 1.524, and no shape slower than release 1.0.
 - Size, from [Trial synthesis by unit and by part](runs/synth_trial.rst):
   one array 42,024 cells in trial synthesis (release 1.0: 45,704; budget
-  36,000), and the block 114,060 synthesized cells (release 1.0: 118,076;
+  36,000), and the block 114,169 synthesized cells (release 1.0: 118,076;
   budget 100,000). Both budgets are missed, and the pending list gives
   what holds them.
 - Layout buffers, from [Layout buffers and inverters by cause](runs/layout_buffers.rst):
