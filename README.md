@@ -61,10 +61,10 @@ and the Liberty models against the block's port timing.
 
 The commits after release 1.0.1 carry release 2, an area recovery of the
 same block with the same function, ports, registers, clocks, modes,
-memories and targets. The block at the head of this branch is therefore
-not the signed-off one: it passes the testbench, the unit tests and the
-CI test, and it is synthesized, but it is not yet routed or signed off. Release 1.0.1
-rebuilds from its own commit (`git checkout 99484aa`, then `make
+memories and targets. The block at the head of main is therefore not the
+signed-off one: it passes the testbench, the unit tests and the CI test,
+with its netlist proved equal to its RTL, but it is not yet routed or
+signed off. Release 1.0.1 rebuilds from its own commit (`git checkout 99484aa`, then `make
 signoff`).
 
 - The transform array is rebuilt to the reviewed plan (sections 2.4 and
@@ -85,8 +85,9 @@ signoff`).
   macros 36 to 57 ps early cut the hold cells at the macro inputs from
   1,049 to 314 on the release 1.0 design and is now in the clock tree
   script.
-- Open: the second RTL freeze, the new outline, layout, sign-off, views
-  and the release run of release 2.
+- Open: four mutants that survive on the new array (listed in the
+  pending list), the second RTL freeze, the new outline, layout,
+  sign-off, views and the release run of release 2.
 
 ## Targets and results
 
