@@ -132,7 +132,7 @@ checks not made in full, or figures that rest on estimates.
   about 48,000. The corrected planned size at 16 multipliers is 118,000
   synthesized and 132,000 placed cells (section 1.2 of the
   [Argon-TQ architecture plan](doc/plan.rst)). The locked size bar passes it.
-- Two mutants survive that no test at the ports can catch.
+- Two mutants survive in release 1.0.1 that no test at the ports can catch.
 - DRC: 42 of the 442 windows were judged by no draw and are not checked
   ([DRC windows over several draws](runs/drc_coverage.rst)).
 - Every figure through the memories (timing into and out of them, power,
