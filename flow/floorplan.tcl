@@ -45,8 +45,24 @@ if {[llength $macros] != 10} {
 # ============================================================================
 
 # The core size is fixed. A netlist whose utilization in it strays more than
-# two points from the target needs a new outline.
+# two points from the target needs a new outline, and the size printed here
+# (target utilization and die aspect, on whole sites and rows) is the one to
+# fix in the settings at the next freeze.
 set margin      $floorplan(core_margin)
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $::kit(site)]] ne "NULL"} { set site $found }
+}
+set site_w      [expr {double([$site getWidth]) / $dbu}]
+set row_h       [expr {double([$site getHeight]) / $dbu}]
+set core_area   [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+set aspect      $floorplan(aspect)
+set die_h_fit   [expr {($margin * ($aspect + 1.0) + sqrt(pow($margin * ($aspect - 1.0), 2) + $aspect * $core_area)) / $aspect}]
+set fit_h       [expr {round(($die_h_fit - 2.0 * $margin) / $row_h) * $row_h}]
+set fit_w       [expr {round(($aspect * ($fit_h + 2.0 * $margin) - 2.0 * $margin) / $site_w) * $site_w}]
+puts [format "floorplan: outline for this netlist %.3f x %.2f um core, %.3f x %.2f um die, utilization %.3f" \
+    $fit_w $fit_h [expr {$fit_w + 2.0 * $margin}] [expr {$fit_h + 2.0 * $margin}] \
+    [expr {($cell_area + $macro_area) / ($fit_w * $fit_h)}]]
+
 set core_w      $floorplan(core_width)
 set core_h      $floorplan(core_height)
 set die_w       [expr {$core_w + 2.0 * $margin}]

@@ -18,8 +18,8 @@ set design(sdc)     constraints/func.sdc
 # utilization and a 1.6:1 die.
 set floorplan(utilization)    0.54
 set floorplan(aspect)         1.6
-set floorplan(core_width)     256.392
-set floorplan(core_height)    159.57
+set floorplan(core_width)     254.880
+set floorplan(core_height)    158.49
 set floorplan(core_margin)    1.08
 set floorplan(channel)        10.8
 set floorplan(centre_channel) 12.96
