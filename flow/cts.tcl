@@ -260,6 +260,58 @@ report_clock_skew
 report_clock_latency
 
 # ============================================================================
+# Forwarded clock port
+# ============================================================================
+
+# In shift, clk_cfg_out carries clk itself as data, timed against the
+# mean register arrival. Its branch leaves the divider's short tree, so it
+# arrives too early for hold, and hold repair never buffers a clock net.
+# Buffers go in front of the port buffer until shift hold has the repair
+# margin at both corners. The AXI4-Lite budgets follow the port's clock, so
+# the outputs lose that hold in func, and the repair below restores it.
+proc port_hold {scenes ports} {
+    set worst ""
+    foreach scene $scenes {
+        set outputs [get_ports -filter "direction == output" $ports]
+        foreach end [find_timing_paths -scenes $scene -path_delay min -to $outputs -sort_by_slack] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "cts: no hold path to $ports in $scenes" }
+    return $worst
+}
+
+set port_margin 15.0
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_net    [[$block findBTerm clk_cfg_out] getNet]
+set port_buffer [[$port_net getFirstOutput] getInst]
+set port_delays {}
+for {set count 1} {$count <= 5} {incr count} {
+    set shift_hold [port_hold {shift_slow shift_fast} clk_cfg_out]
+    set cfg_hold   [port_hold {func_slow func_fast} {cfg_*}]
+    puts [format "cts: clk_cfg_out shift hold %.2f ps, cfg_* outputs func hold %.2f ps, %d delay buffers" \
+        $shift_hold $cfg_hold [llength $port_delays]]
+    if {$shift_hold >= $port_margin || $count == 5} break
+
+    set input  [$port_buffer findITerm A]
+    set source [$input getNet]
+    set delay  [odb::dbInst_create $block $port_master clk_cfg_out_delay$count]
+    set net    [odb::dbNet_create $block clk_cfg_out_delay_net$count]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[$port_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    lappend port_delays [$delay getName]
+    set port_buffer $delay
+}
+if {[llength $port_delays]} { set_dont_touch [get_cells $port_delays] }
+
+# ============================================================================
 # Repair
 # ============================================================================
 
