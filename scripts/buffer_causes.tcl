@@ -54,8 +54,8 @@ set prefix_steps {
     remap     {setup}
 }
 
-set causes {synthesized placement ports design setup scan_enable tree hold_macro hold_scan hold_other unclassified}
-set headings {synth place ports design setup scan_en tree hold_mac hold_scn hold_oth unclass}
+set causes {synthesized placement ports design setup scan_enable tree port_clock hold_macro hold_scan hold_other unclassified}
+set headings {synth place ports design setup scan_en tree port_clk hold_mac hold_scn hold_oth unclass}
 set cause_titles {
     synthesized   "synthesized netlist"
     placement     "repair inside timing-driven global placement"
@@ -64,6 +64,7 @@ set cause_titles {
     setup         "setup repair (rebuffering, rebuilt logic)"
     scan_enable   "buffer tree of the scan enable port, by any repair"
     tree          "clock tree, macro clock buffers included"
+    port_clock    "delay buffers of the forwarded clock port clk_cfg_out"
     hold_macro    "hold repair, reaching only macro inputs"
     hold_scan     "hold repair, reaching only scan inputs"
     hold_other    "hold repair, reaching other or mixed loads"
@@ -165,6 +166,7 @@ proc new_cause {inst stage first} {
 
 proc step_cause {inst stage first} {
     set name [$inst getName]
+    if {!$first && [regexp {^clk_cfg_out_delay[0-9]+$} $name] && $stage eq "4_1_cts"} { return port_clock }
     if {![regexp {^([a-z]+)[_0-9]} $name -> prefix] || ![dict exists $::prefix_steps $prefix]} {
         return [expr {$first ? "synthesized" : "unclassified"}]
     }

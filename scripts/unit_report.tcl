@@ -63,8 +63,8 @@ set neighbours {
 # Registers at the head of the known long paths. The span of each one's
 # fan-out is measured through buffers and inverters.
 set risk_groups {
-    "coefficient select"     {u_array_?.sel_row* u_array_?.sel_entry* u_array_?.sel_inverse*}
-    "coefficient digits"     {u_array_?.g_group*.u_table.digit_*}
+    "coefficient select"     {u_array_?.u_control.sel_row* u_array_?.u_control.sel_inverse*}
+    "coefficient digits"     {u_array_?.u_table.digit_*}
     "bank read registers"    {u_tbuf_???.u_bank?.rdata*}
     "transpose read queues"  {u_tbuf_fwd.u_column_queue.entry* u_tbuf_inv.u_column_queue.entry*
                               u_tbuf_inv.g_rows.u_row_queue.entry*}
