@@ -72,16 +72,34 @@ array would need another program and the occupancy and rates of sections
 2.4 and 2.5 would change. An assertion in ``transform_array`` stops
 elaboration at any other value.
 
-Release 2 is frozen a second time after the array change of section 4.2,
-and its outline is derived again at that freeze from the scan netlist's
-cell area plus the macro area, at 54% utilization and 1.6:1 landscape. No
-die figure is fixed before then. The cells that release 2 removes are
-mostly selection cells of about 0.11 um2, against 0.156 um2 for the mean
-cell of release 1.0, and the registers stay. The saving of about 6,600
-synthesized cells planned in section 1.2 therefore takes about 700 um2,
-or 4%, off the 18,426 um2 of cells, which gives a core of about 39,500 um2
-(about 251 x 157 um). A block at its budget of 100,000 cells would save
-about 11%.
+Release 2 is frozen a second time, at commit fe2ff99, after the array
+change of section 4.2. That commit is the last to change the RTL or the
+macro models, and later RTL changes follow the rule above. The outline was
+derived again at that freeze from the scan netlist's cell area plus the
+macro area, at 54% utilization and a 1.6:1 die, on whole sites and rows.
+The floorplan stage prints the outline that fits the netlist it reads, and
+the table below gives the frozen values.
+
+=====================  ===============================================
+Item                   Value at the second freeze
+=====================  ===============================================
+Die                    257.040 x 160.65 um (1.60:1 landscape), 41,294 um2
+Core                   254.880 x 158.49 um, 1.08 um from the die edge
+Utilization            53.98% (18,155 um2 of cells, 3,652 um2 of macros)
+ARRAY_MULTIPLIERS      16
+Synthesized cells      114,169
+=====================  ===============================================
+
+The die is 522 um2 (1.2%) smaller than release 1.0's. The plan had
+expected about 4% fewer cell area, but the release 2 array keeps its
+registers and its multipliers, and the cells it removed were mostly
+selection cells of about 0.11 um2, so the scan netlist shrank by only 271
+um2 (1.5%). The macro arrangement of section 7 is kept. The regions, the
+pin spans and the grid follow from the new outline by the same rules: the
+bank pairs are centred on the die, the scaling lists stand one channel east
+of them, each pin group takes the middle 60% of its edge, and the straps
+keep their 5.4 um pitch from the core's corner, which gives 94 feed points
+on each rail.
 
 1.2 Size at 16 multipliers
 --------------------------
