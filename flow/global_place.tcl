@@ -6,7 +6,7 @@ source flow/stage.tcl
 source flow/checks.tcl
 open_stage 2_5_scan_swap
 
-global_placement -timing_driven -density $place(density)
+global_placement -timing_driven -density $place(density) -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 check_macros    3_1_global_place
