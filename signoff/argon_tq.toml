@@ -170,3 +170,15 @@ build   = "sed -i '/^ *- resid_in_tvalid + NET/,/PLACED/ s/PLACED ( [0-9]* \\([0
 command = "DEF=build/impl/layout/placed.def STAGE=placed openroad -exit scripts/check_floorplan.tcl"
 says    = "resid_in_tvalid on the east edge, planned on the west edge"
 needs   = ["build/impl/layout/placed.def"]
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# Encode units whose rows change between 16 and 64 points under slow
+# sinks, so that a fold 2 sum of the row array waits for its slot.
+[[extra_bench]]
+top      = "width_mix_tb"
+files    = ["tb/tq_model_pkg.sv", "tb/tq_bench_pkg.sv", "tb/stream_source.sv", "tb/stream_sink.sv",
+            "tb/axi_lite_master.sv", "tests/extra/width_mix_tb.sv"]
+plusargs = ["+seed=1 +ready=20", "+seed=2 +ready=10"]

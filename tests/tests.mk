@@ -144,6 +144,48 @@ test-array-stores:
 	exit $$status
 
 # ============================================================================
+# Width mix bench
+# ============================================================================
+
+.PHONY: test-width-mix
+
+WIDTH_MIX_DIR     := $(IMPL)/test_width_mix
+WIDTH_MIX_RTL     ?= $(RTL_FILES)
+WIDTH_MIX_FILES   := tb/tq_model_pkg.sv tb/tq_bench_pkg.sv tb/stream_source.sv tb/stream_sink.sv \
+                     tb/axi_lite_master.sv tests/extra/width_mix_tb.sv
+WIDTH_MIX_RUNS    := +seed=1,+ready=20 +seed=2,+ready=10
+WIDTH_MIX_TIMEOUT := 300
+
+# The runs of the width mix bench, as its [[extra_bench]] entry of the
+# sign-off lists them, each with the first clock's period added. A run
+# passes on exit 0 with BENCH PASS as its last line. WIDTH_MIX_RTL may name
+# another copy of the RTL, in the order of the design description.
+test-width-mix:
+	rm -rf $(WIDTH_MIX_DIR)
+	mkdir -p $(WIDTH_MIX_DIR)
+	printf '%s\n' $(SIM_MODELS) $(WIDTH_MIX_RTL) $(WIDTH_MIX_FILES) > $(WIDTH_MIX_DIR)/files.f
+	@status=0; \
+	for run in $(WIDTH_MIX_RUNS); do \
+	    plusargs=$$(echo "$$run" | tr ',' ' '); \
+	    name=$$(echo "$$run" | tr -d '+'); \
+	    start=$$(date +%s); \
+	    timeout $(WIDTH_MIX_TIMEOUT) $(call SIM_RUN,$(WIDTH_MIX_DIR)/files.f,width_mix_tb,1) $$plusargs \
+	        +period_ns=$(PERIOD_NS) < /dev/null > $(WIDTH_MIX_DIR)/$$name.log 2>&1; \
+	    code=$$?; \
+	    last=$$(tail -n 1 $(WIDTH_MIX_DIR)/$$name.log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf 'PASS  %-18s %4d s  %s\n' "$$name" $$seconds "$$(grep -m 1 'beats checked' $(WIDTH_MIX_DIR)/$$name.log)"; \
+	    else \
+	        printf 'FAIL  %-18s %4d s  exit %d, last line: %s\n' "$$name" $$seconds $$code "$$last"; \
+	        grep -m 5 '^ERROR' $(WIDTH_MIX_DIR)/$$name.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "test-width-mix: PASS $(words $(WIDTH_MIX_RUNS)) runs"; else echo "test-width-mix: FAIL"; fi; \
+	exit $$status
+
+# ============================================================================
 # Netlist simulation set-up
 # ============================================================================
 
