@@ -7,7 +7,9 @@ Layout buffers and inverters by cause
 =====================================
 
 Release 1.0 enters the floorplan with 18,181 buffers and inverters and
-leaves the ECO stage with 31,807, so the layout adds 13,626. The figures
+leaves the ECO stage with 31,807, so the layout adds 13,626. Sections 1
+to 4 break that down and give the reductions tried on the release 1.0
+design, and section 5 gives release 2. The figures
 come from the release 1.0 build, the build folder that the record run
 filled from empty on commit 15d7a95 and that the release run of commit
 556c07d signed off unchanged. Its stage databases were read in place,
@@ -62,22 +64,22 @@ The table gives the count of each cause at the end of each stage. The
 stages from the floorplan to the scan swap change no buffer or inverter,
 and the scan stitch changes none either.
 
-================================  =========  ======  ======  ======  ======  ======  =============
-Cause                             Floorplan  Global  Detail  Clock   Route   ECO     Release 2
+================================  =========  ======  ======  ======  ======  ======
+Cause                             Floorplan  Global  Detail  Clock   Route   ECO
                                              place   place   tree
-================================  =========  ======  ======  ======  ======  ======  =============
-synthesized netlist               18,181     17,482  17,482  17,331  17,136  17,136  not measured
-repair in global placement        0          5,643   5,643   5,561   4,988   4,988   not measured
-scan enable tree                  0          1,384   1,386   1,386   1,386   1,386   not measured
-port buffers                      0          0       369     369     369     369     not measured
-design repair                     0          0       10      10      16      16      not measured
-setup repair                      0          0       0       139     793     793     not measured
-clock tree                        0          0       0       1,555   1,555   1,555   not measured
-hold at the macro inputs          0          0       0       864     1,049   1,049   not measured
-hold at the scan inputs           0          0       0       2,779   3,943   3,943   not measured
-other hold                        0          0       0       253     572     572     not measured
-total                             18,181     24,509  24,890  30,247  31,807  31,807  not measured
-================================  =========  ======  ======  ======  ======  ======  =============
+================================  =========  ======  ======  ======  ======  ======
+synthesized netlist               18,181     17,482  17,482  17,331  17,136  17,136
+repair in global placement        0          5,643   5,643   5,561   4,988   4,988
+scan enable tree                  0          1,384   1,386   1,386   1,386   1,386
+port buffers                      0          0       369     369     369     369
+design repair                     0          0       10      10      16      16
+setup repair                      0          0       0       139     793     793
+clock tree                        0          0       0       1,555   1,555   1,555
+hold at the macro inputs          0          0       0       864     1,049   1,049
+hold at the scan inputs           0          0       0       2,779   3,943   3,943
+other hold                        0          0       0       253     572     572
+total                             18,181     24,509  24,890  30,247  31,807  31,807
+================================  =========  ======  ======  ======  ======  ======
 
 The next table gives the cells that each stage added and removed. A
 removed synthesized cell is one that the placer's repair or setup repair
@@ -512,8 +514,90 @@ show.
 5 Release 2
 ===========
 
-Release 2 is not yet measured. Its figures go into the last column of the
-table in section 2, from ``make buffer-causes`` on the release 2 build.
+The release 2 netlist enters the floorplan with 17,085 buffers and
+inverters, 1,096 fewer than release 1.0. Two layouts of it were counted
+with ``make buffer-causes`` at 2 threads. Both clock the macros early as
+section 4.2 keeps, and both carry the forwarded clock port's delay buffers
+(cause ``port_clk``), which the tree stage adds until ``clk_cfg_out`` has
+15 ps of shift hold (Release 2 layout runs, section 2). Run 2 kept the
+placer's repair, and run 3, the release 2 layout, places without it. With
+the port's own delay in place, the shift hold at ``clk_cfg_out`` that had
+stopped the placement change in section 4.7 no longer depends on it.
+
+The following table gives each cause after the ECO stage, beside release
+1.0 before and after the macro lead of section 4.
+
+================================  ========  ========  ==========  ==========
+Cause                             1.0       1.0,      Release 2,  Release 2,
+                                  baseline  macro     run 2       run 3
+                                            lead
+================================  ========  ========  ==========  ==========
+synthesized netlist               17,136    17,341    15,882      16,774
+repair in global placement        4,988     5,565     3,183       0
+scan enable tree                  1,386     1,386     1,213       654
+port buffers                      369       369       323         491
+design repair                     16        11        3           1,153
+setup repair                      793       132       1,165       710
+clock tree                        1,555     1,565     1,207       1,557
+forwarded clock delay             0         0         3           3
+hold at the macro inputs          1,049     314       583         297
+hold at the scan inputs           3,943     4,067     4,193       4,121
+other hold                        572       609       353         422
+total                             31,807    31,359    28,108      26,182
+added by the layout               13,626    13,178    11,023      9,097
+================================  ========  ========  ==========  ==========
+
+The layout of release 2 adds 9,097 cells against 13,626 for release 1.0,
+and the final netlist holds 5,625 fewer buffers and inverters. Of that,
+1,096 come from the smaller synthesized netlist and the rest from the
+layout. The stages of run 3 added and removed cells as the next table
+gives.
+
+====================  ======================================================  ======
+Stage                 Added and removed                                       Net
+====================  ======================================================  ======
+global placement      none                                                    0
+detail placement      +491 port buffers, +1,039 design repair, +651 scan      +2,181
+                      enable tree
+clock tree            +1,557 tree, +3,624 hold, +192 setup repair, +3         +5,209
+                      forwarded clock delay, -167 synthesized
+route                 +1,216 hold, +536 setup repair, +131 design repair,     +1,707
+                      +3 scan enable tree, -144 synthesized, -17 design
+                      repair, -18 setup repair
+ECO                   none                                                    0
+====================  ======================================================  ======
+
+Placement without the placer's repair removes the 3,183 cells that run 2
+kept from it. Design repair after the stitch puts 1,153 back where a slew,
+capacitance or fanout limit needs them, and it buffers ``scan_en`` with
+654 cells in place of 1,213. The clock tree grew by 350 cells on the
+different placement, while its SS skew fell from 72.3 to 63.8 ps.
+
+Hold at the macro inputs stays low because the tree stage clocked every
+macro 40 to 55 ps ahead of its input registers. The following table gives
+the lead that the tree stage of run 3 printed and the hold cells of each
+macro in the final netlist.
+
+============================  ==========  ============
+Macro                         Lead, ps    Hold cells
+============================  ==========  ============
+``u_tbuf_fwd.u_bank0.u_ram``  45.1        76
+``u_tbuf_fwd.u_bank1.u_ram``  47.9        64
+``u_tbuf_fwd.u_bank2.u_ram``  52.0        9
+``u_tbuf_fwd.u_bank3.u_ram``  45.9        8
+``u_tbuf_inv.u_bank0.u_ram``  40.4        47
+``u_tbuf_inv.u_bank1.u_ram``  43.4        23
+``u_tbuf_inv.u_bank2.u_ram``  43.0        36
+``u_tbuf_inv.u_bank3.u_ram``  44.8        22
+``u_slist_q.u_ram``           54.6        10
+``u_slist_dq.u_ram``          45.0        2
+total                         \-          297
+============================  ==========  ============
+
+Hold at the scan inputs is now the largest cause, 4,121 cells or 45% of
+what the layout adds. Section 4.8 gives the restitch that would reduce it,
+which is still not built. The scan enable tree of section 4.2 was not
+built again either.
 
 6 Unchecked
 ===========
