@@ -35,10 +35,10 @@ argon_tq_func.sdc,     stand-alone constraints of each mode, every   the block's
 argon_tq_shift.sdc     port budget a plain command                   hold, within 1 ps (section 1.2)
 =====================  ============================================  =============================================
 
-``make views`` built these views on the release build of commit 556c07d,
-a clean export whose layout was built by ``make signoff`` with
-``--record``, and ran the checks of sections 1.1 to 1.3 on them. All of
-them passed. The views did not rebuild the layout.
+``make views`` built these views for release 2.0 on the build of the record
+run, a clean clone of commit ab75a0d whose layout ``make signoff`` built
+with ``--record``, and ran the checks of sections 1.1 to 1.3 on them. All
+of them passed. The views did not rebuild the layout.
 
 Timing views are written in one session per corner, because a session with
 several corners loaded gives the fast view the slow corner's delays. They
@@ -55,7 +55,7 @@ over the whole die. ``make views`` then holds it to the floorplan settings,
 the final netlist and the feed points of sign-off, and fails on any of the
 following faults:
 
-- a SIZE other than the die, 258.552 x 161.73 um;
+- a SIZE other than the die, 257.040 x 160.65 um;
 - a port of the netlist without a pin, a pin that is no port, or a pin of
   the wrong direction;
 - a pin on another edge or layer than section 2 gives, or outside the
@@ -66,9 +66,9 @@ following faults:
   feed point of sign-off that no M9 shape of its net covers out to the die
   edge.
 
-On the routed block (database SHA-256 0e09dc14) the check passed with all
+On the routed block (database SHA-256 63626eb1) the check passed with all
 500 pins, obstructions on M1 to M9, and the supply pins on all 94 VDD and
-96 VSS feed points. The router writes each supply pin as the full length of
+94 VSS feed points. The router writes each supply pin as the full length of
 its M9 straps, with short M8 stubs on the west and east edges, so no pin
 had to be added to the abstract. Note that M8 and M9 are blocked over the
 die as well. The codec core's straps must therefore stop at the block's
@@ -94,35 +94,35 @@ the routed block, with the port lists grouped by bus.
 Because sign-off picks the flop afresh at each corner, the hand-off SDC
 names one flop for all corners: the one whose early and late arrival lie
 nearest those of the sign-off flop at every corner. Both modes take the
-same flop, ``u_array_v.u_store.g_slot[8].value[0][6]$_DFFE_PP_``, which
-lies within 0.443 ps of the sign-off flop at each corner. The following
+same flop, ``u_array_v.u_files.u_fold.word3[0][10]$_DFFE_PP_``, which
+lies within 0.835 ps of the sign-off flop at each corner. The following
 table gives the flop that sign-off takes at each corner and the early and
 late clock arrival at the hand-off flop.
 
-======  =====================================================  ==========  ==========
-Corner  Flop taken by sign-off                                 Early, ps   Late, ps
-======  =====================================================  ==========  ==========
-SS      ``u_array_v.u_ring.bank[1][3][15]$_DFFE_PP_``          260.179     309.579
-TT      ``u_seq.inverse_kw_last[0]$_SDFFE_PP0P_``              194.606     229.301
-FF      ``u_array_v.u_store.g_slot[8].value[3][4]$_DFFE_PP_``  157.360     184.277
-======  =====================================================  ==========  ==========
+======  ======================================================  ==========  ==========
+Corner  Flop taken by sign-off                                  Early, ps   Late, ps
+======  ======================================================  ==========  ==========
+SS      ``u_tbuf_inv.u_transpose.line[3][60]$_SDFFE_PP0P_``     253.236     301.381
+TT      ``u_array_h.u_files.u_fold.word3[3][3]$_DFFE_PP_``      189.283     223.343
+FF      ``u_array_v.u_files.top[5][2][13]$_DFFE_PP_``           153.096     179.683
+======  ======================================================  ==========  ==========
 
 For each mode and corner the routed block is timed twice in a fresh
 session, once with the block's own constraints and once with the hand-off
 SDC. ``make views`` fails unless the hand-off SDC is read without a warning
 or error, the constraints that the timer reads back are the same apart from
 the reference flop, and the worst setup and hold slack agree within 1 ps.
-The results of the run on database 0e09dc14 are as follows.
+The results of the run on database 63626eb1 are as follows.
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, own ps   Setup, SDC ps   Hold, own ps    Hold, SDC ps
 =====  ======  ==============  ==============  ==============  ==============
-func   SS      31.199          31.199          29.377          29.820
-func   TT      279.037         278.723         21.218          20.943
-func   FF      349.860         350.108         12.929          12.929
-shift  SS      911.177         911.300         29.377          29.820
-shift  TT      932.456         932.770         21.218          20.943
-shift  FF      943.527         943.279         12.929          12.929
+func   SS      33.178          33.178          25.081          24.263
+func   TT      251.781         251.680         16.851          17.027
+func   FF      328.497         328.983         10.123          10.123
+shift  SS      827.762         828.598         25.081          24.263
+shift  TT      878.090         878.191         16.851          17.027
+shift  FF      905.213         904.727         10.123          10.123
 =====  ======  ==============  ==============  ==============  ==============
 
 Every difference comes from the reference flop. These sessions read the
@@ -148,38 +148,37 @@ at its pin, through the model's arc from ``clk`` to ``clk_cfg_out`` and the
 block's own arrival there. The table gives each interface's port of the
 largest block figure, and the range of the differences over all its ports.
 
-=============  ======  ======================  ==========  ==========  ==========  ================  ==========
-Interface      Kind    Port                    Model, ps   Block, ps   Diff, ps    Diff range, ps    CRPR, ps
-=============  ======  ======================  ==========  ==========  ==========  ================  ==========
-``resid_in``   input   ``resid_in_tvalid``     214.07      200.97      13.10       0.14 to 16.08     0
-``resid_in``   output  ``resid_in_tready``     551.32      551.36      -0.03       -0.03             0
-``recon_out``  input   ``recon_out_tready``    121.98      121.40      0.58        0.58              0
-``recon_out``  output  ``recon_out_tlast``     676.10      676.55      -0.45       -1.00 to 0.30     0
-``coef_in``    input   ``coef_in_tuser[2]``    130.87      130.34      0.53        -0.04 to 12.63    0
-``coef_in``    output  ``coef_in_tready``      536.62      536.92      -0.30       -0.30             0
-``coef_out``   input   ``coef_out_tready``     12.85       12.85       0.00        0.00              0
-``coef_out``   output  ``coef_out_tdata[4]``   610.38      611.05      -0.67       -1.78 to -0.05    0
-``cfg``        input   ``cfg_awaddr[13]``      280.08      280.57      -0.50       -0.51 to 0.25     30.41
-``cfg``        output  ``cfg_bvalid``          374.71      374.31      0.40        -0.61 to 0.62     34.31
-scan, shift    input   ``scan_in[2]``          -42.94      -42.93      -0.01       -0.03 to 0.06     0
-scan, shift    output  ``scan_out[7]``         525.03      525.12      -0.10       -2.91 to 0.10     0
-=============  ======  ======================  ==========  ==========  ==========  ================  ==========
+=============  ======  ========================  ==========  ==========  ==========  ================  ==========
+Interface      Kind    Port                      Model, ps   Block, ps   Diff, ps    Diff range, ps    CRPR, ps
+=============  ======  ========================  ==========  ==========  ==========  ================  ==========
+``resid_in``   input   ``resid_in_tuser[6]``     262.92      262.69      0.23        0.03 to 13.18     0
+``resid_in``   output  ``resid_in_tready``       576.53      576.86      -0.33       -0.33             0
+``recon_out``  input   ``recon_out_tready``      129.10      120.19      8.91        8.91              0
+``recon_out``  output  ``recon_out_tdata[34]``   609.85      610.25      -0.40       -0.95 to -0.17    0
+``coef_in``    input   ``coef_in_tuser[20]``     178.96      168.28      10.68       -0.55 to 10.68    0
+``coef_in``    output  ``coef_in_tready``        538.29      538.64      -0.35       -0.35             0
+``coef_out``   input   ``coef_out_tready``       8.49        8.30        0.19        0.19              0
+``coef_out``   output  ``coef_out_tdata[60]``    589.72      590.23      -0.51       -1.04 to -0.18    0
+``cfg``        input   ``cfg_awaddr[15]``        398.12      398.88      -0.75       -0.79 to -0.19    31.37
+``cfg``        output  ``cfg_wready``            337.35      336.69      0.66        -1.75 to 2.28     40.17
+scan, shift    input   ``scan_in[1]``            -24.22      -24.24      0.02        0.02 to 0.08      0
+scan, shift    output  ``scan_out[6]``           500.12      501.45      -1.32       -1.32 to -0.09    0
+=============  ======  ========================  ==========  ==========  ==========  ================  ==========
 
-Every output agrees within 3 ps, and so does every input but 106 of
-``resid_in`` and ``coef_in``. The differences above 5 ps have the following
-causes, and each leaves the model pessimistic.
+Every output agrees within 3 ps, and so does every input but 58, of which
+49 are ``resid_in`` ports, 8 ``coef_in`` ports and one is
+``recon_out_tready``. The differences above 5 ps have the following causes,
+and each leaves the model pessimistic.
 
-- On 106 inputs of ``resid_in`` and ``coef_in`` the model asks for up to
-  16.08 ps more setup than the block. The four paths examined, among
-  them the largest gap at ``resid_in_tuser[4]``, pass through AO32x1 cells
-  with two inputs tied to one net (A2 with A3, or B1 with B2). The router
-  adds a delay for inputs that switch together (11.99 ps on ``_183524_``,
-  on the worst path of ``resid_in_tvalid``), and the sign-off timer does
-  not.
+- On those 58 inputs the model asks for up to 13.18 ps more setup than the
+  block. On release 1.0's layout the paths examined passed through AO32x1
+  cells with two inputs tied to one net (A2 with A3, or B1 with B2), for
+  which the router adds a delay for inputs that switch together and the
+  sign-off timer does not. The release 2 paths were not examined again.
 - Sign-off credits the AXI4-Lite paths with the clock reconvergence of the
   tree that ``clk_cfg_out`` shares with the configuration registers
   (CRPR column). A model cannot carry that credit, so the codec core sees
-  these paths up to 34.31 ps tighter than sign-off does.
+  these paths up to 40.17 ps tighter than sign-off does.
 
 The models are written in the functional mode. The scan rows compare them
 with the block in shift mode, and ``scan_en``, which the functional mode
@@ -194,7 +193,7 @@ below the block's, a missing arc and an unreadable line.
 2 Placement in the core
 =======================
 
-The die is 258.552 x 161.73 um, a 1.6:1 landscape rectangle. Signals use M1
+The die is 257.040 x 160.65 um, a 1.6:1 landscape rectangle. Signals use M1
 to M7. M8 and M9 carry the supplies only. The LEF obstructs every layer
 over the block, so the codec core's M8 and M9 straps stop at the block's
 edge and meet the ends of its M9 straps there (section 7). Pins alternate between two layers along
@@ -222,19 +221,22 @@ AXI4-Lite port is therefore timed against ``clk_cfg_out`` at the pin.
 
 The codec core balances its own tree against the insertion delays in the
 next table, measured at SS on the routed block by the project's clock check
-(run of commit 8680261, the same layout as the release).
+(record run of release 2.0, commit ab75a0d).
 
 ==========================  ================  ===============  ==========
 Clock, to                   Limit             Measured         Skew
 ==========================  ================  ===============  ==========
-``clk``, registers, macros  350 ps            291.0 to 327.9   36.8 ps
-``clk_cfg``, registers      420 ps            305.8 to 313.2   7.5 ps
+``clk``, registers, macros  350 ps            253.2 to 317.1   63.8 ps
+``clk_cfg``, registers      420 ps            302.7 to 304.9   2.2 ps
 ==========================  ================  ===============  ==========
 
-The hold margin of the output ports against ``clk_cfg_out`` in shift mode
-is the block's smallest, +8.0 ps at FF. Hold inside a block can read 4 to 6
-ps worse when it is timed flat in the core, so the codec core should time
-that interface flat.
+The block's smallest hold margin is +7.2 ps at FF, on the address input of
+the scaling-list memory ``u_slist_dq.u_ram``. The output ports keep +13.2
+ps of hold against ``clk_cfg_out`` in ``func`` and +40.6 ps in ``shift`` at
+FF, because three delay buffers ahead of the ``clk_cfg_out`` port buffer
+forward its edge after the reference register's. Hold inside a block can
+read 4 to 6 ps worse when it is timed flat in the core, so the codec core
+should time the AXI4-Lite interface flat.
 
 4 Port budgets
 ==============
@@ -292,7 +294,7 @@ register and does not disturb the core or ``clk_cfg_out``.
 
 In scan mode (``scan_mode`` = 1) ``clk_cfg`` follows ``clk``. Every
 register but the reset synchronizers is on one of eight chains from
-``scan_in[n]`` to ``scan_out[n]``, of 2,374 or 2,375 flops. Shift runs at
+``scan_in[n]`` to ``scan_out[n]``, of 2,506 or 2,507 flops. Shift runs at
 10 ns (100 MHz) with ``scan_mode`` = 1 and ``scan_en`` = 1, under the
 constraints of mode ``shift``. Each chain stage inverts, because the kit's
 scan flop has only an inverted output, so a chain passes a pattern inverted
@@ -304,14 +306,15 @@ chains of the final netlist.
 
 The supply is one domain, VDD and VSS at 0.63 V (SS) to 0.77 V (FF). The
 block is fed at the ends of its M9 straps on the north and south edges,
-where the codec core's mesh meets the block: 48 points per rail at a pitch
-of 5.4 um, listed in the sign-off configuration's power table. The block's
-static drop, measured from those points, is 1.79% on VDD and 1.58% on VSS
-against a limit of 2% per rail (sign-off, run of commit 8680261). The drops
+where the codec core's mesh meets the block: 47 points per rail on each
+edge, 94 per rail in all, at a pitch of 5.4 um, listed in the sign-off
+configuration's power table. The block's static drop, measured from those
+points, is 1.89% on VDD and 1.78% on VSS against a limit of 2% per rail
+(sign-off, record run of release 2.0). The drops
 of the levels add, so the codec core must keep its own drop to those points
 within the product's budget less the block's share of up to 2%.
 
-The drop was computed at the bench's workload with 115.7 mW in the block,
+The drop was computed at the bench's workload with 116.1 mW in the block,
 86.9 mW of it in the memories. Each transpose bank is taken at 4 mW and each
 scaling-list memory at 5 mW, as the specification sets.
 

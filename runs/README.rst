@@ -187,3 +187,30 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 
      - 20,205
+   * - :doc:`layout_r2`
+     - 1127e2f
+     - release 2 to GDS in three runs, sign-off layout checks on the kept run
+     - +43.3
+     - 0
+     - +7.2
+     - 3
+     - 0
+     - 19,330
+   * - :doc:`worst_paths_r2`
+     - 1127e2f
+     - worst paths by class on the release 2 block, layout tool's timer
+     - +32.85
+     - 
+     - +7.23
+     - 
+     - 0
+     - 
+   * - :doc:`signoff_record_2_0`
+     - ab75a0d
+     - clean ``make signoff --record`` of release 2, SIGNOFF PASS, project checks passed
+     - +43.3
+     - 0
+     - +7.2
+     - 3
+     - 0
+     - 19,330

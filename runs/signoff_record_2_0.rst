@@ -41,7 +41,7 @@ The project's checks all passed, and each fault case failed as planned
   check-floorplan-faults: the check failed on each planted fault
 
 The scan check shifted through all eight chains, of 2,506 or 2,507 flops
-each, with 0 mismatches. The record that the run wrote is commit b9ac70d's
+each, with 0 mismatches. The record that the run wrote is commit 211d906's
 ``runs/signoff.csv``.
 
 2 Figures
