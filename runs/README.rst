@@ -214,3 +214,12 @@ violation count, and area is the standard-cell area in um2.
      - 3
      - 0
      - 19,330
+   * - :doc:`signoff_release_2_0`
+     - 211d906
+     - ``signoff run --release`` on the record build of release 2, SIGNOFF PASS
+     - +43.3
+     - 0
+     - +7.2
+     - 3
+     - 0
+     - 19,330
