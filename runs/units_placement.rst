@@ -157,6 +157,39 @@ the database of detailed placement after ``estimate_parasitics -placement``.
   $PYTHON_EXE flow/units_picture.py units.cells doc/layout_units.png
   make place
 
+Release 2
+=========
+
+``make units`` on the release 2 placement (commit 1127e2f, the outline of
+the second freeze, placement without the placer's repair) gives the
+following figures. The middle region now spans x 94.6 to 162.6 um.
+
+============  ======  =======  ===========  ===============  =======
+Unit          Plan    Cells    Centroid     x span of 90%    In plan
+============  ======  =======  ===========  ===============  =======
+u_array_h     west    43,155   43, 80       3.9 to 84.6      100%
+u_array_v     east    42,658   214, 83      158.7 to 253.1   97%
+u_tbuf_fwd    middle  3,990    116, 127     59.9 to 153.1    86%
+u_tbuf_inv    middle  3,415    118, 34      84.5 to 155.5    81%
+u_seq         middle  3,192    125, 97      80.0 to 163.6    82%
+u_quant       east    7,334    139, 55      105.7 to 205.0   12%
+u_dequant     east    7,143    114, 72      84.2 to 165.7    5%
+u_resid_in    west    945      80, 63       1.4 to 96.4      93%
+u_recon_out   west    1,175    77, 123      1.4 to 98.5      88%
+u_coef_in     east    1,049    156, 80      124.5 to 255.7   10%
+u_coef_out    east    1,101    156, 113     126.3 to 255.7   14%
+============  ======  =======  ===========  ===============  =======
+
+The arrays, the buffers and the sequencer sit in their regions, and the
+quantizer and dequantizer sit in the middle as in release 1.0. The
+coefficient ports moved west with them: their cells now centre at x 156 um,
+at the middle region's east edge, where release 1.0 had them at 173 to
+176 um, and only 10% and 14% lie in the east region. Their span still
+reaches the east edge, where their pins are. Their timing was not broken
+down by unit for release 2, and the sign-off passed with the coefficient
+ports' worst setup at 103.8 ps in the layout tool's timer (Release 2 worst
+paths by class, section 1).
+
 Not checked
 ===========
 
