@@ -6,7 +6,100 @@
 Argon-TQ release notes
 ======================
 
-1 Release 1.0.1
+1 Release 2.0
+=============
+
+Release 2.0 of Argon-TQ is commit 211d906. It is the same engine as
+release 1.0, with the same function, ports, registers, clocks, modes,
+memories and targets, and the locked testbench of release 1.0 passes
+unchanged on its RTL and on both netlists. It recovers area in the
+transform arrays and in the layout, and its die comes from a second RTL
+freeze.
+
+1.1 Changes against 1.0
+-----------------------
+
+The transform array is rebuilt to the plan of sections 2.4 and 4.2, which
+was reviewed before the RTL (Argon-TQ design review, section 3, findings R12 to
+R49). Line files written in read order, an output store with reservation
+in line order and even-part rings take the place of the line store, the
+result ring and the drain. The 4-point stages and the 4x4 path are
+unchanged. No shape is slower than in release 1.0, and the 32x32 DCT-II
+array occupancy falls from 677 to 672 cycles.
+
+The RTL was frozen a second time at commit fe2ff99. The outline derived
+from its scan netlist at 54% and 1.6:1 gives a die of 257.040 x 160.65 um
+(41,294 um2), 1.2% smaller than release 1.0's. The macro arrangement,
+region rules, pin rules and strap pitch are kept, and the supply feed
+points were written again from the routed block.
+
+The layout adds 9,097 buffers and inverters against 13,626 in release
+1.0. The tree stage clocks every macro 40 to 55 ps ahead of its input
+registers, which takes hold cells off the macro inputs, and places delay
+buffers in front of the forwarded clock port ``clk_cfg_out`` until its
+shift hold has a 15 ps margin. With that port's own delay in place, global
+placement keeps the synthesized netlist and leaves buffering to design and
+setup repair. The run records are Layout buffers and inverters by cause and
+Release 2 layout runs.
+
+The width mix bench (``tests/extra/width_mix_tb.sv``) joins the sign-off
+as an extra bench. It runs 16- and 64-point encode units under slow sinks
+and catches a mutant of the array's fold that the locked bench misses.
+
+1.2 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
+ab75a0d with an empty build folder and ended in SIGNOFF PASS with 29
+checks passed and every project check and fault case passed. It took 104
+minutes on 15 cores and 47 GB, and wrote the record of commit 211d906.
+``make views`` then built and checked the hand-off views on that build.
+The sign-off command then ran once with ``--release`` on the tree of
+commit 211d906 and that build, and ended in SIGNOFF PASS with 30 checks
+passed, ``faults`` and ``record`` among them. It took 105 minutes. Release
+2.0 is signed off. No tag was made. Later commits change only documents,
+run records and the DRC coverage record with its draw selection script.
+
+1.3 Results
+-----------
+
+The following table gives release 2.0's figures beside release 1.0's.
+The sign-off figures come from the record run, and the clock and Vt
+figures from the project's checks in the same run.
+
+==============================  ====================  =========================  ========================
+Target                          Specification         Release 2.0                Release 1.0
+==============================  ====================  =========================  ========================
+setup, ``clk`` 1.111 ns         slack >= 0            +43.3 ps                   +42.3 ps
+hold, SS, TT and FF             slack >= 0            +7.2 ps (FF, macro input)  +8.0 ps (``clk_cfg_out``)
+``clk`` insertion delay         <= 350 ps             253.2 to 317.1 ps          291.0 to 327.9 ps
+``clk_cfg`` insertion delay     <= 420 ps             302.7 to 304.9 ps          305.8 to 313.2 ps
+skew                            <= 80 ps              63.8 ps, 2.2 ps            36.8 ps, 7.5 ps
+Vt mix                          no SLVT               0 SLVT                     0 SLVT
+die                             1.6:1, 54%            257.040 x 160.65 um        258.552 x 161.73 um
+static IR drop                  <= 2% per rail        1.89%, 1.78%               1.79%, 1.58%
+4x4 encode loop                 <= 34 cycles          34                         34
+32x32 DCT-II array occupancy    <= 700 cycles         672                        677
+decode rate                     about 1.5             1.524                      1.514
+DRC                             clean                 0 in 314 of 442 windows    0 in 400 of 442 windows
+LVS                             clean                 passed                     passed
+synthesized cells               \-                    114,159                    118,076
+placed cells                    about 48,000          123,440 (open)             132,010 (open)
+==============================  ====================  =========================  ========================
+
+1.4 Open
+--------
+
+The size stays open: 123,440 placed cells against the specification's
+estimate of about 48,000, with one array at 42,024 cells in trial
+synthesis against its release 2 budget of 36,000 and the block at 114,169
+synthesized cells against 100,000. Four mutants of the release 2 array
+survive the locked bench. Two are caught by the width mix bench or by the
+array's unit bench, and two are believed to change no output without a
+finished proof. DRC is judged in 314 of the 442 windows so far, under the 90% goal. The sign-off pending list gives each
+item with its figure and cause.
+
+2 Release 1.0.1
 ===============
 
 Release 1.0.1 of Argon-TQ is commit 99484aa. It is release 1.0 with the
@@ -15,7 +108,7 @@ sign-off reproduces on another machine of the same kind. The design, its
 layout and every figure are unchanged: the routed DEF is byte-identical to
 release 1.0's.
 
-1.1 Change against 1.0
+2.1 Change against 1.0
 ----------------------
 
 A clean ``make signoff`` of release 1.0 on a second machine of the same
@@ -30,7 +123,7 @@ machine. The run record is Tool run times in a full sign-off. The scripts
 ``scripts/proc_sample.py`` and ``scripts/tool_times.py`` make that
 measurement.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
@@ -44,10 +137,10 @@ checks passed, ``faults`` and ``record`` among them. A first start of that
 run was stopped after the kernel killed its RTL reader for lack of memory,
 with a layout run of other work beside it; the second start ran alone
 through its first 20 minutes. Release 1.0.1 is signed off. The figures
-of section 2.2 hold for release 1.0.1 unchanged. The hand-off views of
-release 1.0 (section 2.3) apply unchanged, because the layout is the same.
+of section 3.2 hold for release 1.0.1 unchanged. The hand-off views of
+release 1.0 (section 3.3) apply unchanged, because the layout is the same.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
@@ -56,7 +149,7 @@ quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
 records and the DRC coverage record.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
@@ -75,7 +168,7 @@ only the record, which still held the figure of a project goal that the
 locked bound on the decode rate replaced. The run with ``--record`` above
 renewed it.
 
-2.2 Results
+3.2 Results
 -----------
 
 The sign-off figures come from the release run, and the clock and Vt
@@ -102,7 +195,7 @@ LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and
@@ -113,8 +206,8 @@ pins at all 190 feed points, and no Liberty figure is more than 5 ps
 optimistic against the block's port timing. The integration notes list each
 view and what it was checked against.
 
-3 Open and unchecked
-====================
+4 Open and unchecked in release 1.0
+===================================
 
 The following items are open or were not checked. The two open items, the
 size and the mutant survivors, stand in the sign-off pending list with
