@@ -81,7 +81,7 @@ static IR drop                  <= 2% per rail        1.89%, 1.78%              
 4x4 encode loop                 <= 34 cycles          34                         34
 32x32 DCT-II array occupancy    <= 700 cycles         672                        677
 decode rate                     about 1.5             1.524                      1.514
-DRC                             clean                 0 in 314 of 442 windows    0 in 400 of 442 windows
+DRC                             clean                 0 in 380 of 442 windows    0 in 400 of 442 windows
 LVS                             clean                 passed                     passed
 synthesized cells               \-                    114,159                    118,076
 placed cells                    about 48,000          123,440 (open)             132,010 (open)
@@ -96,7 +96,7 @@ synthesis against its release 2 budget of 36,000 and the block at 114,169
 synthesized cells against 100,000. Four mutants of the release 2 array
 survive the locked bench. Two are caught by the width mix bench or by the
 array's unit bench, and two are believed to change no output without a
-finished proof. DRC is judged in 314 of the 442 windows so far, under the 90% goal. The sign-off pending list gives each
+finished proof. DRC is judged in 380 of the 442 windows (86.0%), under the 90% goal. The sign-off pending list gives each
 item with its figure and cause.
 
 2 Release 1.0.1

@@ -7,7 +7,8 @@ DRC windows over several draws
 ==============================
 
 The sign-off DRC runs the kit's deck on a fifth of the die's 442 windows of
-about 10 x 10 um (26 columns by 17 rows), 89 a draw. Further draws were run
+about 10 x 10 um (26 columns by 17 rows), 89 a draw. Sections 1 and 2 give
+release 1.0 and section 3 gives release 2.0. Further draws were run
 on the release layout with ``--seed``, each into a folder of its own, and
 ``scripts/drc_windows.py`` found the window of each draw's clipped GDS from
 the extent of its vias and counted the distinct windows.
@@ -99,3 +100,71 @@ commit 556c07d judged, wrote a byte-identical routed DEF, so the draws
 judged the release layout. The release run's draw read the release GDS
 itself, and its windows equal those of the first release run of commit
 2d3e745.
+
+3 Release 2.0
+=============
+
+The release 2.0 layout has the same grid of 26 by 17 windows on its
+smaller die. The release run of commit 211d906 judged its own draw, and
+further draws ran on the build of commit 1127e2f, whose routed DEF the
+record run of release 2.0 rebuilt byte for byte. Seeds 3 to 11 ran as
+plain seeds, at 3 or 4 cores each beside other draws. Seeds 200 and up
+were chosen by ``scripts/drc_screen.py``, which starts a draw for each seed
+in turn, compares its clipped windows with those already judged, and stops
+it unless it adds at least a given number::
+
+  $PYTHON_EXE scripts/drc_screen.py --gds build/impl/layout/final.gds --out build/drc \
+      --seeds 202:400 --min-new 5 --jobs 3 --parallel 4 <counted draw folders>
+
+A first screen with a bar of 4 windows kept seeds 200 and 201, and a second
+with a bar of 5 kept 205, 210, 217 and 222 and stopped 29 others. The
+screens were stopped when the session's time ran short. Every counted draw
+ran the deck's 258 rules and found no marker outside the rules that stock
+blocks break too. The following table gives the windows new to each draw.
+
+=========  ========  =======  ====  =====
+Draw       Verdict   Markers  New   Total
+=========  ========  =======  ====  =====
+release    pass      0        89    89
+seed 3     pass      0        73    162
+seed 4     pass      0        49    211
+seed 5     pass      0        32    243
+seed 6     pass      0        30    273
+seed 7     pass      0        26    299
+seed 8     pass      0        15    314
+seed 9     pass      0        14    328
+seed 10    pass      0        11    339
+seed 11    pass      0        7     346
+seed 200   pass      0        5     351
+seed 201   pass      0        6     357
+seed 205   pass      0        7     364
+seed 210   pass      0        5     369
+seed 217   pass      0        6     375
+seed 222   pass      0        5     380
+=========  ========  =======  ====  =====
+
+The draws judged 380 of the 442 windows (86.0%) with no marker, and
+``scripts/drc_windows.py`` failed at its bar::
+
+  drc_windows: FAIL 86.0% of the windows judged, under 90%
+
+Release 2.0 therefore misses the 90% goal for DRC windows by 18 windows,
+and the miss stands in the pending list. The 62 windows that no draw
+judged are not checked:
+
+::
+
+  (0,2) (0,14) (0,15) (0,16) (1,1) (1,16) (2,0) (2,1) (2,16) (3,0)
+  (3,1) (3,16) (4,0) (5,0) (6,10) (7,7) (8,16) (9,0) (9,15) (9,16)
+  (10,16) (11,0) (11,1) (11,2) (11,3) (11,15) (11,16) (12,0) (14,0) (14,1)
+  (14,2) (14,15) (14,16) (15,3) (15,15) (16,0) (16,1) (16,2) (16,3) (17,0)
+  (17,2) (17,3) (17,13) (17,14) (17,15) (17,16) (18,0) (18,16) (19,16) (20,9)
+  (20,15) (20,16) (21,16) (22,0) (22,16) (23,0) (23,16) (24,0) (24,1) (24,16)
+  (25,0) (25,1)
+
+As in release 1.0, most of them lie along the north and south edges,
+over the memories and the pin rows. The screening script was seen to fail
+on a missing GDS (``drc_screen: FAIL no GDS nothing.gds``) and on a
+counted folder without a report. Its stops of a draw whose window files
+map to fewer windows, or that clips nothing within its time limit, were
+not exercised.

@@ -72,7 +72,7 @@ release run (commit 556c07d, equal in release 1.0.1).
 | Vt mix | no SLVT | 0 SLVT; 33,182 LVT, 97,810 RVT in the final netlist | 0 SLVT; 38,853 LVT, 100,757 RVT | project Vt report, sign-off `corners` |
 | Outline | 1.6:1, 54% at floorplan | 257.040 x 160.65 um die (41,293 um2), 53.98% | 258.552 x 161.73 um (41,816 um2), 53.96% | project utilization check, sign-off goal `die_area_um2` |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | the same | sign-off `routing` |
-| DRC | clean | 0 markers on the release draw and 6 further draws, 314 of 442 windows (71.0%); more draws running | 0 markers, 400 of 442 windows | sign-off `drc`, `--seed` draws |
+| DRC | clean | 0 markers on the release draw and 15 further draws, 380 of 442 windows (86.0%, goal 90%, open) | 0 markers, 400 of 442 windows | sign-off `drc`, `--seed` draws |
 | LVS | clean | 7 of 7 items | 7 of 7 items | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | 1.89% VDD, 1.78% VSS | 1.79%, 1.58% | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | 34 | testbench `loop` on the RTL, bench on both netlists |
@@ -115,10 +115,10 @@ estimates.
   `make test-array` only, because the block's ports never select the
   program that it changes. Two are believed to change no output, and the
   equivalence runs on them ended inconclusive.
-- DRC: 314 of the 442 windows (71.0%) are judged so far, by the release
-  draw and six further draws, all with 0 markers, under the 90% goal.
-  [DRC windows over several draws](runs/drc_coverage.rst) gives release
-  1.0's coverage.
+- DRC: 380 of the 442 windows (86.0%) are judged, by the release draw and
+  15 further draws, all with 0 markers. That misses the 90% goal by 18
+  windows, and the other 62 windows are not checked
+  ([DRC windows over several draws](runs/drc_coverage.rst), section 3).
 - Every figure through the memories (timing into and out of them, power,
   IR drop, the memory arcs of the Liberty models) rests on their
   typical-only views and is an estimate. The GDS holds the memories as
