@@ -58,7 +58,8 @@ The sign-off command then ran once with ``--release`` on the tree of
 commit 211d906 and that build, and ended in SIGNOFF PASS with 30 checks
 passed, ``faults`` and ``record`` among them. It took 105 minutes. Release
 2.0 is signed off. No tag was made. Later commits change only documents,
-run records and the DRC coverage record with its draw selection script.
+run records, the pending list and the DRC coverage record with its draw
+selection script.
 
 1.3 Results
 -----------

@@ -223,3 +223,12 @@ violation count, and area is the standard-cell area in um2.
      - 3
      - 0
      - 19,330
+   * - :doc:`drc_coverage`
+     - 211d906
+     - DRC draws on the release 2.0 layout, 380 of 442 windows (86.0%)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -50,8 +50,8 @@ from a second RTL freeze.
   the tree of commit 211d906 and the same build, ended in **SIGNOFF PASS**
   with 30 checks passed, `faults` (8 of 8) and `record` (20 of 20) among
   them ([Release sign-off run of commit 211d906](runs/signoff_release_2_0.rst)).
-  Later commits change only documents, run records and the DRC coverage
-  record with its draw selection script.
+  Later commits change only documents, run records, the pending list and
+  the DRC coverage record with its draw selection script.
 - The release notes are the [Argon-TQ release notes](doc/release.rst).
   No tag was made.
 
