@@ -91,7 +91,8 @@ max = 34
 figure = "bench_decode_samples_per_cycle"
 min = 1.5
 
-# Outline frozen with the RTL: 258.552 x 161.73 um die, 1.6:1 at 54% utilization.
+# Outline of the second RTL freeze: 257.040 x 160.65 um die, 1.6:1 at 54%
+# utilization (the first freeze's 258.552 x 161.73 um die was 41,816 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 41816
+max = 41294
