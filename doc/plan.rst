@@ -1552,15 +1552,28 @@ the period.
 
 The first outline follows from the synthesized area at 54% utilization and a
 1.6:1 landscape aspect ratio. The die follows the data flow from west to
-east in three regions of about equal width.
+east in three regions of about equal width, which hold the units as the
+following table gives.
 
-======  ==================================================================================
+======  ============================================================================================================
 Region  Content
-======  ==================================================================================
+======  ============================================================================================================
 West    stream ingress and egress at the west edge, ``u_array_h``
-Middle  ``u_tbuf_fwd`` banks against the north edge, ``u_tbuf_inv`` banks against the south edge, register transposes and ``u_seq`` between them
-East    ``u_array_v``, ``u_quant``, ``u_dequant`` near the east ports, ``u_slist_q`` against the north edge and ``u_slist_dq`` against the south edge
-======  ==================================================================================
+Middle  ``u_tbuf_fwd`` banks against the north edge, ``u_tbuf_inv`` banks against the south edge, register transposes and ``u_seq`` between them; ``u_coef_in`` and ``u_coef_out`` from its centre line east
+East    ``u_array_v``, ``u_quant``, ``u_dequant``, ``u_slist_q`` against the north edge and ``u_slist_dq`` against the south edge, the coefficient port buffers along the east edge
+======  ============================================================================================================
+
+The coefficient stream units are placed beside the units that they serve,
+not at their pins. ``u_coef_in`` feeds the dequantizer through the
+sequencer, and ``u_coef_out`` drains the forward buffer. Their registers
+stand in the east half of the middle region, about 100 um from the east
+pins, and each port reaches its register through the port buffer at the pin
+and a wire across the east region. The port budgets leave that wire ample
+slack. On the release 2 layout the worst coefficient port path has 103.8 ps
+of setup slack at SS and 17.9 ps of hold slack at FF, and the wire itself
+gives 10 to 26 ps of the hold slack of each input, which a register at the
+pin would not have. The region of both units therefore runs from the centre
+line of the middle region to the east edge of the core.
 
 Banks stand back to back in pairs, pinless edges abutting, mirrored so that
 every pin edge faces a channel at least 10 um wide. Taps are placed in the
@@ -1598,8 +1611,95 @@ sign-off port-skew window.
 
 Every register except the reset synchronizers is a scan flop. Eight chains
 of nearly equal length are stitched by placement after a first global
-placement, and the chains start and end at the north edge. Chain n runs from
+placement, and their ports stand on the north edge. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and the chains cover the die in columns
 from west to east in the order of n. ASAP7's scan flop has only an inverted
 output, which feeds the next scan input, so every stage inverts the bit that
-it shifts. The scan-shift simulation runs every chain.
+it shifts. Behind the clock tree the chains are stitched again in the order
+of section 8.1, and the scan enable has the buffer tree of section 8.2. The
+scan-shift simulation runs every chain.
+
+8.1 Scan order
+--------------
+
+In release 2.0 the chains were stitched by position after the first global
+placement, before the tree existed. Hold repair at FF then put 4,121 delay
+cells on the scan paths, 45% of all that the layout added. A hop from flop A
+to flop B has the FF hold slack
+
+  (arrival of A, early) + clock-to-QN + wire - (arrival of B, late)
+  - hold time - 8 ps uncertainty,
+
+and the repair buys delay until that slack is 15 ps. Within one leaf net,
+A and B share the whole clock path, so the early and late derates cancel
+and the slack is clock-to-QN plus wire less the hold time: on the release 1.0
+tree the 3,971 hops within a leaf carried 20 cells. Between leaves, the 5%
+derates of the unshared branches and the difference of the arrivals count.
+The hops to a leaf clocked 0 to 5 ps later carried 0.22 cells each, those to
+an earlier leaf 0.10, and those to a leaf more than 5 ps later 0.93
+(layout buffer record, section 4.8).
+
+The order is therefore set after the tree, when each flop's leaf and arrival
+are known, in a stage of its own between the tree and the repair behind it:
+
+* Chain n keeps column n, the n-th of eight equal slices of the scan flops
+  sorted from west to east, its two ports and its length.
+* Within its column a chain takes the flops of one leaf net together, in one
+  run.
+* The runs follow in falling order of their mean clock arrival at the slow
+  corner, where the leaves lie furthest apart, so that a hop between leaves
+  runs from a later clock to an earlier one. Leaves within 3 ps of the
+  latest one left form a band, and the chain sweeps each band along the
+  column, north to south and back by turns, so that its wire stays short.
+  No hop between leaves then rises by more than the band's 3 ps.
+* The chain's first band runs from north to south and its last from south
+  to north, so that both ends lie near the ports where the bands allow. The
+  first and last flop need no longer lie in the north half.
+
+A trial of this order on the release 2 placement and tree, before the
+stage was built into the flow, gave the following hops. The columns hold
+3,536 runs of the 3,042 leaves, swept in 70 bands.
+
+=========================  ===========  =========
+Hops                       As stitched  Ordered
+=========================  ===========  =========
+within a leaf              3,395        16,516
+to an earlier leaf         8,355        1,805
+to a later leaf            8,294        1,723
+mean rise to a later leaf  3.2 ps       0.9 ps
+flop-to-flop wire          94.0 mm      79.9 mm
+=========================  ===========  =========
+
+At the rates above, the ordered chains would carry about 16,516 x 0.005 +
+1,805 x 0.10 + 1,723 x 0.22, or 640 cells, after the tree's repair, and the
+rises of under 1 ps should cost less than the 0-to-5-ps class. Routing added
+another 40% to the scan-path cells of release 1.0 (2,779 after the tree,
+3,943 at the end), so the expected figure after the ECO stage is about 900,
+within the target of 1,000.
+
+8.2 Scan enable tree
+--------------------
+
+``scan_en`` reaches 20,052 scan flops and 2,520 clock-gate test enables,
+22,572 loads. Left to design repair it was strung with 654 to 1,386 small
+buffers. It gets a tree of its own instead, built after the stitch and before
+detailed placement:
+
+* The loads are split in halves across the longer side of their box until
+  each group has at most 64 of them, into as few groups of about equal size
+  as that allows: 353 leaf buffers.
+* The leaf buffers are grouped the same way, 12 to a buffer, which gives 30
+  buffers above them and 3 above those, and one root buffer, at the centre of
+  the top level, takes the port's wire.
+* Every buffer is the RVT BUFx12f, 387 cells in four levels. The tree's cells
+  and nets are dont_touch, so the port buffering, design repair and timing
+  repair of later stages leave it as built.
+
+In ``func``, ``scan_en`` is held at 0 by case analysis and has no timing. In
+``shift`` it is an input with 40% of the 10 ns shift clock as its budget,
+so it must reach every load within 6 ns at SS and no earlier than the hold
+time at FF. Four levels of BUFx12f take about 150 ps at SS, and the widest
+net of the tree, a top-level net of 11 loads over about 190 um, has under
+180 ps of slew on placement estimates, inside the kit's limit. Hold at the
+scan enables has the tree's own delay to spare.
+
