@@ -13,6 +13,7 @@ set stage_checks {
     2_5_scan_swap     clocked
     3_1_global_place  clocked
     3_2_scan_stitch   clocked
-    3_3_detail_place  {placement power_grid}
+    3_3_scan_enable   clocked
+    3_4_detail_place  {placement power_grid}
 }
 check_run [dict get $stage_checks $::flow_stage]
