@@ -100,11 +100,12 @@ $(eval $(call layout_stage,2_4_pdn,pdn,$(LAYOUT)/2_3_taps.odb))
 $(eval $(call layout_stage,2_5_scan_swap,scan_swap,$(LAYOUT)/2_4_pdn.odb))
 $(eval $(call layout_stage,3_1_global_place,global_place,$(LAYOUT)/2_5_scan_swap.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(LAYOUT)/3_1_global_place.odb))
-$(eval $(call layout_stage,3_3_detail_place,detail_place,$(LAYOUT)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_3_scan_enable,scan_enable,$(LAYOUT)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_4_detail_place,detail_place,$(LAYOUT)/3_3_scan_enable.odb))
 
 floorplan: $(LAYOUT)/2_5_scan_swap.odb
 ci-flow:   $(LAYOUT)/3_2_scan_stitch.odb
-place:     $(LAYOUT)/3_3_detail_place.odb
+place:     $(LAYOUT)/3_4_detail_place.odb
 
 # Clock tree, routing, finish and their checks
 include flow/backend.mk
@@ -169,7 +170,7 @@ include signoff/signoff.mk
 
 units: doc/layout_units.png
 
-$(LAYOUT)/units.rpt: $(LAYOUT)/3_3_detail_place.odb scripts/unit_report.tcl flow/settings.tcl
+$(LAYOUT)/units.rpt: $(LAYOUT)/3_4_detail_place.odb scripts/unit_report.tcl flow/settings.tcl
 	DEF=$(LAYOUT)/placed.def REPORT=$@ CELLS=$(LAYOUT)/units.cells openroad -exit scripts/unit_report.tcl \
 	    > $(LAYOUT)/units.log 2>&1 || (grep unit_report $(LAYOUT)/units.log; exit 1)
 	grep -h "unit_report: PASS" $(LAYOUT)/units.log
@@ -190,7 +191,7 @@ check-units-faults: kit
 
 image: doc/layout_placed.png
 
-doc/layout_placed.png: $(LAYOUT)/3_3_detail_place.odb flow/image.tcl
+doc/layout_placed.png: $(LAYOUT)/3_4_detail_place.odb flow/image.tcl
 	DEF=$(LAYOUT)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
 	    > $(LAYOUT)/image.log 2>&1 || (tail -20 $(LAYOUT)/image.log; exit 1)
 

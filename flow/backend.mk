@@ -31,7 +31,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/b
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
         power-sources check-backend check-backend-faults worst-paths check-worst-paths-faults \
-        buffer-causes
+        buffer-causes scan-wire
 
 # ============================================================================
 # Stages
@@ -46,8 +46,10 @@ $(LAYOUT)/$(1).odb: $(3) $(STAMPS)/$(1).sum
 	    || (tail -30 $(LAYOUT)/$(1).log; exit 1)
 endef
 
-$(eval $(call backend_stage,4_1_cts,cts,$(LAYOUT)/3_3_detail_place.odb))
-$(eval $(call backend_stage,5_route,route,$(LAYOUT)/4_1_cts.odb))
+$(eval $(call backend_stage,4_1_cts,cts,$(LAYOUT)/3_4_detail_place.odb))
+$(eval $(call backend_stage,4_2_scan_order,scan_order,$(LAYOUT)/4_1_cts.odb))
+$(eval $(call backend_stage,4_3_repair,cts_repair,$(LAYOUT)/4_2_scan_order.odb))
+$(eval $(call backend_stage,5_route,route,$(LAYOUT)/4_3_repair.odb))
 $(eval $(call backend_stage,5_2_eco,eco,$(LAYOUT)/5_route.odb))
 
 $(eval $(call content_stamp,6_finish,flow/finish.tcl $(BACKEND_COMMON)))
@@ -69,7 +71,7 @@ doc/layout.png: $(LAYOUT)/5_2_eco.odb flow/picture.tcl
 	DEF=$(LAYOUT)/routed.def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl \
 	    > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; exit 1)
 
-cts:     $(LAYOUT)/4_1_cts.odb
+cts:     $(LAYOUT)/4_3_repair.odb
 route:   $(LAYOUT)/5_route.odb
 eco:     $(LAYOUT)/5_2_eco.odb
 finish:  $(LAYOUT)/final.v
@@ -177,7 +179,8 @@ check-worst-paths-faults: $(LAYOUT)/5_2_eco.odb
 # the databases as they are, without remaking or stamping them, so that
 # IMPL can name another build. BUFFER_CAUSES moves the report out of it.
 BUFFER_STAGES := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan_swap 3_1_global_place \
-                 3_2_scan_stitch 3_3_detail_place 4_1_cts 5_route 5_2_eco
+                 3_2_scan_stitch 3_3_scan_enable 3_4_detail_place 4_1_cts 4_2_scan_order \
+                 4_3_repair 5_route 5_2_eco
 BUFFER_CAUSES ?= $(CHECKS)/buffer_causes.rpt
 
 buffer-causes:
@@ -186,3 +189,10 @@ buffer-causes:
 	    $(call BACKEND_REPORT_RUN,$(basename $(BUFFER_CAUSES)),scripts/buffer_causes.tcl) \
 	    || (tail -20 $(basename $(BUFFER_CAUSES)).log; exit 1)
 	grep -A 12 "^count by stage" $(BUFFER_CAUSES)
+
+# Wire of the scan chains on the routed block
+scan-wire: $(LAYOUT)/5_2_eco.odb scripts/scan_wire.tcl
+	@mkdir -p $(CHECKS)
+	DB=$(LAYOUT)/5_2_eco.odb $(call BACKEND_REPORT_RUN,$(CHECKS)/scan_wire,scripts/scan_wire.tcl) \
+	    || (grep scan_wire $(CHECKS)/scan_wire.log; exit 1)
+	grep -h "scan_wire: [0-9]" $(CHECKS)/scan_wire.log

@@ -1,12 +1,12 @@
 # ============================================================================
-# cts.tcl   Clock tree, macro clock pins and post-tree repair
+# cts.tcl   Clock tree, macro clock pins and the forwarded clock port
 # ============================================================================
 
 source flow/stage.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 
-open_scene_stage 3_3_detail_place
+open_scene_stage 3_4_detail_place
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -312,34 +312,19 @@ for {set count 1} {$count <= 5} {incr count} {
 if {[llength $port_delays]} { set_dont_touch [get_cells $port_delays] }
 
 # ============================================================================
-# Repair
+# Reports
 # ============================================================================
-
-# Hold into the macros needs 50 ps at every corner, and every scan input
-# needs hold in shift, so the buffers may exceed the default cap of 20% of
-# the cells. The margin covers the step from placed estimates to extracted
-# wires.
-repair_timing -setup
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
 connect_supplies
 
-# ============================================================================
-# Reports
-# ============================================================================
-
 estimate_parasitics -placement
 set report $layout_dir/4_1_cts
 report_cts -out_file $report.cts.txt
-report_clock_skew                                        > $report.skew.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.txt
+report_clock_skew > $report.skew.txt
 report_worst_slack -max
 report_worst_slack -min
-report_tns
-report_design_area
 
 check_supplies    4_1_cts
 check_constrained 4_1_cts

@@ -6,7 +6,7 @@ source flow/stage.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 
-open_clocked_stage 4_1_cts
+open_clocked_stage 4_3_repair
 set report $layout_dir/5_route
 
 # ============================================================================

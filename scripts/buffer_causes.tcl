@@ -33,8 +33,10 @@ if {[llength $missing]} {
 # buffer or inverter.
 set stage_steps {
     3_1_global_place  {placement}
-    3_3_detail_place  {ports design}
-    4_1_cts           {tree setup hold}
+    3_3_scan_enable   {scan_tree}
+    3_4_detail_place  {ports design}
+    4_1_cts           {tree}
+    4_3_repair        {setup hold}
     5_route           {design setup hold}
     5_2_eco           {design setup hold}
 }
@@ -52,17 +54,19 @@ set prefix_steps {
     load      {design setup}
     rebuffer  {placement setup}
     remap     {setup}
+    scan      {scan_tree}
 }
 
-set causes {synthesized placement ports design setup scan_enable tree port_clock hold_macro hold_scan hold_other unclassified}
-set headings {synth place ports design setup scan_en tree port_clk hold_mac hold_scn hold_oth unclass}
+set causes {synthesized placement ports design setup scan_tree scan_enable tree port_clock hold_macro hold_scan hold_other unclassified}
+set headings {synth place ports design setup scan_tre scan_en tree port_clk hold_mac hold_scn hold_oth unclass}
 set cause_titles {
     synthesized   "synthesized netlist"
     placement     "repair inside timing-driven global placement"
     ports         "port buffers (buffer_ports)"
     design        "design repair (slew, capacitance, fanout, wire length)"
     setup         "setup repair (rebuffering, rebuilt logic)"
-    scan_enable   "buffer tree of the scan enable port, by any repair"
+    scan_tree     "designed buffer tree of the scan enable port"
+    scan_enable   "cells on the scan enable port's tree, by any repair"
     tree          "clock tree, macro clock buffers included"
     port_clock    "delay buffers of the forwarded clock port clk_cfg_out"
     hold_macro    "hold repair, reaching only macro inputs"
@@ -153,12 +157,12 @@ proc source_port {inst} {
     return ""
 }
 
-# Cause of a cell that is new in a stage. Whatever repair buffers the scan
-# enable builds the tree to every scan flop and clock gate, which is a cost
-# of scan, so that tree is counted apart.
+# Cause of a cell that is new in a stage. The scan enable has a designed
+# tree of its own, and any cell that a repair adds behind its port counts
+# apart, as a cost of scan that the plan allows none of.
 proc new_cause {inst stage first} {
     set cause [step_cause $inst $stage $first]
-    if {$cause in {placement design setup} && [source_port $inst] eq $::scan(enable)} {
+    if {$cause in {placement design setup hold} && [source_port $inst] eq $::scan(enable)} {
         return scan_enable
     }
     return $cause
@@ -167,6 +171,7 @@ proc new_cause {inst stage first} {
 proc step_cause {inst stage first} {
     set name [$inst getName]
     if {!$first && [regexp {^clk_cfg_out_delay[0-9]+$} $name] && $stage eq "4_1_cts"} { return port_clock }
+    if {!$first && [regexp {^scan_en_tree_} $name] && $stage eq "3_3_scan_enable"} { return scan_tree }
     if {![regexp {^([a-z]+)[_0-9]} $name -> prefix] || ![dict exists $::prefix_steps $prefix]} {
         return [expr {$first ? "synthesized" : "unclassified"}]
     }

@@ -58,7 +58,7 @@ model = ["models/fakeram_256x64.sv"]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched by position after global placement; the scan enable gets its own buffer tree before detailed placement, and behind the clock tree the chains are stitched again by leaf and clock arrival"
 
 # ============================================================================
 # Structure
