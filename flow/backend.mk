@@ -30,7 +30,7 @@ UTILIZATION_TOL := 0.5
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
-        power-sources check-backend check-backend-faults worst-paths check-worst-paths-faults \
+        power-sources check-backend check-backend-faults worst-paths port-paths check-worst-paths-faults \
         buffer-causes scan-wire
 
 # ============================================================================
@@ -159,6 +159,16 @@ $(PATHS)/worst_paths.rpt: $(LAYOUT)/5_2_eco.odb scripts/worst_paths.tcl $(BACKEN
 	    || (tail -20 $(PATHS)/worst_paths.log; exit 1)
 
 worst-paths: $(PATHS)/worst_paths.rpt
+
+# Coefficient port paths with their wire delay, setup at SS and hold at FF in func
+$(PATHS)/port_paths.rpt: $(LAYOUT)/5_2_eco.odb scripts/port_paths.tcl $(BACKEND_COMMON) constraints/shift.sdc
+	@mkdir -p $(PATHS)
+	DB=$(LAYOUT)/5_2_eco.odb SPEF=$(LAYOUT)/5_2_eco.spef OUT=$@ FLOW_STAGE_HOOK=tools/hooks/backend_end.tcl \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/port_paths,scripts/port_paths.tcl) \
+	    || (tail -20 $(PATHS)/port_paths.log; exit 1)
+	grep -h "port_paths:" $(PATHS)/port_paths.log
+
+port-paths: $(PATHS)/port_paths.rpt
 
 # The report must stop at the first class that finds no path.
 check-worst-paths-faults: $(LAYOUT)/5_2_eco.odb

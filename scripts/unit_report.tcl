@@ -21,7 +21,9 @@ if {[catch {source build/kit/kit.tcl} message]} { fail "kit: $message" }
 # ============================================================================
 
 # Streams follow their pins, the arrays and buffers the data flow from west
-# to east, and the configuration side stays under the north edge.
+# to east, and the configuration side stays under the north edge. The
+# coefficient streams stay beside the sequencer and the forward buffer and
+# reach their east pins through port buffers, which their port slack allows.
 set plan(u_resid_in)  west
 set plan(u_recon_out) west
 set plan(u_array_h)   west
@@ -33,8 +35,8 @@ set plan(u_quant)     east
 set plan(u_dequant)   east
 set plan(u_slist_q)   east
 set plan(u_slist_dq)  east
-set plan(u_coef_in)   east
-set plan(u_coef_out)  east
+set plan(u_coef_in)   middle_east
+set plan(u_coef_out)  middle_east
 set plan(u_cfg)       north
 set plan(u_clkdiv)    north
 set plan(u_rst_core)  north
@@ -200,7 +202,8 @@ while {1} {
 
 # The middle region is the span of the transpose banks with the channel in
 # front of their pins, as the floorplan builds it. West and east take the
-# rest of the core on either side.
+# rest of the core on either side. The coefficient region runs from the
+# centre of the middle region to the east edge.
 set bank_x0 inf
 set bank_x1 -inf
 foreach inst [$block getInsts] {
@@ -214,6 +217,7 @@ foreach inst [$block getInsts] {
 if {$bank_x0 == inf} { fail "no transpose bank in $source, so the middle region is unknown" }
 set middle_x0 [expr {$bank_x0 - $floorplan(channel)}]
 set middle_x1 [expr {$bank_x1 + $floorplan(channel)}]
+set middle_centre [expr {($middle_x0 + $middle_x1) / 2.0}]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 set core_y0 [um [$core yMin]]
@@ -222,11 +226,12 @@ set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 proc in_region {region x y} {
     switch $region {
-        west   { expr {$x < $::middle_x0} }
-        middle { expr {$x >= $::middle_x0 && $x <= $::middle_x1} }
-        east   { expr {$x > $::middle_x1} }
-        north  { expr {$y >= $::centre_y} }
-        default { return 0 }
+        west        { expr {$x < $::middle_x0} }
+        middle      { expr {$x >= $::middle_x0 && $x <= $::middle_x1} }
+        east        { expr {$x > $::middle_x1} }
+        middle_east { expr {$x >= $::middle_centre} }
+        north       { expr {$y >= $::centre_y} }
+        default     { return 0 }
     }
 }
 
@@ -399,8 +404,8 @@ proc table {channel header rows {left {0 1}}} {
 if {[catch {open $::env(REPORT) w} report]} { fail "cannot write $::env(REPORT): $report" }
 puts $report "Units of [$block getName] in $source"
 puts $report ""
-puts $report [format "Core x %.1f-%.1f um, y %.1f-%.1f um. Regions: west to x %.1f, middle %.1f-%.1f, east from %.1f, north above y %.1f." \
-    $core_x0 $core_x1 $core_y0 $core_y1 $middle_x0 $middle_x0 $middle_x1 $middle_x1 $centre_y]
+puts $report [format "Core x %.1f-%.1f um, y %.1f-%.1f um. Regions: west to x %.1f, middle %.1f-%.1f, east from %.1f, middle_east from %.1f, north above y %.1f." \
+    $core_x0 $core_x1 $core_y0 $core_y1 $middle_x0 $middle_x0 $middle_x1 $middle_x1 $middle_centre $centre_y]
 puts $report [format "Cells: %d with a unit path in the name, %d given a unit through connections, %d left without, %d physical only." \
     [llength $named] $attributed [expr {$unnamed - $attributed}] $physical]
 puts $report ""
