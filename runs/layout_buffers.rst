@@ -599,7 +599,88 @@ what the layout adds. Section 4.8 gives the restitch that would reduce it,
 which is still not built. The scan enable tree of section 4.2 was not
 built again either.
 
-6 Unchecked
+6 Release 2.1
+=============
+
+Release 2.1 removes the two scan causes of section 5 (plan section 8.1 and
+8.2): ``scan_en`` gets a designed tree of 387 BUFx12f before detailed
+placement, dont_touch, and the chains are stitched again behind the tree,
+by leaf net and in falling order of clock arrival, before the tree's
+repair. ``make buffer-causes`` now counts the designed tree as
+``scan_tree`` and any cell that a repair adds behind the ``scan_en`` port
+as ``scan_en``; the new stages ``3_3_scan_enable``, ``4_2_scan_order`` and
+``4_3_repair`` are in its list. The following table gives each cause after
+the ECO stage, beside release 2.0 (section 5, run 3). The layout run is
+Release 2.1 layout runs, section 2.
+
+================================  ============  ============
+Cause                             Release 2.0   Release 2.1
+================================  ============  ============
+synthesized netlist               16,774        16,624
+repair in global placement        0             0
+designed scan enable tree         \-            387
+scan enable, by repair            654           0
+port buffers                      491           490
+design repair                     1,153         839
+setup repair                      710           1,671
+clock tree                        1,557         1,594
+forwarded clock delay             3             3
+hold at the macro inputs          297           516
+hold at the scan inputs           4,121         551
+other hold                        422           519
+total                             26,182        23,194
+added by the layout               9,097         6,109
+================================  ============  ============
+
+Hold at the scan inputs falls from 4,121 to 551 cells, within the target
+of 1,000, and no repair adds a cell to ``scan_en``. The stages added cells
+as follows.
+
+====================  ======================================================  ======
+Stage                 Added and removed                                       Net
+====================  ======================================================  ======
+scan enable           +387 scan enable tree                                   +387
+detail placement      +490 port buffers, +941 design repair                   +1,431
+clock tree            +1,594 tree, +3 forwarded clock delay                   +1,597
+scan order            -8 synthesized relays of the scan outputs              -8
+repair                +1,671 setup, +467 macro hold, +310 scan hold,          +2,151
+                      +259 other hold, -453 synthesized, -103 design repair
+route                 +49 macro hold, +241 scan hold, +260 other hold,        +551
+                      +1 design repair
+ECO                   none                                                    0
+====================  ======================================================  ======
+
+Setup repair behind the tree added 1,671 cells, against 710 in release
+2.0, and hold at the macro inputs rose from 297 to 516. The order of the
+chains changes the load on the flops' outputs, and the setup repair took a
+different route through the same start (Release 2.1 layout runs, section
+2); a trial of an earlier order added 117 setup cells. The macro hold cells
+follow the macro clock leads that the tree stage chose again. Eight macros
+lead their input registers by 39 to 59 ps as before, but
+``u_tbuf_fwd.u_bank1.u_ram`` by 32.8 ps and ``u_tbuf_inv.u_bank2.u_ram``
+by only 3.0 ps, and that macro alone takes 169 hold cells. Why the stage
+found no better branch for it within its 70 ps sink window was not
+traced.
+
+The other figures of the layout are:
+
+==========================================  ============  ============
+Figure                                      Release 2.0   Release 2.1
+==========================================  ============  ============
+scan flop-to-flop distance                  93.7 mm       79.0 mm
+routed wire of nets reaching a scan input   216.9 mm      199.0 mm
+global-route overflow, last pass, tracks    3             1
+setup / hold, ``func``, ps                  +32.85 / +7.23   +29.78 / +12.21
+setup / hold, ``shift``, ps                 +782.54 / +7.36  +786.08 / +12.21
+==========================================  ============  ============
+
+The scan wire is from ``make scan-wire``, which follows each chain from
+its port and counts a net that also feeds logic in full; it was seen to
+fail on the unrouted repair-stage database (``scan_wire: FAIL 20608 nets
+on the chains have no routed wire``). Timing is the ECO stage's own,
+setup at SS and hold at FF.
+
+7 Unchecked
 ===========
 
 Section 4 gives what was run and left unchecked there, and the other
