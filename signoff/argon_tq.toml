@@ -5,13 +5,18 @@
 include = "signoff/argon_tq.limits.toml"
 design  = "design.json"
 
-# Every tool's time-out is tripled. In a full run at -j 8 on 15 cores the
-# slowest runs took 638 s in the RTL reader of the rtl check (limit 900 s)
-# and 492 s in a gate-level rates run (limit 1,200 s), and a machine of the
-# same kind ran the same gate-level run 2.1 times slower. Three times the
-# limits gives every tool at least twice its time there too (run record:
-# Tool run times in a full sign-off).
-patience = 3
+# Every tool's time-out is multiplied by eight. The limit should be at
+# least four times a tool's time in a record run on this machine: twice for
+# margin, and 2.1 for the slowest machine of this kind seen so far, which
+# ran a gate-level run 2.1 times slower (Tool run times in a full sign-off).
+# The command printed base limits for two tools only, 900 s for the RTL
+# reader of the rtl check and 1,200 s for a gate-level run. The slowest
+# gate-level run took 1,920 s in the release 2.0 record run, so its limit
+# must reach 7,680 s, and eight gives 9,600 s. The other tools' limits are
+# not printed, so their margin cannot be judged (pending row
+# tool_time_limits). Times of this release's record run: Release 2.1
+# sign-off record, section 3.
+patience = 8
 
 [files]
 synth = "build/impl/synth/synth.v"
