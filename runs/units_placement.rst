@@ -190,6 +190,126 @@ down by unit for release 2, and the sign-off passed with the coefficient
 ports' worst setup at 103.8 ps in the layout tool's timer (Release 2 worst
 paths by class, section 1).
 
+Coefficient port units
+======================
+
+On the release 2 placement only 10% of ``u_coef_in`` and 14% of
+``u_coef_out`` lay in the east region that the plan gave them. Their
+registers sit in the east half of the middle region, beside the sequencer
+and the forward buffer that they exchange data with, and only their port
+buffers stand at the east edge, where the pins are. Because nothing in the
+flow holds a unit to a region, the port paths were timed to see whether
+the placer had traded port timing for that position.
+
+The routed release 2 block was timed with ``scripts/port_paths.tcl`` on the
+ECO stage's database and parasitics, the same database as in the Release 2
+worst paths by class, in ``func`` mode with setup at SS and hold at FF.
+Every coefficient input was timed to each register that it reaches and
+every coefficient output from each register that drives it, which gives
+488 paths for each check. The following table gives the worst path of each
+group. Slack and delays are in ps and positions in um. Transport is the
+delay of the wires, the port buffer and any repair buffers between the pin
+and the register, and the distance is measured from the pin to the
+register.
+
+=========================  =====  ======  =========  ====  ==========  ========
+Ports                      Check  Slack   Transport  Wire  Register x  Distance
+=========================  =====  ======  =========  ====  ==========  ========
+89 ``coef_in_*`` inputs    setup  103.80  133.3      17.4  155.5       123.2
+89 ``coef_in_*`` inputs    hold   17.89   34.2       11.5  158.7       101.8
+``coef_in_tready``         setup  280.76  83.2       17.8  151.3       109.6
+``coef_in_tready``         hold   74.45   41.3       14.8  151.3       109.6
+``coef_out_tready``        setup  225.06  74.9       23.9  156.4       106.3
+``coef_out_tready``        hold   18.22   35.0       18.3  157.9       101.2
+88 ``coef_out_*`` outputs  setup  179.02  105.6      31.4  154.3       102.8
+88 ``coef_out_*`` outputs  hold   68.79   36.4       11.3  156.5       101.9
+=========================  =====  ======  =========  ====  ==========  ========
+
+The figures agree with the Release 2 worst paths by class. The worst setup
+path is set by logic and not by distance. It runs from
+``coef_in_tuser[20]`` through 225.9 ps of descriptor check logic and 87.8
+ps of hold buffers to ``u_coef_in.err_desc``, and its wire and port buffer
+take only 45.6 ps. The worst paths of each kind are::
+
+  setup inputs   103.80  coef_in_tuser[20] -> u_coef_in.err_desc       wire 17.4  port buffer 28.2  x 155.5
+                 144.47  coef_in_tuser[2]  -> u_coef_in.slot[0][2]     wire 21.1  port buffer 44.9  x 151.2
+  hold inputs     17.89  coef_in_tdata[60] -> u_coef_in.slot[1][87]    wire 11.5  port buffer 22.8  x 158.7
+                  18.05  coef_in_tdata[5]  -> u_coef_in.slot[0][32]    wire 15.8  port buffer 18.6  x 149.8
+                  18.22  coef_out_tready   -> u_seq.u_status.coef_finished  wire 18.3  port buffer 16.7  x 157.9
+  setup outputs  179.02  u_coef_out.egress[83]    -> coef_out_tdata[60]  wire 31.4  port buffer 74.2  x 154.3
+                 186.40  u_coef_out.egress[84]    -> coef_out_tdata[61]  wire 30.1  port buffer 71.6  x 154.5
+                 189.49  u_coef_out.egress_valid  -> coef_out_tvalid     wire 32.4  port buffer 72.5  x 154.5
+
+The registers of the port paths lie at x 143.1 to 164.1 um in ``u_coef_in``
+and x 145.4 to 161.8 um in ``u_coef_out``, 93 to 127 um from the pins. The
+paths between the two units and the rest of the block are shorter, and the
+tightest of them leave ``u_coef_in`` for the dequantizer
+(``u_coef_in.read_slot`` to ``u_dequant.level_scale[4]``, +69.7 ps over 40
+um, and ``u_coef_in.slot[0][20]`` to ``u_dequant.shift[4]``, +99.5 ps over
+49 um). Every setup path into ``u_coef_in`` from another unit, and into or
+out of ``u_coef_out``, has more than 200 ps.
+
+Moving the units into the east region would gain setup that no port path
+needs, and it would cost hold and the dequantizer path. At FF the wire alone
+gives each input 10.5 to 26.1 ps of its hold slack. Without it, 56 of the 90
+input ports would fall under the 15 ps hold margin of the clock tree and
+routing stages, and 15 under the 6 ps margin of the ECO stage. Beside the
+pins, ``u_coef_in.read_slot`` would stand about 110 um further from the
+dequantizer, and the port wires cost 0.6 to 1.0 ps per um at SS, so the
++69.7 ps path would lose most or all of its slack. The region trial above
+also showed that a region in global placement acts as a fence, and the east
+region already holds ``u_array_v``, which that trial pushed out of it. The
+plan was therefore changed to where the units are, and no region or guide
+was added to the flow. Both units now belong to the east half of the middle
+region up to the east edge of the core (x from 128.6 um), which the unit
+report calls ``middle_east``.
+
+The following table gives the units before and after the change, on the
+same placement.
+
+============  ===========  =======  ===========  =======
+Unit          Plan before  In plan  Plan after   In plan
+============  ===========  =======  ===========  =======
+u_coef_in     east         10%      middle_east  89%
+u_coef_out    east         14%      middle_east  96%
+============  ===========  =======  ===========  =======
+
+The 11% of ``u_coef_in`` outside the new region are its output counters
+and coding-order position registers with their logic, at x 120 to 128 um
+next to the dequantizer's scan.
+
+The timing ran at 4 threads with the command that is now ``make port-paths``,
+and the unit report and its fault case ran as below.
+The paths between the units came from ``find_timing_paths`` from and to the
+registers of each unit, in the layout tool's shell on the same database and
+parasitics.
+
+::
+
+  make port-paths
+  DEF=build/impl/layout/placed.def REPORT=units.rpt CELLS=units.cells \
+      openroad -exit scripts/unit_report.tcl
+  make check-units-faults
+
+The east placement was not run, so its hold and setup figures above are
+estimates from the measured wire delay. Hold in ``shift`` mode was not part
+of this report. The Release 2 worst paths by class give 18.02 and 18.35 ps
+for the coefficient inputs there. The picture of the units was not redrawn.
+
+Release 2.1
+===========
+
+Release 2.1 keeps the netlist and the placement settings, and adds the scan
+enable tree before detailed placement. ``make units`` and ``make
+port-paths`` on its layout (the build of commit 444f6ed's flow) give
+``u_coef_in`` 89% and ``u_coef_out`` 96% in ``middle_east``, with
+centroids at x 156.0 and 156.1 um. The coefficient port paths keep
+97.24 ps of setup and 17.52 ps of hold on the inputs, and 180.30 ps and
+70.50 ps on the outputs, in ``func`` with setup at SS and hold at FF. The
+other units lie within a percent of their release 2 figures, and
+``u_quant`` and ``u_dequant`` still stand in the middle region, 12% and 5%
+in the east.
+
 Not checked
 ===========
 
