@@ -16,7 +16,7 @@ DESIGN  := design.json
 # RTL sources in the order of the design description
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
-.PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults \
+.PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults check-scan-order-faults \
         check-vt vt-report units check-units-faults equiv image ci FORCE
 .DELETE_ON_ERROR:
 
@@ -117,12 +117,16 @@ include tests/tests.mk
 # Project checks
 # ============================================================================
 
-check-floorplan: place
+# The ordered layout is checked by the layout tool, whose clock arrivals the
+# order stage used.
+check-floorplan: place $(LAYOUT)/4_2_scan_order.odb
 	DEF=$(LAYOUT)/floorplan.def STAGE=floorplan openroad -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT)/check_floorplan.log 2>&1 || (grep check_floorplan $(LAYOUT)/check_floorplan.log; exit 1)
 	DEF=$(LAYOUT)/placed.def STAGE=placed openroad -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT)/check_placed.log 2>&1 || (grep check_floorplan $(LAYOUT)/check_placed.log; exit 1)
-	grep -h "check_floorplan: PASS" $(LAYOUT)/check_floorplan.log $(LAYOUT)/check_placed.log
+	DEF=$(LAYOUT)/ordered.def STAGE=ordered $(call BACKEND_REPORT_RUN,$(LAYOUT)/check_ordered,scripts/check_floorplan.tcl) \
+	    || (grep check_floorplan $(LAYOUT)/check_ordered.log; exit 1)
+	grep -h "check_floorplan: PASS" $(LAYOUT)/check_floorplan.log $(LAYOUT)/check_placed.log $(LAYOUT)/check_ordered.log
 
 # The faulty case must fail, and for the faults planted in it.
 check-floorplan-faults: kit
@@ -134,6 +138,21 @@ check-floorplan-faults: kit
 	grep -q "FAIL pins: resid_in_tvalid on the east edge" $(IMPL)/check_faults.log
 	grep -q "FAIL pins: coef_in_tvalid on M8" $(IMPL)/check_faults.log
 	@echo "check-floorplan-faults: the check failed on each planted fault"
+
+# One chain of the ordered layout gets a later leaf after an earlier one,
+# and another a leaf split in two runs. The check must fail for both and
+# for nothing else.
+check-scan-order-faults: $(LAYOUT)/4_2_scan_order.odb
+	DEF=$(LAYOUT)/ordered.def OUT=$(IMPL)/scan_order_faults.def \
+	    $(call BACKEND_REPORT_RUN,$(IMPL)/break_scan_order,tests/cases/break_scan_order.tcl) \
+	    || (grep break_scan_order $(IMPL)/break_scan_order.log; exit 1)
+	! DEF=$(IMPL)/scan_order_faults.def STAGE=ordered \
+	    $(call BACKEND_REPORT_RUN,$(IMPL)/scan_order_faults,scripts/check_floorplan.tcl)
+	grep -q "FAIL scan order: chain 3 rises from .* by [0-9.]* ps (limit 3.5)$$" $(IMPL)/scan_order_faults.log
+	grep -q "FAIL scan order: chain 5 splits 2 leaves, such as" $(IMPL)/scan_order_faults.log
+	grep -q "check_floorplan: FAIL 2 findings" $(IMPL)/scan_order_faults.log
+	rm -f $(IMPL)/scan_order_faults.def
+	@echo "check-scan-order-faults: the check failed on each planted fault"
 
 check-vt: place
 	tclsh flow/kit/check_vt.tcl $(KIT) $(SYNTH)/synth.v $(LAYOUT)/placed.def
@@ -199,7 +218,7 @@ doc/layout_placed.png: $(LAYOUT)/3_4_detail_place.odb flow/image.tcl
 # Continuous integration
 # ============================================================================
 
-ci: signoff-bench ci-flow place early check-floorplan check-floorplan-faults check-vt equiv
+ci: signoff-bench ci-flow place early check-floorplan check-floorplan-faults check-scan-order-faults check-vt equiv
 	@echo "ci: all checks passed"
 
 FORCE:

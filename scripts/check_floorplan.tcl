@@ -2,8 +2,10 @@
 # check_floorplan.tcl   Floorplan and scan targets on a layout DEF
 # ============================================================================
 
-# openroad -exit scripts/check_floorplan.tcl, with DEF, STAGE (floorplan or
-# placed) and optionally SETTINGS in the environment.
+# openroad -exit scripts/check_floorplan.tcl, with DEF, STAGE (floorplan,
+# placed or ordered) and optionally SETTINGS in the environment. An ordered
+# layout is checked by the layout tool, whose estimate of the clock
+# arrivals the order stage used.
 foreach name {DEF STAGE} {
     if {![info exists ::env($name)]} {
         puts "check_floorplan: FAIL $name is not set"
@@ -11,7 +13,7 @@ foreach name {DEF STAGE} {
     }
 }
 set stage $::env(STAGE)
-if {$stage ni {floorplan placed}} {
+if {$stage ni {floorplan placed ordered}} {
     puts "check_floorplan: FAIL unknown stage $stage"
     exit 1
 }
@@ -31,6 +33,8 @@ set target(top_layer)   M7
 set target(chains)      8
 set target(side_layers) {M4 M6}
 set target(top_layers)  {M5 M7}
+set target(band)        3.0
+set target(estimate)    0.5
 
 set failures 0
 proc fail {topic text} {
@@ -75,6 +79,11 @@ if {$scan(chains) != $target(chains)} {
 # Layout
 # ============================================================================
 
+# The scan order is judged by clock arrivals, with the views of both corners.
+if {$stage eq "ordered"} {
+    source flow/corners.tcl
+    read_scene_views
+}
 read_lef $::kit(lef,tech)
 foreach lef [concat $::kit(lef,cells) $::kit(lef,macros)] { read_lef $lef }
 read_def $::env(DEF)
@@ -391,7 +400,7 @@ proc chain_loads {net} {
     return $found
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed ordered}} {
     set scan_flops 0
     set plain {}
     foreach inst [$block getInsts] {
@@ -421,6 +430,7 @@ if {$stage eq "placed"} {
         set length 0
         set first ""
         set last ""
+        set members {}
         while {1} {
             set loads [chain_loads $net]
             set flops [lsearch -all -inline -index 0 $loads inst]
@@ -429,6 +439,7 @@ if {$stage eq "placed"} {
                 set flop [lindex $flops 0 1]
                 if {$first eq ""} { set first $flop }
                 set last $flop
+                lappend members $flop
                 incr length
                 set net [[$flop findITerm QN] getNet]
                 if {$net eq "NULL" || $length > $scan_flops} { break }
@@ -440,10 +451,16 @@ if {$stage eq "placed"} {
             fail scan "chain from $scan(in)\[$chain\] ends after $length flops without reaching $scan(out)\[$chain\]"
             continue
         }
-        foreach {role flop} [list first $first last $last] {
-            set box [$flop getBBox]
-            if {[$box yMin] < [$die yMax] / 2} {
-                fail scan "the $role flop of chain $chain lies in the south half"
+        set chain_flops($chain) $members
+
+        # After the clock tree the order starts at the latest leaf of the
+        # column, wherever it lies.
+        if {$stage eq "placed"} {
+            foreach {role flop} [list first $first last $last] {
+                set box [$flop getBBox]
+                if {[$box yMin] < [$die yMax] / 2} {
+                    fail scan "the $role flop of chain $chain lies in the south half"
+                }
             }
         }
         lappend lengths $length
@@ -459,6 +476,167 @@ if {$stage eq "placed"} {
         } else {
             pass scan "$target(chains) chains of [join $lengths {, }] flops"
         }
+    }
+}
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+proc centre_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc names {insts} { join [lmap inst $insts { $inst getName }] ", " }
+
+if {$stage eq "ordered"} {
+    set order_failures $failures
+
+    # Clock arrivals as the order stage takes them: both modes at both
+    # corners, of which a pin's arrival_max_rise is the latest
+    set ::clock_tree_built 1
+    set timed 0
+    if {[catch {
+        define_scenes
+        read_mode_constraints
+        set_routing_layers -signal $routing(signal) -clock $routing(clock)
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    } message]} {
+        fail "scan order" "the clock arrivals cannot be estimated ([lindex [split $message \n] 0])"
+    } elseif {![llength [all_clocks]]} {
+        fail "scan order" "the constraints define no clock"
+    } else {
+        set timed 1
+    }
+
+    set flops {}
+    set unclocked {}
+    set missing {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lappend flops [list $inst [centre_x $inst]]
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf eq "NULL"} {
+            lappend unclocked $inst
+            set leaf_of($inst) ""
+            continue
+        }
+        set leaf_of($inst) [$leaf getName]
+        if {!$timed} continue
+        set pin [sta::find_pin [$inst getName]/CLK]
+        if {$pin eq "" || $pin eq "NULL" || [catch {get_property $pin arrival_max_rise} arrival]} {
+            set arrival ""
+        }
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set arrival_of($inst) $arrival
+        } else {
+            lappend missing $inst
+        }
+    }
+    if {[llength $unclocked]} {
+        fail "scan order" "[llength $unclocked] scan flops have no clock net, such as [names [lrange $unclocked 0 2]]"
+    }
+    if {[llength $missing]} {
+        fail "scan order" "[llength $missing] clock pins have no arrival, such as [names [lrange $missing 0 2]]"
+    }
+
+    set limit [expr {$target(band) + $target(estimate)}]
+    set total [llength $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set within 0
+    set between 0
+    set split 0
+    set largest ""
+    for {set chain 0} {$chain < $target(chains)} {incr chain} {
+        if {![info exists chain_flops($chain)]} continue
+        set members $chain_flops($chain)
+
+        # Column: the chain's share of the flops sorted by x, where flops
+        # on a boundary x may fall to either side
+        set first [expr {$chain * $total / $target(chains)}]
+        set last  [expr {($chain + 1) * $total / $target(chains) - 1}]
+        set west  [lindex $flops $first 1]
+        set east  [lindex $flops $last 1]
+        set size  [expr {$last - $first + 1}]
+        if {[llength $members] != $size} {
+            fail "scan order" "chain $chain holds [llength $members] flops, its column $size"
+        }
+        set outside {}
+        foreach inst $members {
+            set x [centre_x $inst]
+            if {$x < $west || $x > $east} { lappend outside $inst }
+        }
+        if {[llength $outside]} {
+            fail "scan order" [format "chain %d holds %d flops outside its column (x %.3f to %.3f um), such as %s" \
+                $chain [llength $outside] [um $west] [um $east] [names [lrange $outside 0 2]]]
+        }
+
+        # Runs of one leaf
+        set runs {}
+        set previous ""
+        foreach inst $members {
+            set leaf $leaf_of($inst)
+            if {$previous ne "" && $leaf eq $previous} {
+                incr within
+                lset runs end 2 $inst
+            } else {
+                if {$previous ne ""} { incr between }
+                lappend runs [list $leaf $inst $inst]
+            }
+            set previous $leaf
+        }
+        set starts {}
+        foreach run $runs { dict lappend starts [lindex $run 0] [lindex $run 1] }
+        set broken {}
+        dict for {leaf heads} $starts {
+            if {[llength $heads] > 1} { lappend broken "$leaf (runs from [names $heads])" }
+        }
+        incr split [llength $broken]
+        if {[llength $broken]} {
+            set text "chain $chain splits [llength $broken] leaves, such as [join [lrange $broken 0 2] { and }]"
+            if {[llength $broken] == 1} { set text "chain $chain splits leaf [lindex $broken 0]" }
+            fail "scan order" $text
+        }
+
+        # Arrival of each leaf of the chain, and the rise between runs
+        if {!$timed} continue
+        set sums {}
+        foreach inst $members {
+            if {![info exists arrival_of($inst)]} continue
+            dict lappend sums $leaf_of($inst) $arrival_of($inst)
+        }
+        set mean {}
+        dict for {leaf values} $sums {
+            dict set mean $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        set steep {}
+        foreach from [lrange $runs 0 end-1] to [lrange $runs 1 end] {
+            set from_leaf [lindex $from 0]
+            set to_leaf   [lindex $to 0]
+            if {![dict exists $mean $from_leaf] || ![dict exists $mean $to_leaf]} continue
+            set rise [expr {[dict get $mean $to_leaf] - [dict get $mean $from_leaf]}]
+            if {$largest eq "" || $rise > $largest} { set largest $rise }
+            if {$rise > $limit} {
+                lappend steep [list $rise [lindex $from 2] $from_leaf [lindex $to 1] $to_leaf]
+            }
+        }
+        if {[llength $steep]} {
+            lassign [lindex [lsort -real -decreasing -index 0 $steep] 0] rise from_flop from_leaf to_flop to_leaf
+            set text [format "chain %d rises from %s on %s to %s on %s by %.2f ps (limit %.1f)" \
+                $chain [$from_flop getName] $from_leaf [$to_flop getName] $to_leaf $rise $limit]
+            if {[llength $steep] > 1} { append text ", and [expr {[llength $steep] - 1}] more hops over the limit" }
+            fail "scan order" $text
+        }
+    }
+
+    set figures [format "%d hops within a leaf, %d between leaves, largest rise %s, %d leaves split" \
+        $within $between [expr {$largest eq "" ? "none" : [format "%.2f ps" $largest]}] $split]
+    if {$failures == $order_failures} {
+        pass "scan order" $figures
+    } else {
+        puts "check_floorplan: note scan order: $figures"
     }
 }
 

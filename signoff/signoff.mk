@@ -28,7 +28,7 @@ SIGNOFF_CHECKS := check-backend check-scan check-reset check-floorplan check-vt 
 # by naming that stage or remaking it, so the clock faults stay fixed
 # reports here. So do the floorplan faults that no entry plants (outline,
 # macro count, supplies, scan ports, pin layer).
-SIGNOFF_CHECKS += check-backend-faults check-floorplan-faults
+SIGNOFF_CHECKS += check-backend-faults check-floorplan-faults check-scan-order-faults
 
 SIGNOFF_OUT    := $(IMPL)/signoff/full
 SIGNOFF_ARGS   ?=
