@@ -1698,8 +1698,10 @@ detailed placement:
 In ``func``, ``scan_en`` is held at 0 by case analysis and has no timing. In
 ``shift`` it is an input with 40% of the 10 ns shift clock as its budget,
 so it must reach every load within 6 ns at SS and no earlier than the hold
-time at FF. Four levels of BUFx12f take about 150 ps at SS, and the widest
-net of the tree, a top-level net of 11 loads over about 190 um, has under
-180 ps of slew on placement estimates, inside the kit's limit. Hold at the
-scan enables has the tree's own delay to spare.
+time at FF. The widest net of the tree, a top-level net of 11 loads over
+about 190 um, has under 180 ps of slew on placement estimates, inside the
+kit's limit. On the routed release 2.1 block the port's wire and the four
+levels take about 400 ps at SS, so that ``scan_en`` keeps 5,281 ps of
+setup in ``shift``, its hold at FF keeps 99.5 ps, and the worst slew on
+the tree is 169 ps.
 
