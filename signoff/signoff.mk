@@ -34,8 +34,11 @@ SIGNOFF_OUT    := $(IMPL)/signoff/full
 SIGNOFF_ARGS   ?=
 
 # At the default of every core, the checks that run side by side outgrow
-# 48 GB and the RTL check's reader is killed. Eight cores fit.
-SIGNOFF_JOBS   ?= 8
+# 48 GB and the RTL check's reader is killed. At eight, in the first record
+# run of release 2.1, that reader (27 GB) started beside three timing
+# sessions and the bench compilers, and the machine ran out of memory with
+# 45 GB in the sign-off's own tools. Six leave it room.
+SIGNOFF_JOBS   ?= 6
 
 # The back end runs in a second make, which reads the kit's file lists that
 # the first one writes. The sign-off command and every check run even after
