@@ -112,6 +112,7 @@ include flow/backend.mk
 
 # Bench runs and netlist simulations
 include tests/tests.mk
+include tests/mutants/mutants.mk
 
 # ============================================================================
 # Project checks
