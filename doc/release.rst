@@ -6,7 +6,105 @@
 Argon-TQ release notes
 ======================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 of Argon-TQ is commit @REL@. It keeps the RTL of the second
+freeze (commit fe2ff99), the outline, the macros, the pins, the grid, the
+clocks, the modes, the targets and the locked testbench of release 2.0,
+and changes the test structure of the layout.
+
+1.1 Changes against 2.0
+-----------------------
+
+The scan chains are stitched again behind the clock tree (plan section
+8.1). Each chain keeps its column, its two north-edge ports and its length;
+within the column it takes the flops of one leaf net together, and the
+leaves in falling order of clock arrival, in bands of 3 ps swept along the
+column. Hold repair at FF then puts 551 cells on the scan paths, against
+4,121 in release 2.0, and the chains' flop-to-flop wire falls from 93.7 to
+79.0 mm. The floorplan and scan check judges the order on the ordered
+layout and fails on a planted break of it.
+
+The scan enable has a designed tree of 387 RVT BUFx12f (plan section 8.2),
+64 loads to a leaf buffer and 12 buffers to a buffer above, built before
+detailed placement and kept dont_touch. No repair adds a cell to it, where
+release 2.0's design repair put 654 there. The tree takes about 400 ps at
+SS and keeps 5,281 ps of shift setup and 99.5 ps of FF hold.
+
+The tree stage no longer repairs; the new scan-order stage and a repair
+stage follow it. The layout adds 6,109 buffers and inverters against 9,097,
+and the block has 120,389 placed cells against 123,440. Setup repair took
+a different route through the new start and added 1,671 cells against 710,
+and one memory's clock lead fell to 3 ps, which put 169 hold cells on its
+inputs (Layout buffers and inverters by cause, section 6; Release 2.1
+layout runs).
+
+The coefficient port units are planned east of the middle region's centre
+line, where the placer puts them, since their port paths keep over 97 ps of
+setup and 17 ps of hold there and the wire to the pins gives their inputs
+hold (plan section 7; Units against their planned regions).
+
+Two mutants that survive the locked bench are proved to change no output of
+``transform_array`` by ``make prove-mutants`` (SBY, abc pdr), and the proof
+is seen to fail on a nearby mutant that the bench kills.
+
+The sign-off command now runs at 6 jobs, since at 8 its RTL reader (30 GB)
+was killed once for want of memory, and at ``patience = 8``, which gives the
+RTL reader and the gate-level runs at least four times their record times.
+The long timing checks of release 2.0 were traced to the order in which the
+command runs its full-layout tools (Length of the release 2.0 sign-off).
+
+1.2 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
+9739149 with an empty build folder and ended in SIGNOFF PASS with 29
+checks passed and every project check and fault case passed, after a first
+run at 8 jobs had lost its RTL reader to the kernel's out-of-memory kill. It
+took 126 minutes on 15 cores and 47 GB, peaked at 45.8 GB, and wrote the
+record of commit a457990. ``make views`` then built and checked the hand-off
+views on that build. @RELEASE_RUN@
+
+1.3 Results
+-----------
+
+The sign-off figures come from the record run, and the clock and Vt figures
+from the project's checks in the same run.
+
+==============================  ====================  =========================  =========================
+Target                          Specification         Release 2.1                Release 2.0
+==============================  ====================  =========================  =========================
+setup, ``clk`` 1.111 ns         slack >= 0            +41.0 ps                   +43.3 ps
+hold, SS, TT and FF             slack >= 0            +12.1 ps (FF, scan input)  +7.2 ps (FF, macro input)
+``clk`` insertion delay         <= 350 ps             255.6 to 326.9 ps          253.2 to 317.1 ps
+``clk_cfg`` insertion delay     <= 420 ps             302.3 to 311.7 ps          302.7 to 304.9 ps
+skew                            <= 80 ps              71.3 ps, 9.4 ps            63.8 ps, 2.2 ps
+Vt mix                          no SLVT               0 SLVT                     0 SLVT
+die                             1.6:1, 54%            257.040 x 160.65 um        257.040 x 160.65 um
+static IR drop                  <= 2% per rail        1.89%, 1.79%               1.89%, 1.78%
+4x4 encode loop                 <= 34 cycles          34                         34
+32x32 DCT-II array occupancy    <= 700 cycles         672                        672
+decode rate                     about 1.5             1.524                      1.524
+DRC                             clean                 @DRC@                      0 in 380 of 442 windows
+LVS                             clean                 passed                     passed
+hold cells on scan paths        at most 1,000         551                        4,121
+cells added to ``scan_en``      none                  0                          654
+placed cells                    about 48,000          120,389 (open)             123,440 (open)
+==============================  ====================  =========================  =========================
+
+1.4 Open
+--------
+
+The size stays open: 120,389 placed cells against the specification's
+estimate of about 48,000. Two mutants of release 1.0.1 and two of the
+release 2 array survive the locked bench without a test at the ports or a
+proof; two more are proved equivalent and still count as survivors. @DRC_OPEN@
+The time limits of the tools that the sign-off command does not print
+cannot be checked against four times their record times. The sign-off
+pending list gives each item with its figure and cause.
+
+2 Release 2.0
 =============
 
 Release 2.0 of Argon-TQ is commit 211d906. It is the same engine as
@@ -16,7 +114,7 @@ unchanged on its RTL and on both netlists. It recovers area in the
 transform arrays and in the layout, and its die comes from a second RTL
 freeze.
 
-1.1 Changes against 1.0
+2.1 Changes against 1.0
 -----------------------
 
 The transform array is rebuilt to the plan of sections 2.4 and 4.2, which
@@ -46,7 +144,7 @@ The width mix bench (``tests/extra/width_mix_tb.sv``) joins the sign-off
 as an extra bench. It runs 16- and 64-point encode units under slow sinks
 and catches a mutant of the array's fold that the locked bench misses.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
@@ -61,7 +159,7 @@ passed, ``faults`` and ``record`` among them. It took 105 minutes. Release
 run records, the pending list and the DRC coverage record with its draw
 selection script.
 
-1.3 Results
+2.3 Results
 -----------
 
 The following table gives release 2.0's figures beside release 1.0's.
@@ -88,7 +186,7 @@ synthesized cells               \-                    114,159                   
 placed cells                    about 48,000          123,440 (open)             132,010 (open)
 ==============================  ====================  =========================  ========================
 
-1.4 Open
+2.4 Open
 --------
 
 The size stays open: 123,440 placed cells against the specification's
@@ -100,7 +198,7 @@ array's unit bench, and two are believed to change no output without a
 finished proof. DRC is judged in 380 of the 442 windows (86.0%), under the 90% goal. The sign-off pending list gives each
 item with its figure and cause.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 of Argon-TQ is commit 99484aa. It is release 1.0 with the
@@ -109,7 +207,7 @@ sign-off reproduces on another machine of the same kind. The design, its
 layout and every figure are unchanged: the routed DEF is byte-identical to
 release 1.0's.
 
-2.1 Change against 1.0
+3.1 Change against 1.0
 ----------------------
 
 A clean ``make signoff`` of release 1.0 on a second machine of the same
@@ -124,7 +222,7 @@ machine. The run record is Tool run times in a full sign-off. The scripts
 ``scripts/proc_sample.py`` and ``scripts/tool_times.py`` make that
 measurement.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
@@ -138,10 +236,10 @@ checks passed, ``faults`` and ``record`` among them. A first start of that
 run was stopped after the kernel killed its RTL reader for lack of memory,
 with a layout run of other work beside it; the second start ran alone
 through its first 20 minutes. Release 1.0.1 is signed off. The figures
-of section 3.2 hold for release 1.0.1 unchanged. The hand-off views of
-release 1.0 (section 3.3) apply unchanged, because the layout is the same.
+of section 4.2 hold for release 1.0.1 unchanged. The hand-off views of
+release 1.0 (section 4.3) apply unchanged, because the layout is the same.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
@@ -150,7 +248,7 @@ quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
 records and the DRC coverage record.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
@@ -169,7 +267,7 @@ only the record, which still held the figure of a project goal that the
 locked bound on the decode rate replaced. The run with ``--record`` above
 renewed it.
 
-3.2 Results
+4.2 Results
 -----------
 
 The sign-off figures come from the release run, and the clock and Vt
@@ -196,7 +294,7 @@ LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and

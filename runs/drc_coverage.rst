@@ -8,7 +8,7 @@ DRC windows over several draws
 
 The sign-off DRC runs the kit's deck on a fifth of the die's 442 windows of
 about 10 x 10 um (26 columns by 17 rows), 89 a draw. Sections 1 and 2 give
-release 1.0 and section 3 gives release 2.0. Further draws were run
+release 1.0, section 3 release 2.0 and section 4 release 2.1. Further draws were run
 on the release layout with ``--seed``, each into a folder of its own, and
 ``scripts/drc_windows.py`` found the window of each draw's clipped GDS from
 the extent of its vias and counted the distinct windows.
@@ -168,3 +168,33 @@ on a missing GDS (``drc_screen: FAIL no GDS nothing.gds``) and on a
 counted folder without a report. Its stops of a draw whose window files
 map to fewer windows, or that clips nothing within its time limit, were
 not exercised.
+
+4 Release 2.1
+=============
+
+Release 2.1 has a new layout (Release 2.1 layout runs), so release 2.0's
+draws do not carry over. Its die and window grid are those of release 2.0,
+and a draw of the default seed on the new layout clipped 88 of the same 89
+windows as release 2.0's, so a seed picks about the same windows on either
+layout.
+
+The record run of commit 9739149 judged its own draw: the deck ran its 258
+rules on 89 windows and found no marker outside the 15 rules that stock
+blocks break too (138,099 markers there, not judged). ``drc_windows.py``
+on that draw gives::
+
+  drc_windows: FAIL 20.1% of the windows judged, under 90%
+
+Further draws were started on the same build before the record run: the
+default seed, plain seeds 3, 4 and 5, and seeds 223 and 224 under
+``scripts/drc_screen.py`` with a bar of 4 windows, counted against release
+2.0's draws as the windows they would add. The screen stopped 223 and 224,
+which added 2 windows each, and the plain draws were stopped unfinished,
+after about 15 minutes, to leave the machine to the record run. None of
+them is counted. A draw runs the deck on 89 windows, which took 7.8 hours
+of window runs in the record run, up to 1,532 s for one window; the
+session's time went to two record runs, the first lost to the
+out-of-memory kill of the RTL reader, and the release run. Release 2.1
+therefore misses the 90% goal with 89 of 442 windows judged, and the miss
+stands in the pending list.
+
