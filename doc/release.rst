@@ -9,7 +9,8 @@ Argon-TQ release notes
 1 Release 2.1
 =============
 
-Release 2.1 of Argon-TQ is commit @REL@. It keeps the RTL of the second
+Release 2.1 of Argon-TQ is declared at the commit on whose tree its
+release run ran, which the README names. It keeps the RTL of the second
 freeze (commit fe2ff99), the outline, the macros, the pins, the grid, the
 clocks, the modes, the targets and the locked testbench of release 2.0,
 and changes the test structure of the layout.
@@ -64,7 +65,7 @@ checks passed and every project check and fault case passed, after a first
 run at 8 jobs had lost its RTL reader to the kernel's out-of-memory kill. It
 took 126 minutes on 15 cores and 47 GB, peaked at 45.8 GB, and wrote the
 record of commit a457990. ``make views`` then built and checked the hand-off
-views on that build. @RELEASE_RUN@
+views on that build. The sign-off command is to run once with ``--release`` on the tree of the release commit and that build; until its record, Release sign-off run of release 2.1, is in the runs table, release 2.1 rests on the record run alone.
 
 1.3 Results
 -----------
@@ -86,7 +87,7 @@ static IR drop                  <= 2% per rail        1.89%, 1.79%              
 4x4 encode loop                 <= 34 cycles          34                         34
 32x32 DCT-II array occupancy    <= 700 cycles         672                        672
 decode rate                     about 1.5             1.524                      1.524
-DRC                             clean                 @DRC@                      0 in 380 of 442 windows
+DRC                             clean                 0 in 89 of 442 windows                      0 in 380 of 442 windows
 LVS                             clean                 passed                     passed
 hold cells on scan paths        at most 1,000         551                        4,121
 cells added to ``scan_en``      none                  0                          654
@@ -99,7 +100,7 @@ placed cells                    about 48,000          120,389 (open)            
 The size stays open: 120,389 placed cells against the specification's
 estimate of about 48,000. Two mutants of release 1.0.1 and two of the
 release 2 array survive the locked bench without a test at the ports or a
-proof; two more are proved equivalent and still count as survivors. @DRC_OPEN@
+proof; two more are proved equivalent and still count as survivors. DRC is judged in 89 of the 442 windows (20.1%), the record run's own draw, under the 90% goal.
 The time limits of the tools that the sign-off command does not print
 cannot be checked against four times their record times. The sign-off
 pending list gives each item with its figure and cause.

@@ -232,3 +232,39 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 0
      - 
+   * - :doc:`layout_r21`
+     - 1f26904
+     - release 2.1 layout to GDS: scan enable tree, scan order behind the tree, 551 scan hold cells
+     - +29.78
+     - 0
+     - +12.21
+     - 1
+     - 0
+     - 
+   * - :doc:`signoff_time`
+     - 211d906
+     - length of the release 2.0 sign-off, from its tool logs and a run of the timing checks alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`signoff_record_2_1`
+     - 9739149
+     - clean ``make signoff --record`` of release 2.1, SIGNOFF PASS after a first run lost to memory
+     - +41.0
+     - 0
+     - +12.1
+     - 1
+     - 0
+     - 19,086
+   * - :doc:`drc_coverage`
+     - 9739149
+     - DRC on the release 2.1 layout, the record run's draw, 89 of 442 windows (20.1%)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
