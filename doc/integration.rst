@@ -330,3 +330,46 @@ figures rest on those views and are estimates:
 - the block's power and the memories' share of it;
 - the static IR drop, which rests on the memory powers above;
 - the GDS, in which the memories are abstract.
+
+9 Release 2.1
+=============
+
+Release 2.1 has a new layout of the same netlist, outline, pins, grid and
+feed points (Argon-TQ release notes, section 1). ``make views`` built and
+checked every view again on the build of its record run, a clean clone of
+commit 9739149, and all checks passed. Sections 1 to 8 give release 2.0's
+figures; the following replace them for release 2.1.
+
+- **Abstract.** ``check_lef: PASS``, 500 pins, obstructions on M1 to M7,
+  and the supply pins at every one of the 94 feed points on each rail.
+- **Hand-off constraints.** Both modes count from
+  ``u_array_h.u_output.write_lane[0][8]$_DFF_P_``, within 0.288 ps of the
+  sign-off flop at each corner, and every mode and corner agrees with the
+  block's own constraints within 1 ps::
+
+    mode   corner setup_signoff setup_handoff      gap hold_signoff hold_handoff      gap
+    func   ss           30.108       30.108    0.000       37.971       38.077    0.106
+    func   tt          245.897      246.074    0.177       22.590       22.590    0.000
+    func   ff          324.024      324.045    0.021       12.217       12.217    0.000
+    shift  ss          827.807      827.519   -0.288       37.971       38.077    0.106
+    shift  tt          874.521      874.343   -0.178       22.590       22.590    0.000
+    shift  ff          899.547      899.524   -0.023       12.217       12.217    0.000
+
+- **Timing models.** ``compare_models: PASS``, 486 ports, none below the
+  block's figure by more than 5 ps, 60 above it by more.
+- **Clocks.** ``clk`` reaches its registers and macros at SS in 255.6 to
+  326.9 ps (limit 350 ps) with 71.3 ps of skew, and ``clk_cfg`` its
+  registers in 302.3 to 311.7 ps (limit 420 ps) with 9.4 ps.
+- **Hold.** The smallest hold margin is +12.1 ps at FF, on a scan input
+  inside ``u_array_v``. The output ports keep +12.8 ps of hold against
+  ``clk_cfg_out`` in ``func`` and +44.2 ps in ``shift`` at FF.
+- **Scan.** The ports, the chain lengths (2,506 or 2,507 flops) and the
+  shift conditions are unchanged. Behind the clock tree each chain is
+  stitched again within its column, by clock leaf and in falling order of
+  clock arrival, so the order of the flops in a chain differs from release
+  2.0's; a tester takes it from the final netlist. ``scan_en`` drives a
+  tree of 387 buffers, about 400 ps deep at SS, and keeps 5,281 ps of
+  setup and 99.5 ps of hold in ``shift``.
+- **Power.** 116.1 mW at the workload, and a static drop of 1.89% on VDD
+  and 1.79% on VSS from the same 94 points per rail (sign-off, record run
+  of release 2.1).
