@@ -164,6 +164,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make test-width-mix` | the width mix bench, an extra bench of the block that the sign-off's bench, coverage and mutant checks also run |
 | `make trial-synth TRIAL_TOP=MODULE` | one unit synthesized alone, with its count by part (`TRIAL_LEVELS`) and a limit (`TRIAL_LIMIT`) |
 | `make buffer-causes` | the layout's buffers and inverters of every stage, by cause |
+| `make prove-mutants`, `make prove-mutants-faults` | proofs that two array mutants change no output of `transform_array`, and the same proofs on two mutants that must fail |
 | `make scan-wire`, `make port-paths` | the scan chains' wire on the routed block, and the coefficient port paths with their slack and wire delay |
 
 The project's own checks are seen to fail on planted faults in two ways.
