@@ -268,3 +268,12 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 0
      - 
+   * - :doc:`signoff_release_2_1`
+     - edd880c
+     - ``signoff run --release`` on the record build of release 2.1, not ended within the session (20 checks passed, none failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
