@@ -270,7 +270,7 @@ violation count, and area is the standard-cell area in um2.
      - 
    * - :doc:`signoff_release_2_1`
      - edd880c
-     - ``signoff run --release`` on the record build of release 2.1, not ended within the session (25 checks passed, none failed)
+     - ``signoff run --release`` on the record build of release 2.1, not ended within the session (26 checks passed, none failed)
      - 
      - 
      - 
