@@ -17,7 +17,7 @@ DESIGN  := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
 .PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults check-scan-order-faults \
-        check-vt vt-report units check-units-faults equiv image ci FORCE
+        check-vt vt-report units check-units-faults equiv image floorplan-picture ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -214,6 +214,15 @@ image: doc/layout_placed.png
 doc/layout_placed.png: $(LAYOUT)/3_4_detail_place.odb flow/image.tcl
 	DEF=$(LAYOUT)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
 	    > $(LAYOUT)/image.log 2>&1 || (tail -20 $(LAYOUT)/image.log; exit 1)
+
+# The floorplan stage's DEF holds the rows, taps, macros and power grid,
+# and no placed standard cell.
+floorplan-picture: doc/floorplan.png doc/floorplan_detail.png
+
+doc/floorplan.png doc/floorplan_detail.png &: $(LAYOUT)/2_5_scan_swap.odb flow/floorplan_picture.tcl
+	DEF=$(LAYOUT)/floorplan.def IMAGE=doc/floorplan.png DETAIL=doc/floorplan_detail.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/floorplan_picture.tcl \
+	    > $(LAYOUT)/floorplan_picture.log 2>&1 || (tail -20 $(LAYOUT)/floorplan_picture.log; exit 1)
 
 # ============================================================================
 # Continuous integration

@@ -12,7 +12,11 @@ scaling-list memories, a sequencer and an AXI4-Lite register file. It runs
 at 900 MHz on the ASAP7 kit with LVT and RVT cells only; no SLVT cell is
 used anywhere.
 
-![routed layout](doc/layout.png)
+![floorplan with macros, rows and power grid](doc/floorplan.png)
+
+Floorplan with macros, rows and power grid. The rows at one corner of a
+transpose bank are shown in [the detail picture](doc/floorplan_detail.png),
+and the routed block in [the layout picture](doc/layout.png).
 
 The routed block of release 2.1, 257.04 x 160.65 um, with the eight
 transpose banks in two rows against the north and south edges and the two
