@@ -27,6 +27,9 @@ create_generated_clock -name clk_cfg -source [get_ports clk] -edges {1 2 5} $div
 # The AXI4-Lite master is clocked by the port, so its data counts from there.
 create_generated_clock -name clk_cfg_out -source $divider_out -divide_by 1 [get_ports clk_cfg_out]
 
+# The sign-off's typical-corner limit on clock pins is held at every corner.
+set_max_transition -clock_path 60 [get_clocks {clk clk_cfg}]
+
 # ============================================================================
 # Uncertainty and derates
 # ============================================================================

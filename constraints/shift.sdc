@@ -12,6 +12,9 @@ set_units -time ps -capacitance fF
 # every chain and no divided clock exists.
 create_clock -name clk -period 10000 [get_ports clk]
 
+# The sign-off's typical-corner limit on clock pins is held at every corner.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # ============================================================================
 # Uncertainty and derates
 # ============================================================================

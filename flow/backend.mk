@@ -130,7 +130,14 @@ check-backend-faults:
 	grep -q "FAIL ss func: clk insertion delay 361.50 ps" $(CHECKS)/clock_faults.log
 	grep -q "FAIL ss func: clk skew" $(CHECKS)/clock_faults.log
 	grep -q "FAIL ss func: slew 75.00 ps" $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss func: slew 63.40 ps at clkbuf_leaf_3_clk/Y is over the clock-path limit of 60 ps on clk" \
+	    $(CHECKS)/clock_faults.log
+	grep -q "FAIL ss func: no slew at u_clkdiv.u_cg.u_icg/GCLK on clk_cfg" $(CHECKS)/clock_faults.log
 	grep -q "FAIL ss shift: no report" $(CHECKS)/clock_faults.log
+	! tclsh scripts/check_clocks.tcl $(CHECK_CASES)/clock_faults "tt" "func" "$(INSERTION_PS)" $(SKEW_PS) \
+	    > $(CHECKS)/clock_limit_faults.log
+	grep -q "FAIL tt func: the constraints set no clock-path slew limit on clk$$" $(CHECKS)/clock_limit_faults.log
+	grep -q "FAIL tt func: the constraints set no clock-path slew limit on clk_cfg$$" $(CHECKS)/clock_limit_faults.log
 	! tclsh scripts/check_vt_count.tcl $(CHECK_CASES)/vt_slvt.v $(MACRO_CELLS) > $(CHECKS)/vt_faults.log
 	grep -q "FAIL 1 SLVT" $(CHECKS)/vt_faults.log
 	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_over.rpt $(UTILIZATION_PCT) $(UTILIZATION_TOL) \

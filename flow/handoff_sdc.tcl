@@ -232,6 +232,7 @@ set design     ""
 set clocks     {}
 set propagated {}
 set uncertain  {}
+set slews      {}
 set derates    {}
 set cases      {}
 set drivers    {}
@@ -251,6 +252,12 @@ foreach command $commands {
         set_clock_uncertainty {
             set clock [lindex $arguments end]
             dict lappend uncertain [lmap word [lrange $arguments 0 end-1] { number $word }] {*}$clock
+        }
+        set_max_transition {
+            set limited [objects [lindex $arguments end]]
+            if {[lindex $limited 0] ne "clocks"} { fail "set_max_transition on other objects than clocks" }
+            set key [lmap word [lrange $arguments 0 end-1] { render_word $word }]
+            dict lappend slews $key {*}[lindex $limited 1]
         }
         set_timing_derate {
             lappend derates [join [concat set_timing_derate [lmap word $arguments { render_word $word }]]]
@@ -343,6 +350,9 @@ foreach line $clocks { emit $line }
 emit "set_propagated_clock [render clocks $propagated]"
 dict for {arguments names} $uncertain {
     emit set_clock_uncertainty {*}$arguments [render clocks [lsort -unique $names]]
+}
+dict for {arguments names} $slews {
+    emit set_max_transition {*}$arguments [render clocks [lsort -unique $names]]
 }
 
 emit ""

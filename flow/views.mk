@@ -148,6 +148,9 @@ check-views-faults:
 	grep -q "FAIL func ss: while reading the hand-off SDC" $(VIEW_CHECKS)/sdc_faults.log
 	grep -q "FAIL func ss: worst hold" $(VIEW_CHECKS)/sdc_faults.log
 	grep -q "FAIL func ss: the constraints read back differ in 1 of 4 lines" $(VIEW_CHECKS)/sdc_faults.log
+	grep -q "FAIL func ss: the constraints set no clock-path slew limit on clk$$" $(VIEW_CHECKS)/sdc_faults.log
+	! tclsh scripts/compare_sdc.tcl $(CHECK_CASES)/sdc_faults "func" "tt" $(SDC_GAP_PS) > $(VIEW_CHECKS)/sdc_limit_faults.log
+	grep -q "FAIL func tt: the hand-off SDC sets no clock-path slew limit on clk_cfg$$" $(VIEW_CHECKS)/sdc_limit_faults.log
 	! tclsh scripts/compare_models.tcl $(CHECK_CASES)/model_faults/model_faults.lib $(MODEL_GAP_PS) \
 	    "{resid_in func resid_in_* clk} {recon_out func recon_out_* clk}" \
 	    $(CHECK_CASES)/model_faults/figures_func.txt > $(VIEW_CHECKS)/model_faults.log

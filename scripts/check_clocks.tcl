@@ -22,8 +22,9 @@ proc fail {text} {
 # Reading a report
 # ============================================================================
 
-# Returns a dict with corner, mode, slew_limit, sinks {clock {late ...}},
-# slews {pin slew} and others, or an empty dict after a failure.
+# Returns a dict with corner, mode, limits {clock {limit timed_by}}, sinks
+# {clock {late pin ...}}, slews {clock {slew pin ...}} and others, or an
+# empty dict after a failure.
 proc read_report {path corner mode} {
     if {![file readable $path]} {
         fail "$corner $mode: no report $path"
@@ -33,19 +34,30 @@ proc read_report {path corner mode} {
     set lines [split [string trimright [read $channel] \n] \n]
     close $channel
 
-    set report [dict create slews {} others {}]
+    set report [dict create limits {} slews {} others {}]
     set sinks {}
     set sink_count  0
     set tree_count  0
     set other_count 0
+    set limit_count 0
     set ended 0
     foreach line $lines {
         if {[string match #* $line] || $line eq ""} continue
         set words [split $line]
         switch -- [lindex $words 0] {
-            corner - mode - slew_limit {
+            corner - mode {
                 if {[llength $words] != 2} { fail "$path: unparsed line: $line"; return {} }
                 dict set report [lindex $words 0] [lindex $words 1]
+            }
+            limit {
+                if {[llength $words] != 4} { fail "$path: unparsed line: $line"; return {} }
+                lassign $words - clock limit timed_by
+                if {$limit ne "none" && ![string is double -strict $limit]} {
+                    fail "$path: unparsed line: $line"
+                    return {}
+                }
+                dict set report limits $clock [list $limit $timed_by]
+                incr limit_count
             }
             sink {
                 if {[llength $words] != 6} { fail "$path: unparsed line: $line"; return {} }
@@ -58,17 +70,18 @@ proc read_report {path corner mode} {
                 dict lappend sinks $clock [list $late $pin]
             }
             tree {
-                if {[llength $words] != 3} { fail "$path: unparsed line: $line"; return {} }
-                lassign $words - slew pin
+                if {[llength $words] != 4} { fail "$path: unparsed line: $line"; return {} }
+                lassign $words - clock slew pin
                 incr tree_count
-                dict lappend report slews [list $slew $pin]
+                dict update report slews slews { dict lappend slews $clock [list $slew $pin] }
             }
             other {
+                if {[llength $words] != 2} { fail "$path: unparsed line: $line"; return {} }
                 dict lappend report others [lindex $words 1]
                 incr other_count
             }
             end {
-                set counts [list $sink_count $tree_count $other_count]
+                set counts [list $sink_count $tree_count $other_count $limit_count]
                 if {[lrange $words 1 end] ne $counts} {
                     fail "$path: the end line counts [lrange $words 1 end] lines, but $counts were read"
                     return {}
@@ -86,7 +99,7 @@ proc read_report {path corner mode} {
         fail "$path: the report has no end line, so it is cut short"
         return {}
     }
-    foreach key {corner mode slew_limit} {
+    foreach key {corner mode} {
         if {![dict exists $report $key]} {
             fail "$path: no $key line"
             return {}
@@ -103,7 +116,8 @@ proc read_report {path corner mode} {
 # Limits
 # ============================================================================
 
-puts [format "%-6s %-6s %-8s %6s %9s %9s %8s %9s" corner mode clock sinks min_ps max_ps skew_ps slew_ps]
+set columns "%-6s %-6s %-8s %6s %9s %9s %8s %8s %8s  %s"
+puts [format $columns corner mode clock sinks min_ps max_ps skew_ps limit_ps slew_ps slew_pin]
 foreach corner $corners {
     foreach mode $modes {
         set report [read_report [file join $folder clock_${corner}_${mode}.rpt] $corner $mode]
@@ -113,45 +127,78 @@ foreach corner $corners {
             fail "$corner $mode: the clock reaches $name, which is neither a tree cell nor a sink"
         }
 
-        # Worst clock-tree slew, judged only where the constraints set a limit
-        set worst_slew 0.0
-        set slew_limit [dict get $report slew_limit]
-        set slew_faults {}
-        foreach entry [dict get $report slews] {
-            lassign $entry slew pin
-            if {![string is double -strict $slew]} {
-                lappend slew_faults "$corner $mode: no slew at $pin"
-                continue
-            }
-            set worst_slew [expr {max($worst_slew, $slew)}]
-            if {$slew_limit ne "none" && $slew > $slew_limit} {
-                lappend slew_faults "$corner $mode: slew $slew ps at $pin is over the clock-path limit of $slew_limit ps"
-            }
+        # Clocks of the insertion limits and of the tree, in that order
+        set clocks [dict keys $insertion]
+        foreach clock [dict keys [dict get $report slews]] {
+            if {$clock ni $clocks} { lappend clocks $clock }
         }
 
-        foreach {clock limit} $insertion {
-            if {![dict exists $report sinks $clock]} {
+        foreach clock $clocks {
+            # Clock-path slew at every tree pin
+            set limit none
+            set timed_by $clock
+            if {[dict exists $report limits $clock]} {
+                lassign [dict get $report limits $clock] limit timed_by
+            }
+            if {$limit eq "none"} {
+                set source [expr {$timed_by eq $clock ? "" : " (timed by $timed_by)"}]
+                fail "$corner $mode: the constraints set no clock-path slew limit on $clock$source"
+            }
+            set worst_slew none
+            set worst_pin  -
+            set over   {}
+            set unread {}
+            set pins {}
+            if {[dict exists $report slews $clock]} { set pins [dict get $report slews $clock] }
+            foreach entry $pins {
+                lassign $entry slew pin
+                if {![string is double -strict $slew]} {
+                    lappend unread $pin
+                    continue
+                }
+                if {$worst_slew eq "none" || $slew > $worst_slew} {
+                    set worst_slew $slew
+                    set worst_pin  $pin
+                }
+                if {$limit ne "none" && $slew > $limit} { lappend over [list $slew $pin] }
+            }
+            if {![llength $pins]} { fail "$corner $mode: $clock has no tree pin in the report" }
+
+            # Insertion delay and skew
+            set row [list $corner $mode $clock]
+            if {[dict exists $insertion $clock] && ![dict exists $report sinks $clock]} {
                 fail "$corner $mode: $clock reaches no register or macro"
-                continue
             }
-            set lates [lsort -real -index 0 [dict get $report sinks $clock]]
-            lassign [lindex $lates 0]   low  low_pin
-            lassign [lindex $lates end] high high_pin
-            set skew [expr {$high - $low}]
-            puts [format "%-6s %-6s %-8s %6d %9.1f %9.1f %8.1f %9.1f" $corner $mode $clock \
-                [llength $lates] $low $high $skew $worst_slew]
-            if {$high > $limit} {
-                set count 0
-                foreach entry $lates { if {[lindex $entry 0] > $limit} { incr count } }
-                fail "$corner $mode: $clock insertion delay $high ps at $high_pin is over $limit ps ($count sinks over)"
+            if {[dict exists $report sinks $clock]} {
+                set lates [lsort -real -index 0 [dict get $report sinks $clock]]
+                lassign [lindex $lates 0]   low  low_pin
+                lassign [lindex $lates end] high high_pin
+                set skew [expr {$high - $low}]
+                lappend row [llength $lates] [format %.1f $low] [format %.1f $high] [format %.1f $skew]
+                if {[dict exists $insertion $clock]} {
+                    set insertion_limit [dict get $insertion $clock]
+                    if {$high > $insertion_limit} {
+                        set count 0
+                        foreach entry $lates { if {[lindex $entry 0] > $insertion_limit} { incr count } }
+                        fail "$corner $mode: $clock insertion delay $high ps at $high_pin is over $insertion_limit ps ($count sinks over)"
+                    }
+                    if {$skew > $skew_limit} {
+                        fail "$corner $mode: $clock skew $skew ps between $low_pin and $high_pin is over $skew_limit ps"
+                    }
+                }
+            } else {
+                lappend row 0 - - -
             }
-            if {$skew > $skew_limit} {
-                fail "$corner $mode: $clock skew $skew ps between $low_pin and $high_pin is over $skew_limit ps"
+            if {$worst_slew eq "none"} { set worst_slew - }
+            puts [format $columns {*}$row $limit $worst_slew $worst_pin]
+
+            foreach entry [lsort -real -decreasing -index 0 $over] {
+                lassign $entry slew pin
+                fail "$corner $mode: slew $slew ps at $pin is over the clock-path limit of $limit ps on $clock"
             }
-        }
-        foreach text $slew_faults { fail $text }
-        if {$slew_limit eq "none"} {
-            puts "check_clocks: $corner $mode: the constraints set no clock-path slew limit, so slew is reported and not judged"
+            foreach pin $unread {
+                fail "$corner $mode: no slew at $pin on $clock"
+            }
         }
     }
 }

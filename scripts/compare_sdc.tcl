@@ -94,9 +94,32 @@ proc constraints {path label} {
     lsort $commands
 }
 
+# Clock-path slew limits of a read-back by clock, and the clocks it creates
+proc clock_limits {commands} {
+    set limits {}
+    foreach line $commands {
+        if {[regexp {^set_max_transition -clock_path (\S+) \[get_clocks \{([^\}]*)\}\]$} $line -> value names]} {
+            foreach name $names { dict set limits $name $value }
+        }
+    }
+    return $limits
+}
+
+proc created_clocks {commands} {
+    set names {}
+    foreach line $commands {
+        if {[regexp {^create(?:_generated)?_clock -name (\S+) } $line -> name]} { lappend names $name }
+    }
+    return $names
+}
+
 # ============================================================================
 # Comparison
 # ============================================================================
+
+# Clocks whose clock path the hand-off SDC must limit, in every mode that
+# creates them
+set limited_clocks {clk clk_cfg}
 
 set rows {}
 foreach mode $modes {
@@ -116,6 +139,27 @@ foreach mode $modes {
             foreach line $written  { if {$line ni $expected} { incr differ } }
             if {$differ} {
                 fail "$label: the constraints read back differ in $differ of [llength [lsort -unique [concat $expected $written]]] lines"
+            }
+        }
+
+        # Clock-path slew limits
+        if {[llength $expected] && [llength $written]} {
+            set signoff_limits [clock_limits $expected]
+            set handoff_limits [clock_limits $written]
+            set created [created_clocks $expected]
+            set clocks {}
+            foreach clock [concat $limited_clocks [dict keys $signoff_limits]] {
+                if {$clock in $created && $clock ni $clocks} { lappend clocks $clock }
+            }
+            foreach clock $clocks {
+                if {![dict exists $signoff_limits $clock]} {
+                    fail "$label: the constraints set no clock-path slew limit on $clock"
+                } elseif {![dict exists $handoff_limits $clock]} {
+                    fail "$label: the hand-off SDC sets no clock-path slew limit on $clock"
+                } elseif {[dict get $handoff_limits $clock] != [dict get $signoff_limits $clock]} {
+                    set values "[dict get $handoff_limits $clock] ps against [dict get $signoff_limits $clock] ps"
+                    fail "$label: the hand-off SDC's clock-path slew limit on $clock is $values"
+                }
             }
         }
 
