@@ -1559,8 +1559,8 @@ following table gives.
 Region  Content
 ======  ============================================================================================================
 West    stream ingress and egress at the west edge, ``u_array_h``
-Middle  ``u_tbuf_fwd`` banks against the north edge, ``u_tbuf_inv`` banks against the south edge, register transposes and ``u_seq`` between them; ``u_coef_in`` and ``u_coef_out`` from its centre line east
-East    ``u_array_v``, ``u_quant``, ``u_dequant``, ``u_slist_q`` against the north edge and ``u_slist_dq`` against the south edge, the coefficient port buffers along the east edge
+Middle  ``u_tbuf_fwd`` banks against the north edge, ``u_tbuf_inv`` banks against the south edge, register transposes, ``u_seq``, ``u_quant`` and ``u_dequant`` between them; ``u_coef_in`` and ``u_coef_out`` from its centre line east
+East    ``u_array_v``, ``u_slist_q`` against the north edge and ``u_slist_dq`` against the south edge, the coefficient port buffers along the east edge
 ======  ============================================================================================================
 
 The coefficient stream units are placed beside the units that they serve,
@@ -1574,6 +1574,26 @@ of setup slack at SS and 17.9 ps of hold slack at FF, and the wire itself
 gives 10 to 26 ps of the hold slack of each input, which a register at the
 pin would not have. The region of both units therefore runs from the centre
 line of the middle region to the east edge of the core.
+
+The quantizer and dequantizer are placed in the middle region between the
+two bank rows, not in the east. Their results go to both transpose buffers
+and the sequencer, and the dequantizer takes the decode stream from
+``u_coef_in``. The registers at the far end of the worst paths to those
+units lie at x 102 to 154 um, up to 61 um west of the east region, and
+those of ``u_array_v`` and of the list memory wrappers at x 154 to 176 um,
+within 14 um of its edge. On the release 2.1 layout every path between the
+two units and the rest of the block, scan paths aside, has at least 79.7 ps
+of setup slack at SS and 27.9 ps of hold slack at FF in ``func``, and wire
+gives at most 5% of the delay of the worst setup path of each unit pair.
+The tightest setup paths lead to both sides, from the dequantizer's result
+valid into ``u_array_v`` (79.7 ps) and from the quantizer's list memory
+(84.1 ps) in the east, and from ``u_coef_in`` (96.8 ps) and the sequencer
+(97.6 ps) into the dequantizer in the middle. A place in the east region
+would lengthen the paths to the buffers and the sequencer by up to 61 um,
+and the longest paths of the two units spend about 1 ps per um in wire and
+repeaters. That region also holds ``u_array_v``, which a region for the
+quantizers pushed out of it in a placement trial. The region of both units
+is therefore the middle region.
 
 Banks stand back to back in pairs, pinless edges abutting, mirrored so that
 every pin edge faces a channel at least 10 um wide. Taps are placed in the

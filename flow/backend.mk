@@ -30,8 +30,8 @@ UTILIZATION_TOL := 0.5
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
-        power-sources check-backend check-backend-faults worst-paths port-paths check-worst-paths-faults \
-        buffer-causes scan-wire
+        power-sources check-backend check-backend-faults worst-paths port-paths quant-paths \
+        check-worst-paths-faults buffer-causes scan-wire
 
 # ============================================================================
 # Stages
@@ -176,6 +176,16 @@ $(PATHS)/port_paths.rpt: $(LAYOUT)/5_2_eco.odb scripts/port_paths.tcl $(BACKEND_
 	grep -h "port_paths:" $(PATHS)/port_paths.log
 
 port-paths: $(PATHS)/port_paths.rpt
+
+# Paths between the quantizers and their neighbours, setup at SS and hold at FF in func
+$(PATHS)/quant_paths.rpt: $(LAYOUT)/5_2_eco.odb scripts/quant_paths.tcl $(BACKEND_COMMON) constraints/shift.sdc
+	@mkdir -p $(PATHS)
+	DB=$(LAYOUT)/5_2_eco.odb SPEF=$(LAYOUT)/5_2_eco.spef OUT=$@ FLOW_STAGE_HOOK=tools/hooks/backend_end.tcl \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/quant_paths,scripts/quant_paths.tcl) \
+	    || (grep quant_paths $(PATHS)/quant_paths.log; exit 1)
+	grep -h "quant_paths: PASS" $(PATHS)/quant_paths.log
+
+quant-paths: $(PATHS)/quant_paths.rpt
 
 # The report must stop at the first class that finds no path.
 check-worst-paths-faults: $(LAYOUT)/5_2_eco.odb

@@ -24,6 +24,9 @@ if {[catch {source build/kit/kit.tcl} message]} { fail "kit: $message" }
 # to east, and the configuration side stays under the north edge. The
 # coefficient streams stay beside the sequencer and the forward buffer and
 # reach their east pins through port buffers, which their port slack allows.
+# The quantizers stay between the banks, beside the buffers and the
+# sequencer, because their paths to u_array_v and the list memories have the
+# slack for the distance.
 set plan(u_resid_in)  west
 set plan(u_recon_out) west
 set plan(u_array_h)   west
@@ -31,8 +34,8 @@ set plan(u_tbuf_fwd)  middle
 set plan(u_tbuf_inv)  middle
 set plan(u_seq)       middle
 set plan(u_array_v)   east
-set plan(u_quant)     east
-set plan(u_dequant)   east
+set plan(u_quant)     middle
+set plan(u_dequant)   middle
 set plan(u_slist_q)   east
 set plan(u_slist_dq)  east
 set plan(u_coef_in)   middle_east
