@@ -9,13 +9,20 @@ design  = "design.json"
 # least four times a tool's time in a record run on this machine: twice for
 # margin, and 2.1 for the slowest machine of this kind seen so far, which
 # ran a gate-level run 2.1 times slower (Tool run times in a full sign-off).
-# The command printed base limits for two tools only, 900 s for the RTL
-# reader of the rtl check and 1,200 s for a gate-level run. The slowest
-# gate-level run took 1,920 s in the release 2.0 record run, so its limit
-# must reach 7,680 s, and eight gives 9,600 s. The other tools' limits are
-# not printed, so their margin cannot be judged (pending row
-# tool_time_limits). Times of this release's record run: Release 2.1
-# sign-off record, section 3.
+# The command prints a tool's base limit only when the tool runs over it,
+# and a run over its limit fails its check, so an unknown limit can hide no
+# pass. Known limits, against the release 2.1 record run:
+#
+#   tool                      base    x8       record   margin
+#   rtl check's RTL reader     900 s  7,200 s  1,639 s  4.4
+#   gate-level run           1,200 s  9,600 s    741 s  13.0
+#
+# The slowest gate-level run of release 2.0 took 1,920 s, a margin of 5.0.
+#
+# The limits of the timing audits and sessions, power, IR drop, DRC,
+# routing, mutant and equivalence runs have never been printed, so their
+# margin is not known. Times of each record run: the sign-off record of
+# its release, section 3.
 patience = 8
 
 [files]
