@@ -1618,9 +1618,22 @@ across the block, and sign-off is given those points as sources.
 One tree serves ``clk``, with LVT and RVT buffers only, M5 and M6 wiring for
 the trunk, and the macros' clock pins hung on the register tree. Each macro
 has a clock buffer of its own beside its pins, so that its clock pins (25 fF
-each) load no leaf. The buffer is fed by the branch above the leaf of the
-macro's input registers, or by the one above that, whichever clocks the
-macro nearer to 10 ps ahead of those registers. Before the tree, every clock
+each) load no leaf. Every macro input needs 50 ps of hold at every corner,
+so each macro is clocked about 50 ps ahead of its input registers at SS,
+and the lead buys that hold instead of delay cells. The macro's buffer is
+fed from one of the four branches above the leaf of those registers,
+whichever clocks the macro nearest to 50 ps ahead, as long as every sink of
+``clk`` then stays within 70 ps of the others at SS on placement estimates,
+which leaves 10 ps of the 80 ps skew target to routing. A feed buffer
+beside the branch's driver takes the wire to the macro's buffer, and
+macros fed from one branch share its feed, so that the branch carries one
+feed pin of 2.3 fF. Both buffers are BUFx24, whose input is no larger than
+that of the BUFx12f, because a BUFx12f drove the two clock pins of a bank
+with 62 ps of slew at SS, over the limit of section 8.3. With a feed of its own for every macro, release 2.1
+put four feeds on one branch, which made its registers 4 ps later for each
+and closed the 70 ps window on the fourth macro there, whose lead fell to
+3 ps. The planned lead is therefore 50 ps and at least 30 ps at SS for
+every macro. Before the tree, every clock
 gate of the netlist is given the LVT ICGx2 of the same pins, because the
 RVT ICGx1 of the wrappers and of synthesis puts the insertion delay over
 350 ps. The

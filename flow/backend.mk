@@ -31,7 +31,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/b
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
         power-sources check-backend check-backend-faults worst-paths port-paths quant-paths \
-        check-worst-paths-faults buffer-causes scan-wire
+        check-worst-paths-faults buffer-causes scan-wire macro-leads
 
 # ============================================================================
 # Stages
@@ -216,6 +216,13 @@ buffer-causes:
 	    $(call BACKEND_REPORT_RUN,$(basename $(BUFFER_CAUSES)),scripts/buffer_causes.tcl) \
 	    || (tail -20 $(basename $(BUFFER_CAUSES)).log; exit 1)
 	grep -A 12 "^count by stage" $(BUFFER_CAUSES)
+
+# Clock lead and hold cells of each macro on the routed block. The buffer
+# report is made first by buffer-causes, which reads every stage.
+macro-leads: $(CHECKS)/clock_ss_func.rpt $(CHECKS)/clock_ff_func.rpt
+	test -f $(BUFFER_CAUSES) || (echo "macro-leads: run make buffer-causes first"; exit 1)
+	python3 scripts/macro_leads.py --ss $(CHECKS)/clock_ss_func.rpt --ff $(CHECKS)/clock_ff_func.rpt \
+	    --causes $(BUFFER_CAUSES) | tee $(CHECKS)/macro_leads.rpt
 
 # Wire of the scan chains on the routed block
 scan-wire: $(LAYOUT)/5_2_eco.odb scripts/scan_wire.tcl

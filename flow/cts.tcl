@@ -141,17 +141,23 @@ clock_tree_synthesis \
 
 # A macro's clock pins load 25 fF each, as much as a full leaf of
 # registers, so a buffer of its own beside the pins takes that load. A
-# second buffer beside the driver of a branch above the leaf of the
-# macro's input registers feeds it. Of the four branches above the leaf,
-# the one that clocks the macro nearest to 50 ps ahead of those registers
-# at the slow corner is taken, provided that the sinks then stay within
-# 70 ps of each other, which keeps 10 ps of the skew limit for routing.
-# Every macro input needs 50 ps of hold, and a lead of 10 ps left about
-# 1,000 hold buffers in front of the macros. Hung on a branch by one
-# buffer beside the macro, the macro's wire slowed the registers of that
-# branch by up to 16 ps.
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-if {$master eq "NULL" || [$master getName] ni $tree_buffers} { error "cts: no BUFx12f among the tree buffers" }
+# feed buffer beside the driver of a branch above the leaf of the macro's
+# input registers feeds it. Of the four branches above the leaf, the one
+# that clocks the macro nearest to 50 ps ahead of those registers at the
+# slow corner is taken, provided that the sinks then stay within 70 ps of
+# each other, which keeps 10 ps of the skew limit for routing. Every macro
+# input needs 50 ps of hold, and a lead of 10 ps left about 1,000 hold
+# buffers in front of the macros. Hung on a branch by one buffer beside the
+# macro, the macro's wire slowed the registers of that branch by up to
+# 16 ps. A feed pin of its own for each macro slowed a shared branch by
+# 4 ps a macro, until the 70 ps window left one macro a lead of 3 ps, so
+# macros on one branch share its feed. Both buffers are BUFx24, whose input
+# is no larger than the BUFx12f's: a BUFx12f gave 62 ps of slew into the
+# two clock pins of a bank, over the clock-path limit of 60 ps.
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+if {$master eq "NULL" || [$master getName] ni $tree_buffers} { error "cts: no BUFx24 among the tree buffers" }
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+if {$delay_master eq "NULL" || [$delay_master getName] ni $tree_buffers} { error "cts: no BUFx12f among the tree buffers" }
 set macro_lead 50.0
 set macro_skew 70.0
 
@@ -164,21 +170,38 @@ proc feeding_net {net} {
 # Earliest and latest clock arrival at the sinks
 proc sink_window {} {
     estimate_parasitics -placement
-    set arrivals {}
+    set early ""
+    set late  ""
     foreach pin $::clock_sinks {
         set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e9} { lappend arrivals $arrival }
+        if {![string is double -strict $arrival] || abs($arrival) >= 1e9} continue
+        if {$early eq "" || $arrival < $early} { set early $arrival; set early_pin $pin }
+        if {$late eq ""  || $arrival > $late}  { set late $arrival;  set late_pin $pin }
     }
-    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    set ::window_pins [list [get_full_name $early_pin] [get_full_name $late_pin]]
+    list $early $late
 }
 
-# A macro's lead on its register and the sinks' window, with the feed
-# buffer on the given net
-proc macro_lead {feed net macro_pin register_pin} {
-    set input [$feed findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+# A macro's lead on its register and the sinks' window, with the macro's
+# buffer fed from the given net, through its delay buffer if stages is 1. A
+# net that already feeds a macro lends its feed buffer, so that each branch
+# carries one feed pin however many macros hang on it.
+proc macro_lead {buffer delay feed net stages macro_pin register_pin} {
+    foreach iterm [list [$feed findITerm A] [$delay findITerm A] [$buffer findITerm A]] {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    if {[dict exists $::feeds [$net getName]]} {
+        set source [[[dict get $::feeds [$net getName]] findITerm Y] getNet]
+    } else {
+        [$feed findITerm A] connect $net
+        $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+        set source [[$feed findITerm Y] getNet]
+    }
+    if {$stages} {
+        [$delay findITerm A] connect $source
+        set source [[$delay findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $source
     set window [sink_window]
     set lead [expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}]
     list $lead {*}$window
@@ -192,7 +215,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+lassign [sink_window] early late
+puts [format "cts: registers from %.1f (%s) to %.1f (%s) ps before the macros" \
+    $early [lindex $::window_pins 0] $late [lindex $::window_pins 1]]
+
 set macro_buffers {}
+set macro_leads   {}
+set feeds         {}
 foreach entry $macro_clocks {
     lassign $entry name clock_pins sibling
     set inst     [$block findInst $name]
@@ -209,7 +238,6 @@ foreach entry $macro_clocks {
     set feed_net [odb::dbNet_create $block clknet_macro_feed_$suffix]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
-    [$buffer findITerm A] connect $feed_net
     $feed setPlacementStatus PLACED
 
     # The buffer stands just outside the macro, level with its first clock pin.
@@ -224,6 +252,15 @@ foreach entry $macro_clocks {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
 
+    # A branch's step is about 40 ps, so a delay buffer beside the macro's
+    # buffer can take a branch one step too early to the lead.
+    set delay [odb::dbInst_create $block $delay_master clkbuf_macro_delay_$suffix]
+    set delay_net [odb::dbNet_create $block clknet_macro_delay_$suffix]
+    $delay_net setSigType CLOCK
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation [expr {$pin_x < [$macro_box xMin] ? $pin_x - 2 * [$delay_master getWidth] : $pin_x + [$master getWidth]}] $pin_y
+    $delay setPlacementStatus PLACED
+
     # Feed
     set macro_pin    [sta::find_pin $name/[[lindex $clock_pins 0] getName]]
     set register_pin [sta::find_pin $sibling/CLK]
@@ -231,18 +268,52 @@ foreach entry $macro_clocks {
     set best ""
     set net  [feeding_net $leaf_net]
     foreach level {1 2 3 4} {
-        lassign [macro_lead $feed $net $macro_pin $register_pin] lead early late
-        set cost [expr {abs($lead - $macro_lead) + ($late - $early > $macro_skew ? 1000.0 : 0.0)}]
-        if {$best eq "" || $cost < [lindex $best end]} { set best [list $net $lead $early $late $cost] }
+        foreach stages {0 1} {
+            lassign [macro_lead $buffer $delay $feed $net $stages $macro_pin $register_pin] lead early late
+            set cost [expr {abs($lead - $macro_lead) + ($late - $early > $macro_skew ? 1000.0 : 0.0)}]
+            puts [format "cts:   %s level %d %s, %d delay, lead %.1f ps, sinks %.1f (%s) to %.1f (%s)" \
+                $name $level [$net getName] $stages $lead $early [lindex $::window_pins 0] \
+                $late [lindex $::window_pins 1]]
+            if {$best eq "" || $cost < [lindex $best end]} { set best [list $net $stages $lead $early $late $cost] }
+        }
         set upper [feeding_net $net]
         if {$upper eq $net} break
         set net $upper
     }
-    lassign $best net lead early late
-    macro_lead $feed $net $macro_pin $register_pin
-    lappend macro_buffers [$buffer getName] [$feed getName]
-    puts [format "cts: %s on %s from %s, %.1f ps ahead of %s, sinks from %.1f to %.1f ps" \
-        $name [$buffer getName] [$net getName] $lead $sibling $early $late]
+    lassign $best net stages lead early late
+    macro_lead $buffer $delay $feed $net $stages $macro_pin $register_pin
+    if {[dict exists $feeds [$net getName]]} {
+        set shared [dict get $feeds [$net getName]]
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+        set feed $shared
+    } else {
+        dict set feeds [$net getName] $feed
+        lappend macro_buffers [$feed getName]
+    }
+    if {$stages} {
+        lappend macro_buffers [$delay getName]
+    } else {
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+    }
+    lappend macro_buffers [$buffer getName]
+    lappend macro_leads [list $name $macro_pin $register_pin]
+    puts [format "cts: %s on %s from %s by %s and %d delay, %.1f ps ahead of %s, sinks from %.1f to %.1f ps" \
+        $name [$buffer getName] [$net getName] [$feed getName] $stages $lead $sibling $early $late]
+}
+
+# Later feeds slow the branches that they hang on, so each lead is read
+# again once every macro hangs on the tree.
+lassign [sink_window] early late
+puts [format "cts: sinks from %.1f (%s) to %.1f (%s) ps with the macros" \
+    $early [lindex $::window_pins 0] $late [lindex $::window_pins 1]]
+foreach entry $macro_leads {
+    lassign $entry name macro_pin register_pin
+    puts [format "cts: %s clocked at %.1f ps, %.1f ps ahead of %s" $name \
+        [get_property $macro_pin arrival_max_rise] \
+        [expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}] \
+        [get_full_name $register_pin]]
 }
 detailed_placement
 set_dont_touch [get_cells $macro_buffers]
