@@ -31,7 +31,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/b
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
         power-sources check-backend check-backend-faults worst-paths port-paths quant-paths \
-        check-worst-paths-faults buffer-causes scan-wire macro-leads
+        check-worst-paths-faults buffer-causes scan-wire macro-leads setup-causes
 
 # ============================================================================
 # Stages
@@ -223,6 +223,16 @@ macro-leads: $(CHECKS)/clock_ss_func.rpt $(CHECKS)/clock_ff_func.rpt
 	test -f $(BUFFER_CAUSES) || (echo "macro-leads: run make buffer-causes first"; exit 1)
 	python3 scripts/macro_leads.py --ss $(CHECKS)/clock_ss_func.rpt --ff $(CHECKS)/clock_ff_func.rpt \
 	    --causes $(BUFFER_CAUSES) | tee $(CHECKS)/macro_leads.rpt
+
+# Setup paths that fail behind the tree, before its repair, by class and cause
+$(PATHS)/setup_causes.rpt: $(LAYOUT)/4_2_scan_order.odb scripts/setup_causes.tcl $(BACKEND_COMMON) constraints/shift.sdc
+	@mkdir -p $(PATHS)
+	DB=$(LAYOUT)/4_2_scan_order.odb OUT=$@ CLOCKED=1 \
+	    $(call BACKEND_REPORT_RUN,$(PATHS)/setup_causes,scripts/setup_causes.tcl) \
+	    || (tail -20 $(PATHS)/setup_causes.log; exit 1)
+	head -3 $@
+
+setup-causes: $(PATHS)/setup_causes.rpt
 
 # Wire of the scan chains on the routed block
 scan-wire: $(LAYOUT)/5_2_eco.odb scripts/scan_wire.tcl

@@ -15,11 +15,19 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
+# The paths that fail behind the tree are long logic: cells give over 90%
+# of their delay, wires and the clock the rest. Sizing and threshold swaps
+# alone close them, where a repair free to buffer, or one limited to moves
+# that include pin swaps and rebuilt logic, spent 1,350 to 1,600 buffers on
+# the last few dozen endpoints. The second pass, with every move, mends
+# whatever sizing leaves.
+repair_timing -setup -skip_buffering -skip_gate_cloning -sequence {size vt_swap}
+repair_timing -setup
+
 # Hold into the macros needs 50 ps at every corner, and every scan input
 # needs hold in shift, so the buffers may exceed the default cap of 20% of
 # the cells. The margin covers the step from placed estimates to extracted
 # wires. The scan enable tree and the macro clock buffers are dont_touch.
-repair_timing -setup
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 detailed_placement

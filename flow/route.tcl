@@ -33,6 +33,10 @@ global_route -congestion_report_file $report.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# As behind the tree, sizing comes first. A repair free to buffer added 532
+# buffers here after sizing alone had mended the one failing endpoint.
+repair_timing -setup -skip_buffering -skip_gate_cloning -sequence {size vt_swap}
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
