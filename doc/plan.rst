@@ -1738,3 +1738,26 @@ levels take about 400 ps at SS, so that ``scan_en`` keeps 5,281 ps of
 setup in ``shift``, its hold at FF keeps 99.5 ps, and the worst slew on
 the tree is 169 ps.
 
+
+8.3 Clock-path slew limit
+-------------------------
+
+Sign-off holds every clock pin to 60 ps of slew at the typical corner. The
+constraints of both modes set the same 60 ps as the clock-path transition
+limit of ``clk`` and, in ``func``, of ``clk_cfg``, so that it holds at every
+corner, and the layout tool, the project's clock check and the hand-off
+constraints all read one figure. The slow corner binds. The worst pin of
+the release 2.1 tree, a clock-gate input on a leaf, had 54.6 ps at SS,
+44.9 ps at TT and 42.4 ps at FF.
+
+The BUFx12f that drives most leaves gives 60 ps at SS into about 52 fF
+(53.6 ps into 46 fF in its table), and between 40 and 80 ps of input slew
+its delay rises by about 0.13 ps for each picosecond (33.7 to 39.0 ps into
+23 fF). A tree that meets the limit at SS therefore loses little delay to
+slew, and the leaves keep at least 5 ps of room for the step from placement
+estimates to extracted wires. The tree builder aims every sink at 60 ps at
+SS. The project's clock check reads the slew at every pin of the tree, at
+each corner and in each mode: the inputs and outputs of buffers, inverters
+and clock gates, the divider's gate, the forwarded clock port and every
+register and macro clock pin. It fails where a pin is over the limit, where
+a pin's slew cannot be read, and where the constraints set no limit.
