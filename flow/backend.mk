@@ -227,7 +227,7 @@ macro-leads: $(CHECKS)/clock_ss_func.rpt $(CHECKS)/clock_ff_func.rpt
 # Setup paths that fail behind the tree, before its repair, by class and cause
 $(PATHS)/setup_causes.rpt: $(LAYOUT)/4_2_scan_order.odb scripts/setup_causes.tcl $(BACKEND_COMMON) constraints/shift.sdc
 	@mkdir -p $(PATHS)
-	DB=$(LAYOUT)/4_2_scan_order.odb OUT=$@ CLOCKED=1 \
+	DB=$(LAYOUT)/4_2_scan_order.odb OUT=$@ CLOCKED=1 FLOW_STAGE_HOOK=tools/hooks/report_end.tcl \
 	    $(call BACKEND_REPORT_RUN,$(PATHS)/setup_causes,scripts/setup_causes.tcl) \
 	    || (tail -20 $(PATHS)/setup_causes.log; exit 1)
 	head -3 $@

@@ -177,3 +177,9 @@ foreach row [lsort -real -index 1 $rows] {
 puts $channel "end [llength $ends] [dict size $classes]"
 close $channel
 puts "setup_causes: [llength $ends] failing endpoints in [dict size $classes] classes"
+
+# The tool in use may end the run with checks of its own.
+if {[info exists ::env(FLOW_STAGE_HOOK)]} {
+    set ::flow_stage setup_causes
+    source $::env(FLOW_STAGE_HOOK)
+}
