@@ -349,9 +349,23 @@ module array_coef_table
   // Lookup, lane order and Booth digits, registered for the multipliers
   // ==========================================================================
 
+  // row copies of the table
+  typedef logic [127:0] table_row_t [ROWS];
+
+  function automatic table_row_t split_table();
+    table_row_t rows;
+    for (int r = 0; r < ROWS; r++) rows[r] = TABLE[r*128 +: 128];
+    return rows;
+  endfunction
+
+  localparam table_row_t TABLE_ROWS = split_table();
+
   logic [127:0] word;
 
-  assign word = TABLE[row*128 +: 128];
+  // The lookup reads the row copies, because a variable part-select of the
+  // packed table made the sign-off's RTL reader build a shifter over all
+  // 65,536 bits.
+  assign word = TABLE_ROWS[row];
 
   for (genvar m = 0; m < 16; m++) begin : g_lane
     localparam int TRANSPOSED = LANE_SOURCES[m*4 +: 4];
