@@ -335,7 +335,7 @@ figures rest on those views and are estimates:
 =============
 
 Release 2.1 has a new layout of the same netlist, outline, pins, grid and
-feed points (Argon-TQ release notes, section 1). ``make views`` built and
+feed points (Argon-TQ release notes, section 2). ``make views`` built and
 checked every view again on the build of its record run, a clean clone of
 commit 9739149, and all checks passed. Sections 1 to 8 give release 2.0's
 figures; the following replace them for release 2.1.

@@ -6,16 +6,95 @@
 Argon-TQ release notes
 ======================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
-Release 2.1 of Argon-TQ is declared at the commit on whose tree its
-release run ran, which the README names. It keeps the RTL of the second
+Release 2.2 of Argon-TQ is not declared yet. Its layout is final in the
+flow of commit 8533beb, and its record run and release run are still to
+come. It keeps the netlist of the second freeze, the outline, the macros,
+the pins, the grid, the clocks, the modes, the targets and the locked
+testbench of release 2.1.
+
+1.1 Changes against 2.1
+-----------------------
+
+The tree stage feeds the macros on one branch from one shared BUFx24 feed,
+and a BUFx12f delay buffer takes a branch that falls one step early to the
+lead. Every macro leads its input registers by 33.7 to 65.8 ps at SS, where
+one bank of release 2.1 led by 3 ps because four feed pins on one branch
+had slowed its registers and closed the 70 ps sink window (plan section 8;
+Release 2.2 layout runs, section 1). The macro buffers are BUFx24, since
+the BUFx12f drove the two clock pins of a bank with 62.4 ps of slew.
+
+Setup repair, behind the tree and on global routes, sizes and swaps
+thresholds before any other move. The paths that fail before repair are
+94% cell delay, and setup repair adds 72 cells against 1,671. The layout
+adds 4,655 buffers and inverters against 6,109, and the block has 118,760
+placed cells against 120,389 (Release 2.2 layout runs, section 2).
+
+Both modes' constraints and the hand-off SDC limit the clock-path slew of
+``clk`` and ``clk_cfg`` to 60 ps (plan section 8.3). The project's clock
+check reads every pin of the tree at each corner and mode and fails on a
+pin over the limit, on a pin it cannot read and on constraints without a
+limit, each seen on a planted case.
+
+The coefficient table of the transform array is read through row copies.
+Its variable part-select of a 65,536-bit packed constant made the
+sign-off's RTL reader hold 30 GB, which the out-of-memory kill of the
+first release 2.1 record run showed. The synthesized netlist is
+byte-identical, the equivalence tool proves the new RTL equal to the
+frozen RTL through it, the locked testbench passes unchanged, and the
+reader now peaks at 11.9 GB (Memory of the rtl check's RTL reader).
+
+The quantizer and dequantizer are planned in the middle region, where they
+are placed, because their paths keep 79.7 ps of setup and 27.9 ps of hold
+there, with wire at most 5% of the worst path (plan section 7).
+
+1.2 Results of the layout run
+-----------------------------
+
+The following table gives the layout run's figures beside the release 2.1
+record run's. Timing comes from the sign-off command's ``slack`` check on
+the layout run's build, which passed with its ``electrical`` and ``clocks``
+checks, and the rest from the project's checks.
+
+==============================  ====================  =========================  =========================
+Target                          Specification         Release 2.2, layout run    Release 2.1
+==============================  ====================  =========================  =========================
+setup, ``clk`` 1.111 ns         slack >= 0            +30.4 ps                   +41.0 ps
+hold, SS, TT and FF             slack >= 0            +11.7 ps (FF)              +12.1 ps (FF)
+``clk`` insertion delay         <= 350 ps             253.0 to 325.4 ps          255.6 to 326.9 ps
+``clk_cfg`` insertion delay     <= 420 ps             314.2 to 317.1 ps          302.3 to 311.7 ps
+skew                            <= 80 ps              72.4 ps, 2.8 ps            71.3 ps, 9.4 ps
+clock-path slew                 <= 60 ps              53.7 ps (SS)               62.4 ps (SS)
+macro clock lead at SS          at least 30 ps        33.7 to 65.8 ps            3.1 to 50.3 ps
+Vt mix                          no SLVT               0 SLVT                     0 SLVT
+hold cells on scan paths        at most 1,000         572                        551
+cells added by setup repair     about 500 at most     72                         1,671
+placed cells                    about 48,000          118,760 (open)             120,389 (open)
+==============================  ====================  =========================  =========================
+
+1.3 Open
+--------
+
+The record run and the release run of release 2.2 have not run, so LVS,
+IR drop, coverage, mutants, gate-level runs, the RTL comparison, routing
+and the record run's memory peak have no release 2.2 figure. The size
+stays open. The hold cells at the macro inputs rose from 516 to 617
+although every macro has its planned lead at SS. The sign-off pending list
+gives each item with its figure and cause.
+
+2 Release 2.1
+=============
+
+Release 2.1 of Argon-TQ is commit 9739149, signed off by its record run.
+Its release run did not end, so no commit is declared as its release
+commit. It keeps the RTL of the second
 freeze (commit fe2ff99), the outline, the macros, the pins, the grid, the
 clocks, the modes, the targets and the locked testbench of release 2.0,
 and changes the test structure of the layout.
 
-1.1 Changes against 2.0
+2.1 Changes against 2.0
 -----------------------
 
 The scan chains are stitched again behind the clock tree (plan section
@@ -56,7 +135,7 @@ RTL reader and the gate-level runs at least four times their record times.
 The long timing checks of release 2.0 were traced to the order in which the
 command runs its full-layout tools (Length of the release 2.0 sign-off).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
@@ -65,9 +144,13 @@ checks passed and every project check and fault case passed, after a first
 run at 8 jobs had lost its RTL reader to the kernel's out-of-memory kill. It
 took 126 minutes on 15 cores and 47 GB, peaked at 45.8 GB, and wrote the
 record of commit a457990. ``make views`` then built and checked the hand-off
-views on that build. The sign-off command is to run once with ``--release`` on the tree of the release commit and that build; until its record, Release sign-off run of release 2.1, is in the runs table, release 2.1 rests on the record run alone.
+views on that build. The sign-off command then ran once with ``--release``
+on the tree of commit edd880c and that build. It had passed 26 checks and
+failed none after 127 minutes, with routing still running, when it was
+stopped, so it gave no verdict (Release sign-off run of release 2.1).
+Release 2.1 rests on its record run alone.
 
-1.3 Results
+2.3 Results
 -----------
 
 The sign-off figures come from the record run, and the clock and Vt figures
@@ -94,7 +177,7 @@ cells added to ``scan_en``      none                  0                         
 placed cells                    about 48,000          120,389 (open)             123,440 (open)
 ==============================  ====================  =========================  =========================
 
-1.4 Open
+2.4 Open
 --------
 
 The size stays open: 120,389 placed cells against the specification's
@@ -105,7 +188,7 @@ The time limits of the tools that the sign-off command does not print
 cannot be checked against four times their record times. The sign-off
 pending list gives each item with its figure and cause.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 of Argon-TQ is commit 211d906. It is the same engine as
@@ -115,7 +198,7 @@ unchanged on its RTL and on both netlists. It recovers area in the
 transform arrays and in the layout, and its die comes from a second RTL
 freeze.
 
-2.1 Changes against 1.0
+3.1 Changes against 1.0
 -----------------------
 
 The transform array is rebuilt to the plan of sections 2.4 and 4.2, which
@@ -145,7 +228,7 @@ The width mix bench (``tests/extra/width_mix_tb.sv``) joins the sign-off
 as an extra bench. It runs 16- and 64-point encode units under slow sinks
 and catches a mutant of the array's fold that the locked bench misses.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
@@ -160,7 +243,7 @@ passed, ``faults`` and ``record`` among them. It took 105 minutes. Release
 run records, the pending list and the DRC coverage record with its draw
 selection script.
 
-2.3 Results
+3.3 Results
 -----------
 
 The following table gives release 2.0's figures beside release 1.0's.
@@ -187,7 +270,7 @@ synthesized cells               \-                    114,159                   
 placed cells                    about 48,000          123,440 (open)             132,010 (open)
 ==============================  ====================  =========================  ========================
 
-2.4 Open
+3.4 Open
 --------
 
 The size stays open: 123,440 placed cells against the specification's
@@ -199,7 +282,7 @@ array's unit bench, and two are believed to change no output without a
 finished proof. DRC is judged in 380 of the 442 windows (86.0%), under the 90% goal. The sign-off pending list gives each
 item with its figure and cause.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
 Release 1.0.1 of Argon-TQ is commit 99484aa. It is release 1.0 with the
@@ -208,7 +291,7 @@ sign-off reproduces on another machine of the same kind. The design, its
 layout and every figure are unchanged: the routed DEF is byte-identical to
 release 1.0's.
 
-3.1 Change against 1.0
+4.1 Change against 1.0
 ----------------------
 
 A clean ``make signoff`` of release 1.0 on a second machine of the same
@@ -223,7 +306,7 @@ machine. The run record is Tool run times in a full sign-off. The scripts
 ``scripts/proc_sample.py`` and ``scripts/tool_times.py`` make that
 measurement.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
@@ -240,7 +323,7 @@ through its first 20 minutes. Release 1.0.1 is signed off. The figures
 of section 4.2 hold for release 1.0.1 unchanged. The hand-off views of
 release 1.0 (section 4.3) apply unchanged, because the layout is the same.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
@@ -249,7 +332,7 @@ quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
 records and the DRC coverage record.
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
@@ -268,7 +351,7 @@ only the record, which still held the figure of a project goal that the
 locked bound on the decode rate replaced. The run with ``--record`` above
 renewed it.
 
-4.2 Results
+5.2 Results
 -----------
 
 The sign-off figures come from the release run, and the clock and Vt
@@ -295,7 +378,7 @@ LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and
@@ -306,7 +389,7 @@ pins at all 190 feed points, and no Liberty figure is more than 5 ps
 optimistic against the block's port timing. The integration notes list each
 view and what it was checked against.
 
-4 Open and unchecked in release 1.0
+5 Open and unchecked in release 1.0
 ===================================
 
 The following items are open or were not checked. The two open items, the

@@ -277,3 +277,30 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 
      - 
+   * - :doc:`layout_r22`
+     - 8533beb
+     - release 2.2 layout to GDS: shared macro feeds with every lead 34 to 66 ps at SS, sizing before buffering in setup repair (72 setup cells), 60 ps clock-path slew limit met (53.7 ps)
+     - +19.52
+     - 0
+     - +10.42
+     - 4
+     - 0
+     - 
+   * - :doc:`layout_r22`
+     - 8533beb
+     - sign-off ``slack``, ``electrical`` and ``clocks`` on that build, all passed
+     - +30.4
+     - 0
+     - +11.7
+     - 4
+     - 0
+     - 
+   * - :doc:`rtl_reader_memory`
+     - 1e166c1
+     - RTL reader of the sign-off's ``rtl`` check: 30.0 GB traced to the coefficient table's part-select, 11.9 GB with row copies and an identical netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

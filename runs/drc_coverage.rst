@@ -198,3 +198,24 @@ out-of-memory kill of the RTL reader, and the release run. Release 2.1
 therefore misses the 90% goal with 89 of 442 windows judged, and the miss
 stands in the pending list.
 
+
+5 Release 2.2
+=============
+
+Release 2.2 has a new layout again (Release 2.2 layout runs), so the draws
+of section 4 do not carry over. Every draw below ran on the GDS of the
+layout run of commit 8533beb's flow (SHA-256 ``5f569888...``), which the
+record run is expected to rebuild byte for byte, at 5 or 6 jobs with two
+draws side by side. A draw took about 26 minutes so.
+
+Section 4 gave 7.8 hours of window runs for the release 2.1 record run's
+draw. That figure counted each window from the moment its command was
+written, so it held the time spent waiting for a free job; the process
+times of the same draw add up to 4,885 s, at most 74 s for one window
+(Tool run times of the release 2.1 record run).
+
+The default seed, which the record run draws again, and plain seed 3
+judged 162 windows (36.7%) with 0 markers outside the 15 rules that stock
+blocks break too. ``scripts/drc_screen.py`` then chose further draws.
+Seeds 4 to 7, under a bar of 55 new windows, added 49, 47, 50 and 48, and
+were stopped; the screen then went on from seed 8 with a bar of 44.

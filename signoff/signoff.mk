@@ -37,7 +37,9 @@ SIGNOFF_ARGS   ?=
 # 48 GB and the RTL check's reader is killed. At eight, in the first record
 # run of release 2.1, that reader (27 GB) started beside three timing
 # sessions and the bench compilers, and the machine ran out of memory with
-# 45 GB in the sign-off's own tools. Six leave it room.
+# 45 GB in the sign-off's own tools. Six left it room, with a peak of
+# 45.8 GB. The reader now needs 11.9 GB, and six jobs are kept so that the
+# record runs of release 2.1 and 2.2 compare.
 SIGNOFF_JOBS   ?= 6
 
 # The back end runs in a second make, which reads the kit's file lists that
