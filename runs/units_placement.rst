@@ -310,6 +310,20 @@ other units lie within a percent of their release 2 figures, and
 ``u_quant`` and ``u_dequant`` still stand in the middle region, 12% and 5%
 in the east.
 
+Release 2.2
+===========
+
+The plan now puts ``u_quant`` and ``u_dequant`` in the middle region,
+where the placer puts them, with their paths' slack as the reason (plan
+section 7, ``make quant-paths``). On the release 2.2 placement (the layout
+run of commit 8533beb's flow, whose global placement differs from release
+2.1's because the constraints changed) ``make units`` passes with
+``u_quant`` 88% and ``u_dequant`` 75% in the middle region, centroids at
+x 138.9 and 113.5 um. ``u_coef_in`` and ``u_coef_out`` stand 89% and 96%
+in ``middle_east``. ``u_slist_dq``, ``u_slist_q`` and ``u_tbuf_inv``
+have the lowest shares in their regions, 74%, 75% and 78%. The picture of
+the units was drawn again from this placement.
+
 Not checked
 ===========
 
