@@ -270,6 +270,12 @@ FF skew, ``clk``                            35.3          44.0
 worst clock-path slew, SS                   62.4          53.7
 ==========================================  ============  ============
 
+The sign-off command then ran its ``slack``, ``electrical`` and
+``clocks`` checks alone on this build (``--only``, 4 jobs) and passed all
+three, with +30.4 ps of setup and +11.7 ps of hold (``setup_slack_ns`` and
+``hold_slack_ns`` 0.030433 and 0.011672). The release 2.1 record run gave
++41.0 and +12.1 ps; the sizing-only repair keeps less setup slack in hand.
+
 The release 2.1 slew is that of the new check on the release 2.1 block;
 its own check read 54.6 ps at tree inputs. The skew is the macro lead of
 section 1.1 on top of a register spread of 30.3 ps (42.5 in release 2.1),
