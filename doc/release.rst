@@ -79,8 +79,9 @@ placed cells                    about 48,000          118,760 (open)            
 
 The record run and the release run of release 2.2 have not run, so LVS,
 IR drop, coverage, mutants, gate-level runs, the RTL comparison, routing
-and the record run's memory peak have no release 2.2 figure. The size
-stays open. The hold cells at the macro inputs rose from 516 to 617
+and the record run's memory peak have no release 2.2 figure. Ten DRC
+draws judged 353 of the 442 windows (79.9%) with 0 markers, under the 90%
+goal. The size stays open. The hold cells at the macro inputs rose from 516 to 617
 although every macro has its planned lead at SS. The sign-off pending list
 gives each item with its figure and cause.
 

@@ -304,3 +304,12 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 
      - 
+   * - :doc:`drc_coverage`
+     - 8533beb
+     - DRC on the release 2.2 layout, ten draws, 353 of 442 windows (79.9%)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -204,9 +204,11 @@ stands in the pending list.
 
 Release 2.2 has a new layout again (Release 2.2 layout runs), so the draws
 of section 4 do not carry over. Every draw below ran on the GDS of the
-layout run of commit 8533beb's flow (SHA-256 ``5f569888...``), which the
-record run is expected to rebuild byte for byte, at 5 or 6 jobs with two
-draws side by side. A draw took about 26 minutes so.
+layout run of commit 8533beb's flow. The build of commit 1e166c1 gave the
+same routed DEF byte for byte and a GDS that differs from it only in the
+date fields of the library and structure headers (204 records), so the
+draws hold for it and for any rebuild of that flow. The draws ran at 4 to
+6 jobs, two to four side by side, and took 21 to 28 minutes each.
 
 Section 4 gave 7.8 hours of window runs for the release 2.1 record run's
 draw. That figure counted each window from the moment its command was
@@ -214,8 +216,39 @@ written, so it held the time spent waiting for a free job; the process
 times of the same draw add up to 4,885 s, at most 74 s for one window
 (Tool run times of the release 2.1 record run).
 
-The default seed, which the record run draws again, and plain seed 3
-judged 162 windows (36.7%) with 0 markers outside the 15 rules that stock
-blocks break too. ``scripts/drc_screen.py`` then chose further draws.
-Seeds 4 to 7, under a bar of 55 new windows, added 49, 47, 50 and 48, and
-were stopped; the screen then went on from seed 8 with a bar of 44.
+The default seed, which the record run draws again, and plain seed 3 ran
+first. ``scripts/drc_screen.py`` then chose the others, with a bar of new
+windows lowered as the judged windows grew: 55 (seeds 4 to 7, none kept),
+44 (seeds 8 to 14), 38 (15 to 25), 28 (26 to 38), 20 (39 to 49), 12 (50 to
+75) and 8 (76 to 88). Of the 85 seeds started, the eight in the table ran
+to the end and are counted; the others were stopped once their windows
+were clipped and compared, or when the selection was restarted with a
+lower bar. Every counted draw ran the deck's 258 rules and found no marker
+outside the 13 to 15 rules that stock blocks break too (137,705 to 140,617
+markers there, not judged).
+
+=========  ========  =======  ====  =====
+Draw       Verdict   Markers  New   Total
+=========  ========  =======  ====  =====
+default    pass      0        89    89
+seed 3     pass      0        73    162
+seed 8     pass      0        49    211
+seed 17    pass      0        42    253
+seed 26    pass      0        31    284
+seed 39    pass      0        23    307
+seed 50    pass      0        18    325
+seed 57    pass      0        12    337
+seed 76    pass      0        8     345
+seed 81    pass      0        8     353
+=========  ========  =======  ====  =====
+
+``drc_windows.py`` on the ten draws gives::
+
+  judged 353 of 442 windows (79.9%)
+  drc_windows: FAIL 79.9% of the windows judged, under 90%
+
+The 89 windows not judged lie mostly along the south and north edges,
+many of them under the banks and the scaling-list memories, which the
+draws pick least; after seed 57 a draw added 2 to 12 windows. Release 2.2 therefore
+misses the 90% goal with 353 of 442 windows judged, and the miss stands in
+the pending list with its figure.

@@ -61,8 +61,9 @@ of the [Argon-TQ architecture plan](doc/plan.rst)):
   frozen RTL through it, the locked testbench passes unchanged, and the
   reader peaks at 11.9 GB
   ([Memory of the rtl check's RTL reader](runs/rtl_reader_memory.rst)).
-- DRC draws on the release 2.2 layout are counted in
-  [DRC windows over several draws](runs/drc_coverage.rst), section 5.
+- Ten DRC draws on the release 2.2 layout judged 353 of the 442 windows
+  (79.9%) with 0 markers
+  ([DRC windows over several draws](runs/drc_coverage.rst), section 5).
 
 ## Release 2.1
 
@@ -111,7 +112,7 @@ the project's checks in that run.
 | Vt mix | no SLVT | 0 SLVT; 34,010 LVT, 92,302 RVT in the final netlist | 0 SLVT; 31,449 LVT, 96,492 RVT | project Vt report |
 | Outline | 1.6:1, 54% at floorplan | 257.040 x 160.65 um die (41,293 um2), 53.98% | the same | project utilization check |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | the same | router; sign-off `routing` in the record run |
-| DRC | clean | see DRC windows over several draws, section 5 | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
+| DRC | clean | 0 markers in 353 of 442 windows (79.9%, goal 90%, open) | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
 | LVS | clean | record run | 7 of 7 items | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | record run | 1.89% VDD, 1.79% VSS | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | 34 | testbench `loop` on the RTL |
@@ -166,8 +167,10 @@ estimates.
   module above. The sign-off still counts both as survivors. The mutant
   check has not run on the release 2.2 RTL, whose coefficient table reads
   its rows differently.
-- DRC on the release 2.2 layout: the windows judged so far are in
-  [DRC windows over several draws](runs/drc_coverage.rst), section 5.
+- DRC: ten draws judged 353 of the 442 windows of the release 2.2 layout
+  (79.9%) with 0 markers, under the 90% goal. The 89 left lie mostly
+  along the south and north edges, which the draws pick least
+  ([DRC windows over several draws](runs/drc_coverage.rst), section 5).
 - Hold cells at the macro inputs rose from 516 to 617 in release 2.2,
   although every macro now has its planned lead at SS; the FF leads are 14
   to 33 ps. Choosing the branch by the FF lead was not tried.
