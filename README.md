@@ -38,7 +38,7 @@ of the [Argon-TQ architecture plan](doc/plan.rst)):
 
 - Macros fed from one branch share one BUFx24 feed, and a delay buffer
   takes a branch that falls one step early to the lead. Every macro now
-  leads its input registers by 35 to 66 ps at SS (release 2.1: 3 ps for
+  leads its input registers by 34 to 66 ps at SS (release 2.1: 3 ps for
   `u_tbuf_inv.u_bank2.u_ram`, whose branch carried four feed pins). The
   hold cells at the macro inputs rose from 516 to 617, since the FF leads
   are 14 to 33 ps.
