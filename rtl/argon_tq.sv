@@ -181,10 +181,15 @@ module argon_tq
   logic [2:0]  r_sx;
   logic [2:0]  r_sy;
   logic [1:0]  r_beat;
+  logic [4:0]  r_held;
+  logic        r_rest;
 
+  // The residual port holds a whole row of the widest unit, 16 beats, so that
+  // a row enters the horizontal array only once all its beats are here.
   stream_in #(
     .TUSER_W (RESID_TUSER_W),
-    .LEVELS  (1'b0)
+    .LEVELS  (1'b0),
+    .DEPTH   (16)
   ) u_resid_in (
     .clk       (clk),
     .rst       (core_rst),
@@ -207,6 +212,8 @@ module argon_tq
     .out_sx    (r_sx),
     .out_sy    (r_sy),
     .out_beat  (r_beat),
+    .out_held  (r_held),
+    .out_rest  (r_rest),
     .err_desc  (r_errors[0]),
     .err_short (r_errors[1]),
     .err_long  (r_errors[2]),
@@ -253,6 +260,8 @@ module argon_tq
     .out_sx    (c_sx),
     .out_sy    (c_sy),
     .out_beat  (c_beat),
+    .out_held  (),
+    .out_rest  (),
     .err_desc  (c_errors[0]),
     .err_short (c_errors[1]),
     .err_long  (c_errors[2]),
@@ -712,6 +721,8 @@ module argon_tq
     .units_out         (units_out),
     .r_enable          (r_enable),
     .r_start           (r_start),
+    .r_held            (r_held),
+    .r_rest            (r_rest),
     .r_errors          (r_errors),
     .r_valid           (r_valid),
     .r_ready           (r_ready),

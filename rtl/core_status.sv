@@ -110,9 +110,11 @@ module core_status (
   assign busy_now    = (pending != 5'd0) | resid_started | coef_started;
   assign status_busy = busy_now;
 
-  // a port opens only when no unit of the other mode is in flight or starting
-  assign resid_enable = cfg_mode & ~list_hold & ~(~encoding & (busy_now | coef_start));
-  assign coef_enable  = ~cfg_mode & ~list_hold & ~(encoding & (busy_now | resid_start));
+  // A port opens only when no unit of the other mode is in flight or
+  // starting. A start on the other port closes it whatever the mode of the
+  // last unit, since CONFIG.MODE can change in the cycle of that start.
+  assign resid_enable = cfg_mode & ~list_hold & ~(~encoding & busy_now) & ~coef_start;
+  assign coef_enable  = ~cfg_mode & ~list_hold & ~(encoding & busy_now) & ~resid_start;
 
   // --------------------------------------------------------------------------
   // Counters

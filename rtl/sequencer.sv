@@ -28,6 +28,8 @@ module sequencer
   // residual port
   output logic         r_enable,
   input  logic         r_start,
+  input  logic [4:0]   r_held,
+  input  logic         r_rest,
   input  logic [3:0]   r_errors,
   input  logic         r_valid,
   output logic         r_ready,
@@ -448,6 +450,7 @@ module sequencer
   logic       load_enter;
   logic       load_leave;
   logic       e1_source_valid;
+  logic       e1_row_held;
   logic       e1_fire;
   logic       e1_line_last;
   logic       e1_unit_last;
@@ -491,11 +494,15 @@ module sequencer
       load_unit = coef_unit;
   end
 
-  // rows of the residual unit go straight into the horizontal array, also in the cycle it enters
+  // Rows of the residual unit go straight into the horizontal array, also in
+  // the cycle it enters. A row enters only once all its beats are held at the
+  // port, so that it never holds the array while it waits for input.
   assign e1_beats_last   = load.valid ? load_beats_last : groups_last(resid_unit.desc.log2w);
   assign e1_lines_last   = load.valid ? load_lines_last : 6'(side(resid_unit.desc.log2h) - 7'd1);
   assign e1_cmd          = load.valid ? load_cmd : row_forward_command(resid_unit);
-  assign e1_source_valid = r_valid & ((load.valid & load.unit.encode & ~load_fed) | load_enter_encode);
+  assign e1_row_held     = (e1_beat != 4'd0) | r_rest | (r_held > {1'b0, e1_beats_last});
+  assign e1_source_valid = r_valid & e1_row_held
+                         & ((load.valid & load.unit.encode & ~load_fed) | load_enter_encode);
   assign e1_line_last    = (e1_beat == e1_beats_last);
   assign e1_unit_last    = e1_line_last & (e1_line == e1_lines_last);
   assign r_ready         = e1_fire;

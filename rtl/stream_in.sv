@@ -6,7 +6,8 @@ module stream_in
   import argon_tq_pkg::*;
 #(
   parameter int TUSER_W = RESID_TUSER_W,
-  parameter bit LEVELS  = 1'b0
+  parameter bit LEVELS  = 1'b0,
+  parameter int DEPTH   = 2
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -32,6 +33,8 @@ module stream_in
   output logic [2:0]         out_sx,
   output logic [2:0]         out_sy,
   output logic [1:0]         out_beat,
+  output logic [$clog2(DEPTH+1)-1:0] out_held,
+  output logic               out_rest,
 
   output logic               err_desc,
   output logic               err_short,
@@ -152,20 +155,25 @@ module stream_in
   end
 
   // --------------------------------------------------------------------------
-  // Ingress and skid registers
+  // Ingress queue
   // --------------------------------------------------------------------------
 
-  // enable gates only the start of a unit; a unit already begun is taken in full
+  // enable gates only the start of a unit; a unit already begun is taken in full.
+  // DEPTH, a power of two, is the number of beats that the queue holds.
 
-  entry_t      slot [2];
-  entry_t      incoming;
-  entry_t      head;
-  logic        write_slot;
-  logic        read_slot;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
-  logic        pop;
-  logic        stored;
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  entry_t        slot [DEPTH];
+  entry_t        incoming;
+  entry_t        head;
+  logic [PW-1:0] write_slot;
+  logic [PW-1:0] read_slot;
+  logic [CW-1:0] count;
+  logic [CW-1:0] count_next;
+  logic [CW-1:0] pads;
+  logic          pop;
+  logic          stored;
 
   assign incoming.data  = s_tdata;
   assign incoming.desc  = legal_desc;
@@ -174,20 +182,29 @@ module stream_in
   assign incoming.first = start;
   assign incoming.pad   = short_end;
 
-  assign count_next = count + {1'b0, keep} - {1'b0, pop};
+  assign count_next = count + CW'(keep) - CW'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count      <= 2'd0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
+      count      <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
       stored     <= 1'b0;
     end else begin
       count      <= count_next;
-      stored     <= (count_next != 2'd0);
-      write_slot <= write_slot ^ keep;
-      read_slot  <= read_slot ^ pop;
+      stored     <= (count_next != '0);
+      write_slot <= write_slot + PW'(keep);
+      read_slot  <= read_slot + PW'(pop);
     end
+  end
+
+  // Beats held, for a reader that takes a line only once all its beats are
+  // here. The beats of a unit after a held short end are all padding.
+  always_ff @(posedge clk) begin
+    if (rst)
+      pads <= '0;
+    else
+      pads <= pads + CW'(short_end) - CW'(pop & head.pad);
   end
 
   // TREADY drives the pin straight from its register. The block reset flag
@@ -196,7 +213,7 @@ module stream_in
     if (rst | rst_early)
       ready_q <= 1'b0;
     else
-      ready_q <= (enable | in_unit_next) & (count_next < 2'd2);
+      ready_q <= (enable | in_unit_next) & (count_next < CW'(DEPTH));
   end
 
   // The free slot takes the port's data whenever TREADY is 1, so that no data
@@ -220,6 +237,8 @@ module stream_in
   logic        consume;
 
   assign out_valid = padding | stored;
+  assign out_held  = count;
+  assign out_rest  = padding | (pads != '0);
   assign out_data  = padding ? 64'd0 : head.data;
   assign out_desc  = head.desc;
   assign out_small = head.smallest;
