@@ -485,7 +485,7 @@ SRAMs, clock gates, the divider and synchronizers sit behind wrappers.
 ====================================  ====================  ==============================================
 Instance                              Module                Content
 ====================================  ====================  ==============================================
-``u_resid_in``, ``u_coef_in``         ``stream_in``         skid registers, framing, descriptor check, coding-order positions
+``u_resid_in``, ``u_coef_in``         ``stream_in``         input queue, framing, descriptor check, coding-order positions
 ``u_coef_out``, ``u_recon_out``       ``stream_out``        egress registers, framing
 ``u_array_h``, ``u_array_v``          ``transform_array``   multipliers, constant-coefficient table, pre-adders, post-adders, accumulators, 4-point stage
 ``u_tbuf_fwd``, ``u_tbuf_inv``        ``transpose_buffer``  four ``sram_1r1w_128x64`` banks, bank mapping, read mux, 4x4 register transpose
@@ -1171,7 +1171,7 @@ each cut is made only after a trial synthesis of its unit confirms it.
 Cut                                                                          Unit                      Rough saving
 ===========================================================================  ========================  ============
 list buffer of four words cut to two, where the column spacing allows        quantizer, dequantizer    600
-descriptor held once per unit instead of in each skid slot                   two input stream ports    200
+descriptor held once per unit instead of in each queue slot                  two input stream ports    800
 column and row read queues of four words cut to three, where rates allow     transpose buffers         500
 ===========================================================================  ========================  ============
 
@@ -1447,8 +1447,15 @@ or the column stage (inverse buffer), and given back in the cycle that
 issues their last read.
 
 Each array takes one line at a time, and a line keeps the array until its
-last beat. When lines of two passes are ready, the array takes them in the
-following order.
+last beat. No line holds an array while it waits for input at a port. An E1
+row therefore enters ``u_array_h`` only once all its beats are held in the
+input queue of ``u_resid_in``, or once the rest of its unit is padding. The
+queue holds 16 beats, one row of a 64-wide unit, and ``u_coef_in`` keeps a
+queue of two, because D1 feeds no array. A 4x4 row is one beat, so the loop
+of section 2.3 is unchanged. A wider unit's first row waits for its last
+beat, up to 15 cycles, and later rows arrive while earlier ones are taken.
+When lines of two passes are ready, the array takes them in the following
+order.
 
 ==============  ==========================================================
 Array           Order of precedence
