@@ -280,7 +280,8 @@ Edge   Event
 4      first rising edge of ``clk_cfg_out``
 6      configuration domain leaves reset
 7      core leaves reset
-8      earliest port transfer
+9      earliest stream port transfer
+10     earliest AXI4-Lite port transfer
 =====  ===============================================================
 
 The block reset stops ``clk_cfg_out`` and abandons every unit in flight.

@@ -125,29 +125,41 @@ Edge   Event
 4      first rising edge of ``clk_cfg_out``; the configuration domain is clocked in reset
 6      second rising edge of ``clk_cfg_out``; the configuration domain leaves reset
 7      the core leaves reset
-8      earliest edge at which any port transfers
+9      earliest edge at which a stream port transfers
+10     earliest edge at which the AXI4-Lite port transfers
 =====  ===============================================================
 
 After edge 4, ``clk_cfg_out`` rises on every even-numbered edge (6, 8, 10 and
 so on). During a block reset ``clk_cfg_out`` is held low.
 
+When ``rst_cfg_n`` is released alone, or after ``rst_n``, count edge 1 as
+its first high sample. The configuration domain then leaves reset at the
+first ``clk_cfg_out`` edge from edge 4 on, and the AXI4-Lite port transfers
+from edge 8 or 9. A core held by it leaves reset one edge after the
+configuration domain, and its stream ports transfer from edge 7 or 8.
+
 A reset takes effect at the second ``clk`` rising edge at which its input
 is sampled low: the block reset flag and the configuration reset request
-assert right after that edge. Until then the outputs keep the state they had,
+assert right after that edge. With the block reset, the core reset flag
+asserts one edge later, and the stream ports' TREADY and TVALID fall after
+that edge. A beat that transfers at it belongs to a unit that the reset
+abandons. Before these flags assert the outputs keep the state they had,
 which after power-up is unknown. The minimum length of either reset is 4
 ``clk`` cycles, measured as the number of ``clk`` rising edges at which the
-input is low. A reset pulse of
-that length always takes full effect. Both resets may be asserted and
-released in any order and at any time, including together.
+input is low. A reset pulse of that length always takes full effect. Both
+resets may be asserted and released in any order and at any time, including
+together.
 
 2.3 What each reset does
 ------------------------
 
-The block reset (``rst_n``) resets every register of the block, stops
-``clk_cfg_out``, and abandons every unit and AXI4-Lite transaction in
+The block reset (``rst_n``) resets every control register of the block,
+stops ``clk_cfg_out``, and abandons every unit and AXI4-Lite transaction in
 flight. An output unit that was being sent ends without TLAST, and no beat
-of it is sent after the reset. After the release, each input stream port
-discards beats until one with the start-of-unit flag (section 4.3).
+of it is sent after the edge at which the core reset flag asserts. After the
+release, each input stream port discards beats until one with the
+start-of-unit flag (section 4.3). The block reset leaves the scaling-list
+memories unchanged, apart from a list write that it cuts (2.4).
 
 The configuration reset (``rst_cfg_n``) alone resets the AXI4-Lite slave and
 the CONFIG register. It does not stop or re-phase ``clk_cfg_out`` and does
@@ -160,8 +172,10 @@ scaling-list memories are not touched by it.
 The configuration reset asserts and releases on ``clk_cfg_out`` rising
 edges, so the AXI4-Lite outputs change only after those edges. When the
 block reset flag asserts, ``clk_cfg_out`` stops at once and the AXI4-Lite
-outputs fall to 0 after that ``clk`` edge, so the configuration master sees
-no further ``clk_cfg_out`` edge before the release of section 2.2.
+VALID and READY outputs fall to 0 after that ``clk`` edge, so the
+configuration master sees no further ``clk_cfg_out`` edge before the release
+of section 2.2. A data output (TDATA, TUSER and TLAST of a stream, RDATA,
+BRESP and RRESP) is undefined while its VALID is 0.
 
 2.4 Ports in reset
 ------------------
@@ -174,8 +188,9 @@ reset only after the configuration domain has been reset and released, so
 that no unit samples an unreset configuration.
 
 A transaction in flight on the AXI4-Lite port when the configuration reset
-asserts is abandoned. If it was a scaling-list write, the addressed word is
-left either unchanged or written, and every other word is unchanged.
+asserts, alone or with the block reset, is abandoned. If it was a
+scaling-list write, the addressed word is left either unchanged or written,
+and every other word is unchanged.
 
 3 Unit descriptor
 =================
@@ -319,8 +334,12 @@ accepts beats, and every unit gives one ``recon_out`` unit. The port of the
 other mode holds TREADY at 0 between units. A port that has begun a unit
 takes the rest of that unit whatever CONFIG.MODE then says. A unit of a mode
 other than that of the units in flight does not start until all of them
-have completed. Units leave each output stream in the order in which they
-entered.
+have completed, so units of two modes are never in flight together. Units
+leave each output stream in the order in which they entered. Once a unit's
+input has been taken in full, its output units complete whatever the input
+streams do. The two output streams share buffering: a unit's beats on one
+output may wait until the other output has taken every earlier unit, but
+never for that unit's own beats on the other.
 
 5 Arithmetic
 ============
@@ -482,8 +501,14 @@ while the engine is idle (STATUS.BUSY = 0). An access while the engine is
 busy is answered with SLVERR, does not touch the memory, and sets
 ERROR.SLIST. A refused read returns 0. A write to a low half only stores the
 staging register of section 7.3, so it is answered with OKAY whether the
-engine is busy or not. While an access is in progress the engine starts no
-new unit, and the stream ports hold off for at most 8 ``clk`` cycles.
+engine is busy or not.
+
+An access is decided by the third ``clk`` edge after its request handshake
+(the AR handshake, or the later of the AW and W handshakes). It is refused
+if a unit's first input beat transfers at one of those three edges, or if a
+unit's last output beat transfers after the second of them. After the third
+edge and until the response the engine starts no new unit, and the stream
+ports hold off for at most 8 ``clk`` cycles.
 
 7 Registers
 ===========
@@ -528,29 +553,37 @@ Bit  Flag      Set when
 4    SLIST     a scaling-list access was refused while busy
 ===  ========  ================================================
 
-STATUS.BUSY is 1 from the transfer of a unit's first input beat until every
-output beat of every unit taken has been sent.
+STATUS.BUSY rises at the ``clk`` edge at which a unit's first input beat
+transfers, and falls at the ``clk`` edge after the one at which the last
+output beat of every unit taken transfers.
+
+A register read returns the values held after the ``clk`` edge that follows
+its AR handshake. An ERROR flag, UNITS_IN and UNITS_OUT change at the ``clk``
+edge after the beat that causes the event, and SLIST is set before the
+refused access's response.
 
 7.3 Byte strobes
 ----------------
 
 In CONFIG and ERROR only the bytes whose WSTRB bit is 1 are written. In the
 list windows a 64-bit word is written as two 32-bit halves: a write to the
-low half (address 0x...0 or 0x...8) only stores the value in a staging
-register, and a write to the high half then writes the word, with the staged
-low half, to the memory. A read returns the addressed half of the word in
-the memory. A write to a list window with WSTRB other than 0xF is discarded
-with SLVERR. Either reset clears the staging register to 0.
+low half (address 0x...0 or 0x...8) only stores the value in one staging
+register, shared by both windows, which keeps its value after a high-half
+write. A write to the high half then writes the word, with the staged low
+half, to the memory. A read returns the addressed half of the word in the
+memory. A write to a list window with WSTRB other than 0xF is discarded with
+SLVERR and does not set ERROR.SLIST, whether the engine is busy or not.
+Either reset clears the staging register to 0.
 
 7.4 Concurrent requests
 -----------------------
 
-The slave handles one transaction at a time. When a write (both AW and W)
-and a read are presented in the same cycle, the write is performed first and
-the read returns the value after it. A read presented while only one of AW
-and W is valid is performed before that write. A write to CONFIG takes effect on units
-that start after its response. A unit that starts in the same ``clk`` cycle
-as a CONFIG write takes effect may see either value.
+The slave handles one transaction at a time. It picks its next transaction
+at the first ``clk_cfg_out`` edge at which it is free: a write whose AW and W
+are both valid then goes first, and otherwise a valid read.
+
+A write to CONFIG takes effect on units that start after its B handshake. A
+unit that starts while its BVALID is 1 may see either value.
 
 8 Performance
 =============
