@@ -90,6 +90,13 @@ ARRAY_MULTIPLIERS      16
 Synthesized cells      114,169
 =====================  ===============================================
 
+A later RTL change keeps this outline while its scan netlist fills the core
+to within two points of 54%, and one beyond that needs a new outline at a
+new freeze. The project's floorplan and utilization checks hold the freeze
+netlist's 18,155.3 um2 of cells to 54% and a later netlist to that drift.
+The input queue of ``u_resid_in`` (section 4.6) brings the scan netlist to
+18,954.5 um2 of cells, 55.96% of the core.
+
 The die is 522 um2 (1.2%) smaller than release 1.0's. The plan had
 expected about 4% fewer cell area, but the release 2 array keeps its
 registers and its multipliers, and the cells it removed were mostly

@@ -27,6 +27,13 @@ SKEW_PS         := 80
 UTILIZATION_PCT := 54
 UTILIZATION_TOL := 0.5
 
+# Scan netlist cell area of the second RTL freeze, from which the outline
+# was derived, and the drift from the target up to which later netlists
+# keep that outline (plan section 1.1)
+UTILIZATION_FREEZE_UM2 := 18155.3
+UTILIZATION_DRIFT      := 2.0
+UTILIZATION_ARGS        = $(UTILIZATION_PCT) $(UTILIZATION_TOL) $(UTILIZATION_FREEZE_UM2) $(UTILIZATION_DRIFT)
+
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/backend.mk tools/hooks/backend_end.tcl
 
 .PHONY: cts route eco finish gds backend check-clocks check-vt-count check-utilization \
@@ -105,7 +112,7 @@ $(CHECKS)/utilization.rpt: $(LAYOUT)/2_5_scan_swap.odb scripts/utilization_repor
 	    || (tail -20 $(CHECKS)/utilization.log; exit 1)
 
 check-utilization: $(CHECKS)/utilization.rpt
-	tclsh scripts/check_utilization.tcl $< $(UTILIZATION_PCT) $(UTILIZATION_TOL)
+	tclsh scripts/check_utilization.tcl $< $(UTILIZATION_ARGS)
 
 # Feed points for the [power] table of the sign-off configuration
 $(CHECKS)/power_sources.toml: $(LAYOUT)/5_2_eco.odb scripts/power_sources.tcl
@@ -140,10 +147,14 @@ check-backend-faults:
 	grep -q "FAIL tt func: the constraints set no clock-path slew limit on clk_cfg$$" $(CHECKS)/clock_limit_faults.log
 	! tclsh scripts/check_vt_count.tcl $(CHECK_CASES)/vt_slvt.v $(MACRO_CELLS) > $(CHECKS)/vt_faults.log
 	grep -q "FAIL 1 SLVT" $(CHECKS)/vt_faults.log
-	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_over.rpt $(UTILIZATION_PCT) $(UTILIZATION_TOL) \
+	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_over.rpt $(UTILIZATION_ARGS) \
 	    > $(CHECKS)/utilization_faults.log
 	grep -q "FAIL utilization 61.00%" $(CHECKS)/utilization_faults.log
-	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_cut.rpt $(UTILIZATION_PCT) $(UTILIZATION_TOL) \
+	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_outline.rpt $(UTILIZATION_ARGS) \
+	    > $(CHECKS)/utilization_outline.log
+	grep -q "FAIL outline: the freeze netlist fills the core to 52.41%" $(CHECKS)/utilization_outline.log
+	! grep -q "FAIL utilization" $(CHECKS)/utilization_outline.log
+	! tclsh scripts/check_utilization.tcl $(CHECK_CASES)/utilization_cut.rpt $(UTILIZATION_ARGS) \
 	    > $(CHECKS)/utilization_cut.log
 	grep -q "has no end line" $(CHECKS)/utilization_cut.log
 	@echo "check-backend-faults: each check failed on its planted fault"

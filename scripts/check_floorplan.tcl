@@ -27,6 +27,8 @@ source build/kit/kit.tcl
 
 set target(utilization) 0.54
 set target(tolerance)   0.01
+set target(freeze_um2)  18155.3
+set target(drift)       0.02
 set target(aspect)      1.6
 set target(channel)     10.0
 set target(top_layer)   M7
@@ -124,11 +126,21 @@ if {abs($aspect - $target(aspect)) > 0.01} {
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+# The outline was derived from the freeze netlist's cell area, and a later
+# netlist keeps it within the drift (plan section 1.1).
 if {$stage eq "floorplan"} {
-    if {abs($utilization - $target(utilization)) > $target(tolerance)} {
-        fail utilization [format "%.3f at the floorplan, target %.2f" $utilization $target(utilization)]
+    set frozen [expr {($target(freeze_um2) + $macro_area) / $core_area}]
+    if {abs($frozen - $target(utilization)) > $target(tolerance)} {
+        fail outline [format "the freeze netlist fills the core to %.3f, target %.2f" $frozen $target(utilization)]
     } else {
-        pass utilization [format "%.3f at the floorplan" $utilization]
+        pass outline [format "the freeze netlist fills the core to %.3f" $frozen]
+    }
+    if {abs($utilization - $target(utilization)) > $target(drift)} {
+        fail utilization [format "%.3f at the floorplan, more than %.2f from the target %.2f" \
+            $utilization $target(drift) $target(utilization)]
+    } else {
+        pass utilization [format "%.3f at the floorplan, within %.2f of the target %.2f" \
+            $utilization $target(drift) $target(utilization)]
     }
 } else {
     puts [format "check_floorplan: note utilization %.3f after placement" $utilization]

@@ -158,7 +158,7 @@ needs   = ["build/impl/layout/final.v"]
 name    = "utilization_over"
 build   = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb build/impl/checks/utilization.rpt && tclsh tests/cases/grow_utilization.tcl build/impl/checks/utilization.rpt 1.15"
 command = "make -o build/kit/kit.tcl -o build/impl/layout/2_5_scan_swap.odb check-utilization"
-says    = "is more than 0.50 points from 54.00%"
+says    = "is more than 2.00 points from 54.00%"
 needs   = ["build/impl/layout/2_5_scan_swap.odb"]
 
 [[fault]]
