@@ -186,6 +186,49 @@ test-width-mix:
 	exit $$status
 
 # ============================================================================
+# Hang bench
+# ============================================================================
+
+.PHONY: test-hangs
+
+HANGS_DIR     := $(IMPL)/test_hangs
+HANGS_RTL     ?= $(RTL_FILES)
+HANGS_FILES   := tb/tq_model_pkg.sv tb/tq_bench_pkg.sv tb/stream_source.sv tb/stream_sink.sv \
+                 tb/axi_lite_master.sv tests/extra/hang_tb.sv
+HANGS_RUNS    ?= +test=mode_switch_enc_to_dec +test=mode_switch_dec_to_enc +test=cfg_reset_switch \
+                 +test=recon_pause \
+                 +test=mode_mix,+seed=1 +test=mode_mix,+seed=2 +test=mode_mix,+seed=3
+HANGS_TIMEOUT := 300
+
+# Each run of the hang bench with the first clock's period added. A run
+# passes on exit 0 with BENCH PASS as its last line. HANGS_RTL may name
+# another copy of the RTL, in the order of the design description.
+test-hangs:
+	rm -rf $(HANGS_DIR)
+	mkdir -p $(HANGS_DIR)
+	printf '%s\n' $(SIM_MODELS) $(HANGS_RTL) $(HANGS_FILES) > $(HANGS_DIR)/files.f
+	@status=0; \
+	for run in $(HANGS_RUNS); do \
+	    plusargs=$$(echo "$$run" | tr ',' ' '); \
+	    name=$$(echo "$$run" | tr -d '+' | sed 's/^test=//'); \
+	    start=$$(date +%s); \
+	    timeout $(HANGS_TIMEOUT) $(call SIM_RUN,$(HANGS_DIR)/files.f,hang_tb,1) $$plusargs \
+	        +period_ns=$(PERIOD_NS) < /dev/null > $(HANGS_DIR)/$$name.log 2>&1; \
+	    code=$$?; \
+	    last=$$(tail -n 1 $(HANGS_DIR)/$$name.log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf 'PASS  %-24s %4d s  %s\n' "$$name" $$seconds "$$(grep -m 1 'beats checked' $(HANGS_DIR)/$$name.log)"; \
+	    else \
+	        printf 'FAIL  %-24s %4d s  exit %d, last line: %s\n' "$$name" $$seconds $$code "$$last"; \
+	        grep -m 5 '^ERROR' $(HANGS_DIR)/$$name.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "test-hangs: PASS $(words $(HANGS_RUNS)) runs"; else echo "test-hangs: FAIL"; fi; \
+	exit $$status
+
+# ============================================================================
 # Netlist simulation set-up
 # ============================================================================
 
