@@ -194,3 +194,12 @@ top      = "width_mix_tb"
 files    = ["tb/tq_model_pkg.sv", "tb/tq_bench_pkg.sv", "tb/stream_source.sv", "tb/stream_sink.sv",
             "tb/axi_lite_master.sv", "tests/extra/width_mix_tb.sv"]
 plusargs = ["+seed=1 +ready=20", "+seed=2 +ready=10"]
+
+# Mode changes and configuration resets at each offset from a start on the
+# other port, and encode input that pauses inside the next unit's row.
+[[extra_bench]]
+top      = "hang_tb"
+files    = ["tb/tq_model_pkg.sv", "tb/tq_bench_pkg.sv", "tb/stream_source.sv", "tb/stream_sink.sv",
+            "tb/axi_lite_master.sv", "tests/extra/hang_tb.sv"]
+plusargs = ["+test=mode_switch_enc_to_dec", "+test=mode_switch_dec_to_enc", "+test=cfg_reset_switch",
+            "+test=recon_pause", "+test=mode_mix +seed=1", "+test=mode_mix +seed=2", "+test=mode_mix +seed=3"]
