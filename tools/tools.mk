@@ -41,5 +41,7 @@ NETLIST_SIM_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3) --threads 
 # Equivalence
 # ============================================================================
 
-# $(call EQUIV_RUN,TOP,FILE_LIST,NETLIST,STAGES,OUT_FOLDER)
-EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+# Inputs in CONSTANTS (name=0 name=1) are held on both sides, and the
+# outputs in LEFT_OUT are taken off both.
+# $(call EQUIV_RUN,TOP,FILE_LIST,NETLIST,STAGES,OUT_FOLDER,CONSTANTS,LEFT_OUT)
+EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)"
