@@ -17,7 +17,8 @@ DESIGN  := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell jq -r '.files[]' $(DESIGN)))
 
 .PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-faults check-scan-order-faults \
-        check-vt vt-report units check-units-faults equiv image floorplan-picture ci FORCE
+        check-vt vt-report units check-units-faults equiv equiv-synth \
+        check-equiv-faults image floorplan-picture ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -178,8 +179,50 @@ vt-report: $(KIT)/kit.tcl
 	    final=$(LAYOUT)/final.v > $(VT_REPORT) || (cat $(VT_REPORT); exit 1)
 	cat $(VT_REPORT)
 
-equiv: $(SYNTH)/synth.v
-	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(SYNTH)/synth.v,$(SYNTH)/stages,$(IMPL)/equiv)
+# ============================================================================
+# Equivalence with the RTL
+# ============================================================================
+
+# CI proves the netlist of the scan-order stage, the last stage that CI
+# builds. The scan enable and scan mode are held low on both sides, and the
+# scan outputs, which the RTL ties low, are left out of both.
+ORDERED_NETLIST := $(LAYOUT)/4_2_scan_order.v
+EQUIV_CONSTANTS := scan_en=0 scan_mode=0
+EQUIV_LEFT_OUT  := scan_out
+EQUIV_FAULTS    := $(IMPL)/equiv_faults
+
+$(ORDERED_NETLIST): $(LAYOUT)/4_2_scan_order.odb scripts/write_netlist.tcl
+	DB=$< OUT=$@ $(call BACKEND_REPORT_RUN,$(LAYOUT)/4_2_scan_order.netlist,scripts/write_netlist.tcl) \
+	    || (grep write_netlist $(LAYOUT)/4_2_scan_order.netlist.log; exit 1)
+	grep -h "write_netlist:" $(LAYOUT)/4_2_scan_order.netlist.log
+
+equiv: $(SYNTH)/synth.v $(ORDERED_NETLIST)
+	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(ORDERED_NETLIST),$(SYNTH)/stages,$(IMPL)/equiv,$(EQUIV_CONSTANTS),$(EQUIV_LEFT_OUT))
+
+# The synthesized netlist alone, before any scan edit of the layout
+equiv-synth: $(SYNTH)/synth.v
+	$(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(SYNTH)/synth.v,$(SYNTH)/stages,$(IMPL)/equiv_synth)
+
+# A copy of the ordered layout with the D inputs of two output flops swapped
+# must fail the check, and the check must name those two flops. The
+# equivalence tool gives no answer on this fault until its time budget runs
+# out, so the target takes about 20 minutes.
+check-equiv-faults: $(SYNTH)/synth.v $(LAYOUT)/4_2_scan_order.odb
+	rm -rf $(EQUIV_FAULTS)
+	mkdir -p $(EQUIV_FAULTS)
+	DB=$(LAYOUT)/4_2_scan_order.odb OUT=$(EQUIV_FAULTS)/swapped.odb \
+	    $(call BACKEND_REPORT_RUN,$(EQUIV_FAULTS)/swap_register_inputs,$(CHECK_CASES)/swap_register_inputs.tcl) \
+	    || (grep swap_register_inputs $(EQUIV_FAULTS)/swap_register_inputs.log; exit 1)
+	grep -h "swap_register_inputs: D of" $(EQUIV_FAULTS)/swap_register_inputs.log
+	DB=$(EQUIV_FAULTS)/swapped.odb OUT=$(EQUIV_FAULTS)/swapped.v \
+	    $(call BACKEND_REPORT_RUN,$(EQUIV_FAULTS)/write_netlist,scripts/write_netlist.tcl) \
+	    || (grep write_netlist $(EQUIV_FAULTS)/write_netlist.log; exit 1)
+	rm -f $(EQUIV_FAULTS)/swapped.odb
+	! $(call EQUIV_RUN,$(TOP),$(SYNTH)/files.f,$(EQUIV_FAULTS)/swapped.v,$(SYNTH)/stages,$(EQUIV_FAULTS)/run,$(EQUIV_CONSTANTS),$(EQUIV_LEFT_OUT)) \
+	    > $(EQUIV_FAULTS)/equiv.log 2>&1
+	grep -h "^equiv: FAIL" $(EQUIV_FAULTS)/equiv.log
+	grep -h "^equiv: open points: u_coef_out.egress\[0\], u_coef_out.egress\[1\]$$" $(EQUIV_FAULTS)/equiv.log
+	@echo "check-equiv-faults: the check failed on the swapped flops and named them"
 
 # The sign-off runs
 include signoff/signoff.mk
