@@ -197,7 +197,8 @@ HANGS_FILES   := tb/tq_model_pkg.sv tb/tq_bench_pkg.sv tb/stream_source.sv tb/st
                  tb/axi_lite_master.sv tests/extra/hang_tb.sv
 HANGS_RUNS    ?= +test=mode_switch_enc_to_dec +test=mode_switch_dec_to_enc +test=cfg_reset_switch \
                  +test=recon_pause \
-                 +test=mode_mix,+seed=1 +test=mode_mix,+seed=2 +test=mode_mix,+seed=3
+                 +test=mode_mix,+seed=1 +test=mode_mix,+seed=2 +test=mode_mix,+seed=3 \
+                 +test=sink_cross_wait
 HANGS_TIMEOUT := 300
 
 # Each run of the hang bench with the first clock's period added. A run

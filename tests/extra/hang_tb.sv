@@ -1,5 +1,5 @@
 // ============================================================================
-// hang_tb.sv   Mode changes and paused input against engine hangs
+// hang_tb.sv   Mode changes, paused input and waiting sinks against hangs
 // ============================================================================
 
 module hang_tb;
@@ -17,6 +17,7 @@ module hang_tb;
   localparam logic [15:0] ADDR_UNITS_OUT = 16'h0014;
 
   localparam longint STALL_LIMIT  = 5000;
+  localparam int     HOLD_LENGTH  = 6000;
   localparam longint SETTLE_LIMIT = 40000;
   localparam longint IDLE_LIMIT   = 200;
   localparam longint RUN_LIMIT    = 4000000;
@@ -314,6 +315,13 @@ module hang_tb;
   longint  input_stall [2] = '{0, 0};
   bit      mode = 0;
 
+  // Cross-waiting sinks, index 1 for coef_out and 0 for recon_out
+  bit      cross_wait [2] = '{0, 0};
+  bit      cross_held [2] = '{0, 0};
+  int      cross_ready [2] = '{100, 100};
+  longint  held_cycles [2] = '{0, 0};
+  longint  held_offered [2] = '{0, 0};
+
   function automatic string mode_name(bit encode);
     return encode ? "encode" : "decode";
   endfunction
@@ -424,6 +432,33 @@ module hang_tb;
     check_done(id);
   endfunction
 
+  // True while the unit at the head of one output, or the next unit to
+  // start when none is owed there, has beats left on the other output.
+  function automatic bit other_open(bit coefficients);
+    int id;
+    if ((coefficients ? coef_owed.size() : recon_owed.size()) == 0) begin
+      return 1;
+    end
+    id = coefficients ? coef_owed[0] : recon_owed[0];
+    return coefficients ? flights[id].recon_left != 0 : flights[id].coef_left != 0;
+  endfunction
+
+  function automatic string output_heads();
+    string coef_head;
+    string recon_head;
+    coef_head = "none";
+    recon_head = "none";
+    if (coef_owed.size() != 0) begin
+      coef_head = $sformatf("unit %0d with %0d beats left", coef_owed[0], flights[coef_owed[0]].coef_left);
+    end
+    if (recon_owed.size() != 0) begin
+      recon_head = $sformatf("unit %0d with %0d beats left", recon_owed[0], flights[recon_owed[0]].recon_left);
+    end
+    return $sformatf("coef_out at %0s, recon_out at %0s; resid_in valid %b ready %b, coef_out valid %b ready %b, recon_out valid %b ready %b",
+                     coef_head, recon_head, resid_in_tvalid, resid_in_tready, coef_out_tvalid, coef_out_tready,
+                     recon_out_tvalid, recon_out_tready);
+  endfunction
+
   function automatic void clear_tracking();
     flights.delete();
     coef_owed.delete();
@@ -438,6 +473,7 @@ module hang_tb;
     units_completed = 0;
     output_stall = 0;
     input_stall = '{0, 0};
+    cross_held = '{0, 0};
   endfunction
 
   // Starts are taken ahead of outputs, so that a unit of the other mode
@@ -454,7 +490,7 @@ module hang_tb;
     coef_take = coef_in_tvalid === 1'b1 && coef_in_tready === 1'b1;
     coef_give = coef_out_tvalid === 1'b1 && coef_out_tready === 1'b1;
     recon_give = recon_out_tvalid === 1'b1 && recon_out_tready === 1'b1;
-    sinks_ready = coef_out_tready === 1'b1 && recon_out_tready === 1'b1;
+    sinks_ready = (coef_out_tready === 1'b1 || cross_held[1]) && (recon_out_tready === 1'b1 || cross_held[0]);
 
     if (tracking) begin
       if (resid_take) begin
@@ -471,31 +507,54 @@ module hang_tb;
       end
 
       // Watchdog
+      // A sink that holds TREADY low by its cross-wait rule counts as
+      // ready, because the engine must never wait for it.
       if (owed == 0 || coef_give || recon_give) begin
         output_stall = 0;
       end else if (sinks_ready) begin
         output_stall++;
       end
       if (output_stall == STALL_LIMIT) begin
-        fail($sformatf("no output beat for %0d cycles with both sinks ready, %0d encode and %0d decode units in flight, %0d coef_out and %0d recon_out beats owed",
+        fail($sformatf("no output beat for %0d cycles with both sinks ready or waiting by rule, %0d encode and %0d decode units in flight, %0d coef_out and %0d recon_out beats owed",
                        STALL_LIMIT, in_flight[1], in_flight[0], u_coef_out.expected.size(),
                        u_recon.expected.size()));
+        fail(output_heads());
         broken = 1;
       end
 
-      // A unit begun takes its remaining beats whatever the mode.
+      // Cross-waiting sinks
+      for (int out = 0; out < 2; out++) begin
+        if (cross_held[out]) begin
+          held_cycles[out]++;
+          if ((out == 1) ? coef_out_tvalid === 1'b1 : recon_out_tvalid === 1'b1) begin
+            held_offered[out]++;
+          end
+        end
+        cross_held[out] = cross_wait[out] && other_open(out != 0);
+      end
+      if (cross_wait[1]) begin
+        u_coef_out.ready_percent = cross_held[1] ? 0 : cross_ready[1];
+      end
+      if (cross_wait[0]) begin
+        u_recon.ready_percent = cross_held[0] ? 0 : cross_ready[0];
+      end
+
+      // A unit begun takes its remaining beats whatever the mode. The count
+      // pauses while a sink keeps owed output back, because the engine may
+      // then fill up and stop its input.
       for (int port = 0; port < 2; port++) begin
         bit offered;
         offered = (port == 1) ? (resid_in_tvalid === 1'b1 && !resid_take)
                               : (coef_in_tvalid === 1'b1 && !coef_take);
-        if (open_unit[port] >= 0 && offered) begin
-          input_stall[port]++;
-        end else begin
+        if (open_unit[port] < 0 || !offered) begin
           input_stall[port] = 0;
+        end else if (owed == 0 || (coef_out_tready === 1'b1 && recon_out_tready === 1'b1)) begin
+          input_stall[port]++;
         end
         if (input_stall[port] == STALL_LIMIT) begin
-          fail($sformatf("%0s took no beat of its open unit %0d for %0d cycles", port_name(port != 0),
-                         open_unit[port], STALL_LIMIT));
+          fail($sformatf("%0s took no beat of its open unit %0d for %0d cycles with both sinks ready or no output owed",
+                         port_name(port != 0), open_unit[port], STALL_LIMIT));
+          fail(output_heads());
           broken = 1;
         end
       end
@@ -954,6 +1013,166 @@ module hang_tb;
   endtask
 
   // ==========================================================================
+  // Run: sinks that wait across the outputs
+  // ==========================================================================
+
+  function automatic string output_name(bit coefficients);
+    return coefficients ? "coef_out" : "recon_out";
+  endfunction
+
+  function automatic tq_unit make_square(int log2_side, int transform);
+    descriptor_t d;
+    d = unit_builder::descriptor(log2_side, log2_side, transform, transform, bench_random::range(0, 2),
+                                 bench_random::range(0, 1), bench_random::range(0, 75), 0, 0);
+    return builder.random_encode(d, bench_random::range(0, 1));
+  endfunction
+
+  function automatic void set_ready(bit coefficients, int percent);
+    if (coefficients) begin
+      u_coef_out.ready_percent = percent;
+    end else begin
+      u_recon.ready_percent = percent;
+    end
+  endfunction
+
+  // Three units of the shape go in at once, then three of random shapes,
+  // each as the last one starts, so that the input stays back to back and
+  // the settling time covers only the last units.
+  task automatic cross_trial(bit waiting, int shape_log2 [6], int shape_transform [6], int shape,
+                             int waiting_ready, int other_ready);
+    int     base;
+    int     errors_before;
+    longint begin_cycle;
+    longint offered_before;
+    string  what;
+
+    errors_before = total_errors();
+    what = $sformatf("%0s waits for %0s TLAST, %0dx%0d %0s, %0s ready %0d%%, %0s ready %0d%%",
+                     output_name(waiting), output_name(!waiting), 1 << shape_log2[shape], 1 << shape_log2[shape],
+                     shape_transform[shape] == DST7 ? "DST-VII" : "DCT-II", output_name(waiting), waiting_ready,
+                     output_name(!waiting), other_ready);
+    if (mode != 1) begin
+      set_mode(1);
+    end
+
+    base = flights.size();
+    begin_cycle = cycle;
+    offered_before = held_offered[waiting];
+    cross_ready[waiting] = waiting_ready;
+    set_ready(!waiting, other_ready);
+    cross_wait[waiting] = 1;
+
+    for (int i = 0; i < 3; i++) begin
+      offer(make_square(shape_log2[shape], shape_transform[shape]));
+    end
+    for (int i = 0; i < 3 && !broken; i++) begin
+      int pick;
+      pick = bench_random::range(0, 5);
+      while (!broken && resid_offered.size() != 0) begin
+        if (cycle - begin_cycle > SETTLE_LIMIT) begin
+          fail($sformatf("%0s: unit %0d not started after %0d cycles", what, flights.size(), SETTLE_LIMIT));
+          broken = 1;
+        end
+        @(posedge clk);
+      end
+      if (!broken) begin
+        offer(make_square(shape_log2[pick], shape_transform[pick]));
+      end
+    end
+    settle(what);
+    cross_wait[waiting] = 0;
+    cross_held[waiting] = 0;
+    set_ready(1, 100);
+    set_ready(0, 100);
+
+    if (broken) begin
+      $display("%0s: hung at cycle %0d, %0d units of the trial started from unit %0d", what, cycle,
+               flights.size() - base, base);
+    end else begin
+      if (flights.size() != base + 6) begin
+        fail($sformatf("%0s: %0d units started, 6 offered", what, flights.size() - base));
+      end
+      $display("%0s: %0d cycles, %0s held with a beat offered for %0d cycles", what, cycle - begin_cycle,
+               output_name(waiting), held_offered[waiting] - offered_before);
+    end
+    end_trial(what, errors_before);
+  endtask
+
+  // The allowed wait. One sink holds TREADY low for longer than the
+  // watchdog limit while units are offered. The first unit must still
+  // leave the other output, later units may stop there, and the watchdog
+  // must not take that for a hang.
+  task automatic allowed_trial(bit held);
+    int     base;
+    int     errors_before;
+    int     answered;
+    string  what;
+
+    errors_before = total_errors();
+    what = $sformatf("%0s held for %0d cycles, six 8x8 units", output_name(held), HOLD_LENGTH);
+    if (mode != 1) begin
+      set_mode(1);
+    end
+
+    base = flights.size();
+    set_ready(held, 0);
+    for (int i = 0; i < 6; i++) begin
+      offer(make_square(3, DCT2));
+    end
+    repeat (HOLD_LENGTH) @(posedge clk);
+
+    answered = 0;
+    for (int id = base; id < flights.size(); id++) begin
+      if ((held ? flights[id].recon_left : flights[id].coef_left) == 0) begin
+        answered++;
+      end
+    end
+    if (broken) begin
+      fail($sformatf("%0s: a watchdog fired on an allowed wait", what));
+    end else if (flights.size() == base || (held ? flights[base].recon_left : flights[base].coef_left) != 0) begin
+      fail($sformatf("%0s: the first unit never left %0s", what, output_name(!held)));
+    end else if (answered == 6) begin
+      fail($sformatf("%0s: every unit left %0s, so the run saw no wait", what, output_name(!held)));
+    end
+    $display("%0s: %0d units started, %0d answered on %0s during the hold", what, flights.size() - base, answered,
+             output_name(!held));
+    set_ready(held, 100);
+    settle(what);
+    end_trial(what, errors_before);
+  endtask
+
+  task automatic run_cross();
+    int shape_log2 [6];
+    int shape_transform [6];
+    int readies [4][2];
+    shape_log2 = '{2, 3, 4, 5, 6, 4};
+    shape_transform = '{DCT2, DCT2, DCT2, DCT2, DCT2, DST7};
+
+    // Ready of the waiting sink once released, and of the other sink
+    readies = '{'{100, 100}, '{50, 100}, '{100, 25}, '{50, 25}};
+
+    for (int waiting = 1; waiting >= 0; waiting--) begin
+      longint offered_before;
+      int     failed_before;
+      offered_before = held_offered[waiting];
+      failed_before = failed_trials;
+      foreach (shape_log2[shape]) begin
+        foreach (readies[r]) begin
+          cross_trial(waiting != 0, shape_log2, shape_transform, shape, readies[r][0], readies[r][1]);
+        end
+      end
+      if (held_offered[waiting] == offered_before) begin
+        fail($sformatf("%0s was never held with a beat offered, so its rule was not tested", output_name(waiting != 0)));
+      end
+      $display("sink_cross_wait: %0s rule, %0d failed trials, held %0d cycles, %0d of them with a beat offered",
+               output_name(waiting != 0), failed_trials - failed_before, held_cycles[waiting],
+               held_offered[waiting] - offered_before);
+    end
+    allowed_trial(1);
+    allowed_trial(0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -991,6 +1210,7 @@ module hang_tb;
       "cfg_reset_switch":       run_switch(0, 1);
       "recon_pause":            run_pause();
       "mode_mix":               run_mix(1200);
+      "sink_cross_wait":        run_cross();
       default:                  fail($sformatf("unknown run '%0s'", test_name));
     endcase
 
