@@ -335,3 +335,49 @@ are as follows.
      - high
      - none that closes it. The plan states that neither budget is closed on paper, and the trial synthesis of the three stores, now being made, decides the replanning before further array RTL. Stores that come out near the estimate are replanned
      - the trial synthesis record of the three stores, then of the array by part beside release 1.0
+
+4 Release 2.3 change
+====================
+
+The release 2.3 change, the residual row queue and the port rule of plan
+section 4.6, was reviewed after its RTL had been written, by working cases
+through the plan and the interface specification, by a reviewer given only
+those and the requirements. Cases that held include the 4x4 loop, a pause inside a row
+with the next unit withheld until the reconstruction arrives, 64-wide rows
+in steady state, short, long and stray beats, both resets with a row held,
+mode changes at each offset from a start, and list accesses against starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R50
+     - the plan put scan (E3) and inverse (E4) in one stage, so a ``coef_out`` sink that holds TREADY low until the same unit's ``recon_out`` TLAST would keep the unit from E5 and hang the engine
+     - high
+     - none in the design, which enters the two stages together and leaves each on its own, so E5 never waits for E3; the plan now says so
+     - hang bench run ``sink_cross_wait``, both sink rules, 4x4 to 64x64
+   * - R51
+     - 55.96% leaves 16 um2, about 100 cells, under the two-point drift of the outline, so a small later change would force a new outline
+     - medium
+     - the headroom and the descriptor cut that would give back about 90 um2 are stated in plan section 1.1; the cut is not made in release 2.3
+     - ``check-floorplan`` and ``check-utilization``
+   * - R52
+     - the cut table now sums to 1,900 cells, but two sentences still said 1,300, no section gave the queue's own cost, and the descriptor cut needs a hold-off that was not stated
+     - low
+     - both sums corrected, the queue's cells and area stated in plan section 4.6, the hold-off stated beside the cut
+     - synthesis of release 2.3
+   * - R53
+     - the port rule of interface section 4.4 was in no plan section: which unit gates the ports, when a closed port opens again, and that a unit's mode is its port's, not the CONFIG.MODE value it samples
+     - low
+     - a paragraph in plan section 4.6
+     - hang bench runs ``mode_switch_enc_to_dec``, ``mode_switch_dec_to_enc`` and ``cfg_reset_switch``
+
+The reviewer also asked whether the rate table still holds and where
+framing acts. The rate run of the testbench holds every shape of plan
+section 2.5 to its bound on the release 2.3 RTL, and framing acts at the
+port, as plan section 4.6 now states.

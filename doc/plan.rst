@@ -95,7 +95,9 @@ to within two points of 54%, and one beyond that needs a new outline at a
 new freeze. The project's floorplan and utilization checks hold the freeze
 netlist's 18,155.3 um2 of cells to 54% and a later netlist to that drift.
 The input queue of ``u_resid_in`` (section 4.6) brings the scan netlist to
-18,954.5 um2 of cells, 55.96% of the core.
+18,954.5 um2 of cells, 55.96% of the core. That leaves 16 um2, about 100
+cells, for later changes in this outline, and the descriptor cut of
+section 4.2.7 would give back about 90 um2.
 
 The die is 522 um2 (1.2%) smaller than release 1.0's. The plan had
 expected about 4% fewer cell area, but the release 2 array keeps its
@@ -166,7 +168,7 @@ cells of margin.
 
 Section 4.2.7 estimates the planned array at 42,750 cells, 6,750 over its
 budget, and the block at about 111,500 cells. Neither budget is closed on
-paper. The candidate cuts outside the array named there come to about 1,300
+paper. The candidate cuts outside the array named there come to about 1,900
 cells, and the smaller cuts measured so far outside the array saved at most
 70 cells each and were not kept. The trial synthesis of the three stores,
 which is now being made, decides the replanning before the rest of the array
@@ -1182,8 +1184,10 @@ descriptor held once per unit instead of in each queue slot                  two
 column and row read queues of four words cut to three, where rates allow     transpose buffers         500
 ===========================================================================  ========================  ============
 
-These come to about 1,300 cells, far short of the 11,500 that the block
-needs, so the block budget is not closed on paper either.
+These come to about 1,900 cells, far short of the 11,500 that the block
+needs, so the block budget is not closed on paper either. The descriptor
+cut needs a port that holds off a unit start while its descriptor queue is
+full, because a short unit can be one beat long.
 
 The trial synthesis of the three stores alone comes first, each beside its
 release 1.0 counterpart, before the rest of the array RTL is written, and
@@ -1444,9 +1448,12 @@ next request.
 The sequencer holds each unit in one of a chain of stages, one unit per
 stage. Decode units pass through load (D1), load drain, column (D2), column
 drain and row (D3). Encode units pass through load (E1), load drain, column
-(E2), column drain, then scan (E3) and inverse (E4) together, inverse drain
-and row (E5). A 4x4 encode unit skips the inverse stage, because its inverse
-columns are fed from the column drain. A stage is entered as soon as it is
+(E2), column drain, then scan (E3) and inverse (E4), which it enters
+together and leaves each on its own, inverse drain and row (E5). A 4x4
+encode unit skips the inverse stage, because its inverse columns are fed
+from the column drain, and goes to the inverse drain as it enters the scan
+stage. E5 therefore never waits for E3, and a unit's ``recon_out`` beats
+never wait for its own ``coef_out`` beats. A stage is entered as soon as it is
 free and its buffer half or register transpose can be taken, and its first
 line waits on a count of units whose previous pass has landed in the buffer.
 Buffer halves are taken when a unit enters the load stage (forward buffer)
@@ -1458,9 +1465,22 @@ last beat. No line holds an array while it waits for input at a port. An E1
 row therefore enters ``u_array_h`` only once all its beats are held in the
 input queue of ``u_resid_in``, or once the rest of its unit is padding. The
 queue holds 16 beats, one row of a 64-wide unit, and ``u_coef_in`` keeps a
-queue of two, because D1 feeds no array. A 4x4 row is one beat, so the loop
-of section 2.3 is unchanged. A wider unit's first row waits for its last
-beat, up to 15 cycles, and later rows arrive while earlier ones are taken.
+queue of two, because D1 feeds no array. Framing, the descriptor check and
+the unit count act at the port, as a beat enters the queue. The queue costs
+about 5,000 cells (119,188 synthesized with the macros against 114,169) and
+800 um2 of scan cells, most of them its 1,260 added registers. A 4x4 row is
+one beat, so the loop of section 2.3 is unchanged. A wider unit's first row
+waits for its last beat, up to 15 cycles, and later rows arrive while
+earlier ones are taken.
+
+``core_status`` opens each input port for a unit start. ``resid_in`` opens
+only in encode and ``coef_in`` only in decode, each only while no unit of
+the other mode is in flight, and a start on either port closes the other
+in the same cycle, whatever the mode of the last unit started. TREADY is a
+register, so the closed port takes no first beat from the next edge on, and
+it opens again after the last output beat of every unit taken, when
+STATUS.BUSY falls. A unit's mode is that of the port it starts on, not the
+CONFIG.MODE value of its start cycle.
 When lines of two passes are ready, the array takes them in the following
 order.
 
