@@ -196,10 +196,12 @@ files    = ["tb/tq_model_pkg.sv", "tb/tq_bench_pkg.sv", "tb/stream_source.sv", "
 plusargs = ["+seed=1 +ready=20", "+seed=2 +ready=10"]
 
 # Mode changes and configuration resets at each offset from a start on the
-# other port, and encode input that pauses inside the next unit's row.
+# other port, encode input that pauses inside the next unit's row, and an
+# output sink that waits for the same unit's TLAST on the other output.
 [[extra_bench]]
 top      = "hang_tb"
 files    = ["tb/tq_model_pkg.sv", "tb/tq_bench_pkg.sv", "tb/stream_source.sv", "tb/stream_sink.sv",
             "tb/axi_lite_master.sv", "tests/extra/hang_tb.sv"]
 plusargs = ["+test=mode_switch_enc_to_dec", "+test=mode_switch_dec_to_enc", "+test=cfg_reset_switch",
-            "+test=recon_pause", "+test=mode_mix +seed=1", "+test=mode_mix +seed=2", "+test=mode_mix +seed=3"]
+            "+test=recon_pause", "+test=mode_mix +seed=1", "+test=mode_mix +seed=2", "+test=mode_mix +seed=3",
+            "+test=sink_cross_wait"]
