@@ -313,3 +313,30 @@ violation count, and area is the standard-cell area in um2.
      - 
      - 0
      - 
+   * - :doc:`layout_r23`
+     - 47e337c
+     - release 2.3 RTL mends (port rule, 16-beat residual row queue) from synthesis to GDS, 119,188 synthesized cells, 55.96% of the frozen core
+     - +19.53
+     - 0
+     - +12.16
+     - 7
+     - 0
+     - 19,852
+   * - :doc:`layout_r23`
+     - 47e337c
+     - sign-off ``slack``, ``electrical`` and ``clocks`` on that build, all passed
+     - +29.8
+     - 0
+     - +12.0
+     - 7
+     - 0
+     - 19,852
+   * - :doc:`signoff_record_2_3`
+     - 53b5ee5
+     - clean ``make signoff --record`` of release 2.3, SIGNOFF PASS and every project check passed, 99 minutes, 38.7 GB peak
+     - +29.8
+     - 0
+     - +12.0
+     - 7
+     - 0
+     - 19,852
