@@ -336,7 +336,7 @@ figures rest on those views and are estimates:
 =============
 
 Release 2.1 has a new layout of the same netlist, outline, pins, grid and
-feed points (Argon-TQ release notes, section 2). ``make views`` built and
+feed points (Argon-TQ release notes, section 3). ``make views`` built and
 checked every view again on the build of its record run, a clean clone of
 commit 9739149, and all checks passed. Sections 1 to 8 give release 2.0's
 figures; the following replace them for release 2.1.
@@ -374,3 +374,24 @@ figures; the following replace them for release 2.1.
 - **Power.** 116.1 mW at the workload, and a static drop of 1.89% on VDD
   and 1.79% on VSS from the same 94 points per rail (sign-off, record run
   of release 2.1).
+
+10 Release 2.3
+==============
+
+Release 2.3 changes the netlist: ``resid_in`` holds 16 beats, and the mode
+rule of the interface specification (section 4.4) holds across mode changes
+and configuration resets. The outline, pins, grid, feed points, scan ports
+and constraints are release 2.1's. Its record run, on a clean clone of
+commit 53b5ee5, passed the sign-off and every project check (Argon-TQ
+release notes, section 1). ``make views`` has not been run on release 2.3,
+so the hand-off views and the figures of section 9 are release 2.1's. The
+record run's block figures that an integrator uses are:
+
+- **Clocks.** ``clk`` reaches its registers and macros at SS in 254.0 to
+  321.5 ps with 67.5 ps of skew, and ``clk_cfg`` its registers in 307.6 to
+  313.4 ps with 5.9 ps. The worst clock-path slew is 58.2 ps at SS.
+- **Hold.** The smallest hold margin is +12.0 ps at FF.
+- **Scan.** Eight chains of 2,665 or 2,666 flops, stitched as in release
+  2.1.
+- **Power.** 117.4 mW at the workload, and a static drop of 1.75% on VDD
+  and 1.55% on VSS from the same 94 points per rail.

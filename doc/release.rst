@@ -6,16 +6,82 @@
 Argon-TQ release notes
 ======================
 
-1 Release 2.2
+1 Release 2.3
 =============
 
-Release 2.2 of Argon-TQ is not declared yet. Its layout is final in the
-flow of commit 8533beb, and its record run and release run are still to
-come. It keeps the netlist of the second freeze, the outline, the macros,
+Release 2.3 of Argon-TQ is commit 53b5ee5, signed off by its record run.
+Its release run has not run, so no commit is declared as its release
+commit. It changes the RTL after the second freeze to mend two hangs under
+legal stream input, and keeps the outline, the macros, the pins, the grid,
+the clocks, the modes, the targets and the locked testbench, with the
+clock tree and repair of release 2.2.
+
+1.1 Changes against 2.1 and 2.2
+-------------------------------
+
+A start on either input port closes the other port in the same cycle,
+whatever the mode of the last unit started. A CONFIG.MODE change or a
+configuration reset in the cycle of a start had let a unit of the other
+mode start one edge later, with units of both modes in flight and no
+further output (plan section 4.6).
+
+``resid_in`` holds 16 beats, and a residual row enters the horizontal array
+only once all its beats are held or the rest of its unit is padding. A row
+of the next unit whose input paused had kept the array from the previous
+unit's row pass, so that unit's reconstruction waited on the next unit's
+input. The queue adds about 5,000 cells, and the scan netlist fills the
+frozen core to 55.96%, within the two points that a later netlist may
+drift (plan section 1.1). The 4x4 loop stays at 34 cycles and every rate
+of plan section 2.5 holds.
+
+CI proves the netlist of the scan-order stage, the last of its flow, equal
+to the RTL with ``scan_en`` and ``scan_mode`` at 0 and ``scan_out`` left
+out. The interface specification now gives the reset edges, the
+list-access window, the register read and event timing, the AXI4-Lite
+transaction order and the shared output buffering as the design behaves.
+
+1.2 Results
+-----------
+
+The following table gives the record run's figures beside release 2.1's
+record run (Sign-off run with --record of commit 53b5ee5).
+
+==============================  ====================  =========================  =========================
+Target                          Specification         Release 2.3                Release 2.1
+==============================  ====================  =========================  =========================
+setup, ``clk`` 1.111 ns         slack >= 0            +29.8 ps                   +41.0 ps
+hold, SS, TT and FF             slack >= 0            +12.0 ps (FF)              +12.1 ps (FF)
+``clk`` insertion delay         <= 350 ps             254.0 to 321.5 ps          255.6 to 326.9 ps
+``clk_cfg`` insertion delay     <= 420 ps             307.6 to 313.4 ps          302.3 to 311.7 ps
+skew                            <= 80 ps              67.5 ps, 5.9 ps            71.3 ps, 9.4 ps
+clock-path slew                 <= 60 ps              58.2 ps (SS)               62.4 ps (SS)
+static IR drop                  <= 2% per rail        1.75%, 1.55%               1.89%, 1.79%
+LVS                             clean                 7 of 7 items               7 of 7 items
+coverage, lines and branches    >= 90%                99.8%, 99.3%               99.8%, 99.3%
+4x4 encode loop                 <= 34 cycles          34                         34
+Vt mix                          no SLVT               0 SLVT                     0 SLVT
+placed cells                    about 48,000          124,698 (open)             120,389 (open)
+==============================  ====================  =========================  =========================
+
+1.3 Open
+--------
+
+The release run has not run. DRC has judged the release 2.3 layout in the
+record run's draw alone, 89 of 442 windows, under the 90% goal. The size
+stays open, the outline has about 16 um2 left under its drift, and the hand-off
+views of ``make views`` have not been built on release 2.3. The sign-off
+pending list gives each item with its figure and cause.
+
+2 Release 2.2
+=============
+
+Release 2.2 of Argon-TQ was never declared, and release 2.3 keeps its
+changes. Its layout was final in the flow of commit 8533beb, and its
+record run and release run did not run. It keeps the netlist of the second freeze, the outline, the macros,
 the pins, the grid, the clocks, the modes, the targets and the locked
 testbench of release 2.1.
 
-1.1 Changes against 2.1
+2.1 Changes against 2.1
 -----------------------
 
 The tree stage feeds the macros on one branch from one shared BUFx24 feed,
@@ -50,7 +116,7 @@ The quantizer and dequantizer are planned in the middle region, where they
 are placed, because their paths keep 79.7 ps of setup and 27.9 ps of hold
 there, with wire at most 5% of the worst path (plan section 7).
 
-1.2 Results of the layout run
+2.2 Results of the layout run
 -----------------------------
 
 The following table gives the layout run's figures beside the release 2.1
@@ -74,7 +140,7 @@ cells added by setup repair     about 500 at most     72                        
 placed cells                    about 48,000          118,760 (open)             120,389 (open)
 ==============================  ====================  =========================  =========================
 
-1.3 Open
+2.3 Open
 --------
 
 The record run and the release run of release 2.2 have not run, so LVS,
@@ -85,7 +151,7 @@ goal. The size stays open. The hold cells at the macro inputs rose from 516 to 6
 although every macro has its planned lead at SS. The sign-off pending list
 gives each item with its figure and cause.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 of Argon-TQ is commit 9739149, signed off by its record run.
@@ -95,7 +161,7 @@ freeze (commit fe2ff99), the outline, the macros, the pins, the grid, the
 clocks, the modes, the targets and the locked testbench of release 2.0,
 and changes the test structure of the layout.
 
-2.1 Changes against 2.0
+3.1 Changes against 2.0
 -----------------------
 
 The scan chains are stitched again behind the clock tree (plan section
@@ -136,7 +202,7 @@ RTL reader and the gate-level runs at least four times their record times.
 The long timing checks of release 2.0 were traced to the order in which the
 command runs its full-layout tools (Length of the release 2.0 sign-off).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
@@ -151,7 +217,7 @@ failed none after 127 minutes, with routing still running, when it was
 stopped, so it gave no verdict (Release sign-off run of release 2.1).
 Release 2.1 rests on its record run alone.
 
-2.3 Results
+3.3 Results
 -----------
 
 The sign-off figures come from the record run, and the clock and Vt figures
@@ -178,7 +244,7 @@ cells added to ``scan_en``      none                  0                         
 placed cells                    about 48,000          120,389 (open)             123,440 (open)
 ==============================  ====================  =========================  =========================
 
-2.4 Open
+3.4 Open
 --------
 
 The size stays open: 120,389 placed cells against the specification's
@@ -189,7 +255,7 @@ The time limits of the tools that the sign-off command does not print
 cannot be checked against four times their record times. The sign-off
 pending list gives each item with its figure and cause.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 of Argon-TQ is commit 211d906. It is the same engine as
@@ -199,7 +265,7 @@ unchanged on its RTL and on both netlists. It recovers area in the
 transform arrays and in the layout, and its die comes from a second RTL
 freeze.
 
-3.1 Changes against 1.0
+4.1 Changes against 1.0
 -----------------------
 
 The transform array is rebuilt to the plan of sections 2.4 and 4.2, which
@@ -229,7 +295,7 @@ The width mix bench (``tests/extra/width_mix_tb.sv``) joins the sign-off
 as an extra bench. It runs 16- and 64-point encode units under slow sinks
 and catches a mutant of the array's fold that the locked bench misses.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
@@ -244,7 +310,7 @@ passed, ``faults`` and ``record`` among them. It took 105 minutes. Release
 run records, the pending list and the DRC coverage record with its draw
 selection script.
 
-3.3 Results
+4.3 Results
 -----------
 
 The following table gives release 2.0's figures beside release 1.0's.
@@ -271,7 +337,7 @@ synthesized cells               \-                    114,159                   
 placed cells                    about 48,000          123,440 (open)             132,010 (open)
 ==============================  ====================  =========================  ========================
 
-3.4 Open
+4.4 Open
 --------
 
 The size stays open: 123,440 placed cells against the specification's
@@ -283,7 +349,7 @@ array's unit bench, and two are believed to change no output without a
 finished proof. DRC is judged in 380 of the 442 windows (86.0%), under the 90% goal. The sign-off pending list gives each
 item with its figure and cause.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 of Argon-TQ is commit 99484aa. It is release 1.0 with the
@@ -292,7 +358,7 @@ sign-off reproduces on another machine of the same kind. The design, its
 layout and every figure are unchanged: the routed DEF is byte-identical to
 release 1.0's.
 
-4.1 Change against 1.0
+5.1 Change against 1.0
 ----------------------
 
 A clean ``make signoff`` of release 1.0 on a second machine of the same
@@ -307,7 +373,7 @@ machine. The run record is Tool run times in a full sign-off. The scripts
 ``scripts/proc_sample.py`` and ``scripts/tool_times.py`` make that
 measurement.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
@@ -324,7 +390,7 @@ through its first 20 minutes. Release 1.0.1 is signed off. The figures
 of section 4.2 hold for release 1.0.1 unchanged. The hand-off views of
 release 1.0 (section 4.3) apply unchanged, because the layout is the same.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of Argon-TQ is the routed ``argon_tq`` block of commit
@@ -333,7 +399,7 @@ quantization engine of the VVC codec core, closed flat on ASAP7 at 900 MHz
 with LVT and RVT cells only. Later commits change only documents, run
 records and the DRC coverage record.
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean export of commit
@@ -352,7 +418,7 @@ only the record, which still held the figure of a project goal that the
 locked bound on the decode rate replaced. The run with ``--record`` above
 renewed it.
 
-5.2 Results
+6.2 Results
 -----------
 
 The sign-off figures come from the release run, and the clock and Vt
@@ -379,7 +445,7 @@ LVS                             clean                 passed
 placed cells                    about 48,000          132,010 (open)
 ==============================  ====================  =======================================
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make views`` built, on the build that the release run judged, the GDS, the LEF abstract, Liberty models at SS, TT and
@@ -390,7 +456,7 @@ pins at all 190 feed points, and no Liberty figure is more than 5 ps
 optimistic against the block's port timing. The integration notes list each
 view and what it was checked against.
 
-5 Open and unchecked in release 1.0
+6 Open and unchecked in release 1.0
 ===================================
 
 The following items are open or were not checked. The two open items, the

@@ -18,52 +18,63 @@ Floorplan with macros, rows and power grid. The rows at one corner of a
 transpose bank are shown in [the detail picture](doc/floorplan_detail.png),
 and the routed block in [the layout picture](doc/layout.png).
 
-The routed block of release 2.2, 257.04 x 160.65 um, with the eight
+The routed block of release 2.3, 257.04 x 160.65 um, with the eight
 transpose banks in two rows against the north and south edges and the two
-scaling-list memories to their east (picture from the build of commit
-1e166c1, whose routed DEF is byte for byte that of the layout run in
-Release 2.2 layout runs, section 4).
+scaling-list memories to their east (picture from the record run's build
+of commit 53b5ee5, whose routed DEF is byte for byte that of the layout run
+in Release 2.3 RTL mends and layout run, section 2).
+
+## Release 2.3
+
+Release 2.3 is commit 53b5ee5, and it is signed off by its record run:
+`make signoff SIGNOFF_ARGS=--record` ran from a clean clone of that commit
+with an empty build folder and ended in **SIGNOFF PASS**, with every
+project check and fault case passed, in 99 minutes with at most 38.7 GB of
+memory in use
+([Sign-off run with --record of commit 53b5ee5](runs/signoff_record_2_3.rst)).
+Its release run (`signoff run signoff/argon_tq.toml --release`) has not
+run, so no commit is declared as its release commit. The later commits
+change the documents, the run records, the hang bench's added run and its
+place in the sign-off's extra bench. To rebuild release 2.3, run `make
+signoff` from an empty build folder on commit 53b5ee5 or any later commit.
+The release notes are the [Argon-TQ release notes](doc/release.rst).
+
+Release 2.3 mends two ways in which legal stream input hung the engine
+until a block reset, and proves in CI the last netlist of the CI flow
+([Release 2.3 RTL mends and layout run](runs/layout_r23.rst)):
+
+- A start on either input port now closes the other port in the same
+  cycle, whatever the mode of the last unit started. Before, a CONFIG.MODE
+  change or a configuration reset in the cycle of a start let a unit of
+  the other mode start one edge later, with units of both modes in
+  flight.
+- `resid_in` holds 16 beats, one row of a 64-wide unit, and a residual row
+  enters the horizontal array only once all its beats are held. Before,
+  a row of the next unit whose input paused kept the array from the
+  previous unit's row pass, so that unit's `recon_out` waited on the next
+  unit's input (plan section 4.6). The queue costs about 5,000 cells.
+- The hang bench (`make test-hangs`, an extra bench of the sign-off) fails
+  on the RTL before the mends and passes on release 2.3. The locked
+  testbench is unchanged and passes, with the 4x4 loop at 34 cycles.
+- `make ci` proves the netlist of the scan-order stage, the last of the
+  CI flow, equal to the RTL with `scan_en` and `scan_mode` held at 0 and
+  `scan_out` left out, so the scan swap, the stitch, the port and repair
+  buffers and the clock tree are proved on every landing.
+- The block keeps the outline of the second freeze, whose die area is
+  locked. The scan netlist now fills its core to 55.96%, within the two
+  points that the floorplan stage allows a later netlist, and the
+  project's floorplan and utilization checks hold the freeze netlist to
+  54% and the present one to that drift (plan section 1.1).
+- The interface specification and the integration notes now state the
+  reset edges, the list-access window, register read and event timing, the
+  AXI4-Lite transaction order and the shared output buffering as the
+  design behaves.
 
 ## Release 2.2
 
-Release 2.2 is not declared yet. Its layout is final in the flow of commit
-8533beb, and commit 1e166c1 rebuilds it byte for byte, but its clean `make signoff SIGNOFF_ARGS=--record` and its
-release run (`signoff run signoff/argon_tq.toml --release`) have not been
-run; each needs the machine to itself for over two hours. Release 2.2
-keeps the netlist of the second freeze (commit fe2ff99), the outline, the
-locked testbench and every target of release 2.1, and changes the clock
-tree, the repair, the constraints and the project's clock check
-([Release 2.2 layout runs](runs/layout_r22.rst), plan sections 8 and 8.3
-of the [Argon-TQ architecture plan](doc/plan.rst)):
-
-- Macros fed from one branch share one BUFx24 feed, and a delay buffer
-  takes a branch that falls one step early to the lead. Every macro now
-  leads its input registers by 34 to 66 ps at SS (release 2.1: 3 ps for
-  `u_tbuf_inv.u_bank2.u_ram`, whose branch carried four feed pins). The
-  hold cells at the macro inputs rose from 516 to 617, since the FF leads
-  are 14 to 33 ps.
-- Setup repair sizes and swaps thresholds before any other move. The
-  failing paths before repair are 94% cell delay, and setup repair adds 72
-  cells against 1,671. The layout adds 4,655 buffers and inverters against
-  6,109, and the block has 118,760 placed cells against 120,389.
-- Both modes' constraints limit the clock-path slew of `clk` and
-  `clk_cfg` to 60 ps, and so does the hand-off SDC. The clock check reads
-  every pin of the tree at each corner and mode, and fails where a pin is
-  over the limit, where a pin cannot be read and where the constraints set
-  no limit. The BUFx12f macro buffers of release 2.1 drove the bank clock
-  pins with 62.4 ps at SS; the BUFx24 now gives the worst pin 53.7 ps.
-- `u_quant` and `u_dequant` are planned in the middle region, where they
-  are placed, with their paths' slack as the reason (`make quant-paths`).
-- The sign-off's RTL reader held 30 GB because of one variable
-  part-select of the coefficient table, a packed constant of 65,536 bits.
-  The table is now read through row copies. The synthesized netlist is
-  byte-identical, the equivalence tool proves the new RTL equal to the
-  frozen RTL through it, the locked testbench passes unchanged, and the
-  reader peaks at 11.9 GB
-  ([Memory of the rtl check's RTL reader](runs/rtl_reader_memory.rst)).
-- Ten DRC draws on the release 2.2 layout judged 353 of the 442 windows
-  (79.9%) with 0 markers
-  ([DRC windows over several draws](runs/drc_coverage.rst), section 5).
+Release 2.2 was never declared. Its clock tree, repair, clock-path slew
+limit and RTL reader fix are all kept in release 2.3; its record is
+[Release 2.2 layout runs](runs/layout_r22.rst).
 
 ## Release 2.1
 
@@ -81,7 +92,6 @@ the RTL of the second freeze and changed the test structure of the layout:
 the scan chains stitched again behind the clock tree (hold cells on scan
 paths from 4,121 to 551), a designed tree of 387 buffers on the scan
 enable, and 6,109 buffers and inverters added by the layout against 9,097.
-The release notes are the [Argon-TQ release notes](doc/release.rst).
 
 Release 2.0 is commit 211d906. To rebuild it, check out that commit and run
 its own sign-off from an empty build folder (`git checkout 211d906`, then
@@ -91,39 +101,36 @@ and [Release sign-off run of commit 211d906](runs/signoff_release_2_0.rst).
 
 ## Targets and results
 
-The release 2.2 figures come from the layout run of commit 8533beb's flow
-(Release 2.2 layout runs, section 4): timing and the sign-off's clock
-checks from `signoff run signoff/argon_tq.toml --only
-slack,electrical,clocks` on its build, which passed all three, and the
-rest from the project's checks and DRC draws on the same build. The checks
-marked "record run" have not run on release 2.2. The release 2.1 figures
-come from its record run (commit 9739149), the clock and Vt figures from
-the project's checks in that run.
+The release 2.3 figures come from its record run (commit 53b5ee5): the
+sign-off command's checks, and the clock, Vt and utilization figures from
+the project's checks in that run. The buffer and macro-lead figures come
+from the layout run's build, whose routed DEF equals the record run's. The release
+2.1 figures come from its record run (commit 9739149).
 
-| Target | Specification | Release 2.2 | Release 2.1 | Source |
+| Target | Specification | Release 2.3 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Setup, `clk` 1.111 ns | slack >= 0 | +30.4 ps (func, SS) | +41.0 ps | sign-off `slack`, 48 of 48 items |
-| Hold, SS, TT and FF | slack >= 0 | +11.7 ps (FF) | +12.1 ps (FF) | sign-off `slack` |
-| `clk` insertion delay | <= 350 ps | 253.0 to 325.4 ps (SS) | 255.6 to 326.9 ps | project clock check |
-| `clk_cfg` insertion delay | <= 420 ps | 314.2 to 317.1 ps (SS) | 302.3 to 311.7 ps | project clock check |
-| Skew within each clock | <= 80 ps | 72.4 ps `clk`, 2.8 ps `clk_cfg` (SS) | 71.3 ps, 9.4 ps | project clock check |
-| Clock-path slew, every tree pin | <= 60 ps at every corner (release 2.2) | 53.7 ps (SS) | 62.4 ps at SS, then unlimited | project clock check |
-| Macro clock lead on input registers | about 50 ps, at least 30 ps at SS (release 2.2) | 33.7 to 65.8 ps | 3.1 to 50.3 ps | `make macro-leads` |
-| Vt mix | no SLVT | 0 SLVT; 34,010 LVT, 92,302 RVT in the final netlist | 0 SLVT; 31,449 LVT, 96,492 RVT | project Vt report |
-| Outline | 1.6:1, 54% at floorplan | 257.040 x 160.65 um die (41,293 um2), 53.98% | the same | project utilization check |
-| Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | the same | router; sign-off `routing` in the record run |
-| DRC | clean | 0 markers in 353 of 442 windows (79.9%, goal 90%, open) | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
-| LVS | clean | record run | 7 of 7 items | sign-off `lvs` |
-| Static IR drop | <= 2% per rail | record run | 1.89% VDD, 1.79% VSS | sign-off `ir` |
+| Setup, `clk` 1.111 ns | slack >= 0 | +29.8 ps (func, SS) | +41.0 ps | sign-off `slack`, 48 of 48 items |
+| Hold, SS, TT and FF | slack >= 0 | +12.0 ps (FF) | +12.1 ps (FF) | sign-off `slack` |
+| `clk` insertion delay | <= 350 ps | 254.0 to 321.5 ps (SS) | 255.6 to 326.9 ps | project clock check |
+| `clk_cfg` insertion delay | <= 420 ps | 307.6 to 313.4 ps (SS) | 302.3 to 311.7 ps | project clock check |
+| Skew within each clock | <= 80 ps | 67.5 ps `clk`, 5.9 ps `clk_cfg` (SS) | 71.3 ps, 9.4 ps | project clock check |
+| Clock-path slew, every tree pin | <= 60 ps at every corner (from release 2.2) | 58.2 ps (SS) | 62.4 ps at SS, then unlimited | project clock check |
+| Macro clock lead on input registers | about 50 ps, at least 30 ps at SS (from release 2.2) | mean 35.4 to 56.4 ps per macro, least register 32.8 ps | 3.1 to 50.3 ps | `make macro-leads` |
+| Vt mix | no SLVT | 0 SLVT; 31,474 LVT, 100,776 RVT in the final netlist | 0 SLVT; 31,449 LVT, 96,492 RVT | project Vt report |
+| Outline | 1.6:1, 54% at floorplan, fixed at RTL freeze | 257.040 x 160.65 um die (41,293 um2); the freeze netlist at 53.98%, the present one at 55.96% | 257.040 x 160.65 um, 53.98% | project utilization check |
+| Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | the same | sign-off `routing` |
+| DRC | clean | 0 markers in the record run's 89 of 442 windows (20.1%, goal 90%, open) | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
+| LVS | clean | 7 of 7 items, 0 opens and 0 shorts in 132,402 nets | 7 of 7 items | sign-off `lvs` |
+| Static IR drop | <= 2% per rail | 1.75% VDD, 1.55% VSS | 1.89% VDD, 1.79% VSS | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | 34 | testbench `loop` on the RTL |
 | 32x32 DCT-II array occupancy | <= 700 cycles at 16 multipliers | 672 | 672 | testbench `workload` |
 | Decode rate, 32x32 DCT-II | about 1.5 samples/cycle | 1.524 | 1.524 | testbench `workload`, locked goal |
-| Coverage, lines and branches | >= 90% | record run | 99.8% lines, 99.3% branches | sign-off `coverage` |
-| Placed cells | about 48,000 | 114,159 synthesized, 118,760 placed (open) | 114,159 synthesized, 120,389 placed | sign-off `size` on the same netlist; final netlist less its 7,552 taps |
-| Hold cells on scan paths | at most 1,000 | 572 | 551 | `make buffer-causes` |
-| Cells added by setup repair | at most about 500 (release 2.2) | 72 | 1,671 | `make buffer-causes` |
+| Coverage, lines and branches | >= 90% | 99.8% lines, 99.3% branches | 99.8% lines, 99.3% branches | sign-off `coverage` |
+| Placed cells | about 48,000 | 119,178 synthesized, 124,698 placed (open) | 114,159 synthesized, 120,389 placed | sign-off `size` on the same netlist; final netlist less its 7,552 taps |
+| Hold cells on scan paths | at most 1,000 | 582 | 551 | `make buffer-causes` |
+| Cells added by setup repair | at most about 500 (from release 2.2) | 214 | 1,671 | `make buffer-causes` |
 | Cells added to `scan_en` by repair | none | 0 | 0 | `make buffer-causes` |
-| Power at the workload | (no target) | record run | 116.1 mW (estimate) | sign-off `power` |
+| Power at the workload | (no target) | 117.4 mW (estimate) | 116.1 mW (estimate) | sign-off `power` |
 
 Timing is at SS (0.63 V, 100 C) with 5% derate, 10% on the memories, and at
 FF for hold. The memories have a typical view only, so every figure that
@@ -146,43 +153,51 @@ The open items stand in [the pending list](signoff/pending) with their
 figures. The others are checks not made in full, or figures that rest on
 estimates.
 
-- Release 2.2 is not signed off: its record run and its release run have
-  not been run, so the LVS, IR, coverage, mutant, equivalence, gate-level,
-  RTL and routing checks and the memory peak have no release 2.2 figure.
-- The size: 118,760 placed cells in the release 2.2 layout run against the
-  specification's estimate of about 48,000. Release 2 misses its own
-  budgets too: one array is 42,024 cells in trial synthesis against 36,000,
-  and the block 114,169 against 100,000
-  ([Trial synthesis by unit and by part](runs/synth_trial.rst)). The
-  pending list gives what holds them.
+- The release run of release 2.3 has not run, so no release commit is
+  declared.
+- The size: 124,698 placed cells in release 2.3 against the
+  specification's estimate of about 48,000. The residual row queue added
+  about 5,000 of them. Release 2 misses its own budgets too: one array is
+  42,024 cells in trial synthesis against 36,000, and the block 119,178
+  against 100,000 ([Trial synthesis by unit and by part](runs/synth_trial.rst)).
+  The pending list gives what holds them.
+- The outline: the present netlist fills the frozen core to 55.96%, which
+  leaves about 16 um2 under the two-point drift. A further growth needs
+  the descriptor cut of plan section 4.2.7 or a new outline, and a new
+  outline at 54% (42,834 um2) would exceed the locked die area of 41,294 um2.
 - Mutant survivors: two from release 1.0.1 that no test at the ports can
-  catch, and four on the release 2 array. The fold's move is caught by the
-  width mix bench and by `make test-array`, but an extra bench does not
-  count at a release, and the `step_swap` mutant is caught by
-  `make test-array` only. The other two, `u_array_v.mid_valid` and the
-  control's `launch` for `sel_offset`, are proved to change no output of
+  catch, and three on the release 2 array. The `step_swap` mutant is
+  caught by `make test-array` only. `u_array_v.mid_valid` and the
+  control's `launch` for `sel_offset` are proved to change no output of
   `transform_array` by `make prove-mutants` (SBY, abc pdr), which
   `make prove-mutants-faults` sees fail on a nearby mutant; the second
   changes the ports of `array_control` itself, so its proof stands on the
-  module above. The sign-off still counts both as survivors. The mutant
-  check has not run on the release 2.2 RTL, whose coefficient table reads
-  its rows differently.
-- DRC: ten draws judged 353 of the 442 windows of the release 2.2 layout
-  (79.9%) with 0 markers, under the 90% goal. The 89 left lie mostly
-  along the south and north edges, which the draws pick least
-  ([DRC windows over several draws](runs/drc_coverage.rst), section 5).
-- Hold cells at the macro inputs rose from 516 to 617 in release 2.2,
-  although every macro now has its planned lead at SS; the FF leads are 14
-  to 33 ps. Choosing the branch by the FF lead was not tried.
+  module above. The sign-off still counts both as survivors.
+- DRC: only the record run's default draw, 89 of the 442 windows (20.1%),
+  has judged the release 2.3 layout, under the 90% goal. The ten draws of
+  release 2.2 judged a layout that has since changed
+  ([DRC windows over several draws](runs/drc_coverage.rst)).
+- The 4x4 loop is 34 cycles with no complete row of a later unit held.
+  When the next unit's complete rows are already held, they share the
+  horizontal array with the 4x4 unit's row pass, and the hang bench printed
+  loops of 39 to 91 cycles; the bound leaves such contention out, and
+  these loops are not bounded by a test.
+- The equivalence fault case of `make check-equiv-faults` ends as no
+  answer at the tool's 1,200 s budget, not as a counterexample, so a real
+  fault in CI would take about 20 minutes to fail. The CI proof covers
+  `scan_en` and `scan_mode` at 0 only, and the macros at their pins.
+- Hold cells at the macro inputs are 771, although every macro has its
+  planned lead at SS; the FF leads average 11.3 to 29.4 ps per macro. Choosing the branch by
+  the FF lead was not tried.
 - Every figure through the memories (timing into and out of them, power,
   IR drop, the memory arcs of the Liberty models) rests on their
   typical-only views and is an estimate. The GDS holds the memories as
   abstracts.
-- The sign-off's RTL-to-netlist comparison of release 2.1 was not a full
-  proof: 1,721 of its 61,728 compare points rested on 20,000 random cycles.
-- The RTL reader still holds 11.9 GB on the release 2.2 RTL. Read alone,
-  `array_control` took 3.4 GB and the dequantizer 3.6 GB, for packed
-  tables and divisions that were left as they are.
+- The sign-off's RTL-to-netlist comparison is not a full proof: 1,749 of
+  21,355 registers' next states rest on 64 random runs of 20,000 cycles.
+- The RTL reader holds 12.1 GB. Read alone, `array_control` took 3.4 GB
+  and the dequantizer 3.6 GB in release 2.2, for packed tables and
+  divisions that were left as they are.
 
 ## Use
 
@@ -193,7 +208,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design and bench checks, synthesis, the flow through placement, the clock tree and the scan order, the early sign-off, the floorplan and scan check with its fault cases, and equivalence |
+| `make ci` | the CI test: lock, design and bench checks, synthesis, the flow through placement, the clock tree and the scan order, the early sign-off, the floorplan and scan check with its fault cases, and the equivalence tool's proof of the scan-order netlist, the last of the CI flow, against the RTL, with `scan_en` and `scan_mode` held at 0 and `scan_out` left out |
 | `make test` | the testbench runs on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | every stage to GDS, ECO stage included, then the sign-off command and the project's own checks with their fault cases |
@@ -203,6 +218,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make units`, `make worst-paths` | units against their planned regions, and the worst paths by class |
 | `make test-array`, `make test-array-stores` | the transform array's unit tests and its store benches |
 | `make test-width-mix` | the width mix bench, an extra bench of the block that the sign-off's bench, coverage and mutant checks also run |
+| `make test-hangs` | the hang bench, also an extra bench of the sign-off: mode changes and configuration resets at each offset from a start on the other port, `resid_in` paused inside the next unit's rows, and mixed random runs (`HANGS_RTL` may name another copy of the RTL) |
+| `make equiv-synth`, `make check-equiv-faults` | the synthesized netlist alone against the RTL, and a copy of the scan-order layout with the D inputs of two output flops swapped, which must fail the proof and be named (about 20 minutes) |
 | `make trial-synth TRIAL_TOP=MODULE` | one unit synthesized alone, with its count by part (`TRIAL_LEVELS`) and a limit (`TRIAL_LIMIT`) |
 | `make buffer-causes` | the layout's buffers and inverters of every stage, by cause |
 | `make prove-mutants`, `make prove-mutants-faults` | proofs that two array mutants change no output of `transform_array`, and the same proofs on two mutants that must fail |
@@ -223,18 +240,17 @@ report faults, with the fixed Vt and utilization cases) and
 `check-floorplan-faults` (outline, macro, supply, scan port and pin layer
 faults in a fixed DEF) and `check-scan-order-faults` (a later leaf after an
 earlier one and a split leaf, planted in the ordered layout). `check-scan-faults`, `check-reset-faults`,
-`check-units-faults` and `check-worst-paths-faults` remain as make targets
-outside the sign-off.
+`check-units-faults`, `check-worst-paths-faults` and `check-equiv-faults`
+remain as make targets outside the sign-off.
 
-`make signoff` took 126 minutes on 15 cores and 47 GB in the record run of
-release 2.1 (commit 9739149), with the sign-off command at 6 jobs, and the
-memory in use peaked at 45.8 GB. Its RTL reader then held 30 GB, and at 8
-jobs it was killed once for lack of memory
+`make signoff` took 99 minutes on 15 cores and 47 GB in the record run of
+release 2.3 (commit 53b5ee5), with the sign-off command at 6 jobs, and the
+memory in use peaked at 38.7 GB, with the RTL reader at 12.1 GB
+([Sign-off run with --record of commit 53b5ee5](runs/signoff_record_2_3.rst)).
+In the record run of release 2.1 the reader held 30 GB, and at 8 jobs it
+was killed once for lack of memory
 ([Sign-off run with --record of commit 9739149](runs/signoff_record_2_1.rst)).
-On the release 2.2 RTL, whose coefficient table is read through row copies,
-the same reader peaked at 11.9 GB in 429 s
-([Memory of the rtl check's RTL reader](runs/rtl_reader_memory.rst)). The
-sign-off still runs best with nothing else of size on the machine.
+The sign-off still runs best with nothing else of size on the machine.
 
 DRC is judged on 89 of the 442 windows of the die in each draw. Further
 draws are plain seeds (`signoff run signoff/argon_tq.toml --only drc --seed
