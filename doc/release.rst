@@ -66,8 +66,9 @@ placed cells                    about 48,000          124,698 (open)            
 1.3 Open
 --------
 
-The release run has not run. DRC has judged the release 2.3 layout in the
-record run's draw alone, 89 of 442 windows, under the 90% goal. The size
+The release run has not run. Four DRC draws judged 261 of the 442
+windows of the release 2.3 layout (59.0%) with 0 markers, under the 90%
+goal. The size
 stays open, the outline has about 16 um2 left under its drift, and the hand-off
 views of ``make views`` have not been built on release 2.3. The sign-off
 pending list gives each item with its figure and cause.

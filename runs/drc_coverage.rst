@@ -252,3 +252,34 @@ many of them under the banks and the scaling-list memories, which the
 draws pick least; after seed 57 a draw added 2 to 12 windows. Release 2.2 therefore
 misses the 90% goal with 353 of 442 windows judged, and the miss stands in
 the pending list with its figure.
+
+6 Release 2.3
+=============
+
+Release 2.3 has a new layout (Release 2.3 RTL mends and layout run), so the
+draws of section 5 do not carry over. The record run's default draw and
+plain seeds 3, 8 and 17, the first three seeds that the screening of
+section 5 kept, ran on the GDS of the record run's build (commit 53b5ee5).
+The three extra draws ran at 3 jobs each, side by side with a CI run and
+``make views``, and took 1,454 to 1,500 s. Every draw ran the deck's 258
+rules and found no marker outside the 13 to 15 rules that stock blocks
+break too (138,528 to 142,256 markers there, not judged).
+
+=========  ========  =======  ====  =====
+Draw       Verdict   Markers  New   Total
+=========  ========  =======  ====  =====
+default    pass      0        89    89
+seed 3     pass      0        74    163
+seed 8     pass      0        55    218
+seed 17    pass      0        43    261
+=========  ========  =======  ====  =====
+
+``drc_windows.py`` on the four draws gives::
+
+  judged 261 of 442 windows (59.0%)
+  drc_windows: FAIL 59.0% of the windows judged, under 90%
+
+The seeds add about the windows that they added on release 2.2's layout
+(73, 49 and 42 there). The other six seeds of section 5 were not run on
+release 2.3, so its miss of the 90% goal stands in the pending list with
+this figure.

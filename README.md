@@ -58,8 +58,9 @@ until a block reset, and proves in CI the last netlist of the CI flow
   testbench is unchanged and passes, with the 4x4 loop at 34 cycles.
 - `make ci` proves the netlist of the scan-order stage, the last of the
   CI flow, equal to the RTL with `scan_en` and `scan_mode` held at 0 and
-  `scan_out` left out, so the scan swap, the stitch, the port and repair
-  buffers and the clock tree are proved on every landing.
+  `scan_out` left out, so the function through the scan swap, the port
+  and repair buffers and the clock tree is proved on every landing (the
+  scan path itself is checked by the scan shift simulation).
 - The block keeps the outline of the second freeze, whose die area is
   locked. The scan netlist now fills its core to 55.96%, within the two
   points that the floorplan stage allows a later netlist, and the
@@ -119,7 +120,7 @@ from the layout run's build, whose routed DEF equals the record run's. The relea
 | Vt mix | no SLVT | 0 SLVT; 31,474 LVT, 100,776 RVT in the final netlist | 0 SLVT; 31,449 LVT, 96,492 RVT | project Vt report |
 | Outline | 1.6:1, 54% at floorplan, fixed at RTL freeze | 257.040 x 160.65 um die (41,293 um2); the freeze netlist at 53.98%, the present one at 55.96% | 257.040 x 160.65 um, 53.98% | project utilization check |
 | Signal layers | M1 to M7 | M2 to M7 used, 0 router violations | the same | sign-off `routing` |
-| DRC | clean | 0 markers in the record run's 89 of 442 windows (20.1%, goal 90%, open) | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
+| DRC | clean | 0 markers in 261 of 442 windows over four draws (59.0%, goal 90%, open) | 0 markers in 89 of 442 windows (20.1%) | sign-off `drc`, `--seed` draws |
 | LVS | clean | 7 of 7 items, 0 opens and 0 shorts in 132,402 nets | 7 of 7 items | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | 1.75% VDD, 1.55% VSS | 1.89% VDD, 1.79% VSS | sign-off `ir` |
 | 4x4 encode loop | <= 34 cycles | 34 | 34 | testbench `loop` on the RTL |
@@ -173,10 +174,11 @@ estimates.
   `make prove-mutants-faults` sees fail on a nearby mutant; the second
   changes the ports of `array_control` itself, so its proof stands on the
   module above. The sign-off still counts both as survivors.
-- DRC: only the record run's default draw, 89 of the 442 windows (20.1%),
-  has judged the release 2.3 layout, under the 90% goal. The ten draws of
-  release 2.2 judged a layout that has since changed
-  ([DRC windows over several draws](runs/drc_coverage.rst)).
+- DRC: four draws, the record run's default seed and seeds 3, 8 and 17,
+  judged 261 of the 442 windows of the release 2.3 layout (59.0%) with 0
+  markers, under the 90% goal. The ten draws of release 2.2 judged a
+  layout that has since changed
+  ([DRC windows over several draws](runs/drc_coverage.rst), section 6).
 - The 4x4 loop is 34 cycles with no complete row of a later unit held.
   When the next unit's complete rows are already held, they share the
   horizontal array with the 4x4 unit's row pass, and the hang bench printed
