@@ -383,9 +383,18 @@ rule of the interface specification (section 4.4) holds across mode changes
 and configuration resets. The outline, pins, grid, feed points, scan ports
 and constraints are release 2.1's. Its record run, on a clean clone of
 commit 53b5ee5, passed the sign-off and every project check (Argon-TQ
-release notes, section 1). ``make views`` has not been run on release 2.3,
-so the hand-off views and the figures of section 9 are release 2.1's. The
-record run's block figures that an integrator uses are:
+release notes, section 1). ``make views`` then built and checked every view
+on that run's build, and all checks passed. The following replace the
+figures of section 9 for release 2.3.
+
+- **Abstract.** ``check_lef: PASS``, 500 pins, obstructions on M1 to M7,
+  and the supply pins at every one of the 94 feed points on each rail.
+- **Hand-off constraints.** Both modes count from
+  ``u_tbuf_fwd.block_data[107]$_SDFFE_PP0P_``, within 0.271 ps of the
+  sign-off flop, and every mode and corner agrees with the block's own
+  constraints within 1 ps (``compare_sdc: PASS``, 6 pairs).
+- **Timing models.** ``compare_models: PASS``, 486 ports, none below the
+  block's figure by more than 5 ps, 43 above it by more.
 
 - **Clocks.** ``clk`` reaches its registers and macros at SS in 254.0 to
   321.5 ps with 67.5 ps of skew, and ``clk_cfg`` its registers in 307.6 to

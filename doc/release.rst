@@ -69,9 +69,9 @@ placed cells                    about 48,000          124,698 (open)            
 The release run has not run. Four DRC draws judged 261 of the 442
 windows of the release 2.3 layout (59.0%) with 0 markers, under the 90%
 goal. The size
-stays open, the outline has about 16 um2 left under its drift, and the hand-off
-views of ``make views`` have not been built on release 2.3. The sign-off
-pending list gives each item with its figure and cause.
+stays open, and the outline has about 16 um2 left under its drift. ``make
+views`` built and checked the hand-off views on the record run's build. The
+sign-off pending list gives each item with its figure and cause.
 
 2 Release 2.2
 =============

@@ -37,7 +37,10 @@ run, so no commit is declared as its release commit. The later commits
 change the documents, the run records, the hang bench's added run and its
 place in the sign-off's extra bench. To rebuild release 2.3, run `make
 signoff` from an empty build folder on commit 53b5ee5 or any later commit.
-The release notes are the [Argon-TQ release notes](doc/release.rst).
+`make views` built and checked the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF and SDC) on the record run's build, and every check passed
+([Argon-TQ integration notes](doc/integration.rst), section 10). The
+release notes are the [Argon-TQ release notes](doc/release.rst).
 
 Release 2.3 mends two ways in which legal stream input hung the engine
 until a block reset, and proves in CI the last netlist of the CI flow
